@@ -8,7 +8,7 @@ VIEWS := $(BUILD)/views
 SIGNOFF_JOBS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci function unit macro-test model signoff signoff-run views clean
+.PHONY: all ci function unit macro-test model signoff signoff-run xprop-final views clean
 
 all: place
 
@@ -35,11 +35,24 @@ model:
 	$(MAKE) -C models model
 
 # Build to GDS and run every sign-off check and script
-signoff: final views signoff-run scan-sim bist-sim ir reports
-	@echo "signoff: done, see $(BUILD)/signoff/$(TOP)/report.json"
+# Each step runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_STEPS := views signoff-run scan-sim bist-sim xprop-final ir reports
+signoff: final
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "signoff: sign-off verdict in $(BUILD)/signoff/$(TOP)/report.json"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step ran and passed"
 
+# Run the sign-off command and record its figures in runs/signoff.csv
 signoff-run: final
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record
+
+# Run the four-state reset check on the final netlist
+xprop-final: final
+	$(MAKE) --no-print-directory xprop XPROP_NETLIST=$(CHECK_NETLIST)
 
 # Write the hand-off views
 views: final

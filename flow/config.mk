@@ -47,10 +47,17 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_REPO)/flow/place_repair.tcl
 
 ## Clock tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Run D left leaves of up to 132 ps at FF and 180 ps of skew within a group, most of it between gated and free branches.
+# Leaves are capped at 16 sinks within 30 um, and levels are balanced through the clock gates.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -buf_list $(CTS_BUF_LIST)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_REPO)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_REPO)/flow/cts_post.tcl
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 ## Routing

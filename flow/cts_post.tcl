@@ -191,15 +191,38 @@ estimate_parasitics -placement
 
 # Save the tree before repair
 write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
-report_clock_latency -include_internal_latency
+report_clock_skew
+report_clock_skew -corner fast
+
+# Leaf loads
+# The largest leaves show where the tree is overloaded before repair adds to it.
+set leaf_loads {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            incr flops
+        }
+    }
+    if {$flops} {
+        lappend leaf_loads [list $flops [$net getName]]
+    }
+}
+set leaf_loads [lsort -integer -decreasing -index 0 $leaf_loads]
+puts "cts: [llength $leaf_loads] leaf nets, largest: [lrange $leaf_loads 0 4]"
 
 # Repair setup, then hold at both corners
 # Setup repair is held to 300 passes on the worst tenth of the endpoints. Each pass with the built tree takes about three seconds, and past -60 ps the passes gained almost nothing.
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 300 -verbose
-repair_timing -hold -hold_margin 20 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Report the worst hold paths that repair left, with their clock paths
+estimate_parasitics -placement
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
 
 # Report
 estimate_parasitics -placement

@@ -12,6 +12,9 @@ FLOW_RTL ?= $(addprefix $(FLOW_REPO)/,$(shell python3 -c 'import json; print(" "
 # DFFHQx4 has no scan twin, so synthesis must map every flop to DFFHQN. SDF cells are freed after synthesis for sizing the swapped flops.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 FLOW_DONT_USE_SYNTH := $(FLOW_DONT_USE) SDF*
+# From the clock tree on, the HB delay cells are freed for hold repair: each gives several buffers' delay in one site.
+FLOW_DONT_USE_LATE := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
+	X*xp*_ASAP7* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_REPO)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
@@ -20,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 flow_section = awk -v name='$(1)' '/^\#\# /{on = ($$0 == "\#\# " name)} on' flow/config.mk
 flow_header = awk '/^\#\# /{exit} 1' flow/config.mk
 
-.PHONY: synth floorplan place cts globalroute route final floorplan-check early FORCE
+.PHONY: synth floorplan place cts globalroute route final floorplan-check early picture FORCE
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -48,7 +51,7 @@ $(FLOW_STAMPS)/place.hash: $(FLOW_STAMPS)/floorplan.hash FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.hash FORCE
-	@{ cat $<; $(call flow_section,Clock tree); sha256sum flow/cts_pre.tcl flow/cts_post.tcl; } | sha256sum > $@.new
+	@{ cat $<; $(call flow_section,Clock tree); echo '$(FLOW_DONT_USE_LATE)'; sha256sum flow/cts_pre.tcl flow/cts_post.tcl; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/globalroute.hash: $(FLOW_STAMPS)/cts.hash FORCE
@@ -87,25 +90,25 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.do
 # Build the clock tree and repair
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
 	@echo "flow: clock tree"
-	$(ORFS) do-cts DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	$(ORFS) do-cts DONT_USE_CELLS="$(FLOW_DONT_USE_LATE)"
 	touch $@
 
 # Route globally
 $(FLOW_STAMPS)/globalroute.done: $(FLOW_STAMPS)/globalroute.hash $(FLOW_STAMPS)/cts.done
 	@echo "flow: global routing"
-	$(ORFS) do-5_1_grt DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	$(ORFS) do-5_1_grt DONT_USE_CELLS="$(FLOW_DONT_USE_LATE)"
 	touch $@
 
 # Route in detail and fill
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/globalroute.done
 	@echo "flow: detailed routing"
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DONT_USE_CELLS="$(FLOW_DONT_USE_LATE)"
 	touch $@
 
 # Write the final database and GDS
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
 	@echo "flow: final"
-	$(ORFS) do-finish DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	$(ORFS) do-finish DONT_USE_CELLS="$(FLOW_DONT_USE_LATE)"
 	touch $@
 
 # Check the placed floorplan
@@ -116,3 +119,8 @@ floorplan-check: place
 # Check constraints on the placed database
 early: place
 	signoff run signoff/rampion_ctx.toml --early $(FLOW_RESULTS)/3_place.odb
+
+# Draw the routed layout into runs/ (a generated picture, committed with this rule)
+picture: final
+	PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=$(abspath runs/final_layout.png) PICTURE_DENSITY=0 \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/picture.tcl

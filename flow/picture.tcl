@@ -15,8 +15,11 @@ gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # Shade the cell density, since single cells are below a pixel at this scale
-gui::set_display_controls "Heat Maps/Placement Density" visible true
-gui::set_heatmap Placement ShowLegend 1
+# A routed database is drawn with its wires instead (PICTURE_DENSITY=0).
+if {![info exists ::env(PICTURE_DENSITY)] || $::env(PICTURE_DENSITY)} {
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+    gui::set_heatmap Placement ShowLegend 1
+}
 
 # Write about 600 pixels of height
 set die [[ord::get_db_block] getDieArea]

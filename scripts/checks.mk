@@ -2,7 +2,6 @@
 
 CHECK_RESULTS ?= build/flow/results/asap7/rampion_ctx/base
 CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
-CHECK_CTS_ODB ?= $(CHECK_RESULTS)/4_cts.odb
 CHECK_FINAL_ODB ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 CHECK_VCD ?= $(firstword $(wildcard build/signoff/rampion_ctx/power/*.vcd))
@@ -27,6 +26,6 @@ bist-sim:
 ir:
 	IR_ODB=$(CHECK_FINAL_ODB) IR_NETLIST=$(CHECK_NETLIST) IR_SPEF=$(CHECK_SPEF) IR_VCD=$(CHECK_VCD) scripts/ir/run.sh
 
-# Report SLVT share, utilization and clock skew after the clock tree
+# Report SLVT share, utilization and clock skew on the routed database
 reports:
-	scripts/report/run.sh $(CHECK_CTS_ODB)
+	REPORT_SPEF=$(CHECK_SPEF) scripts/report/run.sh $(CHECK_FINAL_ODB)
