@@ -61,5 +61,8 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 ## Routing
+# Hold repair at global route has no buffer cap and stalls as it did after the tree (flow/cts_repair.tcl), so the
+# routed design keeps the repair of the tree stage.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_REPO)/flow/layer_rc.tcl
 export SKIP_REPORT_METRICS = 1

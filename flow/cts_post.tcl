@@ -1,4 +1,5 @@
-# Rampion-CTX clock tree repair
+# Rampion-CTX clock tree completion
+# The SRAM clock pins go back on the flop tree and the ring tree is delayed to group 0. Timing repair is the next stage (flow/cts_repair.tcl), so that the tree is saved first.
 
 set block [ord::get_db_block]
 
@@ -189,8 +190,7 @@ puts [format "cts: ring tree %.0f ps ahead of group 0, %d delay buffers added" [
 detailed_placement
 estimate_parasitics -placement
 
-# Save the tree before repair
-write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
+# Report the tree before repair
 report_clock_skew
 report_clock_skew -corner fast
 
@@ -211,21 +211,3 @@ foreach net [$block getNets] {
 }
 set leaf_loads [lsort -integer -decreasing -index 0 $leaf_loads]
 puts "cts: [llength $leaf_loads] leaf nets, largest: [lrange $leaf_loads 0 4]"
-
-# Repair setup, then hold at both corners
-# Setup repair is held to 300 passes on the worst tenth of the endpoints. Each pass with the built tree takes about three seconds, and past -60 ps the passes gained almost nothing.
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 300 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
-check_placement -verbose
-global_connect
-
-# Report the worst hold paths that repair left, with their clock paths
-estimate_parasitics -placement
-report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
-
-# Report
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns

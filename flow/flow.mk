@@ -16,6 +16,9 @@ FLOW_DONT_USE_SYNTH := $(FLOW_DONT_USE) SDF*
 FLOW_DONT_USE_LATE := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
 	X*xp*_ASAP7* ICG* DFFHQx4*
 
+# The hold margin of the flow's own repair stage is the one that config.mk gives the flow
+FLOW_HOLD_MARGIN := $(shell awk '$$1 == "export" && $$2 == "HOLD_SLACK_MARGIN" { print $$4 }' flow/config.mk)
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_REPO)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_REPO=$(FLOW_REPO) FLOW_RTL="$(FLOW_RTL)" NUM_CORES=8
@@ -23,12 +26,13 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 flow_section = awk -v name='$(1)' '/^\#\# /{on = ($$0 == "\#\# " name)} on' flow/config.mk
 flow_header = awk '/^\#\# /{exit} 1' flow/config.mk
 
-.PHONY: synth floorplan place cts globalroute route final floorplan-check early picture FORCE
+.PHONY: synth floorplan place cts ctsrepair globalroute route final floorplan-check early picture FORCE
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
 cts: $(FLOW_STAMPS)/cts.done
+ctsrepair: $(FLOW_STAMPS)/ctsrepair.done
 globalroute: $(FLOW_STAMPS)/globalroute.done
 route: $(FLOW_STAMPS)/route.done
 final: $(FLOW_STAMPS)/final.done
@@ -54,7 +58,11 @@ $(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.hash FORCE
 	@{ cat $<; $(call flow_section,Clock tree); echo '$(FLOW_DONT_USE_LATE)'; sha256sum flow/cts_pre.tcl flow/cts_post.tcl; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(FLOW_STAMPS)/globalroute.hash: $(FLOW_STAMPS)/cts.hash FORCE
+$(FLOW_STAMPS)/ctsrepair.hash: $(FLOW_STAMPS)/cts.hash FORCE
+	@{ cat $<; sha256sum flow/cts_repair.tcl; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/globalroute.hash: $(FLOW_STAMPS)/ctsrepair.hash FORCE
 	@{ cat $<; $(call flow_section,Routing); } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -93,8 +101,18 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
 	$(ORFS) do-cts DONT_USE_CELLS="$(FLOW_DONT_USE_LATE)"
 	touch $@
 
+# Repair timing against the built tree
+# Reads 4_1_cts.odb, the tree as built, and writes 4_cts.odb in place of the flow's copy of it.
+$(FLOW_STAMPS)/ctsrepair.done: $(FLOW_STAMPS)/ctsrepair.hash $(FLOW_STAMPS)/cts.done
+	@echo "flow: timing repair after the clock tree"
+	mkdir -p $(FLOW_WORK)/logs/asap7/rampion_ctx/base
+	RESULTS_DIR=$(FLOW_RESULTS) FLOW_HOME=$(FLOW_HOME) FLOW_REPO=$(FLOW_REPO) HOLD_SLACK_MARGIN=$(FLOW_HOLD_MARGIN) \
+		CTS_REPAIR_DONT_USE="$(FLOW_DONT_USE_LATE)" openroad -exit -no_init -threads 8 flow/cts_repair.tcl \
+		2>&1 | tee $(FLOW_WORK)/logs/asap7/rampion_ctx/base/4_2_cts_repair.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
 # Route globally
-$(FLOW_STAMPS)/globalroute.done: $(FLOW_STAMPS)/globalroute.hash $(FLOW_STAMPS)/cts.done
+$(FLOW_STAMPS)/globalroute.done: $(FLOW_STAMPS)/globalroute.hash $(FLOW_STAMPS)/ctsrepair.done
 	@echo "flow: global routing"
 	$(ORFS) do-5_1_grt DONT_USE_CELLS="$(FLOW_DONT_USE_LATE)"
 	touch $@
