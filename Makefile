@@ -8,7 +8,7 @@ VIEWS := $(BUILD)/views
 SIGNOFF_JOBS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci function unit macro-test model signoff signoff-run xprop-final views clean
+.PHONY: all ci function unit macro-test model signoff signoff-run xprop-final unit-cells views clean
 
 all: place
 
@@ -53,6 +53,10 @@ signoff-run: final
 # Run the four-state reset check on the final netlist
 xprop-final: final
 	$(MAKE) --no-print-directory xprop XPROP_NETLIST=$(CHECK_NETLIST)
+
+# Count cells by unit in a hierarchical run of the flow's synthesis
+unit-cells:
+	scripts/report/unit_cells.sh
 
 # Write the hand-off views
 views: final

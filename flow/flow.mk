@@ -16,9 +16,6 @@ FLOW_DONT_USE_SYNTH := $(FLOW_DONT_USE) SDF*
 FLOW_DONT_USE_LATE := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
 	X*xp*_ASAP7* ICG* DFFHQx4*
 
-# The hold margin of the flow's own repair stage is the one that config.mk gives the flow
-FLOW_HOLD_MARGIN := $(shell awk '$$1 == "export" && $$2 == "HOLD_SLACK_MARGIN" { print $$4 }' flow/config.mk)
-
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_REPO)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_REPO=$(FLOW_REPO) FLOW_RTL="$(FLOW_RTL)" NUM_CORES=8
@@ -106,7 +103,7 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
 $(FLOW_STAMPS)/ctsrepair.done: $(FLOW_STAMPS)/ctsrepair.hash $(FLOW_STAMPS)/cts.done
 	@echo "flow: timing repair after the clock tree"
 	mkdir -p $(FLOW_WORK)/logs/asap7/rampion_ctx/base
-	RESULTS_DIR=$(FLOW_RESULTS) FLOW_HOME=$(FLOW_HOME) FLOW_REPO=$(FLOW_REPO) HOLD_SLACK_MARGIN=$(FLOW_HOLD_MARGIN) \
+	RESULTS_DIR=$(FLOW_RESULTS) FLOW_HOME=$(FLOW_HOME) FLOW_REPO=$(FLOW_REPO) \
 		CTS_REPAIR_DONT_USE="$(FLOW_DONT_USE_LATE)" openroad -exit -no_init -threads 8 flow/cts_repair.tcl \
 		2>&1 | tee $(FLOW_WORK)/logs/asap7/rampion_ctx/base/4_2_cts_repair.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
