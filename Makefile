@@ -35,15 +35,15 @@ model:
 	$(MAKE) -C models model
 
 # Build to GDS and run every sign-off check and script
-# Each step runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_STEPS := views signoff-run scan-sim bist-sim xprop-final ir reports
+# The steps run side by side and each runs even when another fails; IR drop comes last, since it reads the workload
+# that the sign-off run simulates. The target fails if any step did.
+SIGNOFF_STEPS := views signoff-run scan-sim bist-sim xprop-final reports
 signoff: final
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_STEPS)) $(SIGNOFF_STEPS) || failed="one of $(SIGNOFF_STEPS)"; \
+	$(MAKE) --no-print-directory ir || failed="$$failed ir"; \
 	echo "signoff: sign-off verdict in $(BUILD)/signoff/$(TOP)/report.json"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every step ran and passed"
 
 # Run the sign-off command and record its figures in runs/signoff.csv

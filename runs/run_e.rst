@@ -58,7 +58,62 @@ mode, FF) into ``u_update.s4_slot[2]/SI``, whose leaf arrives 105 ps late
 through the long third-level wire.
 
 Fix: timing repair after the tree is a stage of its own
-(``flow/cts_repair.tcl``), which starts from the saved tree and holds hold
-buffers to 5% of the instances. Global route skips the flow's uncapped
-repair (``SKIP_INCREMENTAL_REPAIR``). Not yet done: buffering the long
-upper-level tree wires, which would remove the cause.
+(``flow/cts_repair.tcl``), which starts from the saved tree. Global route
+skips the flow's own repair (``SKIP_INCREMENTAL_REPAIR``), which has no
+bound.
+
+The second repair
+-----------------
+
+The new stage rebuilt the tree (identical, as said) and repaired it with a
+buffer cap of 5%. Setup repair ended at -43 ps on ``scan_out[15]`` with 5
+endpoints failing (its session reads the parasitics afresh, and found 1,510
+setup endpoints to the first session's 1,444). Hold repair stalled again:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 9466 endpoints with hold violations.
+        3890 |       5 |    2619 |            0 |    +2.1% | -69.035 | -6300.677 | u_update.s4_slot[2]$_DFFE_PP_/SI
+        4230 |       5 |    2931 |            0 |    +2.2% | -69.035 | -6252.829 | u_update.s4_slot[2]$_DFFE_PP_/SI
+
+OpenROAD checks the buffer cap only between passes, and raises RSZ-0060 as an
+error when a pass ends over it, which would have ended the stage. The run was
+stopped. The third repair makes one pass at a 5 ps margin, and goes on when
+the pass ends over the cap.
+
+The third repair
+----------------
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 5187 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   worst slack max -42.78
+   worst slack min -68.25
+   tns max -53.55
+
+Setup ends at -43 ps (``scan_out[15]`` against its functional 590 ps budget)
+and hold at -68 ps at FF, area +2.5%. Groups 2, 3 and the ring meet hold with
+their 5 ps margin; group 1 stops at -19 ps and group 0 at -68 ps. The worst
+path shows why one pass is not enough: the repair gave
+``u_update.s4_slot[2]/SI`` one HB4xp67 (46 ps) and moved on, and its capture
+leaf still arrives 125 ps after its parent through 44 fF of wire:
+
+.. code-block:: text
+
+    11   43.80    9.97   22.48  321.25 ^ clkbuf_3_3_0_g_clock[0].u_core_mux.clk_regs/Y (BUFx12_ASAP7_75t_L)
+    17   14.38   20.44  124.69  445.95 ^ clkbuf_leaf_71_g_clock[0].u_core_mux.clk_regs/Y (BUFx12_ASAP7_75t_L)
+                 20.81    1.41  447.35 ^ u_update.s4_slot[5]$_DFFE_PP_/CLK (SDFHx2_ASAP7_75t_R)
+
+A tree-only trial beside the run, from the same placement with
+``-distance_between_buffers 60`` added to the tree builder's arguments, left
+the skew where it was (``scripts/report/clocks.tcl`` on the unrepaired tree,
+functional mode, SS): group 0 136.2 ps, group 1 205.8, group 2 83.0, group 3
+60.5, port registers of ``core_clk`` up to 115 ps from their mean. Repeaters
+on the trunk do not reach the late leaves, which hang on the nets that join
+the clusters to the third tree level (43.8 fF on ``clkbuf_3_3_0`` of group 0,
+eleven leaf buffers). The cause of those long nets is not yet found. The
+groups are cut at weighted medians of the flops' locations, but a gated
+branch moves as one unit at its mean location, so some flops lie outside
+their group's region; whether that is what stretches the nets of groups 0
+and 1 is the next thing to measure, on the unrepaired tree.
