@@ -14,11 +14,15 @@ C      de98c8f     placement       +5.99     0          n/a      n/a       n/a  
 C      de98c8f     clock tree      -121      -3.83      -220 ps  n/a       n/a    +2.6% (hold)
 C      de98c8f     global route    n/a       n/a        -219 ps  0         n/a    n/a
 D      de98c8f     clock tree      +0.13     0          -86 ps   n/a       n/a    +3.2% (hold)
+E      de98c8f     placement       +5.99     0          n/a      n/a       n/a    11,591
+E      de98c8f     tree, repair 1  -16       n/a        -69 ps   n/a       n/a    stopped
+E      de98c8f     tree, repair 3  -42.8     -0.054     -68 ps   n/a       n/a    +2.5% (repair)
+E      de98c8f     global route    n/a       n/a        n/a      0         n/a    n/a
 =====  ==========  ==============  ========  =========  =======  ========  =====  ============
 
 After the clock tree, slack is with propagated clocks and placement
 parasitics, and hold is at the fast corner (FF) after repair.
 
 Records: `run A <run_a.rst>`_, `run B <run_b.rst>`_, `run C <run_c.rst>`_,
-`run C clock tree <run_c_cts.rst>`_, `run D <run_d.rst>`_,
+`run C clock tree <run_c_cts.rst>`_, `run D <run_d.rst>`_, `run E <run_e.rst>`_,
 `checks seen failing <checks.rst>`_.
