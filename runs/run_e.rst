@@ -112,8 +112,15 @@ functional mode, SS): group 0 136.2 ps, group 1 205.8, group 2 83.0, group 3
 60.5, port registers of ``core_clk`` up to 115 ps from their mean. Repeaters
 on the trunk do not reach the late leaves, which hang on the nets that join
 the clusters to the third tree level (43.8 fF on ``clkbuf_3_3_0`` of group 0,
-eleven leaf buffers). The cause of those long nets is not yet found. The
-groups are cut at weighted medians of the flops' locations, but a gated
-branch moves as one unit at its mean location, so some flops lie outside
-their group's region; whether that is what stretches the nets of groups 0
-and 1 is the next thing to measure, on the unrepaired tree.
+eleven leaf buffers). That buffer stands at (40.2, 194.8) um, in the pin
+channel between the first two columns of store macros, and its ten leaf
+buffers stand at x = 84 to 109 um, y = 127 to 175 um, east of the macro
+field: the tree's branch point for group 0 fell inside the SRAM field, and
+the nearest free site is 65 to 100 um from the leaves it feeds. The groups
+are cut at weighted medians of the flops' locations, and group 0 holds
+flops both in the macro channels and east of the macros, so its tree
+branches over the macros; group 1, the other group with a wide spread, was
+not examined. The next run should keep the branch points
+off the macro field (the tree builder's obstruction-aware mode, or groups
+whose regions do not straddle it) and judge the result on the unrepaired
+tree.
