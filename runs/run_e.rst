@@ -115,12 +115,14 @@ the clusters to the third tree level (43.8 fF on ``clkbuf_3_3_0`` of group 0,
 eleven leaf buffers). That buffer stands at (40.2, 194.8) um, in the pin
 channel between the first two columns of store macros, and its ten leaf
 buffers stand at x = 84 to 109 um, y = 127 to 175 um, east of the macro
-field: the tree's branch point for group 0 fell inside the SRAM field, and
-the nearest free site is 65 to 100 um from the leaves it feeds. The groups
+field: the tree's branch point for group 0 fell inside the SRAM field, 65 to
+100 um from the leaves it feeds. The groups
 are cut at weighted medians of the flops' locations, and group 0 holds
 flops both in the macro channels and east of the macros, so its tree
 branches over the macros; group 1, the other group with a wide spread, was
-not examined. The next run should keep the branch points
-off the macro field (the tree builder's obstruction-aware mode, or groups
-whose regions do not straddle it) and judge the result on the unrepaired
-tree.
+not examined. The tree builder's ``-obstruction_aware`` flag is obsolete in
+this OpenROAD (CTS-0128, seen in a trial), so it offers no switch, and the
+buffer stands on a legal site in the channel. The next run should keep the branch
+points off the macro field by giving the groups regions that do not
+straddle it, or hang the channel flops on a tree of their own, and judge
+the result on the unrepaired tree.
