@@ -126,3 +126,31 @@ buffer stands on a legal site in the channel. The next run should keep the branc
 points off the macro field by giving the groups regions that do not
 straddle it, or hang the channel flops on a tree of their own, and judge
 the result on the unrepaired tree.
+
+Global and detailed routing
+---------------------------
+
+Global routing left no overflow after 14 extra iterations (25 minutes with
+pin access), with M2 at 48.0% and M3 at 51.7% of their resources, 1.28 m of
+wire and 87,508 nets.
+
+Detailed routing did not converge within the session. Its first pass took
+60 minutes on 8 threads and 31.5 GB and left 35,337 violations, most on M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    327      0    367      0     91      0     50      0
+   EOL                  0   1899      0    464      0    189      0     24      0      4      0      1
+   Metal Spacing       67    874      0   1955      0    478      0    224      0     27      0      1
+   Recheck             20   4716      0   3097      0   1174      0    500      0    137      0     29
+   Short                0   3523    161    984     15    436     51    378     14    198      9     32
+   eolKeepOut           0  10188      0   1588      0    865      0    155      0     22      0      3
+
+The second pass reached 20% in 19 minutes, which puts the whole route at
+several hours. DRT_TREND No GDS, hand-off views or whole sign-off run came
+from run E. The cause of the M2 load is not yet known. The repair added
+6,091 HB4xp67 delay cells (of 94,022 instances), which the platform bars by default
+(its ``*xp*`` pattern) and which this run allowed for the first time; the
+next run should map the first pass's violations against the hold cells'
+locations before it keeps them.

@@ -1915,6 +1915,52 @@ module rampion_ctx_tb;
         fail("doorbell stayed filtered after 16 other checks");
     end
 
+    // Filter each of the last 16 checks
+    begin
+      bit [23:0] holders[$];
+      bit [23:0] checked[$];
+      bit [23:0] newcomer;
+
+      // Hold every fill, so each check is dropped and its context stays uncached
+      dma_hold_new = 1'b1;
+      for (int i = 0; i < FILLS; i++) begin
+        holders.push_back(qpn_of(16'h3700 + i, fresh_set()));
+        lookup(holders[i]);
+        wait_request(holders[i]);
+      end
+      dma_hold_new = 1'b0;
+
+      // Check 16 QPNs with no free fill
+      for (int i = 0; i < 16; i++) begin
+        checked.push_back(qpn_of(16'h3710 + i, fresh_set()));
+        doorbell(checked[i]);
+      end
+      settle();
+      foreach (checked[i])
+        if (fill_requests_of(checked[i]) != 0)
+          fail($sformatf("doorbell %0d started a fill while every fill was open", i));
+      release_holders(holders);
+
+      // Ring all 16 again, which must be dropped as repeats
+      foreach (checked[i])
+        doorbell(checked[i]);
+      settle();
+      foreach (checked[i])
+        if (fill_requests_of(checked[i]) != 0)
+          fail($sformatf("repeat of check %0d of the last 16 passed the filter", i));
+      note("repeats of the last 16 checks filtered");
+
+      // Push the oldest out with one more check
+      newcomer = qpn_of(16'h3720, fresh_set());
+      doorbell(newcomer);
+      settle();
+      doorbell(checked[0]);
+      settle();
+      if (fill_requests_of(newcomer) != 1 || fill_requests_of(checked[0]) != 1)
+        fail($sformatf("after one more check, %0d fills for the new QPN and %0d for the oldest, expected 1 each",
+                       fill_requests_of(newcomer), fill_requests_of(checked[0])));
+    end
+
     // Discard doorbells without PREFETCH_EN
     reg_write(8'h01, 32'h0);
     qpn = qpn_of(16'h3300, fresh_set());

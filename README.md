@@ -44,7 +44,7 @@ lists each with its figure and cause.
 | Spill port rate | 256 bits/cycle | 256 | bench `test=workload` | met |
 | Fill port rate | 256 bits/cycle | 256 | bench `test=workload` | met |
 | Hit latency | 8 cycles at most | 6 | bench `test=workload` | met |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `make function` at 0b2d11d | met |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only lock,design,bench,coverage,mutants` on the bench of this commit | met |
 | Coverage | 90% lines and branches | 99.6% lines, 99.7% branches | `make function` at 0b2d11d | met |
 | Setup at SS, placed, ideal clocks | -0.06 ns or better | +5.99 ps | run C and run E placement | met |
 | Setup after the tree, both modes | 0 ns | -43 ps, 5 endpoints (`scan_out[15]`) | run E tree repair, placement parasitics | open |
@@ -65,16 +65,18 @@ lists each with its figure and cause.
 
 ### Known gaps in the bench
 
-The mutant run of `make function` at 0b2d11d left six survivors, each a case
-that no bench run tells apart yet (a better test is owed for each):
+The mutant run on the bench of this commit left four survivors:
 
-- `ctx_miss_queue.sv:90`, the waiter match with `s2_qpn == s1_qpn` stuck at 0;
-- `ctx_prefetch.sv:128`, the doorbell filter: a constant bit of the filter
-  index inverted, and `check_pass && filter_ptr == i` stuck at 1;
-- `ctx_allocator.sv:86`, one tap of the victim LFSR;
-- `ctx_clock_mux.sv:19`, the clock-mux select (no bench run raises
-  `test_mode`);
-- `ctx_lookup_pipe.sv:332`, `older_waiter` stuck at 0 in the freeze logic.
+- `ctx_miss_queue.sv:90`, the waiter match with `s2_qpn == s1_qpn` stuck at
+  0, and `ctx_lookup_pipe.sv:332`, `older_waiter` stuck at 0 in the freeze
+  logic. By reasoning, neither can change what the ports see (a second
+  lookup to the same QPN reaches the same wait on its own, and a hit cannot
+  meet an older waiter of its QPN), and a temporary monitor over the twelve
+  bench runs saw no difference; this is not a proof.
+- `ctx_allocator.sv:86`, one tap of the victim LFSR. The specification does
+  not fix the victim order at the ports, so no bench check applies.
+- `ctx_clock_mux.sv:19`, the clock-mux select. No bench run raises
+  `test_mode`, since shift mode has no result at the RTL's ports.
 
 Counter saturation and BIST fault reporting are tested only in the unit
 tests, and the bench's `$isunknown` checks cannot fire under two-state
