@@ -971,8 +971,9 @@ must take under 40 seconds together. You run them with ``make bench``.
      - Five QPNs of one set with fills held 1,000 cycles, a full response queue
        with ``rsp_ready`` low
    * - ``test=prefetch``
-     - Doorbell fills, the repeat filter, a doorbell for a QPN with an open
-       fill, prefetch against a lookup, a full queue while updates hold copy B,
+     - Doorbell fills, the repeat filter at each of its 16 entries and its
+       oldest entry pushed out, a doorbell for a QPN with an open fill,
+       prefetch against a lookup, a full queue while updates hold copy B,
        doorbells discarded by ``FLUSH`` and by ``PREFETCH_EN``
    * - ``test=core_reset``
      - Core reset in mid-traffic, an access on every port in the first cycle

@@ -18,6 +18,7 @@ E      de98c8f     placement       +5.99     0          n/a      n/a       n/a  
 E      de98c8f     tree, repair 1  -16       n/a        -69 ps   n/a       n/a    stopped
 E      de98c8f     tree, repair 3  -42.8     -0.054     -68 ps   n/a       n/a    +2.5% (repair)
 E      de98c8f     global route    n/a       n/a        n/a      0         n/a    n/a
+E      de98c8f     detailed route  n/a       n/a        n/a      0         35,337 not finished
 =====  ==========  ==============  ========  =========  =======  ========  =====  ============
 
 After the clock tree, slack is with propagated clocks and placement

@@ -17,8 +17,9 @@ region, and the logic around them.
 ## Status
 
 Every figure below is from the RTL of commit de98c8f, which is frozen (see
-below). Bench, coverage and mutant figures come from `make function` at
-commit 0b2d11d; placement figures from run C and run E, which placed
+below). Bench, coverage and mutant figures come from
+`signoff run --only lock,design,bench,coverage,mutants` on the bench of
+commit 3c6acdb (all five passed); placement figures from run C and run E, which placed
 identically; clock-tree figures from run E (commit 951bc44 for the flow), as
 recorded in `runs/`. The SRAMs have only the kit's typical Liberty view,
 which every corner reads, so timing figures on paths through the macros are
@@ -27,9 +28,11 @@ estimates.
 The design is **not signed off**. The RTL passes its testbench, coverage and
 mutant checks and is frozen. Run E, the first `make signoff` from a clean
 clone, built the scan chains and the clock trees, repaired timing after the
-tree, and routed globally with no overflow. Detailed routing was still running when this was written, so the GDS, the
-hand-off views, the whole sign-off run and the project's scripts on the final
-netlist have no figures here yet.
+tree, and routed globally with no overflow. Detailed routing did not finish in the session: its first pass left 35,337
+violations, mostly on M2, and the second pass was on course for several
+hours (see `runs/run_e.rst`). So the GDS, the hand-off views, the whole
+sign-off run and the project's scripts on the final netlist have no figures
+here yet.
 
 Open: hold at FF after the tree (-68 ps, scan steps in groups 0 and 1 onto
 late leaves), setup on `scan_out[15]` (-43 ps against its functional budget),
@@ -44,15 +47,16 @@ lists each with its figure and cause.
 | Spill port rate | 256 bits/cycle | 256 | bench `test=workload` | met |
 | Fill port rate | 256 bits/cycle | 256 | bench `test=workload` | met |
 | Hit latency | 8 cycles at most | 6 | bench `test=workload` | met |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only lock,design,bench,coverage,mutants` on the bench of this commit | met |
-| Coverage | 90% lines and branches | 99.6% lines, 99.7% branches | `make function` at 0b2d11d | met |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | the same run | met |
+| Coverage | 90% lines and branches | 99.6% lines, 99.7% branches | the same run | met |
 | Setup at SS, placed, ideal clocks | -0.06 ns or better | +5.99 ps | run C and run E placement | met |
 | Setup after the tree, both modes | 0 ns | -43 ps, 5 endpoints (`scan_out[15]`) | run E tree repair, placement parasitics | open |
 | Hold at FF after the tree, both modes | 0 ns | -68 ps (groups 0 and 1; groups 2, 3 and ring met) | run E tree repair, placement parasitics | open |
 | Skew within a scan group, unrepaired tree, SS | none set | 138, 205, 79, 79 ps; ring 20 ps | `scripts/report/clocks.tcl`, run E | see runs/run_e.rst |
 | Port registers from their mean arrival | 5% of the period | up to 119 ps (`core_clk`) | `scripts/report/clocks.tcl`, run E unrepaired tree | open |
 | Global-route overflow | none | 0 on every layer, M3 at 51.7% | run E global route | met |
-| Setup and hold, routed, both modes | 0 ns | not yet measured | run E detailed route | open |
+| Detailed-route violations | none | 35,337 after the first pass, route not finished | run E detailed route | open |
+| Setup and hold, routed, both modes | 0 ns | not measured (no routed database) | | open |
 | Static IR drop per rail, both cases | 3% | 3.19% VSS functional, 2.10% shift | `make ir` on run B placement, before the east bump column was fed | open |
 | No unknown control output after reset | none | none (554 cycles) | `make xprop` on the RTL and on run C's synthesized netlist | met |
 | Scan shift through every chain | all 16 | 16 of 970 to 971, no mismatch | `make scan-sim` on run B's placed netlist | met before routing |
@@ -65,7 +69,7 @@ lists each with its figure and cause.
 
 ### Known gaps in the bench
 
-The mutant run on the bench of this commit left four survivors:
+That mutant run left four survivors:
 
 - `ctx_miss_queue.sv:90`, the waiter match with `s2_qpn == s1_qpn` stuck at
   0, and `ctx_lookup_pipe.sv:332`, `older_waiter` stuck at 0 in the freeze
@@ -149,7 +153,7 @@ package `rumur`.
 `build/` may be a link to a scratch disk. Every stage reruns when the content of
 its inputs changes. `make ci` took 35 to 38 minutes on 8 threads from a clean checkout.
 In run E, synthesis took 3 minutes, placement 50, the tree 10, repair after it
-20, global route 25 and detailed route more than 50 minutes, all on 8 threads.
+20, global route 25 and the first pass of detailed route 60, all on 8 threads.
 
 ## Layout
 
