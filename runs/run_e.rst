@@ -122,7 +122,11 @@ flops both in the macro channels and east of the macros, so its tree
 branches over the macros; group 1, the other group with a wide spread, was
 not examined. The tree builder's ``-obstruction_aware`` flag is obsolete in
 this OpenROAD (CTS-0128, seen in a trial), so it offers no switch, and the
-buffer stands on a legal site in the channel. The next run should keep the branch
+buffer stands on a legal site in the channel. A second tree-only trial moved
+each core clock mux to the median of its flops before the tree (group 0's
+flops span x = 1 to 110 um, median (43.0, 218.4) um): every skew and
+insertion figure came out the same to 0.1 ps, so the builder's topology does
+not follow the root's place. The next run should keep the branch
 points off the macro field by giving the groups regions that do not
 straddle it, or hang the channel flops on a tree of their own, and judge
 the result on the unrepaired tree.
