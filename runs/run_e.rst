@@ -151,9 +151,10 @@ Detailed routing did not converge within the session. Its first pass took
    Short                0   3523    161    984     15    436     51    378     14    198      9     32
    eolKeepOut           0  10188      0   1588      0    865      0    155      0     22      0      3
 
-The second pass reached 20% in 19 minutes, which puts the whole route at
-several hours. DRT_TREND No GDS, hand-off views or whole sign-off run came
-from run E. The cause of the M2 load is not yet known. The repair added
+The second pass was at 50% after 42 minutes, with 26,843 violations left at
+its 30% mark, which puts the whole route at several hours. The run ended
+with the session. No GDS, hand-off views or whole sign-off run came from
+run E. The cause of the M2 load is not yet known. The repair added
 6,091 HB4xp67 delay cells (of 94,022 instances), which the platform bars by default
 (its ``*xp*`` pattern) and which this run allowed for the first time; the
 next run should map the first pass's violations against the hold cells'
