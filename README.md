@@ -19,8 +19,8 @@ region, and the logic around them.
 Every figure below is from the RTL of commit de98c8f, which is frozen (see
 below). Bench, coverage and mutant figures come from
 `signoff run --only lock,design,bench,coverage,mutants` on the bench of
-commit 3c6acdb (all five passed); placement figures from run C and run E, which placed
-identically; clock-tree figures from run E (commit 951bc44 for the flow), as
+commit 3c6acdb (all five passed); placement figures from run C and run E,
+which placed identically; clock-tree figures from run E (commit 951bc44 for the flow), as
 recorded in `runs/`. The SRAMs have only the kit's typical Liberty view,
 which every corner reads, so timing figures on paths through the macros are
 estimates.
@@ -28,9 +28,9 @@ estimates.
 The design is **not signed off**. The RTL passes its testbench, coverage and
 mutant checks and is frozen. Run E, the first `make signoff` from a clean
 clone, built the scan chains and the clock trees, repaired timing after the
-tree, and routed globally with no overflow. Detailed routing did not finish in the session: its first pass left 35,337
-violations, mostly on M2, and the second pass was on course for several
-hours (see `runs/run_e.rst`). So the GDS, the hand-off views, the whole
+tree, and routed globally with no overflow. Detailed routing did not finish
+in the session. Its first pass left 35,337 violations, mostly on M2, and the
+second pass was on course for several hours (see `runs/run_e.rst`). So the GDS, the hand-off views, the whole
 sign-off run and the project's scripts on the final netlist have no figures
 here yet.
 
@@ -53,7 +53,7 @@ lists each with its figure and cause.
 | Setup after the tree, both modes | 0 ns | -43 ps, 5 endpoints (`scan_out[15]`) | run E tree repair, placement parasitics | open |
 | Hold at FF after the tree, both modes | 0 ns | -68 ps (groups 0 and 1; groups 2, 3 and ring met) | run E tree repair, placement parasitics | open |
 | Skew within a scan group, unrepaired tree, SS | none set | 138, 205, 79, 79 ps; ring 20 ps | `scripts/report/clocks.tcl`, run E | see runs/run_e.rst |
-| Port registers from their mean arrival | 5% of the period | up to 119 ps (`core_clk`) | `scripts/report/clocks.tcl`, run E unrepaired tree | open |
+| Port registers from their mean arrival | 5% of the period or 30 ps (sign-off's clocks check) | up to 119 ps (`core_clk`) | `scripts/report/clocks.tcl`, run E unrepaired tree | open |
 | Global-route overflow | none | 0 on every layer, M3 at 51.7% | run E global route | met |
 | Detailed-route violations | none | 35,337 after the first pass, route not finished | run E detailed route | open |
 | Setup and hold, routed, both modes | 0 ns | not measured (no routed database) | | open |
