@@ -64,7 +64,7 @@ $(FLOW_STAMPS)/globalroute.hash: $(FLOW_STAMPS)/ctsrepair.hash FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/globalroute.hash FORCE
-	@cp $< $@.new
+	@{ cat $<; $(call flow_section,Detailed routing); } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/route.hash FORCE
