@@ -66,7 +66,6 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_REPO)/flow/layer_rc.tcl
 export SKIP_REPORT_METRICS = 1
-
 ## Detailed routing
 # Run E's first iteration took 60 minutes on 8 threads and left 35,337 violations, and its second was on course for
 # over 80 minutes, since markers lay in nearly every worker's box. This pass stops after the first iteration, so that the
