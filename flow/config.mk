@@ -74,3 +74,7 @@ export SKIP_REPORT_METRICS = 1
 # check_antennas still reports, and the sign-off DRC judges the layout.
 export DETAILED_ROUTE_ARGS = -droute_end_iter 1 -verbose 1 -drc_report_iter_step 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+## Final
+# The fakeram macros ship no GDS, so the stream keeps them as empty cells (black boxes in the sign-off decks).
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -68,7 +68,7 @@ $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/globalroute.hash FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/route.hash FORCE
-	@{ cat $<; sha256sum flow/layer_rc.tcl; } | sha256sum > $@.new
+	@{ cat $<; $(call flow_section,Final); sha256sum flow/layer_rc.tcl; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Synthesize and derive the outline
@@ -120,10 +120,10 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/globalroute.
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DONT_USE_CELLS="$(FLOW_DONT_USE_LATE)"
 	touch $@
 
-# Write the final database and GDS
+# Write the final database, netlist, parasitics and GDS
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
 	@echo "flow: final"
-	$(ORFS) do-finish DONT_USE_CELLS="$(FLOW_DONT_USE_LATE)"
+	$(ORFS) do-finish do-gds DONT_USE_CELLS="$(FLOW_DONT_USE_LATE)"
 	touch $@
 
 # Check the placed floorplan
