@@ -26,13 +26,19 @@ def read_netlist(path):
 
     drivers = {}
     cells = {}
+    inputs = set()
     for statement in body.split(";"):
         statement = statement.strip()
-        if not statement or statement.split()[0] in ("input", "output", "wire", "inout", "reg"):
+        if not statement:
+            continue
+        if statement.split()[0] == "input":
+            inputs.update(port_bits(statement))
+            continue
+        if statement.split()[0] in ("output", "wire", "inout", "reg"):
             continue
         if statement.startswith("assign"):
             left, right = statement[len("assign"):].split("=", 1)
-            drivers[net_name(left)] = ("assign", None, net_name(right))
+            drivers.setdefault(net_name(left), []).append(("assign", None, net_name(right)))
             continue
         match = STATEMENT.match(statement)
         if not match:
@@ -42,8 +48,39 @@ def read_netlist(path):
         cells[instance] = (master, pins)
         for pin, net in pins.items():
             if pin in OUTPUT_PINS:
-                drivers[net] = ("cell", instance, pin)
-    return drivers, cells
+                drivers.setdefault(net, []).append(("cell", instance, pin))
+    return drivers, cells, inputs
+
+
+def port_bits(statement):
+    match = re.match(r"input\s+(?:\[(\d+):(\d+)\]\s*)?(.+)$", statement, re.S)
+    names = [name.strip() for name in match.group(3).split(",")]
+    if match.group(1) is None:
+        return set(names)
+    low, high = sorted((int(match.group(1)), int(match.group(2))))
+    return {f"{name}[{bit}]" for name in names for bit in range(low, high + 1)}
+
+
+def describe(driver):
+    kind, instance, pin = driver
+    return f"assign from {pin}" if kind == "assign" else f"{instance} pin {pin}"
+
+
+# Check the scan ports for shorts
+# A net written under the name of a port bit joins that port in Verilog, so an input port ends up driven by a cell,
+# or an output port by two drivers, although the database keeps the nets apart.
+def check_ports(drivers, inputs):
+    errors = []
+    for chain in range(16):
+        port = f"scan_in[{chain}]"
+        if port in inputs and port in drivers:
+            errors.append(f"input port {port} is driven inside the netlist by "
+                          + ", ".join(describe(driver) for driver in drivers[port]))
+        port = f"scan_out[{chain}]"
+        if len(drivers.get(port, [])) > 1:
+            errors.append(f"output port {port} has {len(drivers[port])} drivers: "
+                          + ", ".join(describe(driver) for driver in drivers[port]))
+    return errors
 
 
 def trace(chain, drivers, cells):
@@ -61,7 +98,9 @@ def trace(chain, drivers, cells):
         seen.add(net)
         if net not in drivers:
             raise ValueError(f"chain {chain} has an undriven net {net}")
-        kind, instance, pin = drivers[net]
+        if len(drivers[net]) > 1:
+            raise ValueError(f"chain {chain} reaches net {net} with {len(drivers[net])} drivers")
+        kind, instance, pin = drivers[net][0]
         if kind == "assign":
             net = pin
             continue
@@ -83,8 +122,11 @@ def trace(chain, drivers, cells):
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: chains.py NETLIST")
-    drivers, cells = read_netlist(sys.argv[1])
+    drivers, cells, inputs = read_netlist(sys.argv[1])
     failed = False
+    for error in check_ports(drivers, inputs):
+        print(f"chains: error: {error}")
+        failed = True
     for chain in range(16):
         try:
             flops, invert = trace(chain, drivers, cells)
