@@ -96,12 +96,18 @@ module bist_tb;
   endtask
 
   // Collect response frames from the ring
+  // Until the synchronized reset reaches the ring node, its registers hold their random power-up values and can offer
+  // bytes. Bytes offered while ring_rst_n is low are counted and dropped, so that they do not shift the framing.
   logic [47:0] frame_in = '0;
   int frame_bytes = 0;
   int frames_received = 0;
+  int reset_bytes = 0;
 
   always @(posedge ring_clk) begin
-    if (ring_out_valid === 1'b1) begin
+    if (ring_rst_n !== 1'b1) begin
+      frame_bytes <= 0;
+      if (ring_out_valid === 1'b1) reset_bytes <= reset_bytes + 1;
+    end else if (ring_out_valid === 1'b1) begin
       frame_in <= {ring_out_data, frame_in[47:8]};
       frame_bytes <= frame_bytes + 1;
       if (frame_bytes == 5) begin
@@ -168,6 +174,7 @@ module bist_tb;
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     repeat (4) @(negedge ring_clk);
+    $display("bist: reset released, %0d ring bytes dropped during reset", reset_bytes);
 
     // Check the ring with the ID register
     access(1'b0, 8'h00, 32'd0, value);
