@@ -32,14 +32,52 @@ foreach line [split $text "\n"] {
 close $stripped
 read_sdc $out/${top}_views.sdc
 
+# Name each port's net after its port
+# flow/cts_pre.tcl moves each scan port onto a new net and leaves the port's name on the net inside, which write_verilog
+# then prints as the port bit, shorting the port buffer. The nets are renamed in this session only.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getName] eq [$bterm getName]} continue
+    set namesake [$block findNet [$bterm getName]]
+    if {$namesake ne "NULL"} {
+        set inner "[string map {[ _ ] {}} [$bterm getName]]_inner"
+        if {[$block findNet $inner] ne "NULL"} {
+            utl::error FLW 71 "views: cannot rename net [$namesake getName], since $inner exists"
+        }
+        $namesake rename $inner
+    }
+    $net rename [$bterm getName]
+}
+
+# List the cells without function
+# Fill, tap and decap cells have no signal pin and no Liberty view, so the netlist leaves them out.
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        set signal 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} { set signal 1 }
+        }
+        if {!$signal} { lappend physical [$master getName] }
+    }
+}
+
 # Extract and write the views
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file delete -force $out/${top}_$corner.spef
 write_spef $out/${top}_$corner.spef
+
+# Stop on a layout without wires
+# write_spef only notes that nothing was extracted, and writes no file.
+if {![file exists $out/${top}_$corner.spef]} {
+    utl::error FLW 72 "views: no parasitics extracted from $::env(VIEWS_ODB)"
+}
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$top.lef
-    write_verilog $out/$top.v
+    write_verilog -remove_cells $physical $out/$top.v
 }
 puts "views: $corner views written to $out"
 exit
