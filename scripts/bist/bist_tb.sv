@@ -148,7 +148,8 @@ module bist_tb;
     int polls;
     polls = 0;
     access(1'b0, 8'h02, 32'd0, status);
-    while (status[bit_index] !== 1'b1 && polls < limit) begin
+    // Stop polling on an unknown bit, which a netlist with an undriven net gives on every read
+    while (status[bit_index] === 1'b0 && polls < limit) begin
       polls = polls + 1;
       access(1'b0, 8'h02, 32'd0, status);
     end
