@@ -68,7 +68,7 @@ $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/globalroute.hash FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/route.hash FORCE
-	@{ cat $<; $(call flow_section,Final); sha256sum flow/layer_rc.tcl; } | sha256sum > $@.new
+	@{ cat $<; $(call flow_section,Final); sha256sum flow/layer_rc.tcl flow/port_nets.tcl; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Synthesize and derive the outline

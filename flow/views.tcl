@@ -33,22 +33,7 @@ close $stripped
 read_sdc $out/${top}_views.sdc
 
 # Name each port's net after its port
-# flow/cts_pre.tcl moves each scan port onto a new net and leaves the port's name on the net inside, which write_verilog
-# then prints as the port bit, shorting the port buffer. The nets are renamed in this session only.
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getName] eq [$bterm getName]} continue
-    set namesake [$block findNet [$bterm getName]]
-    if {$namesake ne "NULL"} {
-        set inner "[string map {[ _ ] {}} [$bterm getName]]_inner"
-        if {[$block findNet $inner] ne "NULL"} {
-            utl::error FLW 71 "views: cannot rename net [$namesake getName], since $inner exists"
-        }
-        $namesake rename $inner
-    }
-    $net rename [$bterm getName]
-}
+source [file join [file dirname [info script]] port_nets.tcl]
 
 # List the cells without function
 # Fill, tap and decap cells have no signal pin and no Liberty view, so the netlist leaves them out.
