@@ -13,9 +13,11 @@ mkdir -p "$build"
 sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' "$netlist" > "$build/netlist.v"
 
 # Build the bench around the netlist
+# The C++ is compiled without optimization, which builds a netlist of 90,000 cells about three times faster; the run
+# itself is short.
 echo "ir: building the workload run on $netlist"
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("'"$root"'/design.json"))["bench"]["files"]))')
-(cd "$root" && verilator --binary --timing --trace -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+(cd "$root" && verilator --binary --timing --trace -j 8 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --timescale 1ns/1ps --top-module workload_dump -Mdir "$build/obj" "$root/scripts/ir/workload_dump.sv" $bench \
   "$build/netlist.v" "$root/scripts/scan/sequential_cells.v" "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
   "$cells/asap7sc7p5t_OA_RVT_TT_201020.v" "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
