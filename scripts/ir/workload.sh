@@ -13,7 +13,7 @@ mkdir -p "$build"
 sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' "$netlist" > "$build/netlist.v"
 
 # Build the bench around the netlist
-# The C++ is compiled without optimization, which builds a netlist of 90,000 cells about three times faster; the run
+# The C++ is compiled without optimization, which builds a netlist of 90,000 cells two to three times faster in a trial; the run
 # itself is short.
 echo "ir: building the workload run on $netlist"
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("'"$root"'/design.json"))["bench"]["files"]))')
