@@ -13,8 +13,8 @@ mkdir -p "$build"
 sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' "$netlist" > "$build/netlist.v"
 
 # Build the bench around the netlist
-# The C++ is compiled without optimization, which builds a netlist of 90,000 cells two to three times faster in a trial; the run
-# itself is short.
+# The C++ is compiled without optimization. On a netlist of 90,000 cells the build and run then took 4 minutes, where the
+# optimized build had compiled 9 of its 99 objects after 6.
 echo "ir: building the workload run on $netlist"
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("'"$root"'/design.json"))["bench"]["files"]))')
 (cd "$root" && verilator --binary --timing --trace -j 8 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
