@@ -68,8 +68,8 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_REPO)/flow/layer_rc.tcl
 export SKIP_REPORT_METRICS = 1
 ## Detailed routing
 # Run E's first iteration took 60 minutes on 8 threads and left 35,337 violations, and its second was on course for
-# over 80 minutes, since markers lay in nearly every worker's box. This pass stops after the first iteration, so that the
-# whole sign-off runs on a routed layout; the violations that it leaves are listed as misses.
+# over 80 minutes, since markers lay in nearly every worker's box. Routing stops after iterations 0 and 1 (the last
+# iteration is numbered), so that the whole sign-off runs on a routed layout; the violations left are listed as misses.
 # No antenna diode exists in the platform, so the repair loop after routing (a further routing pass each round) is skipped;
 # check_antennas still reports, and the sign-off DRC judges the layout.
 export DETAILED_ROUTE_ARGS = -droute_end_iter 1 -verbose 1 -drc_report_iter_step 1
