@@ -336,7 +336,10 @@ module rampion_ctx_tb;
         fail("response dropped or changed while rsp_ready was low");
     end
     // Count latency to the edge after which rsp_valid rose
-    if (rsp_valid === 1'b1 && !rsp_pending_seen) begin
+    // A response seen in a reset window is not one: at power-up the netlist shows whatever its flops start with.
+    if (core_quiet_window())
+      rsp_pending_seen = 1'b0;
+    else if (rsp_valid === 1'b1 && !rsp_pending_seen) begin
       rsp_pending_seen = 1'b1;
       rsp_first_seen = cycle - 1;
     end
