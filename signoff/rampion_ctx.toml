@@ -41,3 +41,37 @@ output_ns = [0.0, 0.59]
 what = "constant_output"
 names = ["host_rq_desc", "host_wr_desc"]
 reason = "reserved descriptor fields (and the fill number and sizes of a fill request) are zero by definition"
+
+# Input fields that the block ignores
+[[allow]]
+what = "unread_input"
+names = ["dbl_data[24]", "dbl_data[25]", "dbl_data[26]", "dbl_data[27]", "dbl_data[28]", "dbl_data[29]", "dbl_data[30]", "dbl_data[31]"]
+reason = "the doorbell kind is not used, since every doorbell prefetches (Rampion-CTX interface, section Ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["upd_data[25]", "upd_data[26]", "upd_data[27]"]
+reason = "update op bits 27 to 25 are ignored (Rampion-CTX interface, section Update word)"
+
+[[allow]]
+what = "unread_input"
+names = ["host_rd_desc[28]", "host_rd_desc[29]", "host_rd_desc[30]", "host_rd_desc[31]",
+         "host_rd_desc[48]", "host_rd_desc[49]", "host_rd_desc[50]", "host_rd_desc[51]", "host_rd_desc[52]", "host_rd_desc[53]", "host_rd_desc[54]", "host_rd_desc[55]", "host_rd_desc[56]", "host_rd_desc[57]", "host_rd_desc[58]", "host_rd_desc[59]", "host_rd_desc[60]", "host_rd_desc[61]", "host_rd_desc[62]", "host_rd_desc[63]"]
+reason = "descriptor bits 31 to 30 and 63 to 48 are zero; halves (bits 29 to 28) follows from the presence mask, which the unpacker reads (Rampion-CTX interface, section Descriptor)"
+
+# Clock-domain crossings of the register ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.reg_req", "u_regfile.reg_ack", "u_core_reset.sync_stage1"]
+reason = "request and acknowledge of the four-phase ring handshake, and the core reset state into the ring node, each through two flops (specification, section Clocks, resets and modes)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.in_frame", "u_regfile.reg_rdata", "u_regfile.reg_error"]
+reason = "address, write data and response are held stable while the request or acknowledge that qualifies them is high (specification, section Clocks, resets and modes)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets at the pins, each synchronized by two flops into its own domain (specification, section Clocks, resets and modes)"
