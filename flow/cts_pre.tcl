@@ -38,7 +38,8 @@ foreach bterm [$block getBTerms] {
     set index [string map {[ "" ] ""} [string range [$bterm getName] [string first \[ [$bterm getName]] end]]
     set kind [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
     set buffer [odb::dbInst_create $block $port_buffer "scan_${kind}_buffer_$index"]
-    set outer [odb::dbNet_create $block "scan_${kind}_port_$index"]
+    $net rename "scan_${kind}_inner_$index"
+    set outer [odb::dbNet_create $block [$bterm getName]]
     $outer setSigType SIGNAL
     $bterm disconnect
     $bterm connect $outer
@@ -60,3 +61,69 @@ if {$added != 32} {
 detailed_placement
 global_connect
 puts "cts: 32 scan port buffers of [$port_buffer getName] added"
+
+# Split the trees of groups 0 and 1
+# The flops of each lie in two fields, west and east of the store macros, and a single tree branched over the macros
+# to leaves up to 125 ps late. Each field gets a buffer of its own at its centroid, so the tree builder makes a subtree
+# for each; the two fields are found by 2-means on the sink locations.
+set split_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+    if {![string match "g_clock*u_core_mux.u_clock_ao" [$inst getName]]} continue
+    regexp {([0-9])} [$inst getName] -> group
+    if {$group > 1} continue
+    set root [[$inst findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+
+    # Seed the fields at the westmost and eastmost sinks
+    set by_x [lsort -integer -index 1 $sinks]
+    set centers [list [lrange [lindex $by_x 0] 1 2] [lrange [lindex $by_x end] 1 2]]
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set sums {{0 0 0} {0 0 0}}
+        set fields {}
+        foreach sink $sinks {
+            lassign $sink iterm x y
+            set distances {}
+            foreach center $centers {
+                lappend distances [expr {hypot($x - [lindex $center 0], $y - [lindex $center 1])}]
+            }
+            set field [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+            lappend fields $field
+            lassign [lindex $sums $field] sum_x sum_y count
+            lset sums $field [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+        }
+        set centers {}
+        foreach sum $sums {
+            lassign $sum sum_x sum_y count
+            lappend centers [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+    }
+
+    # Hang each field on its own buffer
+    set field_nets {}
+    foreach field {0 1} center $centers {
+        set buffer [odb::dbInst_create $block $split_buffer "clock_field_${group}_$field"]
+        set net [odb::dbNet_create $block "clock_field_${group}_$field"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $root
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}$center
+        $buffer setPlacementStatus PLACED
+        lappend field_nets $net
+        lassign [lindex $sums $field] sum_x sum_y count
+        puts [format "cts: group %d field %d, %d sinks around (%.1f, %.1f) um" $group $field $count \
+            [expr {[lindex $center 0] / double([$block getDbUnitsPerMicron])}] \
+            [expr {[lindex $center 1] / double([$block getDbUnitsPerMicron])}]]
+    }
+    foreach sink $sinks field $fields {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect [lindex $field_nets $field]
+    }
+}
+detailed_placement
+global_connect
