@@ -20,6 +20,11 @@ Check                       Bad input                                        Wha
 ``check_floorplan.tcl``     ``MAX_ROUTING_LAYER`` M8; ``store_c1_h0`` MY     1 miss; 3 misses (pin channel, keep-out)
 ``check_floorplan.tcl``     ``store_c1_h0`` moved onto ``store_c0_h0``, one  10 misses, among them the overlap, the open
                             flop's VDD pin disconnected (run C database)     VDD pin and both grids (PSM-0069)
+``scripts/scan``            Global-route netlist with 30 scan ports          each shorted port named, FAIL
+                            shorted across their buffers
+``scripts/bist``            The same netlist                                 STATUS unknown, polling stopped, FAIL
+``scripts/xprop``           The same netlist                                 response data and opcode unknown, FAIL
+``flow/views.tcl``          The global-route database (no wires)             no parasitics extracted, FLW-0072
 ``make model``              Stage-1 hold of the installing QPN removed       ``every log entry has its fill`` violated
 ``make model``              Partner tag from the stale read                  ``every valid way has a tag`` violated
 ``make model``              Fill request not waiting for the spill           ``fill read overtakes a spill`` violated

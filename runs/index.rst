@@ -19,11 +19,19 @@ E      de98c8f     tree, repair 1  -16       n/a        -69 ps   n/a       n/a  
 E      de98c8f     tree, repair 3  -42.8     -0.054     -68 ps   n/a       n/a    +2.5% (repair)
 E      de98c8f     global route    n/a       n/a        n/a      0         n/a    n/a
 E      de98c8f     detailed route  n/a       n/a        n/a      0         35,337 not finished
+F      de98c8f     detailed route  n/a       n/a        n/a      0         5,075  iteration 1
+F      de98c8f     sign-off        -618      -400       -199 ps  0         5,075  12,611
+Ft     de98c8f     split tree      -12.6     n/a        -43 ps   0         n/a    +2.9% (repair)
 =====  ==========  ==============  ========  =========  =======  ========  =====  ============
 
 After the clock tree, slack is with propagated clocks and placement
-parasitics, and hold is at the fast corner (FF) after repair.
+parasitics, and hold is at the fast corner (FF) after repair. Run F's sign-off
+row is the sign-off command's, with extracted parasitics: WNS is the worst of
+both modes at SS, TNS the functional mode's at SS, and the DRC column the
+router's count. Ft is the split-tree trial beside run F, from run E's
+placement through repair and global route.
 
 Records: `run A <run_a.rst>`_, `run B <run_b.rst>`_, `run C <run_c.rst>`_,
 `run C clock tree <run_c_cts.rst>`_, `run D <run_d.rst>`_, `run E <run_e.rst>`_,
+`run F <run_f.rst>`_,
 `checks seen failing <checks.rst>`_.

@@ -8,68 +8,81 @@ unpacks fills, and carries a 544-bit bus of the packet path through two flop
 stages. It is one flat level, `rampion_ctx`, in ASAP7 at 850 MHz, with full scan
 in 16 chains on four staggered shift clocks.
 
-![Placement of run C](runs/run_c_place.png)
+![Routed layout of run F](runs/final_layout.png)
 
-The picture shows the cell density of run C after placement: the two rows of
-four store macros on the west side, the tag macros at the top of the east
+The picture shows run F's routed layout: the two rows of four store macros on
+the west side under their routing, the tag macros at the top of the east
 region, and the logic around them.
 
 ## Status
 
 Every figure below is from the RTL of commit de98c8f, which is frozen (see
-below). Bench, coverage and mutant figures come from
-`signoff run --only lock,design,bench,coverage,mutants` on the bench of
-commit 3c6acdb (all five passed); placement figures from run C and run E,
-which placed identically; clock-tree figures from run E (commit 951bc44 for the flow), as
-recorded in `runs/`. The SRAMs have only the kit's typical Liberty view,
-which every corner reads, so timing figures on paths through the macros are
-estimates.
+below). Layout figures come from run F, the first `make signoff` that reached
+a routed GDS: a clean clone that kept run E's stages up to global routing by
+content hash, with detailed routing at commit e561421 and the final stage, the
+views, the sign-off run and the project's scripts at commit 9dafb0a
+(`runs/run_f.rst`). Bench, coverage and mutant figures are from that sign-off
+run; `make function` on commit 2046719, with the mended bench, passed again
+with the same coverage and the same four surviving mutants. The SRAMs have only the kit's typical Liberty view, which every corner
+reads, so timing and power figures that involve the macros are estimates.
 
-The design is **not signed off**. The RTL passes its testbench, coverage and
-mutant checks and is frozen. Run E, the first `make signoff` from a clean
-clone, built the scan chains and the clock trees, repaired timing after the
-tree, and routed globally with no overflow. Detailed routing did not finish
-in the session. Its first pass left 35,337 violations, mostly on M2, and the
-second pass was on course for several hours (see `runs/run_e.rst`). So the GDS, the hand-off views, the whole
-sign-off run and the project's scripts on the final netlist have no figures
-here yet.
+The design is **not signed off**. Run F's verdict was SIGNOFF FAIL. Three of
+its failures came from the project's files and were mended after the run
+(gate-level bench, unread inputs, crossings), and `signoff run --only` on run
+F's final database passed them. What stays open:
 
-Open: hold at FF after the tree (-68 ps, scan steps in groups 0 and 1 onto
-late leaves), setup on `scan_out[15]` (-43 ps against its functional budget),
-the spread of the port registers around their mean clock arrival (up to
-119 ps), and the cell count against the planned 50,000. `signoff/pending`
-lists each with its figure and cause.
+- Detailed routing stopped after two iterations with 5,075 violations, so the
+  routing, DRC and LVS checks fail.
+- Timing: setup -618 ps at SS and hold -199 ps at FF, mostly from the clock
+  trees of groups 0 and 1, which branch over the store macros.
+- Port registers of `core_clk` up to 131 ps from their mean clock arrival, and
+  107 clock pins over 60 ps of slew.
+- 1,100 pins over the slew limit, since no repair ran after global routing.
+- The cell count against the planned 50,000.
+
+`signoff/pending` lists each with its figure and cause. `flow/cts_pre.tcl`
+now splits the trees of groups 0 and 1 into their west and east fields, which
+a trial on run E's placement judged at the repair stage and at global routing
+(setup -43 to -13 ps, hold -68 to -43 ps, no overflow). That change has not
+been through detailed routing.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Lookup rate on hits | 100% | 100% | bench `test=workload` | met |
-| Update rate beside the lookups | 100% | 100% | bench `test=workload` | met |
-| Spill port rate | 256 bits/cycle | 256 | bench `test=workload` | met |
-| Fill port rate | 256 bits/cycle | 256 | bench `test=workload` | met |
-| Hit latency | 8 cycles at most | 6 | bench `test=workload` | met |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | the same run | met |
-| Coverage | 90% lines and branches | 99.6% lines, 99.7% branches | the same run | met |
+| Lookup rate on hits | 100% | 100% | bench `test=workload`, run F sign-off | met |
+| Update rate beside the lookups | 100% | 100% | the same | met |
+| Spill port rate | 256 bits/cycle | 256 | the same | met |
+| Fill port rate | 256 bits/cycle | 256 | the same | met |
+| Hit latency | 8 cycles at most | 6 | the same | met |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (four survivors, below) | run F sign-off (bench of 9dafb0a) | met |
+| Coverage | 90% lines and branches | 99.6% lines, 99.7% branches | run F sign-off (bench of 9dafb0a) | met |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | `signoff --only gatesim` on run F, bench of 4104870 | met |
 | Setup at SS, placed, ideal clocks | -0.06 ns or better | +5.99 ps | run C and run E placement | met |
-| Setup after the tree, both modes | 0 ns | -43 ps, 5 endpoints (`scan_out[15]`) | run E tree repair, placement parasitics | open |
-| Hold at FF after the tree, both modes | 0 ns | -68 ps (groups 0 and 1; groups 2, 3 and ring met) | run E tree repair, placement parasitics | open |
-| Skew within a scan group, unrepaired tree, SS | none set | 138, 205, 79, 79 ps; ring 20 ps | `scripts/report/clocks.tcl`, run E | see runs/run_e.rst |
-| Port registers from their mean arrival | 5% of the period or 30 ps (sign-off's clocks check) | up to 119 ps (`core_clk`) | `scripts/report/clocks.tcl`, run E unrepaired tree | open |
-| Global-route overflow | none | 0 on every layer, M3 at 51.7% | run E global route | met |
-| Detailed-route violations | none | 35,337 after the first pass, route not finished | run E detailed route | open |
-| Setup and hold, routed, both modes | 0 ns | not measured (no routed database) | | open |
-| Static IR drop per rail, both cases | 3% | 3.19% VSS functional, 2.10% shift | `make ir` on run B placement, before the east bump column was fed | open |
-| No unknown control output after reset | none | none (554 cycles) | `make xprop` on the RTL and on run C's synthesized netlist | met |
-| Scan shift through every chain | all 16 | 16 of 970 to 971, no mismatch | `make scan-sim` on run B's placed netlist | met before routing |
-| Memory BIST on a netlist | no failing macro | `BIST_FAILS` 0 | `make bist-sim` on run B's placed netlist | met before routing |
-| SLVT share | 35% at most | 6.34% (tree, unrepaired) | `scripts/report/cells.tcl` on run E | met before routing |
+| Setup, routed, SS | 0 ns | -555 ps func, -618 ps shift | run F sign-off | open |
+| Hold, routed, FF | 0 ns | -199 ps in both modes | run F sign-off | open |
+| Port registers from their mean arrival | 5% of the period (58.8 ps) | 131 ps (`core_clk`, SS) | run F sign-off, clocks | open |
+| Clock pin slew at TT | 60 ps | 633 ps, 107 pins over | run F sign-off, clocks | open |
+| Skew within a scan group, routed, SS | none set | 278, 257, 45, 67 ps; ring 25 ps | `make reports`, run F | see runs/run_f.rst |
+| Slew and capacitance | Liberty's | 1,100 pins over slew, 1 over capacitance | run F sign-off, electrical | open |
+| Global-route overflow | none | 0 on every layer, M3 at 51.7% | run E global route (kept in run F) | met |
+| Detailed-route violations | none | 5,075 after iteration 1 | run F | open |
+| DRC and LVS | clean | 8 rules; 255 shorts | run F sign-off | open |
+| Crossings and structure | all listed | 5 of 5, 7 of 7 | `signoff --only` on run F, commit 008ea14 | met |
+| Power on the workload | none set | 83.6 mW at TT | run F sign-off | estimate |
+| Static IR drop, sign-off | 3% | VDD 2.16%, VSS 1.74% | run F sign-off | met |
+| Static IR drop per rail, both cases | 3% | 1.69% VDD functional (1.25 times the peak window), 0.38% shift | `make ir`, run F | met |
+| No unknown control output after reset | none | none (554 cycles) | `make xprop` on the RTL and on run F's final netlist | met |
+| Scan shift through every chain | all 16 | 16 of 963 flops, 15,920 bits, no mismatch | `make scan-sim` on run F's final netlist | met |
+| Memory BIST on a netlist | no failing macro | `BIST_FAILS` 0 | `make bist-sim` on run F's final netlist | met |
+| SLVT share | 35% at most | 6.33% | `make reports`, run F | met |
 | Start utilization | 52% | 52.0% | floorplan check on run C | met |
-| Scan chains | 16, balanced | 16 of 963 flops | run C and run E placement | met |
+| Core utilization, routed | none set | 57.8% | `make reports`, run F | |
+| Scan chains | 16, balanced | 16 of 963 flops | run F | met |
 | Region density at placement | 60% at most | 43.1% at most | floorplan check on run C | met |
 | Cells | about 50,000 | 76,568 (flow synthesis) | run C and run E synthesis | over, see the specification |
 
 ### Known gaps in the bench
 
-That mutant run left four survivors:
+The mutant check of run F left the same four survivors as at RTL freeze:
 
 - `ctx_miss_queue.sv:90`, the waiter match with `s2_qpn == s1_qpn` stuck at
   0, and `ctx_lookup_pipe.sv:332`, `older_waiter` stuck at 0 in the freeze
@@ -151,9 +164,11 @@ package `rumur`.
 | `make views` | GDS, LEF, Liberty and SPEF at the slow and fast corners, netlist and the SDC of both modes into `build/views`, from the routed database |
 
 `build/` may be a link to a scratch disk. Every stage reruns when the content of
-its inputs changes. `make ci` took 35 to 38 minutes on 8 threads from a clean checkout.
+its inputs changes. `make ci` took 35 to 55 minutes on 8 threads from a clean checkout.
 In run E, synthesis took 3 minutes, placement 50, the tree 10, repair after it
-20, global route 25 and the first pass of detailed route 60, all on 8 threads.
+20 and global route 25, all on 8 threads. In run F, detailed routing took 2 h
+41 min for two iterations (36 GB at its peak), the final stage and GDS 11
+minutes, and the sign-off run 63 minutes beside the project's scripts.
 
 ## Layout
 
