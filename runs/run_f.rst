@@ -113,8 +113,10 @@ of the electrical check: global routing skipped the flow's repair
 and so no net was buffered again once routed. As after the repair stage, the
 worst hold path is a scan step into ``u_update.s4_slot`` (group 0), now 131 ps
 worse with routed clock wires. One flop, ``u_update.s4_from_buffer[3]``, has
-a clock pin at 633 ps of slew and misses its pulse width by 94 ps; its clock
-net has not yet been examined.
+a clock pin at 633 ps of slew and misses its pulse width by 94 ps. Its clock
+pin hangs straight on that same branch net (``clknet_3_3_0``) beside the ten
+leaf buffers, with no leaf buffer of its own; which step put it there is not
+yet known.
 
 Fixed after the run
 -------------------
