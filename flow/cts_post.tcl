@@ -61,6 +61,42 @@ proc driver_distance {net x y} {
     return 1e12
 }
 
+# Move flops off branch nets
+# The tree builder leaves a few flops on a net that also feeds tree buffers. Run F had one at the far end of a group 0
+# branch, with 633 ps of clock slew. Each goes to the output of the nearest buffer on that net.
+foreach net [$block getNets] {
+    set flops {}
+    set buffers {}
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend flops $iterm
+        } elseif {[string match clkbuf* [$inst getName]]} {
+            lappend buffers $inst
+        }
+    }
+    if {![llength $flops] || ![llength $buffers]} continue
+    foreach iterm $flops {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        set nearest_distance 1e12
+        foreach buffer $buffers {
+            set output [[$buffer findITerm Y] getNet]
+            set distance [driver_distance $output $x $y]
+            if {$distance < $nearest_distance} {
+                set nearest $output
+                set nearest_distance $distance
+            }
+        }
+        $iterm disconnect
+        $iterm connect $nearest
+        puts [format "cts: %s moved from %s to %s, %.1f um from its driver" [[$iterm getInst] getName] [$net getName] \
+            [$nearest getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
+    }
+}
+
 # Hang each SRAM on its own buffer beside the nearest leaf of its group's tree
 # A macro clock pin loads a leaf like thirty flops, so it gets its own buffer fed from the leaf's parent net. The macro then sees about the leaf latency without slowing the flops on that leaf.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]

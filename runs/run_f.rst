@@ -115,8 +115,10 @@ worst hold path is a scan step into ``u_update.s4_slot`` (group 0), now 131 ps
 worse with routed clock wires. One flop, ``u_update.s4_from_buffer[3]``, has
 a clock pin at 633 ps of slew and misses its pulse width by 94 ps. Its clock
 pin hangs straight on that same branch net (``clknet_3_3_0``) beside the ten
-leaf buffers, with no leaf buffer of its own; which step put it there is not
-yet known.
+leaf buffers. The tree builder put it there, as it did two other flops in run
+E's tree (one in the split trial's). ``flow/cts_post.tcl`` now moves each such
+flop onto the leaf of the nearest buffer on its net (20 to 27 um away in run
+E's tree), for the next pass.
 
 Fixed after the run
 -------------------
