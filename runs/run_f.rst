@@ -117,7 +117,7 @@ a clock pin at 633 ps of slew and misses its pulse width by 94 ps. Its clock
 pin hangs straight on that same branch net (``clknet_3_3_0``) beside the ten
 leaf buffers. The tree builder put it there, as it did two other flops in run
 E's tree (one in the split trial's). ``flow/cts_post.tcl`` now moves each such
-flop onto the leaf of the nearest buffer on its net (20 to 27 um away in run
+flop onto the leaf of the nearest buffer on its net (4 to 27 um away in run
 E's tree), for the next pass.
 
 Fixed after the run
