@@ -22,6 +22,7 @@ E      de98c8f     detailed route  n/a       n/a        n/a      0         35,33
 F      de98c8f     detailed route  n/a       n/a        n/a      0         5,075  iteration 1
 F      de98c8f     sign-off        -618      -400       -199 ps  0         5,075  12,611
 Ft     de98c8f     split tree      -12.6     n/a        -43 ps   0         n/a    +2.9% (repair)
+G      de98c8f     tree, repair    +1.2      0          stopped  n/a       n/a    stopped
 =====  ==========  ==============  ========  =========  =======  ========  =====  ============
 
 After the clock tree, slack is with propagated clocks and placement
@@ -33,5 +34,5 @@ placement through repair and global route.
 
 Records: `run A <run_a.rst>`_, `run B <run_b.rst>`_, `run C <run_c.rst>`_,
 `run C clock tree <run_c_cts.rst>`_, `run D <run_d.rst>`_, `run E <run_e.rst>`_,
-`run F <run_f.rst>`_,
+`run F <run_f.rst>`_, `run G <run_g.rst>`_,
 `checks seen failing <checks.rst>`_.

@@ -43,8 +43,11 @@ F's final database passed them. What stays open:
 `signoff/pending` lists each with its figure and cause. `flow/cts_pre.tcl`
 now splits the trees of groups 0 and 1 into their west and east fields, which
 a trial on run E's placement judged at the repair stage and at global routing
-(setup -43 to -13 ps, hold -68 to -43 ps, no overflow). That change has not
-been through detailed routing.
+(setup -43 to -13 ps, hold -68 to -43 ps, no overflow), and
+`flow/cts_post.tcl` moves the flops that the tree builder leaves on branch
+nets. Run G took both through the flow's tree stage: setup repair met with
+placement parasitics, and hold repair was stopped at the end of the session
+(`runs/run_g.rst`). Neither change has been through detailed routing.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
