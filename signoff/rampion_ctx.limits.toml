@@ -100,3 +100,10 @@ min = 256
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: a 179.55 x 250.56 um die (core 177.39 x 248.40 um),
+# from 52% starting utilization and a height 1.4 times the width
+[[goal]]
+figure = "die_area_um2"
+min = 44980
+max = 44995
