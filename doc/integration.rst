@@ -1,125 +1,226 @@
 Rampion-CTX integration notes
 =============================
 
-Rampion-CTX is placed once for each 400G port of the NIC, between the transport
-pipeline on its north edge, the DMA engine and the register ring on its south
-edge, and the packet path, whose 544-bit bus crosses it from west to east. The
-two copies are identical and differ only in their position on the register
-ring. The ports and registers are specified in the Rampion-CTX interface and the
-design in the Rampion-CTX specification. This note lists what you must provide
-and check at chip level.
+Rampion-CTX is placed once for each 400G port of the NIC. The transport pipeline
+faces its north edge, the DMA engine and the register ring its south edge, and
+the 544-bit bus of the packet path crosses it from west to east. The two copies
+are identical and differ only in their position on the register ring. The ports
+and registers are specified in the Rampion-CTX interface.
+
+The block is not signed off. The layout figures in these notes come from run F,
+the first routed layout, whose detailed routing stopped with 5,075 violations and
+whose timing fails in both modes. The record of run F lists what is open.
+
+Outline and pins
+----------------
+
+The die is 179.550 x 250.560 um, with its origin at the lower-left corner, and
+the core lies 1.08 um inside it. Signals use M1 to M7, and the power mesh uses M8
+and M9 over the whole block, so no chip-level wire can cross it. Every signal pin
+lies on the die edge, at least 4 um from each corner. Pins on the north and south
+edges are on M5 and M7, and pins on the west and east edges are on M4 and M6, the
+two layers alternating from pin to pin. A pin is 0.024 um wide on M4 and M5 and
+0.032 um wide on M6 and M7, and four times as long as it is wide.
+
+The table lists the pins of run F's routed database by edge, with neighbouring
+bits of one bus joined into a row. The bits run from the first centre to the
+second, so bit 0 of ``ptb_in_data`` is at the bottom of the west edge. x counts
+from the west edge of the die and y from its south edge. The table is generated
+by ``scripts/report/pins.tcl``::
+
+    REPORT_ODB=build/flow/results/asap7/rampion_ctx/base/6_final.odb \
+    PINS_TABLE=pins.rst openroad -no_init -exit scripts/report/pins.tcl
+
+=======================  =====  ====  ======  ====================
+Port                     Edge   Pins  Layers  Centre (um)
+=======================  =====  ====  ======  ====================
+``rsp_data[0:255]``      North  256   M5, M7  x = 4.19 to 95.38
+``rsp_opcode[0:7]``      North  8     M5, M7  x = 95.72 to 98.26
+``rsp_qpn[0:23]``        North  24    M5, M7  x = 98.60 to 106.83
+``rsp_ready``            North  1     M5      x = 107.20
+``rsp_valid``            North  1     M7      x = 107.54
+``lkp_opcode[0:7]``      North  8     M5, M7  x = 108.06 to 112.85
+``lkp_qpn[0:23]``        North  24    M5, M7  x = 113.48 to 129.10
+``lkp_ready``            North  1     M5      x = 129.76
+``lkp_valid``            North  1     M7      x = 130.45
+``upd_data[0:63]``       North  64    M5, M7  x = 131.15 to 173.84
+``upd_ready``            North  1     M5      x = 174.54
+``upd_valid``            North  1     M7      x = 175.18
+``ring_in_data[0:7]``    South  8     M5, M7  x = 4.09 to 5.58
+``ring_in_ready``        South  1     M5      x = 5.82
+``ring_in_valid``        South  1     M7      x = 6.03
+``ring_out_data[0:7]``   South  8     M5, M7  x = 6.25 to 7.70
+``ring_out_ready``       South  1     M5      x = 7.93
+``ring_out_valid``       South  1     M7      x = 8.14
+``ring_clk``             South  1     M5      x = 8.36
+``ring_rst_n``           South  1     M7      x = 8.59
+``scan_in[0:15]``        South  16    M5, M7  x = 8.80 to 11.98
+``scan_out[0:15]``       South  16    M5, M7  x = 12.20 to 15.38
+``scan_en``              South  1     M5      x = 15.61
+``test_mode``            South  1     M7      x = 15.82
+``shift_clk0``           South  1     M5      x = 16.04
+``shift_clk1``           South  1     M7      x = 16.21
+``shift_clk2``           South  1     M5      x = 16.43
+``shift_clk3``           South  1     M7      x = 16.66
+``core_clk``             South  1     M5      x = 16.86
+``core_rst_n``           South  1     M7      x = 17.10
+``dbl_data[0:31]``       South  32    M5, M7  x = 17.29 to 23.89
+``dbl_ready``            South  1     M5      x = 24.11
+``dbl_valid``            South  1     M7      x = 24.34
+``host_rq_desc[0:63]``   South  64    M5, M7  x = 24.54 to 37.97
+``host_rq_ready``        South  1     M5      x = 38.17
+``host_rq_valid``        South  1     M7      x = 38.35
+``host_wr_data[0:255]``  South  256   M5, M7  x = 38.60 to 92.88
+``host_wr_desc[0:63]``   South  64    M5, M7  x = 93.08 to 106.51
+``host_wr_ready``        South  1     M5      x = 106.72
+``host_wr_valid``        South  1     M7      x = 106.90
+``host_rd_data[0:255]``  South  256   M5, M7  x = 107.10 to 161.42
+``host_rd_desc[0:63]``   South  64    M5, M7  x = 161.63 to 174.99
+``host_rd_ready``        South  1     M5      x = 175.21
+``host_rd_valid``        South  1     M7      x = 175.44
+``ptb_in_data[0:511]``   West   512   M4, M6  y = 4.24 to 232.08
+``ptb_in_ctrl[0:31]``    West   32    M4, M6  y = 232.52 to 246.35
+``ptb_out_data[0:511]``  East   512   M4, M6  y = 4.24 to 232.08
+``ptb_out_ctrl[0:31]``   East   32    M4, M6  y = 232.52 to 246.35
+=======================  =====  ====  ======  ====================
+
+The response pins lie over the store columns in the west 60% of the north edge,
+and the lookup and update pins over the tag macros in the rest. Each pass-through
+bit leaves on the east edge at the height at which it enters on the west edge.
+
+The supply pins are the M9 straps of the power mesh, 18 for each rail in run F.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 60
+   :widths: 22 18 34 26
 
    * - Clock
      - Frequency
      - Source
+     - Ports timed on it
    * - ``core_clk``
      - 850 MHz
      - The NIC core clock, shared with the transport pipeline, the DMA engine
-       and the packet path at the pass-through
+       and the packet path
+     - Every port except the ring ports
    * - ``ring_clk``
      - 100 MHz
-     - The clock of the register ring, asynchronous to ``core_clk``
+     - The register ring clock, asynchronous to ``core_clk``
+     - ``ring_in_*``, ``ring_out_*``
    * - ``shift_clk0`` to ``shift_clk3``
      - 200 MHz
-     - The tester, in shift mode only, with rising edges at 0, 1.25, 2.5 and
-       3.75 ns of the 5 ns period
+     - The tester, in shift mode only, rising at 0, 1.25, 2.5 and 3.75 ns of
+       the 5 ns period with a 50% duty cycle
+     - In shift mode, ``scan_in`` and ``scan_out`` of group g on
+       ``shift_clk`` g and every functional port (see Constraints)
 
-Every port except the ring ports belongs to ``core_clk``, and the pass-through
-does too. The logic on the other side of each port must run on ``core_clk``
-itself, not on a divided or unrelated clock. The block gates its own clocks, so
-you supply free-running clocks. In functional mode the shift clocks are not
-used and can be held low.
+The logic on the far side of each port must run on the same clock as the port,
+``core_clk`` or ``ring_clk`` itself, and not on a divided or unrelated clock. The
+block gates its own clocks, so you supply free-running clocks. In functional mode
+the shift clocks are not used, and you can hold them low.
 
-The external delays that your side of each port must meet are given in the
-Rampion-CTX specification, section Port budgets. They count from the mean clock
-arrival at the port registers of the block, so the chip clock tree must
-balance ``core_clk`` at the block pin with the clock of the logic that faces it.
+The tester drives the four shift clocks through the chip's test pins. The
+shift-mode SDC places their edges at 0, 1.25, 2.5 and 3.75 ns at the block's
+pins, so any skew that the chip adds between them changes the time left inside
+the block on the functional ports in shift mode, which is 0.61 ns at the least
+(Rampion-CTX specification, section Port budgets). No scan chain crosses from one
+group to another, so the stagger never appears on a shift path inside the block.
 
 Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and can be asserted
-asynchronously. Hold each low for at least four cycles of its clock with the
-clock running. At power-up, keep ``core_rst_n`` low until ``ring_rst_n`` has
-been low for four ``ring_clk`` cycles, because the ring node's request to the
-core is unknown until the ring reset has acted. After power-up the two domains
-can be reset independently. A ring reset leaves
-the core serving traffic, and a core reset leaves the ring node answering, with
-an error status for any register access to this block.
+asynchronously. Each is synchronized by two flops into its own domain and acts
+there as a synchronous reset, so you hold each low for at least four cycles of
+its clock with the clock running. At power-up:
 
-The transport pipeline and the DMA engine share ``core_rst_n`` with the block,
-so no transfer crosses a core reset. A core reset drops all dirty contexts, so
-you must write them back first. Reset the core in this order:
+#. Hold ``test_mode`` and ``scan_en`` low and start ``core_clk`` and
+   ``ring_clk``.
+#. Assert ``core_rst_n`` and ``ring_rst_n``.
+#. Release ``ring_rst_n`` after at least four ``ring_clk`` cycles.
+#. Release ``core_rst_n`` after at least four ``core_clk`` cycles, and not
+   before ``ring_rst_n`` has been low for four ``ring_clk`` cycles.
+
+The two releases can come in either order. The last step matters because the
+ring node's request to the core is unknown until the ring reset has acted. The
+lookup, update, doorbell and ``host_rd`` ports are ready within four
+``core_clk`` cycles after ``core_rst_n`` rises. A register access while the core
+is in reset is answered with the error bit set.
+
+After power-up the two domains can be reset on their own. A ring reset leaves the
+core serving traffic, and a core reset leaves the ring node answering. The
+transport pipeline and the DMA engine share ``core_rst_n`` with the block, so no
+transfer crosses a core reset. A core reset drops every dirty context, so you
+reset the core in this order:
 
 #. Set ``FLUSH`` in ``CONTROL`` over the ring.
-#. Poll ``STATUS`` until ``FLUSH_DONE`` is set. All dirty contexts have then
+#. Poll ``STATUS`` until ``FLUSH_DONE`` is set. Every dirty context has then
    been accepted on ``host_wr``.
-#. Let the DMA engine finish all host writes that it has accepted. It must
-   complete them before ``core_rst_n`` asserts, because it shares the reset and
-   would otherwise drop them.
+#. Let the DMA engine finish every host write that it has accepted. It shares
+   the reset and would otherwise drop them.
 #. Assert ``core_rst_n``.
 
-After the reset all contexts are invalid and the first lookup of each QPN
+After the reset every context is invalid, and the first lookup of each QPN
 fetches it from host memory.
 
 DMA engine
 ----------
 
 The DMA engine serves the three host channels (``host_rq``, ``host_rd`` and
-``host_wr``) and must meet these rules:
+``host_wr``) and must keep these rules:
 
 * Answer each fill request with exactly one ``host_rd`` beat that carries the
   QPN and fill number of the request.
 * Keep the mask and halves of each spill descriptor with the slot of the
-  context and return them with the next fill of that QPN. A context that was
+  context, and return them with the next fill of that QPN. A context that was
   never spilled is returned with mask 0 and halves 0.
 * Never let a read overtake an earlier write to the same slot. The block holds
   a fill request until the spill of the victim has been accepted, but the spill
   can still be queued inside the DMA engine when the request arrives.
 * Finish every accepted write before ``core_rst_n`` asserts.
 
-At most four fill requests (``FILLS``) are outstanding at a time.
-``host_rd_ready`` is high whenever the core is out of reset, so fills can be
-returned back to back. The block installs one fill per 9 cycles at best and
-about one per 14 under full traffic, as the Rampion-CTX specification derives in
-section Host port rates. Fills that return faster wait in the fill buffer, and a
-longer stream of misses backs up into the lookup and update ports. A stalled ``host_wr`` delays installs of dirty victims,
-and with them the fills that replace them, but does not stop lookups to cached
-contexts.
+At most four fill requests (``FILLS``) are outstanding. ``host_rd_ready`` is high
+whenever the core is out of reset, so fills can be returned back to back. The
+block installs at best one fill per 9 cycles, and about one per 14 under full
+traffic. These rates are derived in the Rampion-CTX specification, section Host
+port rates, and no run has measured them. Fills that return faster wait in the
+fill buffer, and a longer stream of misses backs up into the lookup and update
+ports. A stalled ``host_wr`` delays the installs of dirty victims, and with them
+the fills that replace them, but does not stop lookups to cached contexts.
 
 Pass-through
 ------------
 
 The bus of the packet path enters on the west edge and leaves on the east edge
-two ``core_clk`` cycles later. Bit 0 of the control word is taken as the bus's
-valid. Stage 1 captures every bit in every cycle, and stage 2 is clock-gated on
-stage 1's registered valid, so while the valid is low the output bits other than
-the valid hold their last value. A core reset clears both valid bits, and the
-other output bits are undefined from the reset until the first valid beat. You must
-confirm with the owner of the packet path that bit 0 of ``ptb_in_ctrl`` is the
-valid of the bus and that the receiver ignores the other bits while it is low.
-If either does not hold, the clock gating of stage 2 must be removed before RTL
-freeze.
+exactly two ``core_clk`` cycles later, the latency that the packet path's budget
+fixes. A word sampled on ``ptb_in_data`` and ``ptb_in_ctrl`` at edge t is on
+``ptb_out_data`` and ``ptb_out_ctrl`` from edge t+2. Each side has 590 ps outside
+the block.
+
+Bit 0 of ``ptb_in_ctrl`` is taken as the bus's valid. Stage 1 captures every bit
+in every cycle, and stage 2 is clock-gated on the valid registered in stage 1, so
+while the valid is low the other output bits hold their last value. A core reset
+clears the valid in both stages, and the other output bits are undefined from the
+reset until the first valid word. You must confirm with the owner of the packet
+path that bit 0 is the bus's valid and that the receiver ignores the other bits
+while it is low. The RTL is frozen with this gating, so a receiver that needs
+them would need an RTL change.
 
 Register ring
 -------------
 
-The block is one node on the 8-bit daisy-chained ring, with ``ring_in`` from
-the upstream node and ``ring_out`` to the downstream one. A request is taken by
-the node at which its hop count reaches zero, so a master addresses the k-th
-node downstream of it (counting from 0) with a hop count of k. You assign each
-engine its position, and software addresses the two engines with hop counts
-that differ by their distance on the ring. The hop count has 5 bits, so at most
-32 nodes follow a master. Each node forwards a frame only when all six bytes
-have arrived, so every node between the master and the target adds at least six
-``ring_clk`` cycles in each direction.
+The block is one node on the 8-bit daisy-chained ring, with ``ring_in`` from the
+upstream node and ``ring_out`` to the downstream one. A request is taken by the
+node at which its hop count reaches zero, so a master addresses the k-th node
+downstream of it (counting from 0) with a hop count of k. You assign each engine
+its position, and software addresses the two engines with hop counts that differ
+by their distance on the ring. The hop count has 5 bits, so at most 32 nodes
+follow a master. Each node forwards a frame only when all six bytes have arrived,
+so every node between the master and the target adds at least six ``ring_clk``
+cycles in each direction.
 
 Test
 ----
@@ -142,80 +243,220 @@ Test
      - Chains 4g to 4g + 3 belong to group g
    * - ``scan_out``
      - 16
-     - Chain outputs, same numbering
+     - Chain outputs, numbered as the inputs
    * - ``shift_clk0`` to ``shift_clk3``
      - 4
      - Shift clocks of groups 0 to 3
 
-Tie ``test_mode`` and ``scan_en`` low in functional operation. In shift mode
-both are high, and the tester drives the four shift clocks with their 1.25 ns
-stagger. The constraints hold both pins constant in each mode and do not time
-them. The clock mux at each group root is a plain AND-OR gate, not a glitch-free
-mux, so change ``test_mode`` only while ``core_clk``, ``ring_clk`` and the shift
-clocks are stopped, and change ``scan_en`` only while the shift clocks are
-stopped. Group 0 also holds every ring-domain flop. The 16 chains have equal
-length, and every flop inverts, so a chain of odd length returns its input
-inverted. The scan inputs and outputs are timed at 2.5 ns against their group's
-shift clock, the functional inputs against ``shift_clk0`` and the functional
-outputs against ``shift_clk3``.
+Tie ``test_mode`` and ``scan_en`` low in functional operation. In shift mode both
+are high, and the tester drives the four shift clocks with their stagger. The
+clock mux at each group root is a plain AND-OR gate, not a glitch-free mux, so
+change ``test_mode`` only while ``core_clk``, ``ring_clk`` and the shift clocks
+are stopped, and change ``scan_en`` only while the shift clocks are stopped.
+
+Group 0 also holds every ring-domain flop. The 16 chains have equal length, 963
+flops each in run F. Every flop has only an inverted output, so a chain of odd
+length returns its input inverted. ``make scan-sim`` shifted a pattern through
+every chain of run F's final netlist with no mismatch.
 
 The block is timed in two modes, ``func`` and ``shift``. Capture with
-``test_mode`` high and ``scan_en`` low is not a separately timed mode of this
-block, so agree the capture clocking with the test engineer before you use it.
+``test_mode`` high and ``scan_en`` low is not a timed mode of this block, so
+agree the capture clocking with the test engineer before you use it.
 
-Memory BIST is started over the ring with ``BIST_START`` after a completed
-flush. It leaves every context invalid, and the ports stay closed until
-``FLUSH`` is cleared.
+Memory BIST is started over the ring with ``BIST_START`` after a completed flush.
+It leaves every context invalid, and the ports stay closed until ``FLUSH`` is
+cleared. ``make bist-sim`` ran it on run F's final netlist with ``BIST_FAILS`` at
+0.
 
-Power
------
+Power and IR drop
+-----------------
 
-The block outline is 179.550 x 250.560 um, as the Rampion-CTX specification
-derives it from trial synthesis in section Floorplan. It is fixed at RTL freeze.
-The block uses M1 to M7 for its cells and signals and M8 and M9 for its power
-mesh, so chip-level signals cannot be routed over it. The bumps over the block
-stand on a 50 um pitch with VDD and VSS alternating in both directions. The
-first VDD bump is centred 25 um from the lower-left corner of the block, and
-each bump has a 16 um square pad. On the current outline the array has 4
-columns and 5 rows, 10 VDD and 10 VSS bumps. Place the block so that this array
-lies on the chip bump grid.
+Bumps stand over the block on a 50 um pitch, with VDD and VSS alternating in
+both directions. The first VDD bump is centred 25 um from the lower-left corner
+of the die, and each bump is a 16 um square pad. On this outline the array has 4
+columns and 5 rows. The pads of the east column overhang the die edge by 3.5 um.
+You place the block so that this array lies on the chip's bump grid.
 
-The IR-drop limit is shared between the levels, because their drops add. The
-share that belongs to the block is 3% of the supply on each rail (21 mV at
-0.7 V), measured from its bump pads to the cell and macro pins. The drop in the
-package, the bumps and any chip-level grid above the pads is not part of it, and
-you must budget that drop within the chip limit. The share applies in both cases
-that the block is checked for, which are functional operation at 1.25 times the
-workload peak and scan shift with random fill at 200 MHz.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Bump centre
+     - x = 25 um
+     - x = 75 um
+     - x = 125 um
+     - x = 175 um
+   * - y = 225 um
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - y = 175 um
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - y = 125 um
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - y = 75 um
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - y = 25 um
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+Each pad feeds its rail only, at three points 6 um apart along every M9 strap of
+that rail under the pad. That is one strap for most pads and two for the VSS pads
+at x = 125 um, so 30 VDD and 36 VSS feed points in all. ``flow/bumps.tcl`` finds
+them on the floorplan database. ``signoff/bump_sources.toml`` holds the points
+that it wrote for run C, and run F's floorplan gave the same points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 18 16
+
+   * - Case
+     - Power
+     - VDD drop
+     - VSS drop
+     - Source
+   * - Functional, 1.25 times the highest 300 ns window of the workload
+     - 63.6 mW
+     - 1.69% (11.8 mV)
+     - 1.67% (11.7 mV)
+     - ``make ir``, run F
+   * - Shift at 200 MHz with random fill
+     - 17.1 mW
+     - 0.38% (2.6 mV)
+     - 0.36% (2.5 mV)
+     - ``make ir``, run F
+   * - Workload average
+     - 83.6 mW
+     - 2.16% (15.1 mV)
+     - 1.74% (12.2 mV)
+     - sign-off, run F
+
+The drops are static, at the typical corner, from the feed points to the cell
+and macro pins, and taken against 0.7 V. They are estimates, because the SRAM
+currents come from the specification's figures of 3.0 mW per 256x128 and
+1.0 mW per 256x32 macro (0.1 mW each in shift) rather than from a memory model.
+``make ir`` puts these figures in place of the kit's typical view, and the
+sign-off run adds them to it, which is why its power is higher. The worst VDD
+point of the sign-off run is at the tag macro ``u_directory.tag_b0``. The maps
+of both ``make ir`` cases are in ``runs/ir/``.
+
+The drops of the block and of the levels above it add. The specification gives
+the block 3% of the supply on each rail (21 mV at 0.7 V), from its pads to its
+cell and macro pins, and sets no smaller share, so the block assumes the whole of
+a 3% budget. The largest drop measured, 2.16% on VDD in run F's sign-off, takes
+72% of it. Against a chip limit of 3%, that leaves 5.9 mV (0.84%) for the
+package, the bumps and the chip's grid above the pads.
+
+SRAM layout
+-----------
+
+The block GDS places the twelve SRAMs by cell name but does not contain their
+layout, because the kit's fakeram macros come with LEF and a typical Liberty
+view only. Merge a GDS that defines these two cells, with the LEF outlines and
+pins of the kit, before chip DRC and LVS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 8 50
+
+   * - Cell
+     - Outline (um)
+     - Count
+     - Instances
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 8
+     - ``u_store.store_c0_h0.u_macro`` to ``u_store.store_c3_h1.u_macro``
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 4
+     - ``u_directory.tag_a0.u_macro``, ``tag_a1``, ``tag_b0``, ``tag_b1``
+
+Constraints
+-----------
+
+The block is timed in each mode with its own SDC. Read each in a mode of its own
+and never merge the two, because each holds ``test_mode`` and ``scan_en`` at
+different constants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - File
+     - Mode
+     - Contents
+   * - ``constraints/func.sdc``
+     - ``func``
+     - ``core_clk`` at 1.176 ns and ``ring_clk`` at 10 ns, ``test_mode`` and
+       ``scan_en`` at 0, the port budgets on their clocks, a one-period bound
+       without hold on the ring crossing and on both resets
+   * - ``constraints/shift.sdc``
+     - ``shift``
+     - ``shift_clk0`` to ``shift_clk3`` at 5 ns with their stagger,
+       ``test_mode`` and ``scan_en`` at 1, functional inputs against
+       ``shift_clk0`` and outputs against ``shift_clk3``, scan ports at 2.5 ns
+       against their group's clock
+
+Both set 35 ps of setup and 8 ps of hold uncertainty, a 5% derate (10% on the
+SRAMs, which have only a typical view), a ``BUFx2_ASAP7_75t_R`` driver on every
+input and 5 fF on every output. ``make views`` copies them into ``build/views``
+as ``rampion_ctx_func.sdc`` and ``rampion_ctx_shift.sdc``.
+
+The SDCs time the block on its own, on its routed database with propagated
+clocks. Each port delay is set against the register clock pin that lies nearest
+the mean clock arrival of all the registers on its clock, through
+``at_mean_arrival`` from the sign-off installation's ``sdc.tcl``, which both
+files source. They therefore read only in OpenROAD or OpenSTA with that
+installation and the routed database. At chip level the budgets are what the
+logic on the far side of each port must meet, counted from that mean arrival, so
+the chip clock tree must balance the clock inside the block with the clock of
+the logic that faces it.
+
+``flow/rampion_ctx.sdc`` is the flow's own file, with both modes at once for
+repair, and is not a hand-off view.
+
+Timing model
+------------
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a checkout of the repository.
+``make views`` writes every view into ``build/views`` from the routed database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 34 66
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - Final layout of ``rampion_ctx``
-   * - LEF
-     - Abstract of the block with its pins on their edges and layers
-   * - Liberty
-     - Timing model of the block, one view per corner
-   * - Netlist
-     - Final Verilog netlist with scan stitched
-   * - SPEF
-     - Extracted parasitics, one per corner
-   * - SDC
-     - Constraints for ``func`` and for ``shift``
-   * - IR maps
-     - Static IR drop for VDD and VSS in both cases
-   * - Simulations
-     - Scan shift through every chain and memory BIST, both on the final
-       netlist
+   * - ``rampion_ctx.gds``
+     - Layout, with the SRAMs as references only (see SRAM layout)
+   * - ``rampion_ctx.lef``
+     - Abstract with the pins above and the occupied layers
+   * - ``rampion_ctx_slow.lib``, ``rampion_ctx_fast.lib``
+     - Timing model at the SS and FF corners
+   * - ``rampion_ctx.v``
+     - Final netlist with the scan chains stitched, without physical cells
+   * - ``rampion_ctx_slow.spef``, ``rampion_ctx_fast.spef``
+     - Extracted parasitics at the SS and FF corners
+   * - ``rampion_ctx_func.sdc``, ``rampion_ctx_shift.sdc``
+     - Constraints of both modes
 
-Until sign-off passes, the README states which targets are met and which are
-not, and the views come from the best routed database.
+The IR maps are in ``runs/ir/``. ``make scan-sim`` and ``make bist-sim`` run the
+scan shift and memory BIST simulations on the final netlist. Run F wrote every
+view above. Its layout is not final, because detailed routing stopped with
+5,075 violations and the sign-off DRC and LVS checks failed, and no chip-level
+run has read its views.

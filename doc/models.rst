@@ -4,7 +4,7 @@ Protocol models
 The ordering rules of the directory, the pending-update log and the host port
 are checked with two Murphi models in ``models/``. You run both with::
 
-    make -C models model
+    make model
 
 The target translates each model with ``rumur``, compiles the verifier with
 ``gcc -O2 -mcx16``, runs it on two threads in ``build/model`` and
@@ -112,8 +112,8 @@ Findings and decisions
 
 The message model found no fault in the host-port rules.
 
-The pipeline model found two faults in the update retry path. Both are taken
-into the model and must go into the specification and the RTL.
+The pipeline model found two faults in the update retry path. Both fixes are in
+the model, the specification and the RTL.
 
 1. A one-entry retry register overflows. Two updates to one uncached QPN in
    consecutive cycles, while fills reserve both ways, both fail in stage 2. The
@@ -127,12 +127,12 @@ into the model and must go into the specification and the RTL.
    context without it. The conflict rule now also matches the retry register,
    for new lookups and replays (14 cycles).
 
-These points were open in the documents and were decided in the model:
+The model settled these points, which the documents had left open:
 
 * The stage 1 hold of the installing QPN and the issue stop of DRAIN take effect
   at the clock edge at which MERGE or DRAIN begins. A request issued one cycle
-  earlier is then in stage 2 when the wait is checked. If the RTL registers the
-  phase first, stage 1 must be added to both waits.
+  earlier is then in stage 2 when the wait is checked. The RTL registers the
+  phase first, so both of its waits include stage 1.
 * The four cycles of normal issue are counted before DRAIN begins. An install
   that has finished its merge waits in MERGE until they have passed.
 * The conflict rule counts the update port register, so an update accepted in
@@ -168,7 +168,7 @@ installed first loses its tag.
 Testbench cases
 ---------------
 
-Every counterexample above is a case that the testbench must contain.
+Each counterexample above is a case of the testbench.
 
 * Two updates to one uncached QPN in consecutive cycles while fills reserve
   every way of its set, and again with the log full. Both must be applied in

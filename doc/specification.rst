@@ -11,8 +11,8 @@ need. A 544-bit bus of the neighbouring packet path crosses the block in two
 flop stages.
 
 The block is built flat as one level, ``rampion_ctx``, in ASAP7 at 850 MHz
-(``core_clk`` period 1.176 ns), with 12 SRAMs. It was planned at about 50,000
-cells and synthesizes to about 61,600 (see Size). The ports, registers and the
+(``core_clk`` period 1.176 ns), with 12 SRAMs and a planned size of about
+77,000 cells (see Size). The ports, registers and the
 outcome of colliding requests are specified in the Rampion-CTX interface, which
 you should read first. This document describes how the block meets that
 contract. The limits are in ``signoff/rampion_ctx.limits.toml``, which is
@@ -78,133 +78,118 @@ the flops behind a gate.
 Size
 ----
 
-``LOG_ENTRIES`` was meant to bring the block nearest 50,000 cells, within its
-legal range of 16 to 48. Trial synthesis of the whole design with Yosys 0.69
-(``read_slang``), ABC mapping to the ASAP7 RVT library at the SS corner
-(``abc -D 1176``) and flops mapped to ``DFFHQNx1`` gives the counts below.
+The planned size is about 77,000 cells at ``LOG_ENTRIES`` = 16. The flow's flat
+synthesis of the frozen RTL gives 76,568 cells, the 12 SRAMs included, and
+15,408 flops (run C, repeated exactly in run E). ``LOG_ENTRIES`` stands at 16,
+the floor of its range of 16 to 48, so ``FILLS`` is 4. The sign-off size check
+allows 1.5 times the 100,000 cells that the specification's limits plan, and
+run F passed it.
+Placement, the clock tree and repair then add buffers, so run F's routed
+database holds 85,867 cells.
+
+The table gives each unit from ``make unit-cells``, which runs the same
+synthesis again with the hierarchy kept. It optimizes nothing across units, so
+its total is higher than the flat count. Cells and area include the SRAMs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 30 30
 
-   * - Design, flat
+   * - Unit
      - Cells
-     - Flops
-   * - ``LOG_ENTRIES`` = 16
-     - 61,624
-     - 15,472
-   * - ``LOG_ENTRIES`` = 32
-     - 68,336
-     -
-
-No legal value reaches 50,000, and 16 comes nearest, so ``LOG_ENTRIES`` is 16
-and ``FILLS`` is 4. The block is therefore about 23% above the planned 50,000
-cells. The log is not the cause. At 16 entries it is 4,483 cells, and most of
-the count sits in registers that the architecture requires:
-
-* the two pass-through stages, 1,088 flops,
-* the valid and dirty bits of 1,024 contexts, 2,048 flops with their read and
-  clear logic,
-* the 256-bit data path, which is registered in the eight store write buffers,
-  the fill buffer (one beat per fill), the response queue (four entries and the
-  output register), the install's working and victim registers, the unpacker
-  and the compressor stages with the spill buffer.
-
-The table gives each unit from a run that keeps the hierarchy. It optimizes
-nothing across units, so its total is higher than the flat count. The store and
-directory include the BIST multiplexers of the SRAM wrappers.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 42 12 12
-
-   * - Instance
-     - Contents
-     - Cells
-     - Flops
-   * - ``u_spill``
-     - Compressor and spill buffer
-     - 11,670
-     - 2,485
-   * - ``u_directory``
-     - Valid and dirty bits, tag macros
-     - 10,990
-     - 2,048
-   * - ``u_store``
-     - Eight write buffers, macro steering
-     - 8,104
-     - 1,096
-   * - ``u_update``
-     - Port, stages 1 to 4, retry queue
-     - 6,103
-     - 714
-   * - ``u_lookup``
-     - Port, stages 1 to 5, credits
-     - 4,914
-     - 904
-   * - ``u_log``
-     - 16 entries
-     - 4,483
-     - 1,158
-   * - ``u_response``
-     - 4 entries and the output register
-     - 4,101
-     - 1,448
-   * - ``u_unpacker``
-     -
-     - 3,848
-     - 935
-   * - ``u_install``
-     - Working and victim registers
-     - 3,766
+     - Area (um2)
+   * - ``ctx_directory``
+     - 15,887
+     - 3,250.9
+   * - ``ctx_spill``
+     - 12,676
+     - 1,689.4
+   * - ``ctx_store``
+     - 7,574
+     - 11,911.3
+   * - ``ctx_unpacker``
+     - 5,756
+     - 738.1
+   * - ``ctx_update_pipe``
+     - 5,667
+     - 688.3
+   * - ``ctx_lookup_pipe``
+     - 4,379
+     - 560.2
+   * - ``ctx_response_queue``
+     - 4,355
+     - 669.0
+   * - ``ctx_prefetch``
+     - 3,980
+     - 604.2
+   * - ``ctx_log``
+     - 3,894
+     - 671.5
+   * - ``ctx_miss_queue``
+     - 3,812
+     - 523.3
+   * - ``ctx_install``
+     - 3,797
+     - 486.2
+   * - ``ctx_fill_buffer``
+     - 3,003
+     - 461.7
+   * - ``ctx_passthrough``
+     - 2,182
+     - 365.6
+   * - ``ctx_fill_tracker``
+     - 1,782
+     - 210.7
+   * - ``ctx_bist``
+     - 1,098
+     - 118.0
+   * - ``ctx_ring_node``
      - 620
-   * - ``u_prefetch``
-     -
-     - 3,693
-     - 916
-   * - ``u_miss``
-     - 12 entries
-     - 3,275
-     - 612
-   * - ``u_fill_buffer``
-     - 4 slots
-     - 2,320
-     - 1,024
-   * - ``u_passthrough``
-     -
-     - 2,181
-     - 1,088
-   * - ``u_tracker``
-     - 4 fills, fill requests
-     - 1,456
-     - 167
-   * - ``u_bist``
-     -
-     - 926
-     - 43
-   * - ``u_ring_node``
-     -
-     - 500
-     - 126
-   * - ``u_regfile``
-     -
-     - 372
-     - 72
-   * - ``u_allocator``
-     -
+     - 83.2
+   * - ``ctx_regfile``
+     - 478
+     - 58.1
+   * - ``ctx_allocator``
      - 201
-     - 16
-   * - Clocks, resets, top
-     -
-     - 30
-     - 4
+     - 24.7
+   * - ``ctx_clock_mux`` (5 instances)
+     - 10
+     - 0.9
+   * - ``ctx_reset_sync`` (2 instances)
+     - 10
+     - 1.6
+   * - Top-level glue
+     - 27
+     - 2.0
    * - Total, hierarchy kept
-     -
-     - 72,933
-     - 15,476
+     - 81,188
+     - 23,118.9
 
-The flow synthesizes with its own settings, and its area fixes the outline (see
-Floorplan).
+The first estimate of about 50,000 cells was made before any synthesis, and
+three things that it did not count make up most of the difference:
+
+* Registers. The architecture registers the 256-bit data path in the eight
+  store write buffers, the fill buffer (one beat per fill), the response queue
+  (four entries and the output register), the install's working and victim
+  registers, the unpacker, the compressor stages and the spill buffer. The two
+  pass-through stages add 1,088 flops, and the valid and dirty bits of 1,024
+  contexts add 2,048. The 15,408 flops are a fifth of the cells.
+* Inverters. ``DFFHQNx1`` and its scan twin ``SDFH`` have only an inverted
+  output, and the flow maps without ABC (``SYNTH_ARGS = -noabc``), so the
+  inversions stay as cells. The flat netlist of run C holds 7,567 inverters.
+  ``ctx_passthrough``, which holds little more than its 1,088 flops, counts
+  2,182 cells.
+* Buffers. The same netlist holds 6,790 buffers, so inverters and buffers
+  together are 19% of the cells.
+
+The log is not the cause. At 16 entries it is 3,894 cells. A trial synthesis
+with ABC mapping, on the RTL before the path cuts of run A, gave 61,624 cells
+(15,472 flops) at 16 entries and 68,336 at 32, so each 16 entries cost about
+6,700 cells. Run A's flow synthesis of a snapshot from before the same cuts,
+without ABC, counted 79,653 cells and 15,529 flops. The two counts differ by
+about 18,000 cells on nearly the same flops, which shows how much the mapping
+adds. No value of ``LOG_ENTRIES`` brings the block near 50,000, and nothing was
+cut or added to move the count.
 
 Directory and store
 -------------------
@@ -498,9 +483,8 @@ install or a freed log entry and stays in the queue until its stage 2
 succeeds. Updates do not use the miss queue, which is reserved for lookups that
 hold a response credit.
 
-The retry queue and its place in the conflict rule come from the two faults that
-the pipeline model found, which Protocol models describes in section Findings
-and decisions (see also Verification).
+Protocol models, section Findings and decisions, gives the two cases that need
+the retry queue and its place in the conflict rule.
 
 The response queue holds four responses, and the output register a fifth. A hit
 reads the store only when the queue, the output register and the lookups in
@@ -526,8 +510,8 @@ handed over at edge t is offered from edge t+4. A clean victim is not spilled.
 A victim is spill-pending from its install until ``host_wr`` accepts its beat,
 and a fill request for a spill-pending QPN waits, so a fill cannot return an
 older host copy. The spill unit answers this query over all its stages and
-entries. The query is combinational over nine 24-bit compares, about 0.6 to
-0.75 ns at the slow corner, so the core registers what it derives from it.
+entries. The query is combinational over nine 24-bit compares, so the core
+registers what it derives from it.
 
 The unpacker registers the beat at the port, unpacks it and registers the
 result, so a beat accepted at edge t is in the fill buffer from edge t+3. A
@@ -829,10 +813,46 @@ and M7 over the macros.
 Power grid and bumps
 --------------------
 
-The grid has M1 and M2 rails, straps on M5, M6 and M7, and a mesh on M8 and M9
-fed from bumps. The M4 supply pins of the macros connect to the M5 straps over
-them. M8 and M9 are widest over the store rows, whose SRAMs draw most of the
-current.
+The grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and
+M9 fed from bumps. The M4 supply pins of the macros connect to the M5 straps
+that cross them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 30 36
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch for each rail (um)
+   * - M1, M2
+     - Horizontal
+     - 0.018
+     - 0.54, along the rows
+   * - M5
+     - Vertical
+     - 0.12
+     - 5.4
+   * - M6
+     - Horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - Vertical
+     - 0.544
+     - 10.8
+   * - M8
+     - Horizontal
+     - 2.0 over the store rows, 1.6 elsewhere
+     - 10
+   * - M9
+     - Vertical
+     - 2.0 over the store columns, 1.6 east of them
+     - 10
+
+M9 carries a VDD and a VSS strap in every 10 um, so every 16 um bump pad covers
+straps of both rails. M8 and M9 are widest over the store macros, which draw
+most of the current.
 
 Bumps stand on a 50 um pitch with VDD and VSS alternating in both directions,
 and the first VDD bump is centred 25 um from the die's lower-left corner in x
@@ -841,11 +861,10 @@ and y. The nearest bumps of one rail are diagonal neighbours, 50 x sqrt(2) =
 either rail. On the 179.550 x 250.560 um die the array has 4 columns (x = 25 to
 175 um) and 5 rows (y = 25 to 225 um), with 10 VDD and 10 VSS bumps. Each bump
 is a 16 um square pad. The pads of the east column overhang the die edge by
-3.5 um, and they count, because their centres lie on the die. A pad feeds its
-rail at every point where an M9 strap of that rail lies under the pad, and the M9 straps are laid so that every pad
-covers straps of its own rail. A single feed point at the centre of each bump
-would put VDD and VSS bumps on shared M9 lines and leave too few feed points
-over the store rows.
+3.5 um and still count, because their centres lie on the die. A pad feeds its
+own rail at three points 6 um apart along every M9 strap of that rail under the
+pad. Which bump feeds which rail is tabled in the Rampion-CTX integration notes,
+section Power and IR drop.
 
 Power and IR drop
 -----------------
