@@ -43,22 +43,22 @@
     },
     {
       "port": "shift_clk0",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "shift_clk1",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "shift_clk2",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "shift_clk3",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -94,7 +94,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=flush",
-      "+test=bist",
+      "+test=bist +sram_fault=store_c2_h1",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

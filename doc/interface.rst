@@ -84,6 +84,12 @@ Port                Dir    Bits  Meaning
 
 The ring ports belong to ``ring_clk``. The pass-through belongs to ``core_clk``.
 
+While ``test_mode`` is high, each register of the block, the ring node's
+included, is clocked by the shift clock of its scan group, and ``core_clk`` and
+``ring_clk`` clock nothing. With ``scan_en`` low each register loads its
+functional input at the edges of its own shift clock, so a reset asserted in
+test mode is taken on the shift clocks alone.
+
 Update word
 -----------
 

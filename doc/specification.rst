@@ -525,15 +525,30 @@ Host port rates
 The fill buffer holds one beat per fill in flight, so ``host_rd_ready`` stays
 high and up to 4 fills can return back to back. The spill buffer holds 4 beats
 and sends one per cycle while ``host_wr_ready`` is high. Both directions
-therefore move 256 bits per cycle (217.6 Gb/s at 850 MHz) in bursts, and the
-workload run measures these bursts.
+therefore move 256 bits per cycle (217.6 Gb/s at 850 MHz) in bursts of up to 4
+fills and 4 spills, and the workload run measures these bursts.
 
-The sustained rate is set by installs. With no other traffic and no log entries
-an install takes HOLD 1, MERGE 1, ROOM 3 (the 4 cycles count from the previous
-WRITE), DRAIN 1, VREAD 1, VDATA 1 and WRITE 1 cycles, 9 in all. With n log
-entries for the fill the gap is already met and an install takes n + 8 cycles.
-Under full traffic DRAIN waits up to 5 more cycles for the pipelines and write
-buffers.
+The sustained rate is set by installs, which run one at a time. With no other
+traffic and no log entries an install takes HOLD 1, MERGE 1, ROOM 3 (the 4
+cycles count from the previous WRITE), DRAIN 1, VREAD 1, VDATA 1 and WRITE 1
+cycles, 9 in all. With n log entries for the fill the gap is already met and an
+install takes n + 8 cycles. Under full traffic DRAIN waits up to 5 more cycles
+for the pipelines and write buffers. A fill with at most one log entry is
+therefore installed in T = 9 to 14 cycles.
+
+The install unit stays busy only while the fills in flight cover the time it
+takes to refill a tracker entry. There are ``FILLS`` = ``LOG_ENTRIES`` / 4 = 4
+of them. The entry released in WRITE at cycle w wakes the miss queue, the
+replay reaches stage 2 and opens a fill at about w + 3, ``host_rq`` offers it
+at w + 4, and its beat is in the fill buffer 3 cycles after ``host_rd`` accepts
+it. With a DMA engine that answers in L cycles, the new fill is ready at about
+w + L + 7, while the three other fills keep the install unit busy for at least
+3 T = 27 cycles. Up to L = 20 the install unit never waits, and the rate is one
+install per T cycles. Beyond that, fills in flight set it at ``FILLS`` fills
+per L + 7 + T cycles. For example, a DMA engine that takes 1 us (850 cycles)
+allows 4 fills per 866 cycles, 1.2 bits per cycle. Each install of a dirty
+victim sends one spill beat, so when every victim is dirty the spill rate
+equals the fill rate.
 
 .. list-table::
    :header-rows: 1
@@ -550,16 +565,53 @@ buffers.
      - 28.4
      - 24.2
    * - Lookups and updates every cycle
-     - about 14
-     - 0.07
+     - 14 at most
+     - 0.071
      - 18.3
      - 15.5
+   * - Measured, stream of misses that evict dirty contexts
+     - 10.5
+     - 0.095
+     - 24.4
+     - 20.7
 
-These figures are derived from the install states of the RTL, and no run
-measures them. The plan expected about 0.6 fills per cycle, which predates the
-whole-pipeline drain and does not hold. Under back-to-back installs issue stops
-for up to 9 cycles in each install. The 256 bits per cycle of the host port hold
-only for bursts of up to 4 fills and 4 spills.
+The bounds of the sustained figures follow from T = 14 and L = 8, which is the
+latency of the bench's DMA model:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 18 26 18
+
+   * - Figure
+     - Bound
+     - Derivation
+     - Measured
+   * - ``host_rd_sustained_bits_per_cycle``
+     - at least 18.3
+     - 256 / 14
+     - 24.4
+   * - ``host_wr_sustained_bits_per_cycle``
+     - at least 18.3
+     - 256 / 14, one spill per install
+     - 24.4
+   * - ``installs_per_100_cycles``
+     - at least 7.1
+     - 100 / 14
+     - 9.5
+
+The workload run measures them over 4,000 cycles of a stream that looks up and
+updates new contexts in 16 sets, after every way of those sets holds a dirty
+context and as many again have been evicted. Each fill then carries one log
+entry and every victim is dirty. Installs are counted by the responses to the
+stream's lookups, one per installed context. The run fails when a figure falls
+more than 2% below its bound. The margin allows for the up to 4 fill beats and
+4 spill beats that the buffers hold at either end of the window, about 1.4% of
+the 286 installs that the bound gives.
+
+The plan expected about 0.6 fills per cycle, which predates the whole-pipeline
+drain and does not hold. Under back-to-back installs issue stops for up to 9
+cycles in each install. The 256 bits per cycle of the host port hold only for
+bursts of up to 4 fills and 4 spills.
 
 Clocks, resets and modes
 ------------------------
@@ -958,9 +1010,10 @@ reference model (``tb/ctx_model.sv``) holds the true context of each QPN,
 applies updates in acceptance order, packs and unpacks host beats, and checks
 each response against the ordering rules of the interface. A DMA-engine model
 holds host memory. Every run also checks the pass-through, that no port is
-ready in reset, that no valid or ready output is unknown after reset, that an
-output holds until it is taken, and the lookup wait bound. The twelve runs below
-must take under 40 seconds together. You run them with ``make bench``.
+ready in reset, that an output holds until it is taken, and the lookup wait
+bound. The twelve runs below must take under 40 seconds together, and the
+sign-off command measured 4.2 seconds on the RTL. ``make function`` runs them
+with coverage and mutants.
 
 .. list-table::
    :header-rows: 1
@@ -970,7 +1023,8 @@ must take under 40 seconds together. You run them with ``make bench``.
      - What it covers
    * - ``test=workload``
      - Sustained workload after a warm-up, giving the figures below and the
-       activity for power
+       activity for power, then a stream of misses that evict dirty contexts
+       for the sustained host port rates
    * - ``test=ordering``
      - Lookup and update to one QPN at offsets of -3 to 3 cycles, merges of
        back-to-back updates to one field, responses in order per QPN around a
@@ -979,7 +1033,8 @@ must take under 40 seconds together. You run them with ``make bench``.
      - Fills, evictions and spills with 0, 8, 9 and 16 nonzero fields, request
        pairs to one uncached QPN, two misses in one set, partner ways 0 and 1
        and 2 and 3, the spill-pending rule with ``host_wr_ready`` low, fill
-       beats that match no open fill
+       beats that match no open fill, ``FILL_ERRORS`` stopping at 0xFFFF after
+       65,540 of them
    * - ``test=install``
      - Requests to the victim and the filling QPN from 10 cycles before to 4
        after an install, three and 32 updates to one field during a fill, a
@@ -997,16 +1052,20 @@ must take under 40 seconds together. You run them with ``make bench``.
    * - ``test=core_reset``
      - Core reset in mid-traffic, an access on every port in the first cycle
        after it, a previously cached QPN that must miss, register reads cut
-       by a core reset
+       by a core reset, then both resets taken in test mode on the shift
+       clocks (see below)
    * - ``test=ring_reset``
      - Ring reset while request or response bytes pass and the core serves
        lookups, frames for other nodes, an access in the first cycle after it
    * - ``test=flush``
      - Flush with fills and logged updates, flush one cycle after a hit update,
-       ``host_wr`` stalled, core reset in the first cycle after done
-   * - ``test=bist``
-     - BIST after flush, ports closed until ``FLUSH`` is cleared, stale contexts
-       missing afterwards, ``BIST_START`` refused without ``FLUSH_DONE``
+       ``host_wr`` stalled, core reset in the first cycle after done, BIST on
+       healthy macros with ``BIST_FAILS`` 0
+   * - ``test=bist sram_fault=store_c2_h1``
+     - BIST after flush with a stuck bit in ``store_c2_h1``, which
+       ``BIST_FAILS`` must name alone (0x200, ``BIST_FAIL`` set), ports closed
+       until ``FLUSH`` is cleared, stale contexts missing afterwards,
+       ``BIST_START`` refused without ``FLUSH_DONE`` and while busy
    * - ``test=random seed=1``, ``seed=2``
      - Random traffic on all ports against the model, ending with a flush and a
        compare of host memory
@@ -1046,15 +1105,61 @@ All twelve runs pass on the RTL, and the workload run gives these figures.
      - Lookup rate with a lookup and an update to random cached contexts
        every cycle
      - none
-     - 51
+     - 52
    * - ``update_rate_random_pct``
      - Update rate in the same window
      - none
-     - 83
+     - 82
+   * - ``host_rd_sustained_bits_per_cycle``
+     - Fill bits per cycle over 4,000 cycles of misses that evict dirty
+       contexts
+     - at least 18.3
+     - 24.4
+   * - ``host_wr_sustained_bits_per_cycle``
+     - Spill bits per cycle in the same window
+     - at least 18.3
+     - 24.4
+   * - ``installs_per_100_cycles``
+     - Installs per 100 cycles in the same window
+     - at least 7.1
+     - 9.5
 
 The random rates show what the conflict rule costs, including the set compare
-of the write buffers. No run measures the sustained install rate or the lookup
-wait bound given above, which are derived.
+of the write buffers. The bounds of the sustained figures are derived in Host
+port rates, and the run fails below them. The lookup wait bound is derived and
+not measured.
+
+The project's SRAM models take a fault for BIST from the plusarg
+``+sram_fault=NAME``, where NAME is a macro of the ``BIST_FAILS`` list. The
+named instance then reads bit 0 of its last word as 1. Without the plusarg no
+model has a fault, so only the run that names a macro sees one, on the RTL and
+on the netlists alike.
+
+At the end of ``test=core_reset`` the bench raises ``test_mode`` with
+``scan_en`` low, so each register loads its functional input at the edges of
+its group's shift clock. With the stagger this is not functional operation, and
+the bench judges only what does not depend on the order of the groups:
+
+* While only ``core_clk`` and ``ring_clk`` run, no output changes, with a
+  transfer offered on every port and a response, a fill request and an update
+  to retry waiting, and again with both resets asserted.
+* Two rounds of the shift clocks carry a pass-through beat to ``ptb_out``.
+* Six more rounds, with both resets asserted, drop every ready and valid
+  output, ``ring_in_ready`` included.
+
+The run therefore also passes on a netlist whose groups are drawn by location.
+On copies of the RTL in which one of the five clock muxes passed no shift
+clock, or passed ``core_clk`` (``ring_clk`` for the ring node) as well, each of
+the ten runs failed.
+
+The bench runs in Verilator, which has two states, so its own checks for unknown
+bits cannot fire. Four-state coverage comes from the project's reset check in
+Icarus (``make xprop``, ``scripts/xprop/run.sh``), which starts the RTL or a
+netlist with every register and SRAM word unknown, applies both resets with the
+clocks running, and fails if any valid or ready output, ``ptb_out_ctrl[0]`` or
+the ring outputs are unknown in a cycle after the reset has acted. On a copy of
+the RTL with ``host_wr_valid`` tied to X it failed with "core cycle 3 unknown:
+host_wr_valid" in all 498 core cycles that it checks.
 
 No RTL file writes a part-select with a variable index (``x[W*i +: W] = ...``).
 Yosys (``read_slang``) turns such a write into a select with a negative offset

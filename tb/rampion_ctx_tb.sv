@@ -123,6 +123,7 @@ module rampion_ctx_tb;
   bit dma_garbage = 1'b0;
   bit dma_hold_new = 1'b0;
   bit ports_closed_expected = 1'b0;
+  bit ports_paused = 1'b0;
 
   // Count cycles and resets
   longint cycle = 0;
@@ -584,24 +585,7 @@ module rampion_ctx_tb;
   function automatic void apply_core_reset();
     if (core_reset_request && core_rst_n == 1'b1) begin
       core_rst_n = 1'b0;
-      core_fall_cycle = cycle;
-      ptb_defined = 1'b0;
-      last_core_reset = cycle;
-      lookup_queue.delete();
-      update_queue.delete();
-      doorbell_queue.delete();
-      lookup_busy = 1'b0;
-      update_busy = 1'b0;
-      doorbell_busy = 1'b0;
-      dma_pending.delete();
-      bogus_beats.delete();
-      fill_beat_busy = 1'b0;
-      rsp_pending_seen = 1'b0;
-      prev_rsp_stall = 1'b0;
-      prev_rq_stall = 1'b0;
-      prev_wr_stall = 1'b0;
-      model.core_reset();
-      known_cached.delete();
+      forget_core_state();
     end
     else if (!core_reset_request && core_rst_n == 1'b0) begin
       core_rst_n = 1'b1;
@@ -610,8 +594,30 @@ module rampion_ctx_tb;
     end
   endfunction
 
+  // Drop what a core reset loses
+  function automatic void forget_core_state();
+    core_fall_cycle = cycle;
+    ptb_defined = 1'b0;
+    last_core_reset = cycle;
+    lookup_queue.delete();
+    update_queue.delete();
+    doorbell_queue.delete();
+    lookup_busy = 1'b0;
+    update_busy = 1'b0;
+    doorbell_busy = 1'b0;
+    dma_pending.delete();
+    bogus_beats.delete();
+    fill_beat_busy = 1'b0;
+    rsp_pending_seen = 1'b0;
+    prev_rsp_stall = 1'b0;
+    prev_rq_stall = 1'b0;
+    prev_wr_stall = 1'b0;
+    model.core_reset();
+    known_cached.delete();
+  endfunction
+
   always @(negedge core_clk) begin
-    if (!finished) begin
+    if (!finished && !ports_paused) begin
       cycle++;
       apply_core_reset();
       check_core_reset_rules();
@@ -657,19 +663,24 @@ module rampion_ctx_tb;
   function automatic void apply_ring_reset();
     if (ring_reset_request && ring_rst_n == 1'b1) begin
       ring_rst_n = 1'b0;
-      ring_fall_cycle = ring_cycle;
-      ring_tx.delete();
-      ring_tx_busy = 1'b0;
-      ring_expect.delete();
-      ring_rx_count = 0;
-      ring_frames_in = 0;
-      ring_frames_out = 0;
-      prev_ring_stall = 1'b0;
+      forget_ring_state();
     end
     else if (!ring_reset_request && ring_rst_n == 1'b0) begin
       ring_rst_n = 1'b1;
       ring_rise_cycle = ring_cycle;
     end
+  endfunction
+
+  // Drop what a ring reset loses
+  function automatic void forget_ring_state();
+    ring_fall_cycle = ring_cycle;
+    ring_tx.delete();
+    ring_tx_busy = 1'b0;
+    ring_expect.delete();
+    ring_rx_count = 0;
+    ring_frames_in = 0;
+    ring_frames_out = 0;
+    prev_ring_stall = 1'b0;
   endfunction
 
   function automatic void ring_step();
@@ -725,7 +736,7 @@ module rampion_ctx_tb;
   endfunction
 
   always @(negedge ring_clk) begin
-    if (!finished) begin
+    if (!finished && !ports_paused) begin
       ring_cycle++;
       apply_ring_reset();
       ring_step();
@@ -1029,6 +1040,61 @@ module rampion_ctx_tb;
       fail("request queue ran dry inside the measuring window");
   endtask
 
+  // Stream misses that evict dirty contexts
+  // An install with one log entry takes 9 cycles, and up to 5 more when it drains traffic, so 14 bounds it.
+  localparam int INSTALL_CYCLES_BOUND = 14;
+  localparam int STREAM_SETS = 16;
+  localparam int STREAM_WINDOW = 4000;
+  localparam real STREAM_TOLERANCE = 0.02;
+
+  task automatic measure_sustained(output real rd_bits, output real wr_bits, output real installs);
+    longint start;
+    longint responses_before;
+    longint beats_before;
+    longint spills_before;
+    int contexts;
+
+    // Queue enough new contexts that the window cannot run dry at one install per 9 cycles
+    contexts = 2 * 4 * STREAM_SETS + STREAM_WINDOW / 9 + 4 * STREAM_SETS;
+    for (int i = 0; i < contexts; i++) begin
+      bit [23:0] qpn;
+      qpn = qpn_of(16'h4000 + i / STREAM_SETS, 8'h90 + i % STREAM_SETS);
+      lookup(qpn);
+      write_field(qpn, random_range(0, 15), 16'(random_range(1, 16'hffff)));
+    end
+
+    // Fill every way of the sets, then evict as many again before the window opens
+    start = cycle;
+    responses_before = response_transfers;
+    while (response_transfers - responses_before < 2 * 4 * STREAM_SETS) begin
+      step();
+      if (cycle - start > 20000)
+        fail("stream of misses did not reach its window");
+    end
+    note($sformatf("stream warmed up after %0d installs in %0d cycles", response_transfers - responses_before,
+                   cycle - start));
+
+    // Count beats and answered lookups, one per install, over the window
+    responses_before = response_transfers;
+    beats_before = fill_beat_transfers;
+    spills_before = spill_transfers;
+    step(STREAM_WINDOW);
+    if (lookup_queue.size() == 0 || update_queue.size() == 0)
+      fail("stream of misses ran dry inside the sustained window");
+    rd_bits = real'(fill_beat_transfers - beats_before) * 256.0 / STREAM_WINDOW;
+    wr_bits = real'(spill_transfers - spills_before) * 256.0 / STREAM_WINDOW;
+    installs = real'(response_transfers - responses_before) * 100.0 / STREAM_WINDOW;
+    note($sformatf("sustained window: %0d fills, %0d spills, %0d installs in %0d cycles",
+                   fill_beat_transfers - beats_before, spill_transfers - spills_before,
+                   response_transfers - responses_before, STREAM_WINDOW));
+    settle(24, 20000);
+  endtask
+
+  function automatic void check_sustained(string name, real measured, real bound);
+    if (measured < bound * (1.0 - STREAM_TOLERANCE))
+      fail($sformatf("%s %0.1f is below its bound of %0.1f", name, measured, bound));
+  endfunction
+
   task automatic test_workload();
     bit [23:0] lookup_contexts[$];
     bit [23:0] column2_contexts[$];
@@ -1045,6 +1111,9 @@ module rampion_ctx_tb;
     int latency_window;
     int wr_beats;
     int rd_bits;
+    real sustained_rd_bits;
+    real sustained_wr_bits;
+    real installs;
 
     // Choose one context per set
     for (int set = 0; set < 32; set++) begin
@@ -1154,6 +1223,15 @@ module rampion_ctx_tb;
     $display("FIGURE hit_latency_cycles %0d", latency_window);
     $display("FIGURE lookup_rate_random_pct %0d", random_lookup_rate);
     $display("FIGURE update_rate_random_pct %0d", random_update_rate);
+
+    // Sustain misses past the bursts
+    measure_sustained(sustained_rd_bits, sustained_wr_bits, installs);
+    $display("FIGURE host_rd_sustained_bits_per_cycle %0.1f", sustained_rd_bits);
+    $display("FIGURE host_wr_sustained_bits_per_cycle %0.1f", sustained_wr_bits);
+    $display("FIGURE installs_per_100_cycles %0.1f", installs);
+    check_sustained("host_rd_sustained_bits_per_cycle", sustained_rd_bits, 256.0 / INSTALL_CYCLES_BOUND);
+    check_sustained("host_wr_sustained_bits_per_cycle", sustained_wr_bits, 256.0 / INSTALL_CYCLES_BOUND);
+    check_sustained("installs_per_100_cycles", installs, 100.0 / INSTALL_CYCLES_BOUND);
     flush_and_compare("workload end");
     clear_flush();
   endtask
@@ -1495,6 +1573,26 @@ module rampion_ctx_tb;
       reg_write(8'h06, 32'h0);
       reg_expect(8'h06, 32'h0, "FILL_ERRORS after clearing");
       expect_hit(first);
+    end
+
+    // Saturate FILL_ERRORS with one stray beat per cycle
+    begin
+      fill_item_t bogus;
+      bogus.qpn = 24'h0badf1;
+      bogus.fill = 4'd2;
+      bogus.desc = {16'h0, 16'h0001, 2'b00, 2'b01, 4'd2, 24'h0badf1};
+      bogus.data = 256'h1;
+      for (int i = 0; i < 65530; i++)
+        bogus_beats.push_back(bogus);
+      settle(24, 70000);
+      reg_expect(8'h06, 32'd65530, "FILL_ERRORS after 65,530 stray beats");
+      for (int i = 0; i < 10; i++)
+        bogus_beats.push_back(bogus);
+      settle();
+      reg_expect(8'h06, 32'h0000ffff, "FILL_ERRORS after 65,540 stray beats");
+      reg_write(8'h06, 32'h0);
+      reg_expect(8'h06, 32'h0, "FILL_ERRORS after clearing at its limit");
+      note("FILL_ERRORS stops at 0xffff");
     end
     flush_and_compare("miss");
     clear_flush();
@@ -2085,6 +2183,227 @@ module rampion_ctx_tb;
     settle();
     flush_and_compare("core reset");
     clear_flush();
+    check_test_mode();
+  endtask
+
+  // Sample every output for the test-mode check
+  typedef struct packed {
+    logic lkp_ready;
+    logic upd_ready;
+    logic dbl_ready;
+    logic rsp_valid;
+    logic [287:0] response;
+    logic host_rq_valid;
+    logic [63:0] host_rq_desc;
+    logic host_rd_ready;
+    logic host_wr_valid;
+    logic [319:0] spill;
+    logic ring_in_ready;
+    logic ring_out_valid;
+    logic [7:0] ring_out_data;
+    logic [543:0] passthrough;
+    logic [15:0] scan_out;
+  } outputs_t;
+
+  function automatic outputs_t sample_outputs();
+    outputs_t now;
+    now.lkp_ready = lkp_ready;
+    now.upd_ready = upd_ready;
+    now.dbl_ready = dbl_ready;
+    now.rsp_valid = rsp_valid;
+    now.response = {rsp_data, rsp_qpn, rsp_opcode};
+    now.host_rq_valid = host_rq_valid;
+    now.host_rq_desc = host_rq_desc;
+    now.host_rd_ready = host_rd_ready;
+    now.host_wr_valid = host_wr_valid;
+    now.spill = {host_wr_desc, host_wr_data};
+    now.ring_in_ready = ring_in_ready;
+    now.ring_out_valid = ring_out_valid;
+    now.ring_out_data = ring_out_data;
+    now.passthrough = {ptb_out_ctrl, ptb_out_data};
+    now.scan_out = scan_out;
+    return now;
+  endfunction
+
+  function automatic string changed_outputs(outputs_t snapshot);
+    outputs_t now;
+    string names;
+    now = sample_outputs();
+    names = "";
+    if (now.lkp_ready !== snapshot.lkp_ready) names = {names, " lkp_ready"};
+    if (now.upd_ready !== snapshot.upd_ready) names = {names, " upd_ready"};
+    if (now.dbl_ready !== snapshot.dbl_ready) names = {names, " dbl_ready"};
+    if (now.rsp_valid !== snapshot.rsp_valid) names = {names, " rsp_valid"};
+    if (now.response !== snapshot.response) names = {names, " rsp_data/qpn/opcode"};
+    if (now.host_rq_valid !== snapshot.host_rq_valid) names = {names, " host_rq_valid"};
+    if (now.host_rq_desc !== snapshot.host_rq_desc) names = {names, " host_rq_desc"};
+    if (now.host_rd_ready !== snapshot.host_rd_ready) names = {names, " host_rd_ready"};
+    if (now.host_wr_valid !== snapshot.host_wr_valid) names = {names, " host_wr_valid"};
+    if (now.spill !== snapshot.spill) names = {names, " host_wr_desc/data"};
+    if (now.ring_in_ready !== snapshot.ring_in_ready) names = {names, " ring_in_ready"};
+    if (now.ring_out_valid !== snapshot.ring_out_valid) names = {names, " ring_out_valid"};
+    if (now.ring_out_data !== snapshot.ring_out_data) names = {names, " ring_out_data"};
+    if (now.passthrough !== snapshot.passthrough) names = {names, " ptb_out"};
+    if (now.scan_out !== snapshot.scan_out) names = {names, " scan_out"};
+    return names;
+  endfunction
+
+  // Offer a transfer on every input port
+  function automatic void drive_every_input();
+    lkp_valid = 1'b1;
+    lkp_qpn = 24'($urandom);
+    lkp_opcode = 8'($urandom);
+    upd_valid = 1'b1;
+    upd_data = {$urandom, $urandom};
+    dbl_valid = 1'b1;
+    dbl_data = $urandom;
+    host_rd_valid = 1'b1;
+    host_rd_desc = {$urandom, $urandom};
+    host_rd_data = random_beat();
+    rsp_ready = 1'b1;
+    host_rq_ready = 1'b1;
+    host_wr_ready = 1'b1;
+    ring_in_valid = 1'b1;
+    ring_in_data = 8'($urandom);
+    ring_out_ready = 1'b1;
+    for (int i = 0; i < 16; i++)
+      ptb_in_data[32*i +: 32] = $urandom;
+    ptb_in_ctrl = $urandom | 32'h1;
+  endfunction
+
+  function automatic void idle_inputs();
+    lkp_valid = 1'b0;
+    upd_valid = 1'b0;
+    dbl_valid = 1'b0;
+    host_rd_valid = 1'b0;
+    rsp_ready = 1'b0;
+    host_rq_ready = 1'b0;
+    host_wr_ready = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_out_ready = 1'b0;
+  endfunction
+
+  // Run the shift clocks as the tester does, each rising 1.25 ns after the one before, and end with all low
+  localparam realtime SHIFT_QUARTER = 1.25;
+
+  task automatic shift_rounds(int count);
+    logic [3:0] clocks;
+    clocks = 4'b0000;
+    for (int quarter = 0; quarter < 4 * count + 2; quarter++) begin
+      if (quarter < 4 * count)
+        clocks[quarter % 4] = 1'b1;
+      clocks[(quarter + 2) % 4] = 1'b0;
+      {shift_clk3, shift_clk2, shift_clk1, shift_clk0} = clocks;
+      #(SHIFT_QUARTER);
+    end
+  endtask
+
+  // Clock the block from the shift clocks alone
+  task automatic check_test_mode();
+    outputs_t snapshot;
+    bit [23:0] warm;
+    bit [23:0] holders[$];
+    int set;
+    logic [543:0] through;
+    string changed;
+    string still_set;
+
+    // Leave a response, a fill request and an update to retry waiting
+    // The parked update keeps new updates from issuing, so an edge on the update side would fill its skid buffer.
+    warm = qpn_of(16'h4800, fresh_set());
+    lookup(warm);
+    settle();
+    set = fresh_set();
+    reserve_ways(set, 3, 16'h4810, holders);
+    host_rq_ready_pct = 0;
+    lookup(qpn_of(16'h4813, set));
+    step(20);
+    write_field(qpn_of(16'h4814, set), 3, 16'h3333);
+    rsp_ready_pct = 0;
+    lookup(warm);
+    step(40);
+    if (rsp_valid !== 1'b1 || host_rq_valid !== 1'b1 || upd_ready !== 1'b1 || update_queue.size() != 0)
+      fail("no response, fill request or parked update waiting before test mode");
+
+    // Stop the port models and raise test_mode while core_clk is low
+    ports_paused = 1'b1;
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    note("test_mode raised with core_clk and ring_clk running");
+
+    // Offer every transfer while only core_clk and ring_clk run
+    snapshot = sample_outputs();
+    repeat (40) begin
+      drive_every_input();
+      @(negedge core_clk);
+      changed = changed_outputs(snapshot);
+      if (changed != "")
+        fail($sformatf("outputs moved in test mode with the shift clocks stopped:%s", changed));
+    end
+
+    // Move pass-through data on two rounds of the shift clocks
+    idle_inputs();
+    for (int i = 0; i < 17; i++)
+      through[32*i +: 32] = $urandom;
+    through[512] = 1'b1;
+    {ptb_in_ctrl, ptb_in_data} = through;
+    shift_rounds(2);
+    if ({ptb_out_ctrl, ptb_out_data} !== through)
+      fail($sformatf("pass-through ctrl %08h after two rounds of the shift clocks, expected %08h", ptb_out_ctrl,
+                     through[543:512]));
+    note("pass-through moved on the shift clocks");
+
+    // Assert both resets while only core_clk and ring_clk run
+    if (lkp_ready !== 1'b1 || upd_ready !== 1'b1 || dbl_ready !== 1'b1 || host_rd_ready !== 1'b1 ||
+        ring_in_ready !== 1'b1 || rsp_valid !== 1'b1 || host_rq_valid !== 1'b1)
+      fail($sformatf("ports not as left before the resets (ready lkp %b upd %b dbl %b host_rd %b ring_in %b, valid rsp %b host_rq %b)",
+                     lkp_ready, upd_ready, dbl_ready, host_rd_ready, ring_in_ready, rsp_valid, host_rq_valid));
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    snapshot = sample_outputs();
+    repeat (40) begin
+      drive_every_input();
+      @(negedge core_clk);
+      changed = changed_outputs(snapshot);
+      if (changed != "")
+        fail($sformatf("outputs moved in reset in test mode with the shift clocks stopped:%s", changed));
+    end
+
+    // Take both resets on six rounds of the shift clocks
+    idle_inputs();
+    shift_rounds(6);
+    still_set = "";
+    if (lkp_ready !== 1'b0) still_set = {still_set, " lkp_ready"};
+    if (upd_ready !== 1'b0) still_set = {still_set, " upd_ready"};
+    if (dbl_ready !== 1'b0) still_set = {still_set, " dbl_ready"};
+    if (host_rd_ready !== 1'b0) still_set = {still_set, " host_rd_ready"};
+    if (rsp_valid !== 1'b0) still_set = {still_set, " rsp_valid"};
+    if (host_rq_valid !== 1'b0) still_set = {still_set, " host_rq_valid"};
+    if (host_wr_valid !== 1'b0) still_set = {still_set, " host_wr_valid"};
+    if (ptb_out_ctrl[0] !== 1'b0) still_set = {still_set, " ptb_out_ctrl[0]"};
+    if (ring_in_ready !== 1'b0) still_set = {still_set, " ring_in_ready"};
+    if (ring_out_valid !== 1'b0) still_set = {still_set, " ring_out_valid"};
+    if (still_set != "")
+      fail($sformatf("not reset after six rounds of the shift clocks in test mode:%s", still_set));
+    note("both resets taken on the shift clocks");
+
+    // Return to func with both resets held, then start again
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    core_reset_request = 1'b1;
+    ring_reset_request = 1'b1;
+    forget_core_state();
+    forget_ring_state();
+    rsp_ready_pct = 100;
+    host_rq_ready_pct = 100;
+    @(posedge core_clk);
+    ports_paused = 1'b0;
+    start_run();
+    reg_expect(8'h00, 32'h52435458, "ID after test mode");
+    expect_miss(warm);
+    expect_hit(warm);
+    note("func mode again after test mode");
   endtask
 
   // Reset the ring mid-access
@@ -2282,14 +2601,69 @@ module rampion_ctx_tb;
     foreach (cached[i])
       expect_hit(cached[i]);
     flush_and_compare("flush");
-    clear_flush();
+    run_bist("flush");
+    foreach (cached[i])
+      expect_miss(cached[i]);
+  endtask
+
+  // Name the macro that the SRAM models fault, in the order of BIST_FAILS
+  string macro_names[12] = '{"tag_a0", "tag_a1", "tag_b0", "tag_b1", "store_c0_h0", "store_c0_h1", "store_c1_h0",
+                             "store_c1_h1", "store_c2_h0", "store_c2_h1", "store_c3_h0", "store_c3_h1"};
+
+  function automatic bit [11:0] expected_bist_fails();
+    string name;
+    if (!$value$plusargs("sram_fault=%s", name))
+      return '0;
+    foreach (macro_names[i])
+      if (macro_names[i] == name)
+        return 12'(1 << i);
+    fail($sformatf("sram_fault names no macro: %s", name));
+    return '0;
+  endfunction
+
+  // Run memory BIST from FLUSH_DONE and open the ports again
+  task automatic run_bist(string what);
+    bit [31:0] value;
+    bit [31:0] status;
+    bit [11:0] expected;
+    bit error;
+    longint sent;
+    longint started;
+    expected = expected_bist_fails();
+    sent = cycle;
+    reg_write(8'h03, 32'h1);
+    started = cycle;
+    known_cached.delete();
+    reg_access(1'b1, 8'h03, 32'h1, value, error);
+    if (!error)
+      fail("BIST_START while BIST_BUSY got no error");
+    for (int i = 0; ; i++) begin
+      reg_read(8'h02, status);
+      if (status[2])
+        break;
+      if (status[1] !== 1'b1)
+        fail($sformatf("STATUS %08h during BIST, expected BIST_BUSY", status));
+      if (cycle > started + BIST_CYCLES + 400)
+        fail("BIST_DONE not set");
+    end
+    if (cycle - sent < BIST_CYCLES)
+      fail($sformatf("BIST_DONE seen %0d cycles after BIST_START was sent, a run takes %0d", cycle - sent,
+                     BIST_CYCLES));
+    note($sformatf("%s: BIST_DONE seen %0d cycles after BIST_START", what, cycle - sent));
+    if (status[3:1] != {|expected, 2'b10})
+      fail($sformatf("STATUS %08h at the end of BIST, expected BIST_FAIL %b", status, |expected));
+    reg_expect(8'h04, {20'h0, expected}, "BIST_FAILS");
+    note($sformatf("%s: BIST_FAILS %03h as expected", what, expected));
+    step(50);
+    ports_closed_expected = 1'b0;
+    reg_write(8'h01, 32'h2);
+    wait_ports_ready(200);
   endtask
 
   // Run memory BIST
   task automatic test_bist();
     bit [23:0] cached[$];
     bit [31:0] value;
-    bit [31:0] status;
     bit error;
     for (int i = 0; i < 8; i++)
       cached.push_back(qpn_of(16'h7000 + i, fresh_set()));
@@ -2310,38 +2684,7 @@ module rampion_ctx_tb;
       expect_hit(cached[i]);
 
     flush_and_compare("bist");
-    begin
-      longint sent;
-      longint started;
-      sent = cycle;
-      reg_write(8'h03, 32'h1);
-      started = cycle;
-      known_cached.delete();
-      reg_access(1'b1, 8'h03, 32'h1, value, error);
-      if (!error)
-        fail("BIST_START while BIST_BUSY got no error");
-      for (int i = 0; ; i++) begin
-        reg_read(8'h02, status);
-        if (status[2])
-          break;
-        if (status[1] !== 1'b1)
-          fail($sformatf("STATUS %08h during BIST, expected BIST_BUSY", status));
-        if (cycle > started + BIST_CYCLES + 400)
-          fail("BIST_DONE not set");
-      end
-      if (cycle - sent < BIST_CYCLES)
-        fail($sformatf("BIST_DONE seen %0d cycles after BIST_START was sent, a run takes %0d", cycle - sent,
-                       BIST_CYCLES));
-      note($sformatf("BIST_DONE seen %0d cycles after BIST_START", cycle - sent));
-    end
-    if (status[3:1] != 3'b010)
-      fail($sformatf("STATUS %08h at the end of BIST", status));
-    reg_expect(8'h04, 32'h0, "BIST_FAILS");
-    step(50);
-    ports_closed_expected = 1'b0;
-    reg_write(8'h01, 32'h2);
-    wait_ports_ready(200);
-    note("BIST passed");
+    run_bist("bist");
     foreach (cached[i])
       expect_miss(cached[i]);
     foreach (cached[i])

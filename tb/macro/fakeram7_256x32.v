@@ -24,6 +24,23 @@ module fakeram7_256x32
 
    integer j;
 
+   // Hold bit 0 of the last word at 1 when +sram_fault names this instance, to give memory BIST a failing macro.
+   // Without the plusarg the model has no fault.
+   reg                      fault;
+   string                   fault_name;
+   string                   path;
+   integer                  k;
+
+   initial
+   begin
+      fault = 1'b0;
+      path = $sformatf("%m");
+      if ($value$plusargs("sram_fault=%s", fault_name) && fault_name.len() > 0)
+         for (k = 0; k + fault_name.len() <= path.len(); k = k + 1)
+            if (path.substr(k, k + fault_name.len() - 1) == fault_name)
+               fault = 1'b1;
+   end
+
    always @(posedge clk)
    begin
       if (ce_in === 1'b1)
@@ -40,7 +57,10 @@ module fakeram7_256x32
          begin
             if (we_in)
                mem[addr_in] <= wd_in;
-            rd_out <= mem[addr_in];
+            if (fault && addr_in == {ADDR_WIDTH{1'b1}})
+               rd_out <= mem[addr_in] | {{(BITS-1){1'b0}}, 1'b1};
+            else
+               rd_out <= mem[addr_in];
          end
       end
       else
