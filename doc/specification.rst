@@ -927,21 +927,35 @@ cell and macro pins, and it is checked in two cases:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 45 35
+   :widths: 16 48 36
 
    * - Case
-     - Logic power
-     - SRAM power
+     - Power from the Liberty models
+     - SRAM budget added
    * - Functional
-     - 1.25 times the highest window power of the workload run
+     - 1.25 times the highest 300 ns window of the workload run
      - 3.0 mW per 256x128 and 1.0 mW per 256x32, 28 mW in all
    * - Shift
-     - Random fill at 200 MHz, every flop toggling at half rate
-     - 0.1 mW per macro, deselected, 1.2 mW in all
+     - Random fill at 200 MHz: every flop output toggles at half rate, and the
+       SRAM outputs hold, because ``scan_en`` deselects every SRAM
+     - 0.1 mW per macro, 1.2 mW in all
+
+Each SRAM draws its budget on top of the power of the kit's Liberty model, which
+is how the sign-off command counts it. That model charges the same clock energy
+at every edge whether the macro is accessed or not (2.4 mW per macro at
+850 MHz, for both sizes), so it partly repeats the budget. The budget alone
+would read lower, but the functional case would then be milder than sign-off's
+own case at the average power. In the functional case the factor of 1.25
+applies to all Liberty power, the SRAMs' included, and the budgets are added
+once.
+
+The grid is solved with the platform's resistances. The platform gives none for
+M8 and M9, so they take M7's 0.401 ohm per square, as in sign-off, which is
+above the 0.338 and 0.356 ohm per square of the kit's extraction rules. Each
+bump feeds its rail at the points given in Power grid and bumps.
 
 The sign-off command checks the average power of the workload with the bumps as
-sources. An IR script in the project checks both cases, for VDD and VSS
-separately.
+sources. You run both cases, for VDD and VSS separately, with ``make ir``.
 
 Port budgets
 ------------

@@ -16,15 +16,26 @@ Check                       Bad input                                        Wha
 ``scripts/scan``            SE of one flop in chain 5 tied low               1,003 mismatches, FAIL
 ``scripts/bist``            ``wd_in[5]`` of ``store_c2_h1`` tied low         ``BIST_FAILS`` 0x200, FAIL
 ``scripts/ir``              Bumps at (125, 75) and (125, 125) removed        shift case VSS 3.34%, FAIL
+``scripts/ir``              VDD bumps at (125, 225) and (175, 175) removed   functional VDD 5.24%, FAIL
+``scripts/ir``              No database in the build folder                  database not found, FAIL
 ``scripts/report``          Every cell renamed to its SLVT twin              SLVT share 100%, FAIL
 ``check_floorplan.tcl``     ``MAX_ROUTING_LAYER`` M8; ``store_c1_h0`` MY     1 miss; 3 misses (pin channel, keep-out)
 ``check_floorplan.tcl``     ``store_c1_h0`` moved onto ``store_c0_h0``, one  10 misses, among them the overlap, the open
                             flop's VDD pin disconnected (run C database)     VDD pin and both grids (PSM-0069)
+``check_floorplan.tcl``     ``tag_b1``'s VDD pin disconnected in a           ``tag_b1.u_macro/VDD`` not on VDD, 1 of
+                            global-placement database                        16,310 supply pins open, FAIL
+                            (``CHECK_STAGE=global``)
 ``scripts/scan``            Global-route netlist with 30 scan ports          each shorted port named, FAIL
                             shorted across their buffers
 ``scripts/bist``            The same netlist                                 STATUS unknown, polling stopped, FAIL
 ``scripts/xprop``           The same netlist                                 response data and opcode unknown, FAIL
 ``flow/views.tcl``          The global-route database (no wires)             no parasitics extracted, FLW-0072
+``test=workload`` rates     Install waiting 12 cycles after the last one     15.0 fill bits per cycle against 18.3, FAIL
+``test=core_reset`` muxes   Each of the five muxes without its shift clock,  every one of the ten runs failed
+                            or passing ``core_clk`` in test mode
+``test=miss`` saturation    A fill-beat counter that wraps                   4 read where 0xFFFF was expected, FAIL
+``test=bist`` fault         A BIST that reports the wrong macro bit          ``BIST_FAILS`` 0x400 against 0x200, FAIL
+``scripts/xprop``           ``host_wr_valid`` tied to X in the RTL           unknown in 498 of 498 checked cycles, FAIL
 ``make model``              Stage-1 hold of the installing QPN removed       ``every log entry has its fill`` violated
 ``make model``              Partner tag from the stale read                  ``every valid way has a tag`` violated
 ``make model``              Fill request not waiting for the spill           ``fill read overtakes a spill`` violated

@@ -40,9 +40,11 @@ if {$::env(IR_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
-# Give M8 and M9 the extraction rules' resistance, which the platform leaves out
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# Give M8 and M9 the sheet resistance of M7
+# The platform leaves both out. Sign-off takes M7's 0.401 ohm per square for them, above the 0.338 and 0.356 of the
+# kit's extraction rules, so the higher figure is used here (1.0025e-2 kohm per um at the 40 nm minimum width).
+set_layer_rc -layer M8 -resistance 1.0025e-2
+set_layer_rc -layer M9 -resistance 1.0025e-2
 
 # Sum the design's power from the report
 proc total_power {} {
@@ -88,15 +90,22 @@ if {$case eq "func"} {
     # Toggle every flop output at half the 200 MHz shift rate
     set_power_activity -input -activity 0.0
     set_power_activity -input_ports [get_ports scan_in*] -activity 0.5 -duty 0.5
-    set flop_outputs [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == output"]
+    set flops [get_cells -filter "ref_name !~ fakeram*" [all_registers -edge_triggered]]
+    set flop_outputs [get_pins -of_objects $flops -filter "direction == output"]
     set_power_activity -pins $flop_outputs -activity 0.5 -duty 0.5
     puts "ir: [llength $flop_outputs] flop outputs at activity 0.5 of the shift clocks"
+
+    # Hold the SRAM outputs
+    # scan_en deselects every SRAM in shift, so its read data keeps its last value. all_registers lists the SRAMs too.
+    set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == output"]
+    set_power_activity -pins $sram_outputs -activity 0.0
+    puts "ir: [llength $sram_outputs] SRAM outputs held"
 }
 set liberty_power [total_power]
 
-# Replace each SRAM's Liberty power by its budget
-# analyze_power_grid adds set_pdnsim_inst_power to the Liberty power of the instance and spreads both over the
-# macro's supply pins, so each macro gets its budget less its Liberty power, which may be negative.
+# Add each SRAM's budget to its Liberty power
+# Sign-off counts the SRAMs this way, and neither case may be milder than sign-off's. analyze_power_grid adds the power
+# set here to the instance's Liberty power in the currents, although its total power line shows the set value alone.
 set macro_liberty 0.0
 set macro_budget 0.0
 set macro_count 0
@@ -105,7 +114,7 @@ foreach macro [get_cells -filter "ref_name =~ fakeram*" *] {
     if {![dict exists $budget $master]} continue
     set power [lindex [sta::instance_power $macro [sta::cmd_scene]] end]
     set target [dict get $budget $master]
-    set_pdnsim_inst_power -inst [get_full_name $macro] -power [expr {$target / $scale - $power}]
+    set_pdnsim_inst_power -inst [get_full_name $macro] -power [expr {$target / $scale}]
     set macro_liberty [expr {$macro_liberty + $power}]
     set macro_budget [expr {$macro_budget + $target}]
     incr macro_count
@@ -115,9 +124,9 @@ if {$macro_count != 12} {
     exit 1
 }
 set logic_power [expr {$liberty_power - $macro_liberty}]
-set case_power [expr {$scale * $logic_power + $macro_budget}]
-puts [format "ir: logic %.2f mW, SRAMs %.2f mW in Liberty and %.2f mW by budget" \
-    [expr {$logic_power * 1e3}] [expr {$macro_liberty * 1e3}] [expr {$macro_budget * 1e3}]]
+set case_power [expr {$scale * $liberty_power + $macro_budget}]
+puts [format "ir: logic %.2f mW and SRAMs %.2f mW in Liberty, times %.2f, and SRAM budgets %.2f mW" \
+    [expr {$logic_power * 1e3}] [expr {$macro_liberty * 1e3}] $scale [expr {$macro_budget * 1e3}]]
 puts [format "FIGURE ir_%s_power_mw %.2f" $case [expr {$case_power * 1e3}]]
 
 # Write the bump feed points of each rail as voltage sources
@@ -156,6 +165,8 @@ set_pdnsim_net_voltage -net VDD -voltage [expr {$supply / $scale}]
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 # Solve each rail from its bumps
+# Solve each net once in a session. A second solve of the same net converts power to current at the supply of the
+# first solution rather than the one set above.
 set failed 0
 foreach rail {VDD VSS} {
     tee -variable text -file $out/$rail.rpt \

@@ -3,7 +3,9 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-results=$root/build/flow/results/asap7/rampion_ctx/base
+# IR_BUILD may name the build folder of another checkout, whose database and sign-off run are then read
+from=${IR_BUILD:-$root/build}
+results=$from/flow/results/asap7/rampion_ctx/base
 odb=${IR_ODB:-$results/6_final.odb}
 netlist=${IR_NETLIST:-$results/6_final.v}
 spef=${IR_SPEF-$results/6_final.spef}
@@ -31,7 +33,7 @@ echo "ir: database $odb"
 
 # Find the workload activity, or produce it on the netlist
 if [ -z "$vcd" ]; then
-  vcd=$(ls -t "$root"/build/signoff/rampion_ctx/power/*.vcd 2>/dev/null | head -1)
+  vcd=$(ls -t "$from"/signoff/rampion_ctx/power/*.vcd 2>/dev/null | head -1)
 fi
 if [ -z "$vcd" ]; then
   echo "ir: no workload VCD from sign-off, so the bench's workload runs on $netlist"
@@ -61,7 +63,7 @@ for case in func shift; do
   echo "ir: solving the $case case"
   QT_QPA_PLATFORM=offscreen IR_CASE=$case IR_OUT=$build/$case IR_ODB=$odb IR_SPEF=$spef \
     IR_SDC=$root/constraints/$case.sdc IR_BUMPS=$root/flow/bumps.tcl IR_WINDOWS=$build/windows \
-    IR_VCD_SCOPE=$scope timeout 1800 openroad -gui -no_init -threads 4 "$root/scripts/ir/gui.tcl" \
+    IR_VCD_SCOPE=$scope timeout 1800 openroad -gui -no_init -threads 3 "$root/scripts/ir/gui.tcl" \
     > "$build/$case.log" 2>&1
   status=$?
   grep '^ir:\|^FIGURE\|ERROR' "$build/$case.log"
