@@ -58,16 +58,35 @@ xprop-final: final
 unit-cells:
 	scripts/report/unit_cells.sh
 
-# Write the hand-off views
-views: final
-	mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
-	cp constraints/func.sdc $(VIEWS)/$(TOP)_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/$(TOP)_shift.sdc
+# Write the hand-off views and check the timing model against the block
+# VIEWS_RESULTS may name the results of another run, which are then taken as they stand.
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_FROM = $(abspath $(VIEWS_RESULTS))
+VIEWS_INTO = $(abspath $(VIEWS))
+views: $(if $(filter $(FLOW_RESULTS),$(VIEWS_FROM)),final)
+	mkdir -p $(VIEWS)/logs
+	cp $(VIEWS_FROM)/6_final.gds $(VIEWS)/$(TOP).gds
+	$${PYTHON_EXE:-python3} scripts/views/check_gds.py $(VIEWS)/$(TOP).gds
 	for corner in slow fast; do \
-		VIEWS_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_ODB=$(FLOW_RESULTS)/6_final.odb \
-		VIEWS_SDC=constraints/func.sdc openroad -exit -no_init flow/views.tcl || exit 1; \
+		VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_INTO) VIEWS_ODB=$(VIEWS_FROM)/6_final.odb VIEWS_SDC=constraints/func.sdc \
+			openroad -exit -no_init -threads 3 flow/views.tcl > $(VIEWS)/logs/$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS)/logs/$$corner.log; exit 1; }; \
+		grep '^views:' $(VIEWS)/logs/$$corner.log; \
 	done
+	for mode in func shift; do \
+		VIEWS_MODE=$$mode VIEWS_DIR=$(VIEWS_INTO) VIEWS_ODB=$(VIEWS_FROM)/6_final.odb VIEWS_SDC=constraints/$$mode.sdc \
+			VIEWS_SPEF=$(VIEWS_INTO)/$(TOP)_slow.spef openroad -exit -no_init -threads 3 scripts/views/mode_sdc.tcl \
+			> $(VIEWS)/logs/$$mode.log 2>&1 || { tail -20 $(VIEWS)/logs/$$mode.log; exit 1; }; \
+		grep '^views:' $(VIEWS)/logs/$$mode.log; \
+	done
+	for corner in slow fast; do \
+		CHECK_CORNER=$$corner CHECK_LIBERTY=$(VIEWS_INTO)/$(TOP)_$$corner.lib CHECK_ODB=$(VIEWS_FROM)/6_final.odb \
+			CHECK_SPEF=$(VIEWS_INTO)/$(TOP)_$$corner.spef CHECK_SDC=constraints/func.sdc \
+			openroad -exit -no_init -threads 3 scripts/views/check_model.tcl > $(VIEWS)/logs/check_$$corner.log 2>&1; \
+		status=$$?; grep '^check_model:' $(VIEWS)/logs/check_$$corner.log; \
+		test $$status -eq 0 || { tail -5 $(VIEWS)/logs/check_$$corner.log; exit 1; }; \
+	done
+	@echo "views: written to $(VIEWS) and checked"
 
 clean:
 	rm -rf $(BUILD)/*

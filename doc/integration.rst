@@ -431,6 +431,93 @@ repair, and is not a hand-off view.
 Timing model
 ------------
 
+``rampion_ctx_slow.lib`` and ``rampion_ctx_fast.lib`` model the block in
+``func`` mode at the SS corner (0.63 V, 100 C) and the FF corner (0.77 V, 0 C).
+``write_timing_model`` writes each from the final layout and its extracted
+parasitics, in an OpenROAD session that holds only that corner's libraries,
+because a session with both corners gives the fast model the slow
+clock-to-output delays. The cell is ``rampion_ctx``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Pins
+     - Arcs
+     - Figures
+   * - Data inputs
+     - ``setup_rising`` and ``hold_rising`` to ``core_clk`` or ``ring_clk``
+     - One figure for a rising and one for a falling input, at the worst
+       register behind the pin
+   * - Outputs
+     - ``rising_edge`` from ``core_clk`` or ``ring_clk``
+     - Clock-to-output delay and output slew, each a table over the load
+   * - ``core_clk``, ``ring_clk``
+     - ``min_clock_tree_path`` and ``max_clock_tree_path``
+     - Shortest and longest insertion delay to the registers
+
+Every figure starts or ends at a pin. The model is written without the port
+drivers and loads of the constraints, so your timer adds the driver and wire in
+front of each input, and the driver on ``core_clk`` is not counted into every
+arc. The capacitance of an output pin stands for the wire inside the block, and
+the timer adds it to the load of the net.
+
+The model carries no derate and no clock uncertainty, so you apply the chip's
+own, as for any cell. The setup and hold figures include the clock insertion
+delay inside the block (hold figures of 238 to 523 ps at SS in run F), so time
+the model with propagated clocks. An analysis with ideal clocks subtracts the
+insertion delay from every arc.
+
+Some pins have no arc. ``test_mode`` and ``scan_en`` are held low in ``func``
+mode, the shift clocks are not used, the input bits that the block does not
+read and the output bits that are constant (Rampion-CTX interface) have no
+path, and ``VDD`` and ``VSS`` appear as plain pins. ``core_rst_n`` and
+``ring_rst_n`` have a setup arc only. The block bounds them at one core period
+from the pin to their synchronizers, without a hold check, and you should
+constrain them at chip level in the same way rather than by the setup arc.
+``scan_in[0]`` enters a ring register and has its arcs on ``ring_clk``, although
+the constraints time it against ``core_clk`` with a bounded crossing. It carries
+no data in ``func`` mode. There is no model of ``shift`` mode. To time the chip
+in shift mode, use the netlist, the SPEF and ``rampion_ctx_shift.sdc``.
+
+``make views`` checks each model against the block's own timing with
+``scripts/views/check_model.tcl``. The check reads the final database with the
+SPEF of the views and ``constraints/func.sdc`` at the same corner, leaves out
+the port drivers and the derates as the model does, and measures every bit of
+every bus. For each input it takes the setup and hold figure of the worst
+register, and for each output the delay from the clock pin at 5 fF plus the
+model pin's capacitance, for rising and falling data. Each model figure must
+agree within 10 ps. The check fails on a larger difference, on an arc that one
+side has and the other lacks, on a line or a table that it cannot read, and on
+a model of another corner. It does not compare the output slews or the
+insertion delays.
+
+The tolerance covers the one approximation of the model. The wire between an
+output buffer and its pin is reduced to a capacitance, so your load is not
+charged through the wire's resistance, and the model reads low by up to 6.3 ps
+where a buffer stands far from its pin. On run F's database the check gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 44
+
+   * - Corner
+     - Arcs compared
+     - Worst difference
+     - Where
+   * - SS
+     - 6,356
+     - -4.8 ps
+     - ``ring_out_data[7]``, falling, buffer 86 um from the pin
+   * - FF
+     - 6,356
+     - -6.3 ps
+     - ``ring_out_data[7]``, falling
+
+Setup and hold agreed within 0.001 ps at both corners. Of the inputs, only the
+hold arc of ``scan_in[0]`` was not compared, because the block has no hold check
+on that crossing.
+
 Hand-off views
 --------------
 

@@ -4,65 +4,57 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(VIEWS_CORNER)
 set out $::env(VIEWS_DIR)
 set top rampion_ctx
+source [file join [file dirname [info script]] .. scripts views session.tcl]
 
 # Load the routed block and one corner's libraries
 # Each corner gets a session of its own, because a session with several corners gives the fast view the slow clock-to-output.
 read_db $::env(VIEWS_ODB)
-set corner_tag [dict get {slow SS fast FF} $corner]
-foreach vt {LVT RVT SLVT} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner_tag}_nldm_*.lib*] {
-        read_liberty $lib
-    }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
-
-# Read the functional constraints without the port drivers
-# The model would otherwise count the driver of each clock port into every arc.
-source $platform/setRC.tcl
-set sdc [open $::env(VIEWS_SDC)]
-set text [read $sdc]
-close $sdc
-set stripped [open $out/${top}_views.sdc w]
-foreach line [split $text "\n"] {
-    if {![string match set_driving_cell* [string trim $line]]} {
-        puts $stripped $line
-    }
-}
-close $stripped
-read_sdc $out/${top}_views.sdc
+read_corner_libraries $corner
+puts "views: $corner corner of [file tail $::env(VIEWS_ODB)]"
 
 # Name each port's net after its port
 source [file join [file dirname [info script]] port_nets.tcl]
 
-# List the cells without function
-# Fill, tap and decap cells have no signal pin and no Liberty view, so the netlist leaves them out.
-set physical {}
-foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-        set signal 0
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} { set signal 1 }
-        }
-        if {!$signal} { lappend physical [$master getName] }
-    }
-}
-
-# Extract and write the views
+# Extract the parasitics and read them back
+# extract_parasitics leaves the timer without wires, so every figure below needs the SPEF read in again.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file delete -force $out/${top}_$corner.spef
-write_spef $out/${top}_$corner.spef
+set spef $out/${top}_$corner.spef
+file delete -force $spef
+write_spef $spef
 
 # Stop on a layout without wires
 # write_spef only notes that nothing was extracted, and writes no file.
-if {![file exists $out/${top}_$corner.spef]} {
+if {![file exists $spef]} {
     utl::error FLW 72 "views: no parasitics extracted from $::env(VIEWS_ODB)"
 }
+read_spef $spef
+puts "views: parasitics in [file tail $spef]"
+
+# Write the netlist and the abstract once
+if {$corner eq "slow"} {
+    # Leave out the cells without function
+    # Fill, tap and decap cells have no signal pin and no Liberty view.
+    set physical {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            set signal 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {POWER GROUND}} { set signal 1 }
+            }
+            if {!$signal} { lappend physical [$master getName] }
+        }
+    }
+    write_verilog -remove_cells $physical $out/$top.v
+    write_abstract_lef -bloat_occupied_layers $out/$top.lef
+    puts "views: $top.v and $top.lef written"
+}
+
+# Write the timing model of the functional mode
+# write_timing_model sets the port delays, loads and derates aside. Nothing may be timed before it, because the timer
+# keeps the output loads of its first delay calculation, which would then count twice in every output arc (14 ps at
+# SS). The budgets are therefore read against the ideal clock edge, and the clocks propagated afterwards.
+read_sdc_without_drivers $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out/$top.lef
-    write_verilog -remove_cells $physical $out/$top.v
-}
-puts "views: $corner views written to $out"
+puts "views: ${top}_$corner.lib written"
 exit

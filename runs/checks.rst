@@ -30,6 +30,11 @@ Check                       Bad input                                        Wha
 ``scripts/bist``            The same netlist                                 STATUS unknown, polling stopped, FAIL
 ``scripts/xprop``           The same netlist                                 response data and opcode unknown, FAIL
 ``flow/views.tcl``          The global-route database (no wires)             no parasitics extracted, FLW-0072
+``check_model.tcl``         ``lkp_qpn[3]`` setup moved by 25 ps in the model 1 miss, -271.37 against -296.37 ps, FAIL
+``check_model.tcl``         That pin's hold arc removed                      2 figures missing from the model, FAIL
+``check_model.tcl``         One value cut from a table                       6 values for 7 index points, FAIL
+``check_model.tcl``         Run F's slow model (timed without wires)         6,348 of 6,356 figures off, FAIL
+``check_gds.py``            One box added to ``fakeram7_256x32``             not empty, FAIL
 ``test=workload`` rates     Install waiting 12 cycles after the last one     15.0 fill bits per cycle against 18.3, FAIL
 ``test=core_reset`` muxes   Each of the five muxes without its shift clock,  every one of the ten runs failed
                             or passing ``core_clk`` in test mode
