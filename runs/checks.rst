@@ -30,7 +30,7 @@ Check                       Bad input                                        Wha
 ``scripts/bist``            The same netlist                                 STATUS unknown, polling stopped, FAIL
 ``scripts/xprop``           The same netlist                                 response data and opcode unknown, FAIL
 ``flow/views.tcl``          The global-route database (no wires)             no parasitics extracted, FLW-0072
-``check_model.tcl``         ``lkp_qpn[3]`` setup moved by 25 ps in the model 1 miss, -271.37 against -296.37 ps, FAIL
+``check_model.tcl``         ``lkp_qpn[3]`` setup moved 25 ps in the model     1 miss, -271.37 against -296.37 ps, FAIL
 ``check_model.tcl``         That pin's hold arc removed                      2 figures missing from the model, FAIL
 ``check_model.tcl``         One value cut from a table                       6 values for 7 index points, FAIL
 ``check_model.tcl``         Run F's slow model (timed without wires)         6,348 of 6,356 figures off, FAIL
