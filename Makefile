@@ -16,7 +16,7 @@ include flow/flow.mk
 include scripts/checks.mk
 
 # Run the CI checks
-ci: function unit macro-test xprop place early floorplan-check
+ci: function unit macro-test xprop globalplace early floorplan-check
 	@echo "ci: all checks passed"
 
 # Check the bench, coverage and mutants on the RTL

@@ -240,8 +240,9 @@ edge, the routing tracks for the pass-through and the store data, the packing of
        28 bits per cycle idle and about 18 under traffic (24 and 15.5 Gb/s),
        and issue stops for up to 9 cycles per install. Misses are served at
        about 60 to 94 million fills per second instead of about 510 million.
-     - Derived in the specification, section Host port rates. No run
-       measures it.
+     - Derived in the specification, section Host port rates, and measured
+       by ``workload`` over 381 installs: 9.5 installs and 24.4 fill bits
+       per 100 cycles and per cycle, against bounds of 7.1 and 18.3.
      - Accepted
    * - P1
      - Two updates to one uncached QPN in consecutive cycles while fills
@@ -265,3 +266,109 @@ edge, the routing tracks for the pass-through and the store data, the packing of
      - ``install`` (update and lookup together with the log full),
        ``ctx_pipeline``
      - Closed (bench)
+
+Scan groups and clock trees
+---------------------------
+
+The first routed run (run F) showed that groups cut at the median of the flop
+locations held flops on both sides of the store macros, and their trees
+branched over the macros to leaves up to 310 ps late. The change that replaced
+them (groups drawn by region, clock gates copied by location, chains stitched
+again by leaf after the tree, trees balanced at their muxes, and repair on
+global-route parasitics) was given to a reviewer who had no part in it,
+together with the requirements. Rows C1 to C9 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The west group holds the west strip, both pin channels and the row
+       channel. A two-field split still leaves sinks 82 to 119 um from any
+       buffer position, on both sides of a store column.
+     - High
+     - Clock gates are copied for every cluster of at most 32 loads and
+       stand at their cluster, so a gated branch no longer spans a region.
+       The west group keeps a two-field split below its mux.
+     - Skew of each group, ``make reports`` and the sign-off ``clocks``
+       check
+     - Open (run H)
+   * - C2
+     - Nothing brings the four group trees to one latency, yet port
+       registers and functional paths span groups, and the four groups must
+       agree within 58.8 ps in ``func``.
+     - High
+     - After the tree, each early group gets BUFx12 stages at its mux
+       output, one for every 23 ps that its mean latency runs ahead of the
+       latest group. The ring tree is matched to group 0 the same way.
+     - Skew between groups, ``make reports``; ``port_skew_ns`` at sign-off
+     - Open (run H)
+   * - C3
+     - A hold pass capped at 3% of the cells allows 2,297 buffers, but the
+       SRAM inputs alone (1,272 address, data and control pins) may need two
+       each.
+     - High
+     - Hold is repaired after the tree with a cap of 5% and again on
+       global-route parasitics with a cap of 3%, so the two passes allow
+       about 6,200 buffers. The remaining misses are measured at sign-off.
+     - Hold slack at FF, sign-off ``slack``
+     - Open (run H)
+   * - C4
+     - One hold pass at a 5 ps margin on estimated parasitics can leave
+       misses that sign-off sees, and the change did not name the corners or
+       the shift paths.
+     - Medium
+     - Both repair stages read the slow and fast corners, and the flow's
+       constraints leave ``scan_en`` and ``test_mode`` free, so shift paths
+       are repaired as well.
+     - Sign-off ``slack`` in both modes at FF
+     - Open (run H)
+   * - C5
+     - A flop left on a branch net is moved to the nearest leaf, which could
+       lie under another clock gate or group.
+     - Medium
+     - None needed. The flop moves only to a buffer on the same net, so its
+       gate and mux stay the same.
+     - Equivalence at sign-off
+     - Not a fault
+   * - C6
+     - A gate with 543 flops (the pass-through's second stage) spreads over
+       the whole east region. Its branch cannot be split by moving single
+       flops, and its tree reaches every other region.
+     - Medium
+     - The gate is copied per cluster of at most 32 loads before the groups
+       are drawn (C1), so each copy joins the group of its own region.
+     - Group counts of the floorplan check, equivalence at sign-off
+     - Open (run H)
+   * - C7
+     - The balancing of the group counts might not converge when the largest
+       group gives flops to a group that is full.
+     - Low
+     - A group only receives flops while it has fewer than the giver less
+       one. On run E's placement and on run H's the four groups came out at
+       3,852 flops each.
+     - The floorplan check's chain lengths
+     - Closed (run H placement)
+   * - C8
+     - The ring flops shift in group 0's chains behind a chain of delay
+       buffers matched at one corner. The chain is cell delay, while group 0's
+       latency includes wire, so the two drift apart between SS and FF.
+     - Low
+     - The delay chain is kept and matched at SS. The scan steps between ring
+       and core flops are repaired for hold at both corners.
+     - Shift-mode hold at FF, scan shift simulation on the final netlist
+     - Open (run H)
+   * - C9
+     - Group 2's mux centre falls in a 3.9 um slot between store column 3
+       and the first tag macro.
+     - Low
+     - The mux is legalized by the detailed placer with every other cell.
+     - ``check_placement`` in every later stage
+     - Closed (run H placement)
+

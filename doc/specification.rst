@@ -702,11 +702,46 @@ The block has full scan in 16 chains of equal length, four chains in each of
 four groups. Chains 4g to 4g + 3 belong to group g and run from ``scan_in`` to
 ``scan_out`` of the same index. Synthesis maps flops to ``DFFHQN``, and a script
 swaps each for ``SDFH`` after floorplan, because ``scan_replace`` does not work
-on ASAP7. After global placement another script splits the flops into four
-groups of equal count by location, cut at the median y and then at the median x
-of each half. It moves each flop, clock gate and SRAM clock pin to the clock mux
-of its group and stitches the chains by location. The ring-domain flops all go
-into group 0. No chain ends on the first stage of a synchronizer.
+on ASAP7.
+
+After global placement the stitch script first copies every clock gate whose
+loads exceed 32. The loads are halved along the longer side of their bounding
+box until each cluster holds at most 32, and each cluster gets its own copy of
+the gate on the same clock, enable and test enable, placed at its centre. The
+pass-through's second stage, for example, spreads over the whole east region
+under one gate in the RTL, and its own subtree would otherwise set the latency
+of every other branch. The script then draws the four groups by region, with
+the store macros in view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Group
+     - Region
+     - Clock branches
+   * - 0
+     - West
+     - West of the store rows, and inside the store field between the rows'
+       outer edges (row channel and pin channels); every ring-domain flop
+   * - 1
+     - South
+     - Below the lower store row, then the east region from the bottom up
+   * - 2
+     - North
+     - Above the upper store row, then the east region from the top down
+   * - 3
+     - East
+     - The rest of the east region
+
+A branch is a flop on a mux net or a gate with all its loads, and it is placed
+by its centre. The north and south groups are filled from the east region until
+they hold a quarter of the flops, and single flops then move from the largest
+group to the nearest group until the four differ by at most one. The clock mux
+of each group stands at the group's centre. The chains are first stitched by
+location, and again after the clock tree, leaf by leaf, so that consecutive flops
+of a chain share a leaf wherever they can (section Clock trees). No chain ends on
+the first stage of a synchronizer.
 
 No chain crosses a group boundary, so every shift path starts and ends on one
 shift clock and no lockup latch is needed. ``SDFH`` has only a ``QN`` output, so
@@ -724,6 +759,41 @@ functional and test operation among the remedies. The block uses both. Shift
 runs at 200 MHz, and the grid is checked for IR drop in shift as well as in
 functional mode. The stagger of the four shift clocks additionally spreads the
 shift edges of the groups over the period.
+
+Clock trees
+-----------
+
+Each group's mux drives a tree of its own, built by the tree builder from
+``BUFx12`` (LVT) cells, with leaves of at most 16 sinks within 30 um. Clock
+wires are estimated on M5, whose resistance is about a third of the platform's
+default estimate, and routed on M4 to M7. The SRAM clock pins are taken off
+the tree before it is built, since the tree builder would give the macros a
+tree of their own clocked well ahead of the flops. Each macro then gets its own
+buffer, fed from the nearest leaf of its group's tree or from the nearest net
+that feeds clock gates.
+
+Run F split the trees of its two widest groups into two fields each, with a
+buffer at each field's centre. On run E's placement with the groups above and
+the copied gates, that split added about 190 ps of insertion to every group
+(mean latency 716 to 775 ps at SS, against 553 to 576 ps without it), because
+the tree builder delays every branch to the deepest, and it improved the skew
+of those two groups by 17 and 18 ps only. The trees are therefore built whole.
+
+After the tree:
+
+#. Flops that the tree builder left on a branch net move to the nearest leaf
+   buffer on that net.
+#. The chains are stitched again. Each group's leaves are visited along a
+   serpentine of 20 um bands, and the flops of each leaf in the same order, and
+   the sequence is cut into four chains of equal length.
+#. The four group trees are brought to one mean latency at the slow corner by
+   ``BUFx12`` stages at the early muxes, one for about every 23 ps.
+#. The ring tree is matched to group 0 in the same way, since the ring flops
+   shift in group 0's chains on ``shift_clk0``.
+
+Timing is then repaired against the built tree, for setup and then for hold at
+both corners with a cap of 5% new cells, and again on global-route parasitics
+(section Routing).
 
 Floorplan
 ---------
@@ -861,6 +931,18 @@ pass-through runs east on M4 in the row channel and on M6. The 24 um channel
 gives 500 M4 tracks at 48 nm pitch and 375 M6 tracks at 64 nm, so the 544 bits
 use 62% of them. Store data crosses the rows vertically to the north edge on M5
 and M7 over the macros.
+
+Routing
+-------
+
+Global routing and its repair run in one session, because an incremental route
+needs the routes of the same session. The router keeps half the tracks of M2 and
+45% of M3 back, and a fifth of M4 to M7. Run E's global route had used 48% of
+M2 and 52% of M3 but 15% of M7, and the detailed router's markers were mostly
+M2 and M3 spacing and end-of-line errors, so longer nets are pushed up. On the
+routes, the stage repairs slew, capacitance and fanout, then setup, then hold
+in one pass capped at 3% new cells, with an incremental route after each. Detailed routing then runs to zero
+violations, with no iteration cap.
 
 Power grid and bumps
 --------------------

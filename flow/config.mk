@@ -42,6 +42,9 @@ export MAX_ROUTING_LAYER = M7
 
 ## Placement
 export PLACE_DENSITY = 0.45
+# Run E's routability passes ran twelve times, never reached their target and went back to the first placement, for
+# 25 of the stage's 33 minutes. Its global route then had no overflow on any layer.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_REPO)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_REPO)/flow/place_repair.tcl
 
@@ -61,18 +64,15 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 ## Routing
-# Hold repair at global route has no buffer cap and stalls as it did after the tree (flow/cts_repair.tcl), so the
-# routed design keeps the repair of the tree stage.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing and its repair run in the project's own stage (flow/global_route.tcl), which also sets the layers.
 export PRE_FINAL_REPORT_TCL = $(FLOW_REPO)/flow/layer_rc.tcl
 export SKIP_REPORT_METRICS = 1
 ## Detailed routing
-# Run E's first iteration took 60 minutes on 8 threads and left 35,337 violations, and its second was on course for
-# over 80 minutes, since markers lay in nearly every worker's box. Routing stops after iterations 0 and 1 (the last
-# iteration is numbered), so that the whole sign-off runs on a routed layout; the violations left are listed as misses.
+# The router runs to zero violations with no iteration cap. Run F's first two iterations peaked at 36 GB on 8 threads,
+# which leaves room on a 48 GB machine for nothing else of that size.
 # No antenna diode exists in the platform, so the repair loop after routing (a further routing pass each round) is skipped;
 # check_antennas still reports, and the sign-off DRC judges the layout.
-export DETAILED_ROUTE_ARGS = -droute_end_iter 1 -verbose 1 -drc_report_iter_step 1
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 5
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 ## Final

@@ -30,12 +30,14 @@ proc leaf_nets {root} {
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
-        set leaf 0
+        set leaf ""
         foreach iterm [loads_of $net] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master]} {
-                set leaf 1
+                set leaf flop
+            } elseif {[string match ICG* $master] && $leaf eq ""} {
+                set leaf gate
             } elseif {[regexp {^(BUF|INV)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
@@ -44,8 +46,8 @@ proc leaf_nets {root} {
                 }
             }
         }
-        if {$leaf && ![gated $net]} {
-            lappend leaves $net
+        if {$leaf ne "" && ![gated $net]} {
+            lappend leaves [list $net $leaf]
         }
     }
     return $leaves
@@ -97,6 +99,137 @@ foreach net [$block getNets] {
     }
 }
 
+# Stitch the chains again by leaf
+# The chains were cut by location before the tree existed, so a chain step could join two flops on distant leaves and
+# carry their skew as a hold miss in both modes. Each group's flops are now ordered leaf by leaf, the leaves along a
+# serpentine of 20 um bands over the group, and cut again into four chains of equal length.
+proc chain_members {block chain} {
+    set buffer [$block findInst "scan_in_buffer_$chain"]
+    if {$buffer eq "NULL"} {
+        utl::error FLW 66 "cts: scan_in_buffer_$chain not found"
+    }
+    set net [[$buffer findITerm Y] getNet]
+    set flops {}
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} break
+        lappend flops $next
+        set net [[$next findITerm QN] getNet]
+    }
+    return [list $flops $buffer]
+}
+
+proc serpentine_key {inst band} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row [expr {$y / $band}]
+    return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
+proc leaf_steps {chains} {
+    set steps 0
+    foreach flops $chains {
+        for {set position 1} {$position < [llength $flops]} {incr position} {
+            set previous [[[lindex $flops [expr {$position - 1}]] findITerm CLK] getNet]
+            if {[[[lindex $flops $position] findITerm CLK] getNet] ne $previous} {
+                incr steps
+            }
+        }
+    }
+    return $steps
+}
+
+set band [expr {20 * [$block getDbUnitsPerMicron]}]
+set steps_before 0
+set steps_after 0
+set lengths {}
+for {set group 0} {$group < 4} {incr group} {
+    set old_chains {}
+    set members {}
+    set out_buffers {}
+    for {set chain [expr {4 * $group}]} {$chain < 4 * $group + 4} {incr chain} {
+        lassign [chain_members $block $chain] flops in_buffer
+        lappend old_chains $flops
+        lappend members {*}$flops
+        dict set in_nets $chain [[$in_buffer findITerm Y] getNet]
+        set out_net [[[lindex $flops end] findITerm QN] getNet]
+        foreach iterm [$out_net getITerms] {
+            if {[string match scan_out_buffer_* [[$iterm getInst] getName]]} {
+                dict set out_buffers $chain [$iterm getInst]
+            }
+        }
+        if {![dict exists $out_buffers $chain]} {
+            utl::error FLW 64 "cts: chain $chain does not end on its scan_out buffer"
+        }
+    }
+    incr steps_before [leaf_steps $old_chains]
+
+    # Order leaves, then flops within each leaf
+    set leaves [dict create]
+    foreach flop $members {
+        dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+    }
+    set leaf_order {}
+    dict for {net flops} $leaves {
+        set x 0
+        set y 0
+        foreach flop $flops {
+            set box [$flop getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set count [llength $flops]
+        set row [expr {($y / $count) / $band}]
+        lappend leaf_order [list $net $row [expr {$row % 2 ? -($x / $count) : $x / $count}]]
+    }
+    set leaf_order [lsort -integer -index 1 [lsort -integer -index 2 $leaf_order]]
+    set sequence {}
+    foreach entry $leaf_order {
+        set keyed {}
+        foreach flop [dict get $leaves [lindex $entry 0]] {
+            lappend keyed [list $flop {*}[serpentine_key $flop $band]]
+        }
+        foreach item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+            lappend sequence [lindex $item 0]
+        }
+    }
+
+    # Cut and connect four chains
+    set count [llength $sequence]
+    set new_chains {}
+    for {set index 0} {$index < 4} {incr index} {
+        set chain [expr {4 * $group + $index}]
+        set flops [lrange $sequence [expr {($index * $count) / 4}] [expr {(($index + 1) * $count) / 4 - 1}]]
+        if {[string match *sync_stage0* [[lindex $flops end] getName]]} {
+            set swap [lsearch -not [lmap inst $flops {string match *sync_stage0* [$inst getName]}] 1]
+            set last [lindex $flops end]
+            lset flops end [lindex $flops $swap]
+            lset flops $swap $last
+        }
+        [[lindex $flops 0] findITerm SI] connect [dict get $in_nets $chain]
+        for {set position 1} {$position < [llength $flops]} {incr position} {
+            [[lindex $flops $position] findITerm SI] connect [[[lindex $flops [expr {$position - 1}]] findITerm QN] getNet]
+        }
+        set out_pin [[dict get $out_buffers $chain] findITerm A]
+        $out_pin disconnect
+        $out_pin connect [[[lindex $flops end] findITerm QN] getNet]
+        lappend new_chains $flops
+        lappend lengths [llength $flops]
+    }
+    incr steps_after [leaf_steps $new_chains]
+}
+puts "cts: chains stitched again by leaf, $steps_before scan steps between leaves before and $steps_after after"
+puts "cts: chain lengths [lsort -integer -unique $lengths]"
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    utl::error FLW 65 "cts: chains are not balanced: $lengths"
+}
+
 # Hang each SRAM on its own buffer beside the nearest leaf of its group's tree
 # A macro clock pin loads a leaf like thirty flops, so it gets its own buffer fed from the leaf's parent net. The macro then sees about the leaf latency without slowing the flops on that leaf.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -108,20 +241,28 @@ dict for {name root_name} $::sram_clock_roots {
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set best ""
     set best_distance 1e12
-    foreach net [leaf_nets [$block findNet $root_name]] {
+    foreach leaf [leaf_nets [$block findNet $root_name]] {
+        lassign $leaf net kind
         set distance [driver_distance $net $x $y]
         if {$distance < $best_distance} {
             set best $net
+            set best_kind $kind
             set best_distance $distance
         }
     }
     if {$best eq ""} {
         utl::error FLW 60 "cts: no leaf clock net under $root_name for $name"
     }
+
+    # Feed the buffer from the leaf's parent, or from a net that feeds clock gates
+    # A net that feeds only clock gates arrives about a gate and a buffer ahead of the flops below them, so the
+    # macro's buffer hangs on that net itself. Near the store rows nearly every flop is gated.
     set source $best
-    foreach iterm [$best getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set source [[[$iterm getInst] findITerm A] getNet]
+    if {$best_kind eq "flop"} {
+        foreach iterm [$best getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set source [[[$iterm getInst] findITerm A] getNet]
+            }
         }
     }
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_[$inst getId]"]
@@ -133,7 +274,7 @@ dict for {name root_name} $::sram_clock_roots {
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     [$inst findITerm clk] connect $net
-    puts [format "cts: %s on its own buffer from %s, %.1f um from the leaf driver" $name [$source getName] [expr {$best_distance / double($dbu)}]]
+    puts [format "cts: %s on its own buffer from %s (%s leaf), %.1f um from the leaf driver" $name [$source getName] $best_kind [expr {$best_distance / double($dbu)}]]
 }
 detailed_placement
 global_connect
@@ -146,14 +287,22 @@ estimate_parasitics -placement
 
 # Measure the mean latency of the ungated flops under a clock mux
 proc mean_latency {mux_name clock} {
+    sta::worst_slack_cmd max
     set total 0.0
     set count 0
     foreach pin [all_registers -clock_pins] {
         set inst [[sta::sta_to_db_pin $pin] getInst]
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
         set driver [driver_of [[$inst findITerm CLK] getNet]]
-        while {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+        while {$driver ne ""} {
+            set master [[[$driver getInst] getMaster] getName]
+            if {[string match BUF* $master]} {
+                set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+            } elseif {[string match ICG* $master]} {
+                set driver [driver_of [[[$driver getInst] findITerm CLK] getNet]]
+            } else {
+                break
+            }
         }
         if {$driver eq "" || [[$driver getInst] getName] ne $mux_name} continue
         set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
@@ -162,7 +311,10 @@ proc mean_latency {mux_name clock} {
         set total [expr {$total + ([dict exists $times slow] ? [dict get $times slow] : [lindex $times 1])}]
         incr count
     }
-    return [expr {$count ? $total / $count : 0.0}]
+    if {!$count} {
+        utl::error FLW 68 "cts: no flop under $mux_name has a $clock arrival"
+    }
+    return [expr {$total / $count}]
 }
 
 proc driver_of {net} {
@@ -185,11 +337,9 @@ proc source_port {net} {
     return ""
 }
 
-# Delay the ring tree to the group 0 tree
-# In shift mode the ring flops share the group 0 chains on shift_clk0, but their own tree is about 300 ps shorter than the core trees, which made every chain step from a ring flop to a core flop a hold miss. A chain of BUFx12 at the ring mux output closes that gap.
+# Find the clock muxes by their shift clock
 sta::worst_slack_cmd max
-set ring_mux ""
-set core_mux ""
+set muxes {}
 foreach inst [$block getInsts] {
     if {![string match AO22* [[$inst getMaster] getName]]} continue
     set ports {}
@@ -199,29 +349,62 @@ foreach inst [$block getInsts] {
         }
     }
     if {"ring_clk" in $ports} {
-        set ring_mux $inst
-    } elseif {"shift_clk0" in $ports} {
-        set core_mux $inst
+        dict set muxes ring $inst
+        continue
+    }
+    foreach port $ports {
+        if {[regexp {^shift_clk([0-3])$} $port -> group]} {
+            dict set muxes $group $inst
+        }
     }
 }
-set gap [expr {[mean_latency [$core_mux getName] shift_clk0] - [mean_latency [$ring_mux getName] shift_clk0]}]
+
+# Put a chain of delay buffers between a mux and its tree
+proc delay_tree {mux stages name} {
+    set block [ord::get_db_block]
+    set tree [[$mux findITerm Y] getNet]
+    set loads [lsearch -all -inline -not -exact [$tree getITerms] [$mux findITerm Y]]
+    set location [$mux getLocation]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set delay [odb::dbInst_create $block $::buffer_master "clkbuf_${name}_delay_$stage"]
+        $delay setLocation {*}$location
+        $delay setPlacementStatus PLACED
+        set next [odb::dbNet_create $block "clknet_${name}_delay_$stage"]
+        $next setSigType CLOCK
+        [$delay findITerm A] connect $tree
+        [$delay findITerm Y] connect $next
+        set tree $next
+    }
+    foreach iterm $loads {
+        $iterm connect $tree
+    }
+}
+
+# Balance the four group trees
+# Each mux gets a tree of its own, and the trees differ in depth with their regions. Functional paths and port
+# registers span groups, so each early tree is delayed to the latest by BUFx12 stages of about 23 ps at its mux.
+set ::buffer_master $buffer_master
+set means {}
+foreach group {0 1 2 3} {
+    dict set means $group [mean_latency [[dict get $muxes $group] getName] core_clk]
+}
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+foreach group {0 1 2 3} {
+    set gap [expr {$latest - [dict get $means $group]}]
+    set stages [expr {max(0, int(round($gap / 23e-12)))}]
+    delay_tree [dict get $muxes $group] $stages group$group
+    puts [format "cts: group %d tree %.0f ps ahead of the latest, %d delay buffers added" $group [expr {$gap * 1e12}] $stages]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Delay the ring tree to the group 0 tree
+# In shift mode the ring flops share the group 0 chains on shift_clk0, and their own tree is far shorter than the core
+# trees, which made every chain step from a ring flop to a core flop a hold miss.
+set ring_mux [dict get $muxes ring]
+set gap [expr {[mean_latency [[dict get $muxes 0] getName] shift_clk0] - [mean_latency [$ring_mux getName] shift_clk0]}]
 set stages [expr {max(0, int(round($gap / 23e-12)))}]
-set tree [[$ring_mux findITerm Y] getNet]
-set loads [lsearch -all -inline -not -exact [$tree getITerms] [$ring_mux findITerm Y]]
-set location [$ring_mux getLocation]
-for {set stage 0} {$stage < $stages} {incr stage} {
-    set delay [odb::dbInst_create $block $buffer_master "clkbuf_ring_delay_$stage"]
-    $delay setLocation {*}$location
-    $delay setPlacementStatus PLACED
-    set next [odb::dbNet_create $block "clknet_ring_delay_$stage"]
-    $next setSigType CLOCK
-    [$delay findITerm A] connect $tree
-    [$delay findITerm Y] connect $next
-    set tree $next
-}
-foreach iterm $loads {
-    $iterm connect $tree
-}
+delay_tree $ring_mux $stages ring
 puts [format "cts: ring tree %.0f ps ahead of group 0, %d delay buffers added" [expr {$gap * 1e12}] $stages]
 detailed_placement
 estimate_parasitics -placement

@@ -23,10 +23,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 flow_section = awk -v name='$(1)' '/^\#\# /{on = ($$0 == "\#\# " name)} on' flow/config.mk
 flow_header = awk '/^\#\# /{exit} 1' flow/config.mk
 
-.PHONY: synth floorplan place cts ctsrepair globalroute route final floorplan-check early picture FORCE
+.PHONY: synth floorplan globalplace place cts ctsrepair globalroute route final floorplan-check early picture FORCE
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
+globalplace: $(FLOW_STAMPS)/globalplace.done
 place: $(FLOW_STAMPS)/place.done
 cts: $(FLOW_STAMPS)/cts.done
 ctsrepair: $(FLOW_STAMPS)/ctsrepair.done
@@ -47,6 +48,10 @@ $(FLOW_STAMPS)/floorplan.hash: $(FLOW_STAMPS)/synth.hash FORCE
 	   sha256sum flow/rampion_ctx.sdc flow/outline.tcl flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl flow/bumps.tcl flow/scan_swap.tcl; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+$(FLOW_STAMPS)/globalplace.hash: $(FLOW_STAMPS)/floorplan.hash FORCE
+	@{ cat $<; $(call flow_section,Placement); sha256sum flow/scan_stitch.tcl; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 $(FLOW_STAMPS)/place.hash: $(FLOW_STAMPS)/floorplan.hash FORCE
 	@{ cat $<; $(call flow_section,Placement); sha256sum flow/scan_stitch.tcl flow/place_repair.tcl; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
@@ -60,7 +65,7 @@ $(FLOW_STAMPS)/ctsrepair.hash: $(FLOW_STAMPS)/cts.hash FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/globalroute.hash: $(FLOW_STAMPS)/ctsrepair.hash FORCE
-	@{ cat $<; $(call flow_section,Routing); } | sha256sum > $@.new
+	@{ cat $<; $(call flow_section,Routing); echo '$(FLOW_DONT_USE_LATE)'; sha256sum flow/global_route.tcl; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/globalroute.hash FORCE
@@ -86,10 +91,17 @@ $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.hash $(FLOW_STAMPS)/synt
 	. $(FLOW_OUTLINE) && $(ORFS) do-floorplan DONT_USE_CELLS="$(FLOW_DONT_USE)"
 	touch $@
 
-# Place, stitch chains and legalize
-$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.done
-	@echo "flow: placement"
-	$(ORFS) do-place DONT_USE_CELLS="$(FLOW_DONT_USE)"
+# Place globally and stitch chains
+$(FLOW_STAMPS)/globalplace.done: $(FLOW_STAMPS)/globalplace.hash $(FLOW_STAMPS)/floorplan.done
+	@echo "flow: global placement"
+	rm -f $(FLOW_RESULTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	touch $@
+
+# Resize, legalize and repair
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/globalplace.done
+	@echo "flow: detailed placement"
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc DONT_USE_CELLS="$(FLOW_DONT_USE)"
 	touch $@
 
 # Build the clock tree and repair
@@ -108,10 +120,13 @@ $(FLOW_STAMPS)/ctsrepair.done: $(FLOW_STAMPS)/ctsrepair.hash $(FLOW_STAMPS)/cts.
 		2>&1 | tee $(FLOW_WORK)/logs/asap7/rampion_ctx/base/4_2_cts_repair.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
 
-# Route globally
+# Route globally and repair on the routes
 $(FLOW_STAMPS)/globalroute.done: $(FLOW_STAMPS)/globalroute.hash $(FLOW_STAMPS)/ctsrepair.done
-	@echo "flow: global routing"
-	$(ORFS) do-5_1_grt DONT_USE_CELLS="$(FLOW_DONT_USE_LATE)"
+	@echo "flow: global routing and repair"
+	mkdir -p $(FLOW_WORK)/logs/asap7/rampion_ctx/base $(FLOW_WORK)/reports/asap7/rampion_ctx/base
+	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_WORK)/reports/asap7/rampion_ctx/base FLOW_HOME=$(FLOW_HOME) \
+		FLOW_REPO=$(FLOW_REPO) GRT_DONT_USE="$(FLOW_DONT_USE_LATE)" openroad -exit -no_init -threads 8 flow/global_route.tcl \
+		2>&1 | tee $(FLOW_WORK)/logs/asap7/rampion_ctx/base/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
 
 # Route in detail and fill
@@ -126,14 +141,14 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
 	$(ORFS) do-finish do-gds DONT_USE_CELLS="$(FLOW_DONT_USE_LATE)"
 	touch $@
 
-# Check the placed floorplan
-floorplan-check: place
-	CHECK_DATABASE=$(FLOW_RESULTS)/3_place.odb CHECK_OUTLINE=$(FLOW_OUTLINE) CHECK_CONFIG=flow/config.mk \
+# Check the floorplan after global placement
+floorplan-check: globalplace
+	CHECK_DATABASE=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_STAGE=global CHECK_OUTLINE=$(FLOW_OUTLINE) CHECK_CONFIG=flow/config.mk \
 		openroad -exit -no_init scripts/check_floorplan.tcl
 
-# Check constraints on the placed database
-early: place
-	signoff run signoff/rampion_ctx.toml --early $(FLOW_RESULTS)/3_place.odb
+# Check constraints after global placement
+early: globalplace
+	signoff run signoff/rampion_ctx.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # Draw the routed layout into runs/ (a generated picture, committed with this rule)
 picture: final

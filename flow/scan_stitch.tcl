@@ -45,10 +45,28 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc port_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend loads {*}[port_loads [[$inst findITerm Y] getNet]]
+        } else {
+            lappend loads $inst
+        }
+    }
+    return $loads
+}
+
 # Find the clock muxes
 # Each mux is the cell that sees both its functional clock port and its shift clock port.
+set candidates {}
+for {set group 0} {$group < 4} {incr group} {
+    lappend candidates {*}[port_loads [[$block findBTerm shift_clk$group] getNet]]
+}
 set muxes {}
-foreach inst [$block getInsts] {
+foreach inst [lsort -unique $candidates] {
     set ports [input_ports $inst]
     for {set group 0} {$group < 4} {incr group} {
         if {"core_clk" in $ports && "shift_clk$group" in $ports} {
@@ -69,6 +87,71 @@ dict for {key inst} $muxes {
     dict set root_nets $key [[[$inst findITerm Y] getNet] getName]
     puts "scan: clock mux $key is [$inst getName]"
 }
+
+# Split clock gates by location
+# A gate whose flops spread over a large area (the pass-through's second stage covers the whole east region) needs a
+# deep subtree of its own, which the tree builder then matches with delay buffers on every other branch. Each gate is
+# copied for every cluster of at most 32 of its loads, on the same clock, enable and test enable, and each copy stands
+# at its cluster's centre. The clusters come from halving the loads along the longer side of their bounding box.
+proc bisect_loads {loads size} {
+    if {[llength $loads] <= $size} {
+        return [list $loads]
+    }
+    set located {}
+    foreach iterm $loads {
+        lappend located [list $iterm {*}[centre [$iterm getInst]]]
+    }
+    set xs [lmap entry $located {lindex $entry 1}]
+    set ys [lmap entry $located {lindex $entry 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $located]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+    set high [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+    return [concat [bisect_loads $low $size] [bisect_loads $high $size]]
+}
+
+set gate_loads 32
+set copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match *_copy_* [$gate getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    set loads [lsearch -all -inline -not [$output getITerms] [$gate findITerm GCLK]]
+    set clusters [bisect_loads $loads $gate_loads]
+    set index -1
+    foreach cluster $clusters {
+        incr index
+        set x 0
+        set y 0
+        foreach iterm $cluster {
+            lassign [centre [$iterm getInst]] cx cy
+            incr x $cx
+            incr y $cy
+        }
+        set x [expr {$x / [llength $cluster]}]
+        set y [expr {$y / [llength $cluster]}]
+        if {$index == 0} {
+            $gate setLocation $x $y
+            continue
+        }
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$output getName]_copy_$index"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $cluster {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr copies
+    }
+}
+puts "scan: $copies clock gate copies added, at most $gate_loads loads on each gate"
 
 # Trace each clock sink to the top of its branch
 # A branch is a flop or macro on a mux net, or a clock gate on a mux net with every flop and gate below it.
@@ -158,68 +241,126 @@ set ring_unit [make_unit $branches $ring_keys 1]
 set ring_flops [lindex $ring_unit 3]
 lappend units $ring_unit
 
-# Cut a set of units at the weighted median of one coordinate
-# Single flops nearest the cut then move across until both sides differ by at most one flop.
-proc split_units {units axis} {
-    set index [expr {$axis eq "x" ? 1 : 2}]
-    set sorted [lsort -real -index $index $units]
-    set total 0
-    foreach unit $sorted {
-        incr total [lindex $unit 3]
+# Find the store field
+# The groups follow the store macros, so that no group tree has to branch across a macro row.
+set store_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match *store_c* [$inst getName]]} {
+        lappend store_boxes [$inst getBBox]
     }
-    set low {}
-    set high {}
-    set low_count 0
-    foreach unit $sorted {
-        if {$low_count < $total / 2.0 && $low_count + [lindex $unit 3] / 2.0 <= $total / 2.0} {
-            lappend low $unit
-            incr low_count [lindex $unit 3]
-        } else {
-            lappend high $unit
-        }
+}
+if {[llength $store_boxes] != 8} {
+    utl::error FLW 55 "scan: [llength $store_boxes] store macros found, 8 expected"
+}
+set store_left [tcl::mathfunc::min {*}[lmap box $store_boxes {$box xMin}]]
+set store_right [tcl::mathfunc::max {*}[lmap box $store_boxes {$box xMax}]]
+set store_bottom [tcl::mathfunc::min {*}[lmap box $store_boxes {$box yMin}]]
+set store_top [tcl::mathfunc::max {*}[lmap box $store_boxes {$box yMax}]]
+set east_edge [expr {$store_right + 2 * [$block getDbUnitsPerMicron]}]
+
+# Sort units into regions
+# The west group takes the west strip and the channels inside the store field, the north and south groups the strips
+# above and below the rows, and the east region is cut by height to fill the north and south groups.
+set total 0
+foreach unit $units {
+    incr total [lindex $unit 3]
+}
+set target [expr {$total / 4.0}]
+set regions [dict create west {} north {} south {} east {}]
+foreach unit $units {
+    lassign $unit keys x y count ring
+    if {$ring || $x < $store_left} {
+        dict lappend regions west $unit
+    } elseif {$x < $east_edge && $y > $store_top} {
+        dict lappend regions north $unit
+    } elseif {$x < $east_edge && $y < $store_bottom} {
+        dict lappend regions south $unit
+    } elseif {$x < $east_edge} {
+        dict lappend regions west $unit
+    } else {
+        dict lappend regions east $unit
     }
-    set high_count [expr {$total - $low_count}]
-    while {abs($low_count - $high_count) > 1} {
-        if {$low_count > $high_count} {
-            set donor low
-        } else {
-            set donor high
-        }
-        set candidates [lsearch -all -inline -index 3 -integer [set $donor] 1]
-        set candidates [lsearch -all -inline -index 4 -integer $candidates 0]
-        if {![llength $candidates]} break
-        if {$donor eq "low"} {
-            set unit [lindex [lsort -real -index $index $candidates] end]
-            set low [lsearch -all -inline -not -exact $low $unit]
-            set high [linsert $high 0 $unit]
-            incr low_count -1
-            incr high_count
-        } else {
-            set unit [lindex [lsort -real -index $index $candidates] 0]
-            set high [lsearch -all -inline -not -exact $high $unit]
-            lappend low $unit
-            incr low_count
-            incr high_count -1
-        }
-    }
-    return [list $low $high]
 }
 
-# Split into four groups
-lassign [split_units $units y] bottom top
-lassign [split_units $bottom x] lower_left lower_right
-lassign [split_units $top x] upper_left upper_right
-set quadrants [list $lower_left $lower_right $upper_left $upper_right]
-set ring_quadrant 0
-foreach quadrant $quadrants index {0 1 2 3} {
-    if {[llength [lsearch -all -index 4 -integer $quadrant 1]]} {
-        set ring_quadrant $index
+proc unit_count {units} {
+    set count 0
+    foreach unit $units {
+        incr count [lindex $unit 3]
+    }
+    return $count
+}
+
+# Fill the north and south groups from the top and the bottom of the east region
+set east [lsort -real -index 2 [dict get $regions east]]
+foreach {name order} {south increasing north decreasing} {
+    set east [lsort -real -$order -index 2 $east]
+    set count [unit_count [dict get $regions $name]]
+    while {[llength $east] && $count + [lindex $east 0 3] <= $target} {
+        dict lappend regions $name [lindex $east 0]
+        incr count [lindex $east 0 3]
+        set east [lrange $east 1 end]
     }
 }
-set order [list $ring_quadrant {*}[lsearch -all -inline -not -exact {0 1 2 3} $ring_quadrant]]
-set groups {}
-foreach index $order {
-    lappend groups [lindex $quadrants $index]
+dict set regions east $east
+
+# Balance the groups to within one flop
+# Single flops move from the largest group to the group whose centre is nearest, the flop nearest that centre first.
+# The centres are taken once, before any flop moves.
+proc group_centre {units} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach unit $units {
+        set weight [expr {max(1, [lindex $unit 3])}]
+        set x [expr {$x + [lindex $unit 1] * $weight}]
+        set y [expr {$y + [lindex $unit 2] * $weight}]
+        incr count $weight
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+set names {west south north east}
+set counts {}
+set centres {}
+foreach name $names {
+    dict set counts $name [unit_count [dict get $regions $name]]
+    dict set centres $name [group_centre [dict get $regions $name]]
+}
+for {set step 0} {$step < 5000} {incr step} {
+    set sizes [dict values $counts]
+    if {[tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes] <= 1} break
+    set largest [lindex $names [lsearch -exact $sizes [tcl::mathfunc::max {*}$sizes]]]
+    set donors [lsearch -all -inline -index 3 -integer [dict get $regions $largest] 1]
+    set donors [lsearch -all -inline -index 4 -integer $donors 0]
+    if {![llength $donors]} {
+        utl::error FLW 56 "scan: group $largest has no single flop left to give"
+    }
+    set best ""
+    set best_distance 1e30
+    foreach name $names {
+        if {$name eq $largest || [dict get $counts $name] >= [dict get $counts $largest] - 1} continue
+        lassign [dict get $centres $name] cx cy
+        foreach unit $donors {
+            set distance [expr {abs([lindex $unit 1] - $cx) + abs([lindex $unit 2] - $cy)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best [list $name $unit]
+            }
+        }
+    }
+    lassign $best receiver unit
+    set donor_units [dict get $regions $largest]
+    set position [lsearch -exact $donor_units $unit]
+    dict set regions $largest [lreplace $donor_units $position $position]
+    dict lappend regions $receiver $unit
+    dict incr counts $largest -1
+    dict incr counts $receiver
+}
+set groups [lmap name $names {dict get $regions $name}]
+foreach name $names group $groups {
+    lassign [group_centre $group] cx cy
+    puts [format "scan: %s region, %d flops around (%.1f, %.1f) um" $name [unit_count $group] \
+        [expr {$cx / [$block getDbUnitsPerMicron]}] [expr {$cy / [$block getDbUnitsPerMicron]}]]
 }
 
 # Hang each group on its own clock mux

@@ -372,11 +372,18 @@ for {set i 0} {$i < [llength $blocks]} {incr i} {
 if {!$overlaps} { pass "no macro overlaps another" }
 
 # Check every supply pin and both grids
+# After global placement the cells stand between rows, and the buffers that placement adds join the supplies only when
+# they are legalized. On such a database (CHECK_STAGE=global) the supply pins of macros and fixed cells are checked,
+# and the grids with the movable cells left out.
+set stage [setting CHECK_STAGE legal]
 set open_supplies 0
+set checked_supplies 0
 foreach inst [$block getInsts] {
+    if {$stage eq "global" && ![$inst isFixed] && ![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set type [$iterm getSigType]
         if {$type ne "POWER" && $type ne "GROUND"} continue
+        incr checked_supplies
         set net [$iterm getNet]
         set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
         if {$net eq "NULL" || [$net getName] ne $expected} {
@@ -388,15 +395,18 @@ foreach inst [$block getInsts] {
     }
 }
 if {$open_supplies} {
-    miss "$open_supplies supply pins are not on their net"
+    miss "$open_supplies of $checked_supplies supply pins are not on their net"
+} elseif {$checked_supplies == 0} {
+    miss "no supply pin found to check"
 } else {
-    pass "every supply pin is on its net"
+    pass "$checked_supplies supply pins on their nets ($stage placement)"
 }
+set grid_options [expr {$stage eq "global" ? "-floorplanning" : ""}]
 foreach rail {VDD VSS} {
-    if {[catch {check_power_grid -net $rail} message]} {
+    if {[catch {check_power_grid -net $rail {*}$grid_options} message]} {
         miss "$rail grid: $message"
     } else {
-        pass "$rail grid is connected"
+        pass "$rail grid is connected ($stage placement)"
     }
 }
 

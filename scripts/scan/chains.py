@@ -83,6 +83,35 @@ def check_ports(drivers, inputs):
     return errors
 
 
+# Check that every scan enable comes from scan_en
+# Each mode holds scan_en at one value, and the constraints and the shift simulation assume that every SE pin of a
+# flop or clock gate follows it through buffers alone.
+def check_scan_enable(drivers, cells):
+    errors = []
+    checked = 0
+    for instance, (master, pins) in cells.items():
+        if not re.match(r"(SDF[HL]|ICG)", master):
+            continue
+        checked += 1
+        net = pins.get("SE")
+        seen = set()
+        while net is not None and net != "scan_en":
+            if net in seen or net not in drivers or len(drivers[net]) != 1:
+                net = None
+                break
+            seen.add(net)
+            kind, driver, pin = drivers[net][0]
+            if kind == "assign":
+                net = pin
+            elif re.match(r"(BUF|HB)", cells[driver][0]):
+                net = cells[driver][1]["A"]
+            else:
+                net = None
+        if net is None:
+            errors.append(f"{instance} ({master}) pin SE is not driven from scan_en through buffers")
+    return checked, errors
+
+
 def trace(chain, drivers, cells):
     net = f"scan_out[{chain}]"
     flops = []
@@ -127,6 +156,17 @@ def main():
     for error in check_ports(drivers, inputs):
         print(f"chains: error: {error}")
         failed = True
+    checked, errors = check_scan_enable(drivers, cells)
+    for error in errors[:20]:
+        print(f"chains: error: {error}")
+    if errors:
+        print(f"chains: error: {len(errors)} of {checked} scan enables not driven from scan_en")
+        failed = True
+    elif checked == 0:
+        print("chains: error: no scan flop or clock gate found")
+        failed = True
+    else:
+        print(f"SCAN_ENABLE {checked}")
     for chain in range(16):
         try:
             flops, invert = trace(chain, drivers, cells)

@@ -33,6 +33,7 @@ if ! python3 "$root/scripts/scan/chains.py" "$build/netlist.v" > "$build/chains.
 fi
 plusargs=$(awk '/^CHAIN/ { printf "+length%d=%d +invert%d=%d ", $2, $3, $2, $4 }' "$build/chains.txt")
 awk '/^CHAIN/ { printf "scan: chain %d traced, %d flops, parity %d\n", $2, $3, $4 }' "$build/chains.txt"
+awk '/^SCAN_ENABLE/ { printf "scan: %d scan enables of flops and clock gates driven from scan_en\n", $2 }' "$build/chains.txt"
 
 sources=("$root/scripts/scan/scan_tb.sv" "$build/netlist.v" "$root/scripts/scan/sequential_cells.v"
          "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" "$cells/asap7sc7p5t_OA_RVT_TT_201020.v"

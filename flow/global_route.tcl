@@ -1,0 +1,85 @@
+# Rampion-CTX global routing and repair
+# Routing and repair share one session, because an incremental route needs the routes of the same session: run F's
+# trial read 5_1_grt.odb into a new session and its incremental route stopped with GRT-0228 (an edge usage of 65535).
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Read both corners
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach library [lsort [glob $lib_dir/asap7sc7p5t_*_{R,L,SL}VT_${tag}_nldm_*.lib*]] {
+        if {[string match *FAKE* $library]} continue
+        read_liberty -corner $corner $library
+    }
+    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+    read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
+}
+read_db $results/4_cts.odb
+set block [ord::get_db_block]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use $::env(GRT_DONT_USE)
+
+# Time against the built tree
+set ::clock_tree_built 1
+source $::env(FLOW_REPO)/flow/rampion_ctx.sdc
+set_propagated_clock [all_clocks]
+
+# Set routing layers
+# Run E's global route put 48% and 52% of M2 and M3 in use against 15% of M7, and the detailed router's markers were
+# mostly M2 and M3 spacing and end-of-line rules. M2 and M3 keep half their tracks, so longer nets climb to M4 to M7.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4-M7 0.2
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Route
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+estimate_parasitics -global_routing
+puts "grt: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Repair slew, capacitance and fanout
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+
+# Repair setup
+repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 200 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_setup.rpt
+estimate_parasitics -global_routing
+
+# Repair hold
+# The pass is capped at 3% of the cells in new buffers. A pass that ends over the cap raises RSZ-0060 after its
+# buffers are placed, which is reported, and the misses left are measured below and at sign-off.
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 3 -max_passes 1 -verbose} message]} {
+    puts "grt: hold repair stopped: $message"
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_hold.rpt
+check_placement -verbose
+global_connect
+
+# Report
+estimate_parasitics -global_routing
+puts "grt: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+
+write_guides $results/route.guide
+write_db $results/5_1_grt.odb
+write_sdc $results/5_1_grt.sdc
