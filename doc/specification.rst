@@ -941,7 +941,11 @@ needs the routes of the same session. The router keeps half the tracks of M2 and
 M2 and 52% of M3 but 15% of M7, and the detailed router's markers were mostly
 M2 and M3 spacing and end-of-line errors, so longer nets are pushed up. On the
 routes, the stage repairs slew, capacitance and fanout, then setup, then hold
-in one pass capped at 3% new cells, with an incremental route after each. Detailed routing then runs to zero
+in one pass capped at 3% new cells, with an incremental route after each. The
+layer resistance and capacitance of the estimate are fitted to run F's sign-off
+extraction, which brought the mean setup error of the worst 1,000 endpoints
+from +33 to +17 ps, with a spread of about 34 ps that comes from nets the
+detailed router laid out differently (run record *RC calibration*). Detailed routing then runs to zero
 violations, with no iteration cap.
 
 Power grid and bumps

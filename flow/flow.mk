@@ -65,7 +65,7 @@ $(FLOW_STAMPS)/ctsrepair.hash: $(FLOW_STAMPS)/cts.hash FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/globalroute.hash: $(FLOW_STAMPS)/ctsrepair.hash FORCE
-	@{ cat $<; $(call flow_section,Routing); echo '$(FLOW_DONT_USE_LATE)'; sha256sum flow/global_route.tcl; } | sha256sum > $@.new
+	@{ cat $<; $(call flow_section,Routing); echo '$(FLOW_DONT_USE_LATE)'; sha256sum flow/global_route.tcl flow/grt_rc.tcl; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/globalroute.hash FORCE

@@ -19,6 +19,7 @@ foreach {corner tag} {slow SS fast FF} {
 read_db $results/4_cts.odb
 set block [ord::get_db_block]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source $::env(FLOW_REPO)/flow/grt_rc.tcl
 set_dont_use $::env(GRT_DONT_USE)
 
 # Time against the built tree
