@@ -103,6 +103,29 @@ foreach net [$block getNets] {
 # The chains were cut by location before the tree existed, so a chain step could join two flops on distant leaves and
 # carry their skew as a hold miss in both modes. Each group's flops are now ordered leaf by leaf, the leaves along a
 # serpentine of 20 um bands over the group, and cut again into four chains of equal length.
+# Find what a chain net reaches through buffers
+# Placement repair can put buffers between a flop's QN and the next SI, or in front of a scan port buffer.
+proc chain_next {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+                lappend found $inst
+            } elseif {[string match scan_out_buffer_* [$inst getName]]} {
+                lappend found $inst
+            } elseif {[string match BUF* $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
 proc chain_members {block chain} {
     set buffer [$block findInst "scan_in_buffer_$chain"]
     if {$buffer eq "NULL"} {
@@ -111,17 +134,16 @@ proc chain_members {block chain} {
     set net [[$buffer findITerm Y] getNet]
     set flops {}
     while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-                set next [$iterm getInst]
-            }
+        set next [chain_next $net]
+        if {[llength $next] != 1} {
+            utl::error FLW 64 "cts: chain $chain reaches [llength $next] scan loads after [llength $flops] flops"
         }
-        if {$next eq ""} break
+        if {[string match scan_out_buffer_* [$next getName]]} {
+            return [list $flops $buffer $next]
+        }
         lappend flops $next
         set net [[$next findITerm QN] getNet]
     }
-    return [list $flops $buffer]
 }
 
 proc serpentine_key {inst band} {
@@ -154,19 +176,11 @@ for {set group 0} {$group < 4} {incr group} {
     set members {}
     set out_buffers {}
     for {set chain [expr {4 * $group}]} {$chain < 4 * $group + 4} {incr chain} {
-        lassign [chain_members $block $chain] flops in_buffer
+        lassign [chain_members $block $chain] flops in_buffer out_buffer
         lappend old_chains $flops
         lappend members {*}$flops
         dict set in_nets $chain [[$in_buffer findITerm Y] getNet]
-        set out_net [[[lindex $flops end] findITerm QN] getNet]
-        foreach iterm [$out_net getITerms] {
-            if {[string match scan_out_buffer_* [[$iterm getInst] getName]]} {
-                dict set out_buffers $chain [$iterm getInst]
-            }
-        }
-        if {![dict exists $out_buffers $chain]} {
-            utl::error FLW 64 "cts: chain $chain does not end on its scan_out buffer"
-        }
+        dict set out_buffers $chain $out_buffer
     }
     incr steps_before [leaf_steps $old_chains]
 
@@ -224,6 +238,30 @@ for {set group 0} {$group < 4} {incr group} {
     }
     incr steps_after [leaf_steps $new_chains]
 }
+# Remove the buffers that the old chains left without loads
+set removed 0
+set pending [lmap inst [$block getInsts] {$inst getName}]
+while {[llength $pending]} {
+    set next {}
+    foreach name $pending {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]] || [string match scan_*_buffer_* $name]} continue
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL" || [$input getSigType] eq "CLOCK"} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        incr removed
+        foreach iterm [$input getITerms] {
+            lappend next [[$iterm getInst] getName]
+        }
+    }
+    set pending [lsort -unique $next]
+}
+puts "cts: $removed buffers of the old chains removed"
 puts "cts: chains stitched again by leaf, $steps_before scan steps between leaves before and $steps_after after"
 puts "cts: chain lengths [lsort -integer -unique $lengths]"
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
