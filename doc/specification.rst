@@ -786,6 +786,11 @@ After the tree:
 #. The chains are stitched again. Each group's leaves are visited along a
    serpentine of 20 um bands, and the flops of each leaf in the same order, and
    the sequence is cut into four chains of equal length.
+#. Each leaf whose flops arrive more than one ``BUFx12`` stage (about 23 ps at
+   SS) ahead of the latest leaf of its group gets that many stages in front of
+   its driver. On run H's tree this took the skew within the groups from 39 to
+   116 ps down to 24 to 27 ps at SS, for 1,256 buffers, and left the latest
+   arrival where it was.
 #. The four group trees are brought to one mean latency at the slow corner by
    ``BUFx12`` stages at the early muxes, one for about every 23 ps.
 #. The ring tree is matched to group 0 in the same way, since the ring flops

@@ -375,6 +375,99 @@ proc source_port {net} {
     return ""
 }
 
+set ::buffer_master $buffer_master
+
+# Bring early leaves up to their group
+# The tree builder left up to 116 ps between the leaves of one group on run H's placement, mostly between gated and
+# free branches. Each leaf's flops are averaged at the slow corner, and a leaf that arrives more than a BUFx12 stage
+# ahead of its group's latest leaf gets BUFx12 stages in front of its driver. The groups are balanced after this.
+proc leaf_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc tree_root {inst} {
+    while {1} {
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set pin A
+        } elseif {[string match ICG* $master]} {
+            set pin CLK
+        } else {
+            return $inst
+        }
+        set driver [leaf_driver [[$inst findITerm $pin] getNet]]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst $driver
+    }
+}
+
+sta::worst_slack_cmd max
+set block [ord::get_db_block]
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set pin [get_pins [string map {\\ ""} [$inst getName]]/CLK]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals core_clk]} continue
+    set times [dict get $arrivals core_clk]
+    dict lappend leaves $net [expr {[dict exists $times slow] ? [dict get $times slow] : [lindex $times 1]}]
+}
+set groups [dict create]
+dict for {net arrivals} $leaves {
+    set driver [leaf_driver $net]
+    if {$driver eq ""} continue
+    set root [tree_root $driver]
+    if {$root eq ""} continue
+    set sum 0.0
+    foreach arrival $arrivals {
+        set sum [expr {$sum + $arrival}]
+    }
+    dict lappend groups [$root getName] [list $net $driver [expr {$sum / [llength $arrivals]}]]
+}
+set stage 23e-12
+set added 0
+set index 0
+dict for {root entries} $groups {
+    set latest [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 2}]]
+    set moved 0
+    foreach entry $entries {
+        lassign $entry net driver mean
+        set stages [expr {int(($latest - $mean) / $stage)}]
+        if {$stages < 1} continue
+        set master [[$driver getMaster] getName]
+        set input [$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+        set source [$input getNet]
+        set location [$driver getLocation]
+        for {set count 0} {$count < $stages} {incr count} {
+            set buffer [odb::dbInst_create $block $::buffer_master "clkbuf_leaf_delay_$index"]
+            set next [odb::dbNet_create $block "clknet_leaf_delay_$index"]
+            incr index
+            $next setSigType CLOCK
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm Y] connect $next
+            $buffer setLocation {*}$location
+            $buffer setPlacementStatus PLACED
+            set source $next
+        }
+        $input disconnect
+        $input connect $source
+        incr added $stages
+        incr moved
+    }
+    puts [format "cts: leaves of %s delayed to %.1f ps, %d of them" $root [expr {$latest * 1e12}] $moved]
+}
+puts "cts: $added leaf delay buffers added"
+detailed_placement
+estimate_parasitics -placement
+
 # Find the clock muxes by their shift clock
 sta::worst_slack_cmd max
 set muxes {}
@@ -421,7 +514,6 @@ proc delay_tree {mux stages name} {
 # Balance the four group trees
 # Each mux gets a tree of its own, and the trees differ in depth with their regions. Functional paths and port
 # registers span groups, so each early tree is delayed to the latest by BUFx12 stages of about 23 ps at its mux.
-set ::buffer_master $buffer_master
 set means {}
 foreach group {0 1 2 3} {
     dict set means $group [mean_latency [[dict get $muxes $group] getName] core_clk]
