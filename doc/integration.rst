@@ -412,18 +412,22 @@ different constants.
 
 Both set 35 ps of setup and 8 ps of hold uncertainty, a 5% derate (10% on the
 SRAMs, which have only a typical view), a ``BUFx2_ASAP7_75t_R`` driver on every
-input and 5 fF on every output. ``make views`` copies them into ``build/views``
-as ``rampion_ctx_func.sdc`` and ``rampion_ctx_shift.sdc``.
+input and 5 fF on every output.
 
-The SDCs time the block on its own, on its routed database with propagated
-clocks. Each port delay is set against the register clock pin that lies nearest
-the mean clock arrival of all the registers on its clock, through
-``at_mean_arrival`` from the sign-off installation's ``sdc.tcl``, which both
-files source. They therefore read only in OpenROAD or OpenSTA with that
-installation and the routed database. At chip level the budgets are what the
-logic on the far side of each port must meet, counted from that mean arrival, so
-the chip clock tree must balance the clock inside the block with the clock of
-the logic that faces it.
+The files in ``constraints/`` time the block on its own, on its routed database
+with propagated clocks. Each port delay is set against the register clock pin
+that lies nearest the mean clock arrival of all the registers on its clock,
+through ``at_mean_arrival`` from the sign-off installation's ``sdc.tcl``, which
+both files source. ``make views`` therefore reads each of them on the routed
+database and writes it back as ``rampion_ctx_func.sdc`` and
+``rampion_ctx_shift.sdc`` in ``build/views``, where every port delay names its
+reference pin and nothing outside the file is needed. Read back at SS, the
+written files give the same worst setup, worst hold and TNS as the committed
+ones in both modes (run F's database). They lose the comments that give the
+reasons for each exception, which stay in the committed files. At chip level
+the budgets are what the logic on the far side of each port must meet, counted
+from the mean arrival, so the chip clock tree must balance the clock inside the
+block with the clock of the logic that faces it.
 
 ``flow/rampion_ctx.sdc`` is the flow's own file, with both modes at once for
 repair, and is not a hand-off view.
