@@ -150,7 +150,11 @@ floorplan-check: globalplace
 early: globalplace
 	signoff run signoff/rampion_ctx.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
-# Draw the routed layout into runs/ (a generated picture, committed with this rule)
-picture: final
-	PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=$(abspath runs/final_layout.png) PICTURE_DENSITY=0 \
-		QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/picture.tcl
+# Draw the routed layout and the router's markers into runs/ (generated pictures, committed with this rule)
+# Naming another database on the command line draws that one and leaves the flow alone.
+picture: $(if $(PICTURE_ODB),,final)
+	PICTURE_ODB=$(or $(PICTURE_ODB),$(FLOW_RESULTS)/6_final.odb) \
+		PICTURE_DRC_REPORT=$(or $(PICTURE_DRC_REPORT),$(FLOW_WORK)/reports/asap7/rampion_ctx/base/5_route_drc.rpt) \
+		PICTURE_PNG=$(abspath $(or $(PICTURE_PNG),runs/final_layout.png)) \
+		PICTURE_MARKERS_PNG=$(abspath $(or $(PICTURE_MARKERS_PNG),runs/final_markers.png)) \
+		QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads 2 flow/picture.tcl

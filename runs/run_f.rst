@@ -8,7 +8,20 @@ routing ran at commit e561421, and the final stage, the GDS, the hand-off views,
 the sign-off command and the project's scripts at commit 9dafb0a. The RTL is
 that of de98c8f.
 
-.. image:: final_layout.png
+.. image:: run_f_layout.png
+
+The store macros, the placed cells and the clock nets (white) of run F, with
+each flop coloured by its scan group: group 0 green, 1 yellow, 2 cyan, 3
+magenta, the ring red. Signal routing is not drawn. The median cut put groups 0
+and 1 on both sides of the store rows. The router's 5,075 markers after
+iteration 1, counted in 5 um bins, gather in the channel between the rows and
+in the strip below the lower row:
+
+.. image:: run_f_markers.png
+
+Both pictures were drawn by ``make picture`` with ``PICTURE_ODB`` and
+``PICTURE_DRC_REPORT`` set to run F's database and marker report, after the
+run.
 
 Detailed routing
 ----------------

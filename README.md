@@ -8,7 +8,7 @@ unpacks fills, and carries a 544-bit bus of the packet path through two flop
 stages. It is one flat level, `rampion_ctx`, in ASAP7 at 850 MHz, with full scan
 in 16 chains on four staggered shift clocks.
 
-![Routed layout of run F](runs/final_layout.png)
+![Routed layout of run F](runs/run_f_layout.png)
 
 The picture shows run F's routed layout: the two rows of four store macros on
 the west side under their routing, the tag macros at the top of the east
@@ -162,7 +162,7 @@ package `rumur`.
 | `make signoff` | Everything from a clean checkout to GDS, then side by side the hand-off views, the whole `signoff` run (recorded in `runs/signoff.csv`), scan shift and BIST on the final netlist, the four-state check on the final netlist and the reports; IR drop last |
 | `make function` | Bench, coverage and mutants through `signoff` |
 | `make unit-cells` | Cell count by unit, from the flow's synthesis run again with the hierarchy kept |
-| `make picture` | The routed layout into `runs/final_layout.png` |
+| `make picture` | The routed layout and the router's markers into `runs/final_layout.png` and `runs/final_markers.png` |
 | `make model` | The Murphi models (outside CI) |
 | `make views` | GDS, LEF, Liberty and SPEF at the slow and fast corners, netlist and the SDC of both modes into `build/views`, from the routed database |
 
