@@ -5,34 +5,43 @@ Each row is one flow run. Slack is at the slow corner (SS, 0.63 V, 100 C) with
 the 35 ps setup uncertainty and 5% derate, ideal clocks before the clock tree.
 Area is the standard-cell area after the last stage reached.
 
-=====  ==========  ==============  ========  =========  =======  ========  =====  ============
-Run    RTL         Stage reached   WNS (ps)  TNS (ns)   Hold     Overflow  DRC    Area (um2)
-=====  ==========  ==============  ========  =========  =======  ========  =====  ============
-A      05:07 snap  placement       -227      -272       -9 ps    n/a       n/a    10,597 synth
-B      06:00 snap  placement       -0.55     -0.0014    -6 ps    n/a       n/a    12,037
-C      de98c8f     placement       +5.99     0          n/a      n/a       n/a    11,591
-C      de98c8f     clock tree      -121      -3.83      -220 ps  n/a       n/a    +2.6% (hold)
-C      de98c8f     global route    n/a       n/a        -219 ps  0         n/a    n/a
-D      de98c8f     clock tree      +0.13     0          -86 ps   n/a       n/a    +3.2% (hold)
-E      de98c8f     placement       +5.99     0          n/a      n/a       n/a    11,591
-E      de98c8f     tree, repair 1  -16       n/a        -69 ps   n/a       n/a    stopped
-E      de98c8f     tree, repair 3  -42.8     -0.054     -68 ps   n/a       n/a    +2.5% (repair)
-E      de98c8f     global route    n/a       n/a        n/a      0         n/a    n/a
-E      de98c8f     detailed route  n/a       n/a        n/a      0         35,337 not finished
-F      de98c8f     detailed route  n/a       n/a        n/a      0         5,075  iteration 1
-F      de98c8f     sign-off        -618      -400       -199 ps  0         5,075  12,611
-Ft     de98c8f     split tree      -12.6     n/a        -43 ps   0         n/a    +2.9% (repair)
-G      de98c8f     tree, repair    +1.2      0          stopped  n/a       n/a    stopped
-=====  ==========  ==============  ========  =========  =======  ========  =====  ============
+===  ==========  ==============  ========  ========  ========  ========  ======  ==============
+Run  RTL         Stage reached   WNS (ps)  TNS (ns)  Hold      Overflow  DRC     Area (um2)
+===  ==========  ==============  ========  ========  ========  ========  ======  ==============
+A    05:07 snap  placement       -227      -272      -9 ps     n/a       n/a     10,597 synth
+B    06:00 snap  placement       -0.55     -0.0014   -6 ps     n/a       n/a     12,037
+C    de98c8f     placement       +5.99     0         n/a       n/a       n/a     11,591
+C    de98c8f     clock tree      -121      -3.83     -220 ps   n/a       n/a     +2.6% (hold)
+C    de98c8f     global route    n/a       n/a       -219 ps   0         n/a     n/a
+D    de98c8f     clock tree      +0.13     0         -86 ps    n/a       n/a     +3.2% (hold)
+E    de98c8f     placement       +5.99     0         n/a       n/a       n/a     11,591
+E    de98c8f     tree, repair 1  -16       n/a       -69 ps    n/a       n/a     stopped
+E    de98c8f     tree, repair 3  -42.8     -0.054    -68 ps    n/a       n/a     +2.5% (repair)
+E    de98c8f     global route    n/a       n/a       n/a       0         n/a     n/a
+E    de98c8f     detailed route  n/a       n/a       n/a       0         35,337  not finished
+F    de98c8f     detailed route  n/a       n/a       n/a       0         5,075   iteration 1
+F    de98c8f     sign-off        -618      -400      -199 ps   0         5,075   12,611
+Ft   de98c8f     split tree      -12.6     n/a       -43 ps    0         n/a     +2.9% (repair)
+G    de98c8f     tree, repair    +1.2      0         stopped   n/a       n/a     stopped
+H    9248bed     placement       +0.83     0         n/a       n/a       n/a     11,614 (GP)
+H    9248bed     tree, repair    -36.5     -0.036    +2.9 ps   n/a       n/a     +1.1% (hold)
+H    9248bed     global route    -350      -105.8    -112 ps   0         n/a     stopped
+I    ef42a24     tree, repair    -25.3     -0.025    +4.7 ps   n/a       n/a     +0.9% (hold)
+I    ef42a24     global route    +0.23     0         -39.8 ps  0         n/a     +0.3% (repair)
+===  ==========  ==============  ========  ========  ========  ========  ======  ==============
 
 After the clock tree, slack is with propagated clocks and placement
 parasitics, and hold is at the fast corner (FF) after repair. Run F's sign-off
 row is the sign-off command's, with extracted parasitics: WNS is the worst of
 both modes at SS, TNS the functional mode's at SS, and the DRC column the
 router's count. Ft is the split-tree trial beside run F, from run E's
-placement through repair and global route.
+placement through repair and global route. From run H on, the RTL column gives
+the commit of the flow; the RTL is de98c8f's throughout. Global-route rows are
+on the stage's own calibrated global-route parasitics; run H's row is from
+before its repair, which was stopped.
 
 Records: `run A <run_a.rst>`_, `run B <run_b.rst>`_, `run C <run_c.rst>`_,
 `run C clock tree <run_c_cts.rst>`_, `run D <run_d.rst>`_, `run E <run_e.rst>`_,
-`run F <run_f.rst>`_, `run G <run_g.rst>`_,
+`run F <run_f.rst>`_, `run G <run_g.rst>`_, `run H and run I <run_h.rst>`_,
+`IR cases <ir_cases.rst>`_, `RC calibration <rc_calibration.rst>`_,
 `checks seen failing <checks.rst>`_.
