@@ -298,7 +298,8 @@ together with the requirements. Rows C1 to C9 are that review's findings.
        The west group keeps a two-field split below its mux.
      - Skew of each group, ``make reports`` and the sign-off ``clocks``
        check
-     - Open (run H)
+     - Open: run I reads 36 to 69 ps at SS on placement parasitics, not
+       yet routed
    * - C2
      - Nothing brings the four group trees to one latency, yet port
        registers and functional paths span groups, and the four groups must
@@ -308,7 +309,7 @@ together with the requirements. Rows C1 to C9 are that review's findings.
        output, one for every 23 ps that its mean latency runs ahead of the
        latest group. The ring tree is matched to group 0 the same way.
      - Skew between groups, ``make reports``; ``port_skew_ns`` at sign-off
-     - Open (run H)
+     - Open: port registers 40 ps from their mean in run I, not yet routed
    * - C3
      - A hold pass capped at 3% of the cells allows 2,297 buffers, but the
        SRAM inputs alone (1,272 address, data and control pins) may need two
@@ -318,7 +319,8 @@ together with the requirements. Rows C1 to C9 are that review's findings.
        global-route parasitics with a cap of 3%, so the two passes allow
        about 6,200 buffers. The remaining misses are measured at sign-off.
      - Hold slack at FF, sign-off ``slack``
-     - Open (run H)
+     - Open: run I used 2,154 and 122 buffers, with no RSZ-0060, and
+       ended at -39.8 ps on global-route parasitics
    * - C4
      - One hold pass at a 5 ps margin on estimated parasitics can leave
        misses that sign-off sees, and the change did not name the corners or
@@ -328,7 +330,7 @@ together with the requirements. Rows C1 to C9 are that review's findings.
        constraints leave ``scan_en`` and ``test_mode`` free, so shift paths
        are repaired as well.
      - Sign-off ``slack`` in both modes at FF
-     - Open (run H)
+     - Open, not yet routed
    * - C5
      - A flop left on a branch net is moved to the nearest leaf, which could
        lie under another clock gate or group.
@@ -345,7 +347,7 @@ together with the requirements. Rows C1 to C9 are that review's findings.
      - The gate is copied per cluster of at most 32 loads before the groups
        are drawn (C1), so each copy joins the group of its own region.
      - Group counts of the floorplan check, equivalence at sign-off
-     - Open (run H)
+     - Open: groups of 3,852 flops in run H, equivalence not yet run
    * - C7
      - The balancing of the group counts might not converge when the largest
        group gives flops to a group that is full.
@@ -363,7 +365,7 @@ together with the requirements. Rows C1 to C9 are that review's findings.
      - The delay chain is kept and matched at SS. The scan steps between ring
        and core flops are repaired for hold at both corners.
      - Shift-mode hold at FF, scan shift simulation on the final netlist
-     - Open (run H)
+     - Open, not yet routed
    * - C9
      - Group 2's mux centre falls in a 3.9 um slot between store column 3
        and the first tag macro.
