@@ -2,18 +2,9 @@
 # A stage of its own, so that the built tree (4_1_cts.odb) is kept and repair can restart from it.
 
 set results $::env(RESULTS_DIR)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# Read both corners, as the flow does
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-    foreach library [lsort [glob $lib_dir/asap7sc7p5t_*_{R,L,SL}VT_${tag}_nldm_*.lib*]] {
-        if {[string match *FAKE* $library]} continue
-        read_liberty -corner $corner $library
-    }
-    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
-    read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
-}
+# Read both corners
+source $::env(FLOW_REPO)/flow/corners.tcl
 read_db $results/4_1_cts.odb
 set block [ord::get_db_block]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

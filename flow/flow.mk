@@ -61,7 +61,7 @@ $(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.hash FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/ctsrepair.hash: $(FLOW_STAMPS)/cts.hash FORCE
-	@{ cat $<; sha256sum flow/cts_repair.tcl; } | sha256sum > $@.new
+	@{ cat $<; sha256sum flow/cts_repair.tcl flow/corners.tcl; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/globalroute.hash: $(FLOW_STAMPS)/ctsrepair.hash FORCE

@@ -4,18 +4,9 @@
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Read both corners
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-    foreach library [lsort [glob $lib_dir/asap7sc7p5t_*_{R,L,SL}VT_${tag}_nldm_*.lib*]] {
-        if {[string match *FAKE* $library]} continue
-        read_liberty -corner $corner $library
-    }
-    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
-    read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
-}
+source $::env(FLOW_REPO)/flow/corners.tcl
 read_db $results/4_cts.odb
 set block [ord::get_db_block]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
