@@ -234,3 +234,36 @@ differ by up to 133 ps between groups in shift mode at FF (281 to 414 ps),
 which narrows some of those windows. Balancing the shift clock paths to the
 muxes is not yet done.
 
+Detailed routing of run I
+-------------------------
+
+Run I's detailed route ran with no iteration cap on 8 threads and was stopped
+after iteration 0 to record it. Its markers against run F's, which routed run
+E's global route of the median-cut groups with the platform's layer
+adjustments and no repair on the routes:
+
+=================  ==============  ==============
+Iteration 0        Run F           Run I
+=================  ==============  ==============
+At 30%             8,229           6,221
+At 60%             15,240          11,206
+At 80%             21,111          15,602
+At 100%            25,664          18,492
+End of iteration   35,337          27,866
+Elapsed            64 min          79 min
+=================  ==============  ==============
+
+The end-of-iteration counts by layer show where the gain came from: M2
+end-of-line keep-out fell from 10,188 to 7,461, M2 shorts from 3,523 to 1,788
+and M3 spacing from 1,955 to 1,184, while M5 and M6 shorts rose from 378 and
+198 to 552 and 253 with the wire moved up. The iteration took 15 minutes more
+than run F's, on a machine shared with other work, and peaked at 32.6 GB on 8
+threads. Iteration 1 and later were not run, so it is not known yet whether
+the route converges to zero.
+
+.. image:: run_i_layout.png
+
+Run I at global routing, drawn by ``make picture`` with ``PICTURE_ODB`` set to
+its ``5_1_grt.odb``: the flops coloured by scan group (west green, south
+yellow, north cyan, east magenta, ring red). The database has no detailed
+wiring, so the clock nets are not drawn.

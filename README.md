@@ -5,145 +5,110 @@ an RDMA NIC. It caches 1,024 contexts of 256 bits in a 4-way directory and
 store of twelve SRAMs, merges acknowledgment updates into contexts that are
 being filled, prefetches on doorbells, compresses dirty contexts on eviction and
 unpacks fills, and carries a 544-bit bus of the packet path through two flop
-stages. It is one flat level, `rampion_ctx`, in ASAP7 at 850 MHz, with full scan
-in 16 chains on four staggered shift clocks.
+stages. It is one flat level, `rampion_ctx`, in ASAP7 at 850 MHz, about 77,000
+cells, with full scan in 16 chains on four staggered shift clocks.
 
-![Routed layout of run F](runs/run_f_layout.png)
+![Placed layout of run I](runs/run_i_layout.png)
 
-The picture shows run F's routed layout: the two rows of four store macros on
-the west side under their routing, the tag macros at the top of the east
-region, and the logic around them.
+The picture shows run I at global routing: the store macros in two rows on the
+west side, the tag macros at the top of the east region, the placed cells in
+grey, and the flops coloured by scan group (west green, south yellow, north
+cyan, east magenta, ring red). Run F's routed layout and its router markers are
+in its run record.
 
 ## Status
 
-Every figure below is from the RTL of commit de98c8f, which is frozen (see
-below). Layout figures come from run F, the first `make signoff` that reached
-a routed GDS: a clean clone that kept run E's stages up to global routing by
-content hash, with detailed routing at commit e561421 and the final stage, the
-views, the sign-off run and the project's scripts at commit 9dafb0a
-(`runs/run_f.rst`). Bench, coverage and mutant figures are from that sign-off
-run; `make function` on commit 2046719, with the mended bench, passed again
-with the same coverage and the same four surviving mutants. The SRAMs have only the kit's typical Liberty view, which every corner
-reads, so timing and power figures that involve the macros are estimates.
+The design is **not signed off**. The last whole sign-off run is run F's, on
+the RTL of commit de98c8f (frozen) with the flow of commit 9dafb0a: SIGNOFF
+FAIL, with setup, hold, clock, electrical, routing, DRC and LVS misses
+(`runs/run_f.rst`, `signoff/pending`).
 
-The design is **not signed off**. Run F's verdict was SIGNOFF FAIL. Three of
-its failures came from the project's files and were mended after the run
-(gate-level bench, unread inputs, crossings), and `signoff run --only` on run
-F's final database passed them. What stays open:
-
-- Detailed routing stopped after two iterations with 5,075 violations, so the
-  routing, DRC and LVS checks fail.
-- Timing: setup -618 ps at SS and hold -199 ps at FF, mostly from the clock
-  trees of groups 0 and 1, which branch over the store macros.
-- Port registers of `core_clk` up to 131 ps from their mean clock arrival, and
-  107 clock pins over 60 ps of slew.
-- 1,100 pins over the slew limit, since no repair ran after global routing.
-- The cell count against the planned 50,000.
-
-`signoff/pending` lists each with its figure and cause. `flow/cts_pre.tcl`
-now splits the trees of groups 0 and 1 into their west and east fields, which
-a trial on run E's placement judged at the repair stage and at global routing
-(setup -43 to -13 ps, hold -68 to -43 ps, no overflow), and
-`flow/cts_post.tcl` moves the flops that the tree builder leaves on branch
-nets. Run G took both through the flow's tree stage: setup repair met with
-placement parasitics, and hold repair was stopped at the end of the session
-(`runs/run_g.rst`). Neither change has been through detailed routing.
+Runs H and I are the first runs of the clock structure that replaces run F's:
+scan groups drawn by region around the store macros, clock gates copied so that
+none drives more than 32 loads, chains stitched again leaf by leaf after the
+tree, and group trees balanced at their muxes, with repair on calibrated
+global-route parasitics (`runs/run_h.rst`). Run I adds delays on the early
+leaves of each group. Both were judged at the tree and at global routing, and
+neither has been routed to the end. Run H's setup repair on global-route
+parasitics stalled and was stopped. Run I met setup on global-route parasitics
+(+0.23 ps) with hold at -39.8 ps, and its detailed route was stopped after
+iteration 0 with 27,866 markers, against run F's 35,337 at the same point.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Lookup rate on hits | 100% | 100% | bench `test=workload`, run F sign-off | met |
+| Lookup rate on hits | 100% | 100% | bench `test=workload`, commit 563149b | met |
 | Update rate beside the lookups | 100% | 100% | the same | met |
-| Spill port rate | 256 bits/cycle | 256 | the same | met |
-| Fill port rate | 256 bits/cycle | 256 | the same | met |
+| Spill and fill port rate, bursts | 256 bits/cycle | 256 and 256 | the same | met |
+| Sustained fill and spill rate | 18.3 bits/cycle (specification's bound) | 24.4 and 24.4 | the same, 381 installs | met |
+| Sustained installs | 7.1 per 100 cycles | 9.5 | the same | met |
 | Hit latency | 8 cycles at most | 6 | the same | met |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (four survivors, below) | run F sign-off (bench of 9dafb0a) | met |
-| Coverage | 90% lines and branches | 99.6% lines, 99.7% branches | run F sign-off (bench of 9dafb0a) | met |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 | `signoff --only gatesim` on run F, bench of 4104870 | met |
-| Setup at SS, placed, ideal clocks | -0.06 ns or better | +5.99 ps | run C and run E placement | met |
-| Setup, routed, SS | 0 ns | -555 ps func, -618 ps shift | run F sign-off | open |
-| Hold, routed, FF | 0 ns | -199 ps in both modes | run F sign-off | open |
-| Port registers from their mean arrival | 5% of the period (58.8 ps) | 131 ps (`core_clk`, SS) | run F sign-off, clocks | open |
-| Clock pin slew at TT | 60 ps | 633 ps, 107 pins over | run F sign-off, clocks | open |
-| Skew within a scan group, routed, SS | none set | 278, 257, 45, 67 ps; ring 25 ps | `make reports`, run F | see runs/run_f.rst |
-| Slew and capacitance | Liberty's | 1,100 pins over slew, 1 over capacitance | run F sign-off, electrical | open |
-| Global-route overflow | none | 0 on every layer, M3 at 51.7% | run E global route (kept in run F) | met |
-| Detailed-route violations | none | 5,075 after iteration 1 | run F | open |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make function`, commit 563149b; CI on b810eb8 | met |
+| Coverage | 90% lines and branches | 99.6% lines, 99.7% branches | the same | met |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 with the bench of 4104870; the runs that 563149b changed pass on run F's final netlist | `signoff --only gatesim`, run F | met with the earlier bench |
+| Setup at SS, routed | 0 | -555 ps func, -618 ps shift | run F sign-off | open |
+| Setup at SS, global route | 0 | +0.23 ps after repair (run I); run H stalled at -75.6 ps | run I, commit ef42a24 | met before routing |
+| Hold at FF, routed | 0 | -199 ps | run F sign-off | open |
+| Hold at FF, global route | 0 | -39.8 ps after repair | run I | open |
+| Skew within a group, SS | 58.8 ps | routed 278, 257, 45, 67 ps; tree with leaf delays 55, 36, 69, 69 ps (placement parasitics) | run F sign-off; run I, commit ef42a24 | open |
+| Port registers from their mean, SS | 58.8 ps | routed 131 ps; 40 ps on placement parasitics | run F sign-off; run I | open |
+| Insertion, SS | as short as the structure allows | 673 ps to the latest flop, against 1,009 ps in run G | run I tree, placement parasitics | improved |
+| Clock pin slew at TT | 60 ps | 633 ps, 107 pins over | run F sign-off | open |
+| Slew and capacitance | Liberty's | 1,100 pins over slew (run F); 7 pins at global route, up to 392 ps against 320 (run I) | run F sign-off; run I | open |
+| Global-route overflow | none | 0 on every layer, M2 48%, M3 60%, M7 19% | runs H and I | met |
+| Detailed-route violations | none | 5,075 after iteration 1 (run F); 27,866 after iteration 0 (run I, run F 35,337) | run F; run I, commit ef42a24 | open |
 | DRC and LVS | clean | 8 rules; 255 shorts | run F sign-off | open |
 | Crossings and structure | all listed | 5 of 5, 7 of 7 | `signoff --only` on run F, commit 008ea14 | met |
 | Power on the workload | none set | 83.6 mW at TT | run F sign-off | estimate |
-| Static IR drop, sign-off | 3% | VDD 2.16%, VSS 1.74% | run F sign-off | met |
-| Static IR drop per rail, both cases | 3% | 1.69% VDD functional (1.25 times the peak window), 0.38% shift | `make ir`, run F | met |
-| No unknown control output after reset | none | none (554 cycles) | `make xprop` on the RTL and on run F's final netlist | met |
-| Scan shift through every chain | all 16 | 16 of 963 flops, 15,920 bits, no mismatch | `make scan-sim` on run F's final netlist | met |
-| Memory BIST on a netlist | no failing macro | `BIST_FAILS` 0 | `make bist-sim` on run F's final netlist | met |
-| SLVT share | 35% at most | 6.33% | `make reports`, run F | met |
-| Start utilization | 52% | 52.0% | floorplan check on run C | met |
-| Core utilization, routed | none set | 57.8% | `make reports`, run F | |
-| Scan chains | 16, balanced | 16 of 963 flops | run F | met |
-| Region density at placement | 60% at most | 43.1% at most | floorplan check on run C | met |
-| Cells | about 50,000 | 76,568 (flow synthesis) | run C and run E synthesis | over, see the specification |
+| Static IR drop, sign-off | 3% | VDD 2.16%, VSS 1.74% | run F sign-off | met, estimate |
+| Static IR drop per rail, both cases | 3% | functional 2.66% VDD, 2.29% VSS; shift 0.49%, 0.43% | `make ir` on run F's database, commit b872ce9 | met, estimate |
+| No unknown control output after reset | none | none | `make xprop` on the RTL (CI, b810eb8) and on run F's netlist | met |
+| Scan shift through every chain | all 16 | 16 of 963 flops, no mismatch | `make scan-sim` on run F's netlist | met on run F |
+| Scan enables from `scan_en` | all | 15,682 of 15,682 on run H's placement | scan tracer, commit 9248bed | met |
+| Memory BIST on a netlist | no failing macro | `BIST_FAILS` 0 | `make bist-sim` on run F's netlist | met on run F |
+| Timing model against the block | 10 ps | worst -4.8 ps at SS, -6.3 ps at FF, 6,356 figures each | `make views` on run F's database, commit cf1e0b7 | met on run F |
+| SLVT share | 35% at most | 6.33% | run F | met |
+| Start utilization, die area | 52%, 44,980 to 44,995 um2 | 52.0%, 44,988 um2 | floorplan check; run F sign-off | met |
+| Scan chains | 16, balanced | 16 of 963 flops | run H | met |
+| Region density at placement | 60% at most | 42.9% at most | floorplan check on run H | met |
+| Cells | about 77,000 (planned size) | 76,568 | flow synthesis, runs C to H | met |
+| CI time | 20 minutes (aim) | 47 min 26 s from a clean clone | `.ci/run` on b810eb8, machine shared with two flow runs | over the aim |
+
+SRAM timing and power rest on the kit's typical-only Liberty view and the
+specification's power budgets, so every figure that involves the macros is an
+estimate.
+
+### What is open
+
+- Setup and hold, routed. Run F missed both by hundreds of picoseconds. On
+  global-route parasitics, run I's repair met setup (+0.23 ps) and left hold
+  at -39.8 ps, on flops whose copied clock gate drives them at 333 ps of slew.
+  No database of the new structure has been extracted after routing.
+- Clock skew within the groups and clock-pin slew. Run I's leaf delays bring
+  the groups to 36 to 69 ps at SS on placement parasitics, against 58.8 ps.
+- Detailed routing to zero violations, DRC and LVS. No run of the new
+  structure has been routed to the end; run I was stopped after iteration 0.
+- Release 1.0 is not made. The only routed database is run F's, from an
+  older flow, with 5,075 router violations.
+- CI takes 47 minutes against the aim of 20, 28 of them in timing-driven
+  global placement.
 
 ### Known gaps in the bench
 
-The mutant check of run F left the same four survivors as at RTL freeze:
+The mutant check leaves three survivors:
 
-- `ctx_miss_queue.sv:90`, the waiter match with `s2_qpn == s1_qpn` stuck at
-  0, and `ctx_lookup_pipe.sv:332`, `older_waiter` stuck at 0 in the freeze
-  logic. By reasoning, neither can change what the ports see (a second
-  lookup to the same QPN reaches the same wait on its own, and a hit cannot
-  meet an older waiter of its QPN), and a temporary monitor over the twelve
-  bench runs saw no difference; this is not a proof.
-- `ctx_allocator.sv:86`, one tap of the victim LFSR. The specification does
-  not fix the victim order at the ports, so no bench check applies.
-- `ctx_clock_mux.sv:19`, the clock-mux select. No bench run raises
-  `test_mode`, since shift mode has no result at the RTL's ports.
+- `ctx_miss_queue.sv:90`, the waiter match with `s2_qpn == s1_qpn` stuck at 0,
+  and `ctx_lookup_pipe.sv:332`, `older_waiter` stuck at 0. By reasoning,
+  neither can change what the ports see (a second lookup to the same QPN
+  reaches the same wait on its own, and a hit cannot meet an older waiter of its
+  QPN), but no port-level case kills them and no formal proof of their
+  equivalence has been completed, so both stay survivors.
+- `ctx_allocator.sv:86`, one tap of the victim LFSR. The interface leaves the
+  victim order free, so no check at the ports applies.
 
-Counter saturation and BIST fault reporting are tested only in the unit
-tests, and the bench's `$isunknown` checks cannot fire under two-state
-Verilator (the four-state check in Icarus covers reset).
-
-## RTL freeze
-
-The RTL is frozen at commit de98c8f: no file under `rtl/` has changed since.
-Later RTL changes need a reason from a report, a review or a failing test.
-
-- `LOG_ENTRIES` = 16, the floor of its legal range and the value nearest the
-  planned size.
-- Cells: 76,568 in the flow's flat synthesis, macros included (run C and
-  run E, identical). By unit, from the same synthesis run with the hierarchy
-  kept (`make unit-cells`, which flattens less and so counts 81,188):
-
-| Unit | Cells | Area (um2, SRAMs included) |
-|---|---:|---:|
-| `ctx_directory` | 15,887 | 3,250.9 |
-| `ctx_spill` | 12,676 | 1,689.4 |
-| `ctx_store` | 7,574 | 11,911.3 |
-| `ctx_unpacker` | 5,756 | 738.1 |
-| `ctx_update_pipe` | 5,667 | 688.3 |
-| `ctx_lookup_pipe` | 4,379 | 560.2 |
-| `ctx_response_queue` | 4,355 | 669.0 |
-| `ctx_prefetch` | 3,980 | 604.2 |
-| `ctx_log` | 3,894 | 671.5 |
-| `ctx_miss_queue` | 3,812 | 523.3 |
-| `ctx_install` | 3,797 | 486.2 |
-| `ctx_fill_buffer` | 3,003 | 461.7 |
-| `ctx_passthrough` | 2,182 | 365.6 |
-| `ctx_fill_tracker` | 1,782 | 210.7 |
-| `ctx_bist` | 1,098 | 118.0 |
-| `ctx_ring_node` | 620 | 83.2 |
-| `ctx_regfile` | 478 | 58.1 |
-| `ctx_allocator` | 201 | 24.7 |
-| `ctx_clock_mux` (x5) | 10 | 0.9 |
-| `ctx_reset_sync` (x2) | 10 | 1.6 |
-| top-level glue | 27 | 2.0 |
-| Total | 81,188 | 23,118.9 |
-
-- Outline: 179.550 x 250.560 um die (44,988 um2), core 177.390 x 248.400 um
-  (44,064 um2) inside a 1.08 um margin. `flow/outline.tcl` derives it from the
-  flat synthesis: core area = (10,273.8 um2 of cells + 12,640.3 um2 of SRAM
-  outlines) / 0.52 = 44,066 um2; width = sqrt(44,066 / 1.4) = 177.41 um,
-  rounded to the 0.054 um site, 177.390 um; height = 1.4 x 177.390 =
-  248.35 um, rounded to the 0.27 um row, 248.400 um.
+The bench runs in two-state Verilator, so its unknown-value checks cannot fire.
+Four-state coverage comes from `make xprop` (Icarus), which fails when a control
+output is unknown after reset and was seen to fail on RTL with `host_wr_valid`
+tied to X.
 
 ## Building
 
@@ -155,23 +120,30 @@ package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants through `signoff`, unit and macro tests, the four-state reset check, the flow through placement, the early sign-off and the floorplan check |
+| `make ci` | The test command: bench, coverage and mutants through `signoff`, unit and macro tests, the four-state reset check, the flow through global placement, the early sign-off and the floorplan check on that database |
 | `make place` | Synthesis, floorplan and placement into `build/flow` |
-| `make cts`, `make ctsrepair` | The clock tree (saved as built, `4_1_cts.odb`), then timing repair against it (`4_cts.odb`) |
+| `make cts`, `make ctsrepair` | The clock tree (`4_1_cts.odb`), then timing repair against it (`4_cts.odb`) |
+| `make globalroute` | Global routing with repair on its parasitics (`5_1_grt.odb`) |
 | `make final` | The flow to GDS |
 | `make signoff` | Everything from a clean checkout to GDS, then side by side the hand-off views, the whole `signoff` run (recorded in `runs/signoff.csv`), scan shift and BIST on the final netlist, the four-state check on the final netlist and the reports; IR drop last |
 | `make function` | Bench, coverage and mutants through `signoff` |
+| `make views` | GDS, LEF, Liberty at SS and FF, SPEF, netlist and the SDC of both modes into `build/views`, and the timing model checked against the block's own port timing |
+| `make ir` | Static IR drop in the functional and shift cases, with maps |
 | `make unit-cells` | Cell count by unit, from the flow's synthesis run again with the hierarchy kept |
 | `make picture` | The routed layout and the router's markers into `runs/final_layout.png` and `runs/final_markers.png` |
 | `make model` | The Murphi models (outside CI) |
-| `make views` | GDS, LEF, Liberty and SPEF at the slow and fast corners, netlist and the SDC of both modes into `build/views`, from the routed database |
 
 `build/` may be a link to a scratch disk. Every stage reruns when the content of
-its inputs changes. `make ci` took 35 to 55 minutes on 8 threads from a clean checkout.
-In run E, synthesis took 3 minutes, placement 50, the tree 10, repair after it
-20 and global route 25, all on 8 threads. In run F, detailed routing took 2 h
-41 min for two iterations (36 GB at its peak), the final stage and GDS 11
-minutes, and the sign-off run 63 minutes beside the project's scripts.
+its inputs changes. `make ci` took 47 min 26 s from a
+clean clone of commit b810eb8, beside two flow runs: bench, coverage and mutants
+about 7 minutes, the unit, macro and four-state tests 3, global placement 29
+(27 of them in its timing-driven passes), the early sign-off 5 and the
+floorplan check 1. Stage times of run H on 8 threads, on the same shared
+machine: placement 28 minutes (global placement 21), the tree 9, repair after
+it 21, and global routing with pin access 30 before its repair. In run F,
+detailed routing took 2 h 41 min for two iterations (36 GB at its peak), the
+final stage and GDS 11 minutes, and the sign-off run 63 minutes beside the
+project's scripts.
 
 ## Layout
 
@@ -182,8 +154,12 @@ minutes, and the sign-off run 63 minutes beside the project's scripts.
 | `tests/` | Unit tests and the macro test |
 | `models/` | Murphi models of the ordering rules |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | Flow configuration and the floorplan, grid, scan, clock and repair scripts |
-| `scripts/` | The project's own checks: reset X check, scan shift, BIST, IR drop, reports |
+| `flow/` | Flow configuration and the floorplan, grid, scan, clock, repair and view scripts |
+| `scripts/` | The project's own checks: reset X check, scan shift, BIST, IR drop, views, reports |
 | `signoff/` | The sign-off configuration and the locked limits |
 | `doc/` | Specification, interface, integration notes, design review, models |
 | `runs/` | The table of runs and a record of each run that decided something |
+
+The RTL is frozen at commit de98c8f, with `LOG_ENTRIES` = 16. Its size by unit
+and the derivation of the outline are in the Rampion-CTX specification, sections
+Size and Floorplan.
