@@ -28,6 +28,7 @@ H    9248bed     tree, repair    -36.5     -0.036    +2.9 ps   n/a       n/a    
 H    9248bed     global route    -350      -105.8    -112 ps   0         n/a     stopped
 I    ef42a24     tree, repair    -25.3     -0.025    +4.7 ps   n/a       n/a     +0.9% (hold)
 I    ef42a24     global route    +0.23     0         -39.8 ps  0         n/a     +0.3% (repair)
+I    ef42a24     detailed route  n/a       n/a       n/a       0         27,866  iteration 0
 ===  ==========  ==============  ========  ========  ========  ========  ======  ==============
 
 After the clock tree, slack is with propagated clocks and placement
