@@ -8,7 +8,7 @@ VIEWS := $(BUILD)/views
 SIGNOFF_JOBS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci function unit macro-test model signoff signoff-run xprop-final unit-cells views clean
+.PHONY: all ci function unit macro-test model formal signoff signoff-run xprop-final unit-cells views clean
 
 all: place
 
@@ -29,6 +29,10 @@ unit:
 
 macro-test:
 	tests/macro/run.sh
+
+# Prove the miss-queue waiter mutant equivalent at the ports (outside CI)
+formal:
+	tests/formal/run.sh
 
 # Run the protocol models (outside CI)
 model:

@@ -182,3 +182,131 @@ Each counterexample above is a case of the testbench.
   many cycles apart. Both QPNs must then hit, and the evicted ones miss.
 * A dirty victim evicted with ``host_wr_ready`` held low, and a lookup of it in
   every cycle after its install. Its ``host_rq`` must follow its ``host_wr``.
+
+Surviving mutants
+-----------------
+
+The mutant check of the sign-off command leaves two survivors in the lookup
+side. The waiter match of the miss queue stuck at 0 (``ctx_miss_queue.sv``
+line 90, ``s2_qpn == s1_qpn``) is proved equivalent to the original at the
+block's ports by the formal check in ``tests/formal/``. The freeze mutant of the
+lookup pipeline (``ctx_lookup_pipe.sv`` line 332, ``older_waiter`` stuck at 0)
+is not equivalent, and the case below changes the ports.
+
+You run the formal check with::
+
+    tests/formal/run.sh
+
+It needs Yosys with ``read_slang``, SymbiYosys, yices and Python 3, runs at most
+three solvers at a time, and keeps its work in ``build/formal``. Each check
+prints one line, and the script ends with ``formal: PASS`` or ``formal: FAIL``.
+It fails when any proof fails or gives no result in its time.
+
+===================  ==============  ================================================
+Variable             Default         Meaning
+===================  ==============  ================================================
+``FORMAL_DIR``       build/formal    Work folder, created if missing
+``FORMAL_SECONDS``   600             Time for each proof
+``FORMAL_DEPTH``     12              Cycles of the bounded check from reset
+``FORMAL_MUTATION``  waiter          ``waiter``, or ``control`` for the planted fault
+===================  ==============  ================================================
+
+Miter
+~~~~~
+
+The script copies ``ctx_miss_queue.sv`` into the work folder as
+``mutant_ctx_miss_queue`` with the one expression replaced, and stops if any
+other line differs. ``miss_queue_miter.sv`` holds the original block and a
+second lookup side (lookup pipeline, mutant miss queue and allocator) that the
+rest of the original block drives. It asserts that every signal leaving the two
+lookup sides is equal in every cycle. While they are, the rest of a mutant block
+would see what the original's rest sees, so its ports follow the original's.
+
+The model is reduced in ways that only add behaviour:
+
+* The block is in ``func`` mode (``test_mode`` and ``scan_en`` low), as in the
+  sign-off mutant check. The core reset is held for the first three cycles and
+  is free afterwards.
+* The update pipeline, log, prefetcher, spill unit, unpacker, fill buffer,
+  store, response queue, ring node, pass-through and the dirty bits of the
+  directory are cut at their outputs, which then take any value in every cycle.
+  The register ring can thus write any register at any time.
+* Each clock gate becomes an enable of the flops behind it
+  (``clock_gates.py``). The tag macros write plainly and give any value on a
+  deselected read, which covers the X of the project's model. Values that the
+  RTL leaves undefined, such as a read past the end of an array, are taken as 0.
+* Every register of the copy is merged with its original (``merge.py``), with a
+  check that both load the same next value. The copy's waiter matches and fill
+  numbers are kept apart and asserted against the original's. Both sides start
+  from the same state, with the reset synchronizer already set.
+
+Proof
+~~~~~
+
+The miter holds only because the original itself keeps some rules: no install
+or BIST writes the directory while a lookup is in stages 1 to 3, the replay
+order is a total order, and a lookup behind a new lookup of the same QPN finds
+what that lookup found. These are proved as invariants of the original
+(``block_check.sv`` with ``invariants.svh`` and ``line_match.svh``) in layers.
+Each layer is proved by induction of depth 1 with ``smtbmc`` and yices, assuming
+the layers before it, so that together they form one inductive invariant.
+
+=====================  ===================================================  ======  ========
+Check                  What it proves                                       Result  Time (s)
+=====================  ===================================================  ======  ========
+order                  Empty stages while the directory changes, install    pass    50
+                       and BIST states, replay order, waiter matches,
+                       entries in flight
+wake                   Woken entries and new lookups                        pass    99
+tags                   Stage 1 and 2 compares equal the macro contents      pass    16
+same                   Two new lookups of one QPN see the same entries,     pass    2
+                       on the miss queue alone in any state
+wait, hit, older, set  What the lookup that allocated the dropped entry     pass    11-15
+                       found, and that the one behind it finds the same
+line                   The lookup finds the same wait without the dropped   pass    14
+                       match
+miter                  The two lookup sides are equal                       pass    34
+bounded                The miter from reset, without the line layers        pass    70
+=====================  ===================================================  ======  ========
+
+The whole run took 4 minutes 33 seconds on three threads. The bounded check
+covers 12 cycles from reset and is not needed for the proof.
+
+With ``FORMAL_MUTATION=control`` the script instead replaces ``has_free`` in
+line 190 of the miss queue by 0, so that a lookup that misses never marks its
+entry valid. The bounded check then fails in cycle 9, in which the first lookup
+after the reset misses in stage 2 and the copy's miss queue loads a different
+valid vector. The proof of the miter fails in its induction step.
+
+Freeze mutant
+~~~~~~~~~~~~~
+
+A replay can hit while an older lookup of its QPN still waits. This happens when
+the replay sits in the replay register through the install of its QPN, because
+the install wakes the older entry and the replay still goes first. With the
+response queue full, the original sends the replay back to the miss queue and
+the older lookup's replay reaches stage 3 as soon as the queue has room. The
+mutant freezes stage 2 with the replay in it, so the older lookup's response
+leaves one cycle later. The case was found by simulating the original and the
+mutant side by side on random traffic. As a testbench case it is this sequence.
+
+1. Cache one context of another set, then hold ``rsp_ready`` low and look it up
+   five times, which fills the response queue.
+2. Send updates to four uncached QPNs of one set, so that their fills reserve
+   every way of the set, and return none of them yet.
+3. Look up a fifth QPN X of that set twice. Both wait on the set. Send an update
+   to X, which cannot be logged and waits for retry, and two more updates to X.
+4. Return the first two fills. The first install wakes both lookups, and the
+   retried update opens a fill for X.
+5. Return X's fill in the second cycle after its ``host_rq`` is accepted, so
+   that its install starts in the cycle in which the first lookup is replayed.
+   Return the other two fills later.
+6. Raise ``rsp_ready``. The original answers X one cycle before the mutant.
+
+The same sequence shows a fault of the original. The second lookup of X rejoins
+the miss queue with the older entry's wait on the fill that has just been
+installed, and nothing wakes it until an install reuses that fill number. With
+no further fills it is never answered, and later lookups of X wait behind it,
+although the Rampion-CTX interface, section Lookups, answers a lookup to a
+cached context within 128 cycles. Until the RTL is changed, this case fails on
+the original, so it cannot yet be a passing run of the testbench.

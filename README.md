@@ -96,12 +96,15 @@ estimate.
 
 The mutant check leaves three survivors:
 
-- `ctx_miss_queue.sv:90`, the waiter match with `s2_qpn == s1_qpn` stuck at 0,
-  and `ctx_lookup_pipe.sv:332`, `older_waiter` stuck at 0. By reasoning,
-  neither can change what the ports see (a second lookup to the same QPN
-  reaches the same wait on its own, and a hit cannot meet an older waiter of its
-  QPN), but no port-level case kills them and no formal proof of their
-  equivalence has been completed, so both stay survivors.
+- `ctx_miss_queue.sv:90`, the waiter match with `s2_qpn == s1_qpn` stuck at
+  0, is proved equivalent at the ports by induction (`make formal`, sby with
+  Yices, in functional mode with the other units cut to free values).
+- `ctx_lookup_pipe.sv:332`, `older_waiter` stuck at 0, changes the ports on a
+  sequence that the Rampion-CTX models document, section Surviving mutants.
+  The same sequence shows a fault in the RTL: a lookup that rejoins the miss
+  queue on a fill that has just been released is never answered. No bench run
+  holds that sequence yet, since it would fail on the frozen RTL, and the fault
+  stands in `signoff/pending` until the RTL is mended.
 - `ctx_allocator.sv:86`, one tap of the victim LFSR. The interface leaves the
   victim order free, so no check at the ports applies.
 
@@ -132,6 +135,7 @@ package `rumur`.
 | `make unit-cells` | Cell count by unit, from the flow's synthesis run again with the hierarchy kept |
 | `make picture` | The routed layout and the router's markers into `runs/final_layout.png` and `runs/final_markers.png` |
 | `make model` | The Murphi models (outside CI) |
+| `make formal` | The equivalence proof of the miss-queue waiter match (outside CI) |
 
 `build/` may be a link to a scratch disk. Every stage reruns when the content of
 its inputs changes. `make ci` took 47 min 26 s from a
