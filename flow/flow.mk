@@ -1,6 +1,7 @@
 # Rampion-CTX flow stages
 
 FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
 FLOW_REPO := $(abspath .)
 FLOW_BUILD ?= build/flow
 FLOW_WORK := $(abspath $(FLOW_BUILD))
@@ -23,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 flow_section = awk -v name='$(1)' '/^\#\# /{on = ($$0 == "\#\# " name)} on' flow/config.mk
 flow_header = awk '/^\#\# /{exit} 1' flow/config.mk
 
-.PHONY: synth floorplan globalplace place cts ctsrepair globalroute route final floorplan-check early picture FORCE
+.PHONY: synth floorplan globalplace place cts ctsrepair globalroute route eco final floorplan-check early picture FORCE
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -33,6 +34,7 @@ cts: $(FLOW_STAMPS)/cts.done
 ctsrepair: $(FLOW_STAMPS)/ctsrepair.done
 globalroute: $(FLOW_STAMPS)/globalroute.done
 route: $(FLOW_STAMPS)/route.done
+eco: $(FLOW_STAMPS)/eco.done
 final: $(FLOW_STAMPS)/final.done
 
 # Hash stage inputs
@@ -72,7 +74,11 @@ $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/globalroute.hash FORCE
 	@{ cat $<; $(call flow_section,Detailed routing); } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/route.hash FORCE
+$(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.hash FORCE
+	@{ cat $<; echo '$(FLOW_DONT_USE_LATE)'; sha256sum flow/eco.tcl flow/corners.tcl flow/rampion_ctx.sdc; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/eco.hash FORCE
 	@{ cat $<; $(call flow_section,Final); sha256sum flow/layer_rc.tcl flow/port_nets.tcl; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -135,8 +141,21 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/globalroute.
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DONT_USE_CELLS="$(FLOW_DONT_USE_LATE)"
 	touch $@
 
+# Repair the routed database
+# Reads 5_3_fillcell.odb, the router's filled output, and writes 5_route.odb in place of the flow's copy of it. The
+# router in this stage takes the route stage's arguments from flow/config.mk.
+FLOW_ROUTE_ARGS = $(shell sed -n 's/^export DETAILED_ROUTE_ARGS *= *//p' flow/config.mk)
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
+	@echo "flow: post-route ECO"
+	mkdir -p $(FLOW_WORK)/logs/asap7/rampion_ctx/base $(FLOW_WORK)/reports/asap7/rampion_ctx/base
+	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_WORK)/reports/asap7/rampion_ctx/base FLOW_HOME=$(FLOW_HOME) \
+		FLOW_REPO=$(FLOW_REPO) ECO_DONT_USE="$(FLOW_DONT_USE_LATE)" ECO_ROUTE_ARGS="$(FLOW_ROUTE_ARGS)" \
+		openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl \
+		2>&1 | tee $(FLOW_WORK)/logs/asap7/rampion_ctx/base/5_4_eco.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
 # Write the final database, netlist, parasitics and GDS
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/eco.done
 	@echo "flow: final"
 	$(ORFS) do-finish do-gds DONT_USE_CELLS="$(FLOW_DONT_USE_LATE)"
 	touch $@
@@ -154,7 +173,7 @@ early: globalplace
 # Naming another database on the command line draws that one and leaves the flow alone.
 picture: $(if $(PICTURE_ODB),,final)
 	PICTURE_ODB=$(or $(PICTURE_ODB),$(FLOW_RESULTS)/6_final.odb) \
-		PICTURE_DRC_REPORT=$(or $(PICTURE_DRC_REPORT),$(FLOW_WORK)/reports/asap7/rampion_ctx/base/5_route_drc.rpt) \
+		PICTURE_DRC_REPORT=$(or $(PICTURE_DRC_REPORT),$(FLOW_WORK)/reports/asap7/rampion_ctx/base/5_4_eco_drc.rpt) \
 		PICTURE_PNG=$(abspath $(or $(PICTURE_PNG),runs/final_layout.png)) \
 		PICTURE_MARKERS_PNG=$(abspath $(or $(PICTURE_MARKERS_PNG),runs/final_markers.png)) \
 		QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads 2 flow/picture.tcl

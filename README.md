@@ -127,6 +127,7 @@ package `rumur`.
 | `make place` | Synthesis, floorplan and placement into `build/flow` |
 | `make cts`, `make ctsrepair` | The clock tree (`4_1_cts.odb`), then timing repair against it (`4_cts.odb`) |
 | `make globalroute` | Global routing with repair on its parasitics (`5_1_grt.odb`) |
+| `make route`, `make eco` | Detailed routing (`5_3_fillcell.odb`), then the post-route ECO on its extraction (`5_route.odb`) |
 | `make final` | The flow to GDS |
 | `make signoff` | Everything from a clean checkout to GDS, then side by side the hand-off views, the whole `signoff` run (recorded in `runs/signoff.csv`), scan shift and BIST on the final netlist, the four-state check on the final netlist and the reports; IR drop last |
 | `make function` | Bench, coverage and mutants through `signoff` |
@@ -136,6 +137,20 @@ package `rumur`.
 | `make picture` | The routed layout and the router's markers into `runs/final_layout.png` and `runs/final_markers.png` |
 | `make model` | The Murphi models (outside CI) |
 | `make formal` | The equivalence proof of the miss-queue waiter match (outside CI) |
+
+The post-route ECO works on the routed database as a stage of its own. It
+extracts the routed wires with OpenRCX and times both corners on that
+extraction. It then buffers each clock net over its slew or capacitance limit
+halfway between its driver and the loads over the limit, repairs slew,
+capacitance, setup and hold, legalizes only the new and resized cells, and
+routes the changed nets again with the route stage's arguments on `FLOW_THREADS`
+threads (8 unless you set it). Because it reads `5_3_fillcell.odb` and writes
+`5_route.odb`, you can run it again on the same routed input. Its log
+(`5_4_eco.log`) gives the time and memory of each step and ends with setup at
+SS, hold at FF and the slew, capacitance and fanout counts before the ECO, after
+the repair (changed nets estimated) and after routing on a new extraction. The
+stage fails when nets are left unrouted or the router leaves more violations
+than the route stage did.
 
 `build/` may be a link to a scratch disk. Every stage reruns when the content of
 its inputs changes. `make ci` took 47 min 26 s from a
