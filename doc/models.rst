@@ -254,26 +254,33 @@ the layers before it, so that together they form one inductive invariant.
 =====================  ===================================================  ======  ========
 Check                  What it proves                                       Result  Time (s)
 =====================  ===================================================  ======  ========
-order                  Empty stages while the directory changes, install    pass    50
+order                  Empty stages while the directory changes, install    pass    49
                        and BIST states, replay order, waiter matches,
                        entries in flight
-wake                   Woken entries and new lookups                        pass    99
-tags                   Stage 1 and 2 compares equal the macro contents      pass    16
+wake                   Woken entries and new lookups                        pass    62
+tags                   Stage 1 and 2 compares equal the macro contents      pass    17
 same                   Two new lookups of one QPN see the same entries,     pass    2
                        on the miss queue alone in any state
-wait, hit, older, set  What the lookup that allocated the dropped entry     pass    11-15
+wait, hit, older, set  What the lookup that allocated the dropped entry     pass    18-22
                        found, and that the one behind it finds the same
-line                   The lookup finds the same wait without the dropped   pass    14
+line                   The lookup finds the same wait without the dropped   pass    31
                        match
-miter                  The two lookup sides are equal                       pass    34
-bounded                The miter from reset, without the line layers        pass    70
+miter                  The two lookup sides are equal                       pass    40
+bounded                The miter from reset, without the line layers        pass    81
 =====================  ===================================================  ======  ========
 
-The whole run took 4 minutes 33 seconds on three threads. The bounded check
+The whole run took 4 minutes 35 seconds on three threads. The bounded check
 covers 12 cycles from reset and is not needed for the proof.
 
+The wake layer lets a new lookup pass a woken entry in one case only. When a
+replay rejoins the queue behind an older entry of its QPN that is in flight, it
+is woken at once (see Freeze mutant below), and a new lookup issued in that
+cycle goes ahead of it. That entry is then the only woken one, and it is loaded
+and replayed behind the new lookup. Two new lookups in a row never have a replay
+or a woken entry beside them, which is what the line layers rest on.
+
 With ``FORMAL_MUTATION=control`` the script instead replaces ``has_free`` in
-line 190 of the miss queue by 0, so that a lookup that misses never marks its
+line 191 of the miss queue by 0, so that a lookup that misses never marks its
 entry valid. The bounded check then fails in cycle 9, in which the first lookup
 after the reset misses in stage 2 and the copy's miss queue loads a different
 valid vector. The proof of the miter fails in its induction step.
@@ -288,7 +295,8 @@ response queue full, the original sends the replay back to the miss queue and
 the older lookup's replay reaches stage 3 as soon as the queue has room. The
 mutant freezes stage 2 with the replay in it, so the older lookup's response
 leaves one cycle later. The case was found by simulating the original and the
-mutant side by side on random traffic. As a testbench case it is this sequence.
+mutant side by side on random traffic. As a testbench case it is this sequence,
+which the testbench run ``test=reserved`` drives after its own checks.
 
 1. Cache one context of another set, then hold ``rsp_ready`` low and look it up
    five times, which fills the response queue.
@@ -298,15 +306,27 @@ mutant side by side on random traffic. As a testbench case it is this sequence.
    to X, which cannot be logged and waits for retry, and two more updates to X.
 4. Return the first two fills. The first install wakes both lookups, and the
    retried update opens a fill for X.
-5. Return X's fill in the second cycle after its ``host_rq`` is accepted, so
-   that its install starts in the cycle in which the first lookup is replayed.
-   Return the other two fills later.
+5. Return X's fill so that ``host_rd`` accepts its beat four cycles after
+   ``host_rq`` accepts X's request, so that its install starts in the cycle in
+   which the first lookup is replayed. Return the other two fills later. The
+   case is that sharp: delays of 1, 2, 3, 5 and 6 cycles did not reach it, and
+   the run repeats the sequence at each of them.
 6. Raise ``rsp_ready``. The original answers X one cycle before the mutant.
 
-The same sequence shows a fault of the original. The second lookup of X rejoins
-the miss queue with the older entry's wait on the fill that has just been
-installed, and nothing wakes it until an install reuses that fill number. With
-no further fills it is never answered, and later lookups of X wait behind it,
-although the Rampion-CTX interface, section Lookups, answers a lookup to a
-cached context within 128 cycles. Until the RTL is changed, this case fails on
-the original, so it cannot yet be a passing run of the testbench.
+The mutant survives the testbench. X was a miss, so neither the hit latency
+nor the 128-cycle bound of the Rampion-CTX interface applies to it, and the
+order and data of the responses are the same. No specified rule tells a
+response one cycle later apart, so the bench has no check for it.
+
+The same sequence exposed a fault of the original, which is now mended. The
+second lookup of X reached stage 2 after the first had been loaded for replay, so
+the first entry's woken bit was already clear and its wait still named the fill
+that had just been installed. The second lookup copied that spent wait and was
+never woken unless an install reused the fill number, and later lookups of X
+waited behind it. A lookup now counts an older entry in flight as woken, so it is
+woken at once and replays right behind that entry. The change is one OR gate on
+the data side of the wait copy in the miss queue, with no new register and no
+longer select path. The sequence now answers both lookups of X in order, and the
+mutant still answers the first one a cycle later. The unit test
+``miss_queue_tb`` repeats the case on the miss queue alone, with a new lookup
+issued in the cycle of the rejoin.

@@ -346,6 +346,14 @@ An update of the same QPN that waits in the retry queue adds one update pass,
 about 6 cycles. The wait therefore stays near 70 cycles, against the 128 that
 the interface allows.
 
+The table leaves out the repeated replay of a lookup that rejoins the miss queue
+behind an older lookup of its QPN that is in flight (see Miss queue, update
+retry and responses). Each repeat takes one issue cycle. The four windows above
+have 16 issue cycles for 11 replays, and the 60 cycles left below 128 hold four
+more windows, so up to 21 repeats in one wait stay within the limit. A repeat
+needs an older lookup of the same QPN to be woken while the younger one waits in
+the replay register. No tighter count of repeats per wait is derived here.
+
 Pending-update log
 ------------------
 
@@ -464,8 +472,10 @@ enters the miss queue. The queue has one entry per response credit, 12 in all.
 An entry waits on a fill number, or on its set when all four ways are reserved,
 or on any install when no tracker entry is free. A lookup whose QPN matches an
 older entry (any entry for a new lookup, an older one for a replay) takes that
-entry's wait condition in stage 2 instead of its own hit or miss. Woken entries
-are replayed oldest first through stage 1, ahead of new lookups. A replay that
+entry's wait condition in stage 2 instead of its own hit or miss. If that entry
+is already woken or being replayed, the lookup is woken at once and replays
+behind it, because the entry's wait has already been met. Woken entries are
+replayed oldest first through stage 1, ahead of new lookups. A replay that
 misses again starts a new fill and keeps its place. Responses for one QPN
 therefore return in order, while responses for different QPNs can overtake each
 other.
@@ -1148,7 +1158,10 @@ with coverage and mutants.
        are all reserved
    * - ``test=reserved``
      - Five QPNs of one set with fills held 1,000 cycles, a full response queue
-       with ``rsp_ready`` low
+       with ``rsp_ready`` low, then two lookups of a QPN that wait on a fully
+       reserved set behind a full response queue while its fill returns 1 to 6
+       cycles after its request, each followed by a lookup of that QPN once
+       cached, which must be answered within 128 cycles
    * - ``test=prefetch``
      - Doorbell fills, the repeat filter at each of its 16 entries and its
        oldest entry pushed out, a doorbell for a QPN with an open fill,

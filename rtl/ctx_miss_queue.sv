@@ -95,7 +95,8 @@ module ctx_miss_queue #(
     end
   end
 
-  // Find an older waiter for the same QPN and take its condition
+  // Find an older waiter for the same QPN and take its condition. An older entry in flight has
+  // already had its wake, so the lookup is woken at once and replays behind it.
   always_comb begin
     older_waiter = 1'b0;
     copy_kind = WAIT_FILL;
@@ -107,7 +108,7 @@ module ctx_miss_queue #(
         older_waiter = 1'b1;
         copy_kind = kind[j];
         copy_fill = fill[j];
-        copy_woken = woken[j];
+        copy_woken = woken[j] || inflight[j];
       end
     end
   end

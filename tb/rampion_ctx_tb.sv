@@ -180,6 +180,17 @@ module rampion_ctx_tb;
   longint spill_cycle[bit [23:0]];
   longint set_beat_cycle[256];
   bit known_cached[bit [23:0]];
+  longint response_cycle[bit [23:0]];
+
+  // Keep lookups in flight in acceptance order
+  typedef struct {
+    bit [23:0] qpn;
+    longint accept_cycle;
+    longint rsp_stall_count;
+    bit cached;
+  } in_flight_t;
+
+  in_flight_t in_flight[$];
 
   // Treat a set as settled only 512 cycles after its last fill beat, because an install can lag its beat
   localparam longint INSTALL_MARGIN = 512;
@@ -327,6 +338,56 @@ module rampion_ctx_tb;
     ptb_started = 1'b1;
   endfunction
 
+  // Apply the wait bound only to a lookup of a cached context with rsp_ready high since its acceptance
+  function automatic bit wait_bound_applies(bit [23:0] qpn, longint accept_cycle, longint stalls, bit cached);
+    return cached && is_cached(qpn) && stalls == rsp_stall_count &&
+           set_beat_cycle[qpn[7:0]] < accept_cycle - INSTALL_MARGIN &&
+           last_wr_stall < accept_cycle && last_core_reset < accept_cycle;
+  endfunction
+
+  function automatic string describe_in_flight(int limit = 4);
+    string text;
+    text = "";
+    foreach (in_flight[i])
+      if (i < limit) begin
+        if (text != "")
+          text = {text, "; "};
+        text = {text, $sformatf("QPN %06h accepted at cycle %0d, %0d cycles ago", in_flight[i].qpn,
+                                in_flight[i].accept_cycle, cycle - in_flight[i].accept_cycle)};
+      end
+    return text;
+  endfunction
+
+  // Fail a cached lookup as soon as it is over the bound, rather than when it is answered
+  function automatic void check_wait_bound();
+    int older;
+    longint oldest;
+    foreach (in_flight[i]) begin
+      if (cycle - 1 - in_flight[i].accept_cycle > WAIT_BOUND &&
+          wait_bound_applies(in_flight[i].qpn, in_flight[i].accept_cycle, in_flight[i].rsp_stall_count,
+                             in_flight[i].cached)) begin
+        older = 0;
+        oldest = in_flight[i].accept_cycle;
+        for (int k = i - 1; k >= 0; k--)
+          if (in_flight[k].qpn == in_flight[i].qpn) begin
+            older++;
+            oldest = in_flight[k].accept_cycle;
+          end
+        fail($sformatf("lookup of cached QPN %06h accepted at cycle %0d unanswered after %0d cycles with rsp_ready high, bound %0d (Rampion-CTX interface, section Lookups); older lookups of it in flight: %0d, the oldest accepted at cycle %0d",
+                       in_flight[i].qpn, in_flight[i].accept_cycle, cycle - 1 - in_flight[i].accept_cycle,
+                       WAIT_BOUND, older, oldest));
+      end
+    end
+  endfunction
+
+  function automatic void forget_in_flight(bit [23:0] qpn);
+    foreach (in_flight[i])
+      if (in_flight[i].qpn == qpn) begin
+        in_flight.delete(i);
+        return;
+      end
+  endfunction
+
   // Check lookup responses
   function automatic void handle_response();
     lookup_entry_t entry;
@@ -359,10 +420,10 @@ module rampion_ctx_tb;
         if (fill_requests_of(rsp_qpn) != entry.fill_requests_before)
           fail($sformatf("expected hit on QPN %06h sent a fill request", rsp_qpn));
       end
-      if (latency > WAIT_BOUND && entry.cached && is_cached(rsp_qpn) && entry.rsp_stall_count == rsp_stall_count &&
-          set_beat_cycle[rsp_qpn[7:0]] < entry.accept_cycle - INSTALL_MARGIN &&
-          last_wr_stall < entry.accept_cycle && last_core_reset < entry.accept_cycle)
+      if (latency > WAIT_BOUND && wait_bound_applies(rsp_qpn, entry.accept_cycle, entry.rsp_stall_count, entry.cached))
         fail($sformatf("lookup of cached QPN %06h waited %0d cycles", rsp_qpn, latency));
+      forget_in_flight(rsp_qpn);
+      response_cycle[rsp_qpn] = cycle;
       known_cached[rsp_qpn] = 1'b1;
       if (latency > latency_max)
         latency_max = latency;
@@ -539,6 +600,7 @@ module rampion_ctx_tb;
 
   function automatic void drive_lookup();
     lookup_entry_t entry;
+    in_flight_t flight;
     // Present a paired lookup only in the cycle in which an update of its QPN is taken
     if (!lookup_busy && lookup_queue.size() > 0 && lookup_queue[0].at <= cycle && core_rst_n == 1'b1 &&
         (!lookup_queue[0].paired || (update_taken_now && update_taken_qpn == lookup_queue[0].qpn) ||
@@ -555,6 +617,11 @@ module rampion_ctx_tb;
       entry.cached = is_cached(lookup_queue[0].qpn);
       entry.fill_requests_before = fill_requests_of(lookup_queue[0].qpn);
       model.accept_lookup(lookup_queue[0].qpn, entry);
+      flight.qpn = lookup_queue[0].qpn;
+      flight.accept_cycle = cycle;
+      flight.rsp_stall_count = rsp_stall_count;
+      flight.cached = entry.cached;
+      in_flight.push_back(flight);
       if (verbose)
         note($sformatf("lookup QPN %06h opcode %02h", lookup_queue[0].qpn, entry.opcode));
       if (model.outstanding > RSP_CREDITS)
@@ -614,6 +681,7 @@ module rampion_ctx_tb;
     prev_wr_stall = 1'b0;
     model.core_reset();
     known_cached.delete();
+    in_flight.delete();
   endfunction
 
   always @(negedge core_clk) begin
@@ -624,6 +692,7 @@ module rampion_ctx_tb;
       check_passthrough();
       drive_passthrough();
       handle_response();
+      check_wait_bound();
       handle_fill_request();
       handle_spill();
       drive_fill_beat();
@@ -897,8 +966,9 @@ module rampion_ctx_tb;
           cycle - last_activity >= quiet && host_wr_valid !== 1'b1 && host_rq_valid !== 1'b1)
         break;
       if (cycle - start > timeout)
-        fail($sformatf("no settle within %0d cycles (%0d lookups in flight, %0d lookups and %0d updates queued, %0d fills)",
-                       timeout, model.outstanding, lookup_queue.size(), update_queue.size(), dma_pending.size()));
+        fail($sformatf("no settle within %0d cycles (%0d lookups in flight, %0d lookups and %0d updates queued, %0d fills; %s)",
+                       timeout, model.outstanding, lookup_queue.size(), update_queue.size(), dma_pending.size(),
+                       describe_in_flight()));
     end
   endtask
 
@@ -1019,7 +1089,7 @@ module rampion_ctx_tb;
   task automatic finish_run();
     settle();
     if (model.outstanding != 0)
-      fail($sformatf("%0d lookups never answered", model.outstanding));
+      fail($sformatf("%0d lookups never answered: %s", model.outstanding, describe_in_flight()));
     if (dma_pending.size() != 0)
       fail($sformatf("%0d fills never returned", dma_pending.size()));
     note($sformatf("%0d lookups, %0d updates, %0d doorbells, %0d fills, %0d spills checked",
@@ -1859,6 +1929,155 @@ module rampion_ctx_tb;
     rsp_ready_pct = 100;
     note("full response queue checked");
     flush_and_compare("reserved");
+    clear_flush();
+  endtask
+
+  // Wait for every lookup to be answered
+  localparam int ANSWER_TIMEOUT = 2000;
+
+  task automatic await_answers(string what, int timeout = ANSWER_TIMEOUT);
+    longint start;
+    start = cycle;
+    while (model.outstanding != 0 || lookup_queue.size() != 0 || lookup_busy) begin
+      step();
+      if (cycle - start > timeout)
+        fail($sformatf("%s: %0d lookups unanswered after %0d more cycles: %s", what, model.outstanding, timeout,
+                       describe_in_flight()));
+    end
+  endtask
+
+  function automatic string accept_cycles(bit [23:0] qpn);
+    string text;
+    text = "";
+    foreach (in_flight[i])
+      if (in_flight[i].qpn == qpn) begin
+        if (text != "")
+          text = {text, ", "};
+        text = {text, $sformatf("%0d", in_flight[i].accept_cycle)};
+      end
+    if (text == "")
+      text = "none";
+    return text;
+  endfunction
+
+  // Replay two waiters through the install of their own fill (Protocol models, section Freeze mutant)
+  // A fill beat four cycles after its host_rq starts the install in the cycle in which the first waiter is
+  // replayed. The other delays repeat the case in case a change of the RTL moves it by a cycle or two.
+  localparam int WAITER_FILL_DELAYS[6] = '{4, 1, 2, 3, 5, 6};
+
+  task automatic waiter_round(bit [23:0] other, int delay, int round);
+    bit [23:0] holders[$];
+    bit [23:0] waiter;
+    int set;
+    longint accepted;
+    longint updates_before;
+    longint start;
+    longint request_at;
+    longint beat_at;
+
+    // Fill the response queue with hits on another set
+    expect_hit(other);
+    rsp_ready_pct = 0;
+    accepted = lookup_transfers;
+    start = cycle;
+    for (int i = 0; i < 5; i++)
+      lookup(other);
+    step(40);
+    if (lookup_transfers - accepted != 5 || rsp_valid !== 1'b1 || rsp_qpn !== other)
+      fail($sformatf("five lookups of cached QPN %06h with rsp_ready low: %0d accepted, rsp_valid %b",
+                     other, lookup_transfers - accepted, rsp_valid));
+    note($sformatf("delay %0d, step 1: rsp_ready low from cycle %0d, lookups of QPN %06h accepted at cycles %s",
+                   delay, start + 1, other, accept_cycles(other)));
+
+    // Reserve every way of one set with updates to uncached QPNs
+    set = fresh_set();
+    dma_hold_new = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      holders.push_back(qpn_of(16'h3500 + 16'(4 * round + i), set));
+      write_field(holders[i], i, 16'h1111 * 16'(i + 1));
+    end
+    wait_fill_requests(4);
+    step(8);
+    foreach (holders[i])
+      if (!dma_has(holders[i]))
+        fail($sformatf("no fill request for QPN %06h of set %02h", holders[i], set));
+    note($sformatf("delay %0d, step 2: fills of set %02h held for QPNs %06h, %06h, %06h, %06h, requested at cycles %0d to %0d",
+                   delay, set, holders[0], holders[1], holders[2], holders[3], fill_request_cycle[holders[0]],
+                   fill_request_cycle[holders[3]]));
+
+    // Look up a fifth QPN of the set twice, then update it three times
+    waiter = qpn_of(16'h3600 + 16'(round), set);
+    updates_before = update_transfers;
+    start = cycle + 2;
+    lookup(waiter, start);
+    lookup(waiter, start + 1);
+    write_field(waiter, 4, 16'h4444, 16'hffff, start + 2);
+    add_field(waiter, 4, 16'h0001, start + 3);
+    write_field(waiter, 5, 16'h5555, 16'hffff, start + 4);
+    step(60);
+    if (model.waiting_lookups(waiter) != 2)
+      fail($sformatf("%0d lookups of QPN %06h waiting, expected 2", model.waiting_lookups(waiter), waiter));
+    if (fill_requests_of(waiter) != 0)
+      fail($sformatf("QPN %06h got a fill while every way of its set was reserved", waiter));
+    note($sformatf("delay %0d, step 3: lookups of QPN %06h accepted at cycles %s, %0d of 3 updates to it accepted, no fill request",
+                   delay, waiter, accept_cycles(waiter), update_transfers - updates_before));
+
+    // Return the first two fills, and the waiter's fill a fixed delay after its request
+    dma_hold_new = 1'b0;
+    dma_latency_min = delay;
+    dma_latency_max = delay;
+    start = cycle;
+    dma_release(holders[0], start);
+    dma_release(holders[1], start);
+    wait_request(waiter, 400);
+    request_at = fill_request_cycle[waiter];
+    while (dma_has(waiter) || fill_beat_busy)
+      step();
+    beat_at = set_beat_cycle[set];
+    note($sformatf("delay %0d, step 4: beats of QPNs %06h and %06h from cycle %0d, host_rq of QPN %06h at cycle %0d",
+                   delay, holders[0], holders[1], start + 1, waiter, request_at));
+    if (beat_at - request_at != delay)
+      fail($sformatf("fill beat of QPN %06h %0d cycles after its request, expected %0d", waiter,
+                     beat_at - request_at, delay));
+
+    // Return the other two fills later
+    step(40);
+    dma_latency_min = 8;
+    dma_latency_max = 8;
+    dma_release(holders[2], cycle);
+    dma_release(holders[3], cycle);
+    step(40);
+    if (dma_pending.size() != 0)
+      fail($sformatf("%0d fills still open after every fill of set %02h was returned", dma_pending.size(), set));
+    note($sformatf("delay %0d, step 5: beat of QPN %06h at cycle %0d, beats of QPNs %06h and %06h by cycle %0d",
+                   delay, waiter, beat_at, holders[2], holders[3], set_beat_cycle[set]));
+
+    // Drain the response queue
+    start = cycle;
+    rsp_ready_pct = 100;
+    step(100);
+    note($sformatf("delay %0d, step 6: rsp_ready high from cycle %0d, QPN %06h answered at cycle %0d, its lookups in flight accepted at %s",
+                   delay, start + 1, waiter, response_cycle.exists(waiter) ? response_cycle[waiter] : -1,
+                   accept_cycles(waiter)));
+
+    // Look up the waiter once its set has settled, which the wait bound then covers
+    while (cycle <= set_beat_cycle[set] + INSTALL_MARGIN)
+      step();
+    lookup(waiter);
+    await_answers($sformatf("waiter_replay delay %0d", delay));
+    note($sformatf("delay %0d: every lookup of QPN %06h answered, the last at cycle %0d", delay, waiter,
+                   response_cycle[waiter]));
+    expect_hit(waiter);
+  endtask
+
+  task automatic test_waiter_replay();
+    bit [23:0] other;
+    other = qpn_of(16'h3400, fresh_set());
+    lookup(other);
+    settle();
+    foreach (WAITER_FILL_DELAYS[i])
+      waiter_round(other, WAITER_FILL_DELAYS[i], i);
+    flush_and_compare("waiter_replay");
     clear_flush();
   endtask
 
@@ -2786,7 +3005,11 @@ module rampion_ctx_tb;
       "ordering": test_ordering();
       "miss": test_miss();
       "install": test_install();
-      "reserved": test_reserved();
+      "reserved": begin
+        test_reserved();
+        test_waiter_replay();
+      end
+      "waiter_replay": test_waiter_replay();
       "prefetch": test_prefetch();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Lint and unit tests of the peripheral units
+# Lint and unit tests of single units
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -43,6 +43,7 @@ lint ctx_prefetch "$rtl/ctx_prefetch.sv"
 lint ctx_compressor "$rtl/ctx_compressor.sv"
 lint ctx_spill "$rtl/ctx_spill.sv" "$rtl/ctx_compressor.sv" "$rtl/ctx_clock_gate.sv" -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 lint ctx_unpacker "$rtl/ctx_unpacker.sv"
+lint ctx_miss_queue "$rtl/ctx_miss_queue.sv" "$rtl/ctx_clock_gate.sv" -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 # Build and run one bench with Icarus, which must end in its PASS line
 bench() {
@@ -68,6 +69,7 @@ bench ring_tb "$rtl/ctx_ring_node.sv" "$rtl/ctx_regfile.sv" "$rtl/ctx_sync.sv" "
 bench bist_tb "$rtl/ctx_bist.sv" "$rtl/ctx_sram_256x32.sv" "$rtl/ctx_sram_256x128.sv" $macros
 bench prefetch_tb "$rtl/ctx_prefetch.sv"
 bench spill_tb "$rtl/ctx_spill.sv" "$rtl/ctx_compressor.sv" "$rtl/ctx_unpacker.sv" "$rtl/ctx_clock_gate.sv" $kit_cells
+bench miss_queue_tb "$rtl/ctx_miss_queue.sv" "$rtl/ctx_clock_gate.sv" $kit_cells
 
 if [ $failed -eq 0 ]; then
   echo "unit tests: PASS"

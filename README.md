@@ -99,12 +99,12 @@ The mutant check leaves three survivors:
 - `ctx_miss_queue.sv:90`, the waiter match with `s2_qpn == s1_qpn` stuck at
   0, is proved equivalent at the ports by induction (`make formal`, sby with
   Yices, in functional mode with the other units cut to free values).
-- `ctx_lookup_pipe.sv:332`, `older_waiter` stuck at 0, changes the ports on a
-  sequence that the Rampion-CTX models document, section Surviving mutants.
-  The same sequence shows a fault in the RTL: a lookup that rejoins the miss
-  queue on a fill that has just been released is never answered. No bench run
-  holds that sequence yet, since it would fail on the frozen RTL, and the fault
-  stands in `signoff/pending` until the RTL is mended.
+- `ctx_lookup_pipe.sv:332`, `older_waiter` stuck at 0, answers one lookup a
+  cycle later on a sequence that the Rampion-CTX models document, section
+  Freeze mutant. That lookup was a miss, so no specified latency applies, and
+  the bench has no check that could tell the two apart. The same sequence
+  exposed a fault of the RTL, which is mended (see below), and `test=reserved`
+  now drives it.
 - `ctx_allocator.sv:86`, one tap of the victim LFSR. The interface leaves the
   victim order free, so no check at the ports applies.
 
