@@ -750,8 +750,14 @@ they hold a quarter of the flops, and single flops then move from the largest
 group to the nearest group until the four differ by at most one. The clock mux
 of each group stands at the group's centre. The chains are first stitched by
 location, and again after the clock tree, leaf by leaf, so that consecutive flops
-of a chain share a leaf wherever they can (section Clock trees). No chain ends on
-the first stage of a synchronizer.
+of a chain share a leaf wherever they can (section Clock trees). In the second
+stitch each chain starts at the free flop of its group nearest its ``scan_in``
+pin and ends at the free flop nearest its ``scan_out`` pin, and its share of the
+leaf order runs between them. All scan pins are on the south edge, so the chains
+of groups 0 and 1 end within 8 um of their pins, while those of group 3 end about
+127 um and those of group 2 about 233 um away, the nearest that their regions
+allow (up to 406 um in run I). No chain ends on the first stage of a
+synchronizer.
 
 No chain crosses a group boundary, so every shift path starts and ends on one
 shift clock and no lockup latch is needed. ``SDFH`` has only a ``QN`` output, so
@@ -778,9 +784,18 @@ Each group's mux drives a tree of its own, built by the tree builder from
 wires are estimated on M5, whose resistance is about a third of the platform's
 default estimate, and routed on M4 to M7. The SRAM clock pins are taken off
 the tree before it is built, since the tree builder would give the macros a
-tree of their own clocked well ahead of the flops. Each macro then gets its own
-buffer, fed from the nearest leaf of its group's tree or from the nearest net
-that feeds clock gates.
+tree of their own clocked well ahead of the flops. They are hung on the finished
+tree instead (see below).
+
+Before the tree is built, every clock gate net and the ring clock net is cut
+wherever its loads straddle a macro or leave a gap of more than 20 um, and each
+part gets its own gate copy (for the ring, its own ``BUFx12``) at its centre. The
+stitch splits a gate's loads by count, and the lookup column select, which sits
+in both pin channels of a store row, kept clusters on both sides of two macros.
+The tree builder placed such a subtree in one channel and reached the other
+across the macros, which left leaf wires of 60 to 70 um and up to 333 ps of
+clock slew at global routing in run I. On run I's placement the cut adds 139
+gate copies on 53 nets and cuts the ring net in two.
 
 Run F split the trees of its two widest groups into two fields each, with a
 buffer at each field's centre. On run E's placement with the groups above and
@@ -793,18 +808,88 @@ After the tree:
 
 #. Flops that the tree builder left on a branch net move to the nearest leaf
    buffer on that net.
-#. The chains are stitched again. Each group's leaves are visited along a
-   serpentine of 20 um bands, and the flops of each leaf in the same order, and
-   the sequence is cut into four chains of equal length.
-#. Each leaf whose flops arrive more than one ``BUFx12`` stage (about 23 ps at
-   SS) ahead of the latest leaf of its group gets that many stages in front of
-   its driver. On run H's tree this took the skew within the groups from 39 to
-   116 ps down to 24 to 27 ps at SS, for 1,256 buffers, and left the latest
-   arrival where it was.
-#. The four group trees are brought to one mean latency at the slow corner by
-   ``BUFx12`` stages at the early muxes, one for about every 23 ps.
-#. The ring tree is matched to group 0 in the same way, since the ring flops
-   shift in group 0's chains on ``shift_clk0``.
+#. The chains are stitched again (section Scan). Each group's leaves are
+   visited along a serpentine of 20 um bands, and the flops of each leaf in the
+   same order, and the sequence is cut into four chains of equal length between
+   the chains' end flops.
+#. A clock gate more than 30 um from its driver moves to the net of its tree
+   that clocks gates from a buffer within 30 um of it and whose arrival is
+   nearest to that of its own net. The tree builder clusters the gates of a mux
+   net four to a leaf within 168 um, and run I had gate clock pins 100 um from
+   their driver, at 116 ps of slew. Limiting that cluster to 30 um instead
+   lengthened the trunks of group 0 and delayed its latest leaf by 55 ps under
+   the platform's wire estimate, so it was not kept.
+#. A ``BUFx12`` stage is measured on the tree, as the median over its buffer
+   pairs that stand within 5 um of each other (23 ps at SS and 14 ps at FF).
+#. Each leaf that arrives ahead of the latest leaf of its group gets, in front
+   of its driver, the number of stages that leaves it closest to that leaf at
+   both corners.
+#. The four group trees are brought to one mean latency in both modes. An early
+   group gets stages at its mux output, which delay it in both modes, and an
+   early shift clock then gets stages at its own mux input, which delay shift
+   mode only. Each shift clock's arrival counts from its own edge, so the
+   stagger of the tester's clocks is kept. The ring tree gets stages at its mux
+   output until it matches group 0 on ``shift_clk0``. A stage at a mux output
+   can add almost nothing, because it also takes the wire off the weak mux, so
+   the counts are taken again on the new tree, for up to four rounds, toward the
+   targets of the first round.
+#. Each SRAM gets its own ``BUFx12`` beside its clock pin. Its target is the
+   mean latency of the flops that drive its inputs or take its outputs, and the
+   buffer is fed from the nearest net of its group's tree, above the clock gates,
+   that arrives at least one stage before that target. Nets that clock flops are
+   not used. A macro that still arrives more than half a stage late is fed again
+   from an earlier net, and stages in front of its buffer make up what is left.
+
+Run J builds this tree on run I's placement. It reads as follows in the clocks
+report on placement parasitics, with the platform's clock wire estimate and,
+where the two differ, with the M5 estimate that the tree is balanced on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Run I
+     - Run J
+   * - Worst clock-pin slew, SS and FF
+     - 116.3 and 113.7 ps
+     - 50.4 and 43.6 ps
+   * - Skew in groups 0 to 3, SS
+     - 55, 36, 69, 69 ps
+     - 85, 34, 68, 47 ps
+   * - The same, M5 estimate
+     - 29, 27, 26, 27 ps
+     - 28, 24, 29, 29 ps
+   * - Latest flop in shift mode, groups 0 to 3, FF
+     - 414, 281, 392, 352 ps
+     - 462, 381, 426, 411 ps
+   * - The same, M5 estimate
+     - 345, 266, 345, 311 ps
+     - 363, 365, 381, 371 ps
+   * - Latest flop in ``func``, SS
+     - 673 ps
+     - 698 ps
+   * - Port registers off their mean, SS
+     - 40.0 ps
+     - 51.2 ps
+   * - SRAM clock against its flops, SS, M5 estimate
+     - -103 to +14 ps
+     - -7 to +10 ps
+   * - Farthest chain end from its ``scan_out``
+     - 406 um
+     - 234 um
+   * - Setup and hold after the tree's repair
+     - -25.3 and +4.7 ps
+     - -3.5 and +0.5 ps
+   * - Hold buffers of that repair
+     - 2,154
+     - 2,030
+
+Group 0 reads 85 ps of skew with the platform's estimate against 28 ps with the
+M5 estimate, because its gated leaves at the top of the pin channels hang at the
+end of trunks of about 120 um. Which of the two the routed tree follows is not
+known until it is routed. The tree uses 4,424 ``BUFx12`` against run I's 3,060,
+of which 2,129 are leaf delays against 1,142.
 
 Timing is then repaired against the built tree, for setup and then for hold at
 both corners with a cap of 5% new cells, and again on global-route parasitics

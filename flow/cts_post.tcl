@@ -1,5 +1,4 @@
 # Rampion-CTX clock tree completion
-# The SRAM clock pins go back on the flop tree and the ring tree is delayed to group 0. Timing repair is the next stage (flow/cts_repair.tcl), so that the tree is saved first.
 
 set block [ord::get_db_block]
 
@@ -13,44 +12,61 @@ proc loads_of {net} {
     return $loads
 }
 
-proc gated {net} {
+proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-            return [string match ICG* [[[$iterm getInst] getMaster] getName]]
+            return $iterm
         }
     }
-    return 0
+    return ""
 }
 
-# Collect the ungated nets of a tree that drive flop clock pins
+# Walk up from a tree cell through buffers and clock gates to the clock mux
+proc tree_root {inst} {
+    while {1} {
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set pin A
+        } elseif {[string match ICG* $master]} {
+            set pin CLK
+        } else {
+            return $inst
+        }
+        set driver [driver_of [[$inst findITerm $pin] getNet]]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+    }
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {first second} {
+    return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+}
+
+# Collect the nets of a tree above its clock gates
 # The walk stops at clock gates, because a macro behind a gate would lose its clock whenever the gate is closed.
-proc leaf_nets {root} {
-    set leaves {}
+proc ungated_nets {root} {
+    set found {}
     set pending [list $root]
     while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set leaf ""
+        set pending [lassign $pending net]
+        lappend found $net
         foreach iterm [loads_of $net] {
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match SDFH* $master]} {
-                set leaf flop
-            } elseif {[string match ICG* $master] && $leaf eq ""} {
-                set leaf gate
-            } elseif {[regexp {^(BUF|INV)} $master]} {
-                foreach output [$inst getITerms] {
-                    if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
-                    }
-                }
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend pending $output
             }
         }
-        if {$leaf ne "" && ![gated $net]} {
-            lappend leaves [list $net $leaf]
-        }
     }
-    return $leaves
+    return $found
 }
 
 proc driver_distance {net x y} {
@@ -102,7 +118,10 @@ foreach net [$block getNets] {
 # Stitch the chains again by leaf
 # The chains were cut by location before the tree existed, so a chain step could join two flops on distant leaves and
 # carry their skew as a hold miss in both modes. Each group's flops are now ordered leaf by leaf, the leaves along a
-# serpentine of 20 um bands over the group, and cut again into four chains of equal length.
+# serpentine of 20 um bands over the group, and cut again into four chains of equal length. The scan ports all stand
+# on the south edge, and a chain that ended far from its scan_out left the functional budget of that port to a long
+# wire (scan_out[11] missed it by 25 ps in run I). Each chain therefore starts at the free flop nearest its scan_in and
+# ends at the free flop nearest its scan_out, and its share of the leaf order runs between them.
 # Find what a chain net reaches through buffers
 # Placement repair can put buffers between a flop's QN and the next SI, or in front of a scan port buffer.
 proc chain_next {net} {
@@ -152,6 +171,19 @@ proc serpentine_key {inst band} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set row [expr {$y / $band}]
     return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
+proc port_centre {block name} {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Distances of a chain's first flop from scan_in and its last flop from scan_out, in um
+proc end_distances {block chain flops} {
+    set scale [expr {1.0 / [$block getDbUnitsPerMicron]}]
+    set start [distance [centre_of [lindex $flops 0]] [port_centre $block "scan_in\[$chain\]"]]
+    set end [distance [centre_of [lindex $flops end]] [port_centre $block "scan_out\[$chain\]"]]
+    return [list [expr {$start * $scale}] [expr {$end * $scale}]]
 }
 
 proc leaf_steps {chains} {
@@ -214,18 +246,57 @@ for {set group 0} {$group < 4} {incr group} {
         }
     }
 
+    # Take the chain ends nearest the scan ports out of the sequence
+    set located [lmap flop $sequence {list $flop [centre_of $flop]}]
+    set ends [dict create]
+    set taken [dict create]
+    for {set index 0} {$index < 4} {incr index} {
+        set chain [expr {4 * $group + $index}]
+        foreach {kind port} [list last "scan_out\[$chain\]" first "scan_in\[$chain\]"] {
+            set pin [port_centre $block $port]
+            set best ""
+            set best_distance 1e30
+            foreach entry $located {
+                lassign $entry flop centre
+                if {[dict exists $taken $flop]} continue
+                if {$kind eq "last" && [string match *sync_stage0* [$flop getName]]} continue
+                set separation [distance $centre $pin]
+                if {$separation < $best_distance} {
+                    set best $flop
+                    set best_distance $separation
+                }
+            }
+            dict set ends $chain $kind $best
+            dict set taken $best 1
+        }
+    }
+    set middle {}
+    foreach flop $sequence {
+        if {![dict exists $taken $flop]} {
+            lappend middle $flop
+        }
+    }
+
     # Cut and connect four chains
-    set count [llength $sequence]
+    set count [llength $middle]
     set new_chains {}
     for {set index 0} {$index < 4} {incr index} {
         set chain [expr {4 * $group + $index}]
-        set flops [lrange $sequence [expr {($index * $count) / 4}] [expr {(($index + 1) * $count) / 4 - 1}]]
-        if {[string match *sync_stage0* [[lindex $flops end] getName]]} {
-            set swap [lsearch -not [lmap inst $flops {string match *sync_stage0* [$inst getName]}] 1]
-            set last [lindex $flops end]
-            lset flops end [lindex $flops $swap]
-            lset flops $swap $last
+        set first [dict get $ends $chain first]
+        set last [dict get $ends $chain last]
+        set share [lrange $middle [expr {($index * $count) / 4}] [expr {(($index + 1) * $count) / 4 - 1}]]
+
+        # Run the share in whichever direction joins its ends more closely
+        set forward [expr {[distance [centre_of $first] [centre_of [lindex $share 0]]] + \
+            [distance [centre_of [lindex $share end]] [centre_of $last]]}]
+        set backward [expr {[distance [centre_of $first] [centre_of [lindex $share end]]] + \
+            [distance [centre_of [lindex $share 0]] [centre_of $last]]}]
+        if {$backward < $forward} {
+            set share [lreverse $share]
         }
+        set flops [concat [list $first] $share [list $last]]
+
+        lassign [end_distances $block $chain [lindex $old_chains $index]] start_before end_before
         [[lindex $flops 0] findITerm SI] connect [dict get $in_nets $chain]
         for {set position 1} {$position < [llength $flops]} {incr position} {
             [[lindex $flops $position] findITerm SI] connect [[[lindex $flops [expr {$position - 1}]] findITerm QN] getNet]
@@ -233,6 +304,9 @@ for {set group 0} {$group < 4} {incr group} {
         set out_pin [[dict get $out_buffers $chain] findITerm A]
         $out_pin disconnect
         $out_pin connect [[[lindex $flops end] findITerm QN] getNet]
+        lassign [end_distances $block $chain $flops] start_after end_after
+        puts [format "cts: chain %d starts %.1f um from scan_in (%.1f before) and ends %.1f um from scan_out (%.1f before)" \
+            $chain $start_after $start_before $end_after $end_before]
         lappend new_chains $flops
         lappend lengths [llength $flops]
     }
@@ -268,101 +342,11 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     utl::error FLW 65 "cts: chains are not balanced: $lengths"
 }
 
-# Hang each SRAM on its own buffer beside the nearest leaf of its group's tree
-# A macro clock pin loads a leaf like thirty flops, so it gets its own buffer fed from the leaf's parent net. The macro then sees about the leaf latency without slowing the flops on that leaf.
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set dbu [$block getDbUnitsPerMicron]
-dict for {name root_name} $::sram_clock_roots {
-    set inst [$block findInst $name]
-    set pin [[$inst findITerm clk] getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set best ""
-    set best_distance 1e12
-    foreach leaf [leaf_nets [$block findNet $root_name]] {
-        lassign $leaf net kind
-        set distance [driver_distance $net $x $y]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_kind $kind
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        utl::error FLW 60 "cts: no leaf clock net under $root_name for $name"
-    }
-
-    # Feed the buffer from the leaf's parent, or from a net that feeds clock gates
-    # A net that feeds only clock gates arrives about a gate and a buffer ahead of the flops below them, so the
-    # macro's buffer hangs on that net itself. Near the store rows nearly every flop is gated.
-    set source $best
-    if {$best_kind eq "flop"} {
-        foreach iterm [$best getITerms] {
-            if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                set source [[[$iterm getInst] findITerm A] getNet]
-            }
-        }
-    }
-    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_[$inst getId]"]
-    set side [expr {$x > [[$inst getBBox] xMin] + [[$inst getBBox] getDX] / 2 ? 1 : -1}]
-    $buffer setLocation [expr {$x + $side * 2 * $dbu}] $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "clknet_sram_[$inst getId]"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    [$inst findITerm clk] connect $net
-    puts [format "cts: %s on its own buffer from %s (%s leaf), %.1f um from the leaf driver" $name [$source getName] $best_kind [expr {$best_distance / double($dbu)}]]
-}
-detailed_placement
-global_connect
-
 # Time against the built tree
 # The port budgets count from the mean clock arrival, so the constraints are read again with the tree in place.
 set ::clock_tree_built 1
 source $::env(FLOW_REPO)/flow/rampion_ctx.sdc
 estimate_parasitics -placement
-
-# Measure the mean latency of the ungated flops under a clock mux
-proc mean_latency {mux_name clock} {
-    sta::worst_slack_cmd max
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock_pins] {
-        set inst [[sta::sta_to_db_pin $pin] getInst]
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
-        set driver [driver_of [[$inst findITerm CLK] getNet]]
-        while {$driver ne ""} {
-            set master [[[$driver getInst] getMaster] getName]
-            if {[string match BUF* $master]} {
-                set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
-            } elseif {[string match ICG* $master]} {
-                set driver [driver_of [[[$driver getInst] findITerm CLK] getNet]]
-            } else {
-                break
-            }
-        }
-        if {$driver eq "" || [[$driver getInst] getName] ne $mux_name} continue
-        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-        if {![dict exists $arrival $clock]} continue
-        set times [dict get $arrival $clock]
-        set total [expr {$total + ([dict exists $times slow] ? [dict get $times slow] : [lindex $times 1])}]
-        incr count
-    }
-    if {!$count} {
-        utl::error FLW 68 "cts: no flop under $mux_name has a $clock arrival"
-    }
-    return [expr {$total / $count}]
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-            return $iterm
-        }
-    }
-    return ""
-}
 
 proc source_port {net} {
     foreach bterm [$net getBTerms] {
@@ -375,123 +359,93 @@ proc source_port {net} {
     return ""
 }
 
-set ::buffer_master $buffer_master
-
-# Bring early leaves up to their group
-# The tree builder left up to 116 ps between the leaves of one group on run H's placement, mostly between gated and
-# free branches. Each leaf's flops are averaged at the slow corner, and a leaf that arrives more than a BUFx12 stage
-# ahead of its group's latest leaf gets BUFx12 stages in front of its driver. The groups are balanced after this.
-proc leaf_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
+# Rising clock arrival at a pin, as {clock {corner seconds}}
+proc pin_arrivals {name} {
+    return [::clock_arrival::at_vertex [lindex [[get_pins [string map {\\ ""} $name]] vertices] 0] rise 1]
 }
 
-proc tree_root {inst} {
-    while {1} {
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master]} {
-            set pin A
-        } elseif {[string match ICG* $master]} {
-            set pin CLK
-        } else {
-            return $inst
-        }
-        set driver [leaf_driver [[$inst findITerm $pin] getNet]]
-        if {$driver eq ""} {
-            return ""
-        }
-        set inst $driver
-    }
+proc net_arrival {net} {
+    set driver [driver_of $net]
+    return [pin_arrivals "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
 }
 
-sta::worst_slack_cmd max
-set block [ord::get_db_block]
-set leaves [dict create]
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    set pin [get_pins [string map {\\ ""} [$inst getName]]/CLK]
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $arrivals core_clk]} continue
-    set times [dict get $arrivals core_clk]
-    dict lappend leaves $net [expr {[dict exists $times slow] ? [dict get $times slow] : [lindex $times 1]}]
-}
-set groups [dict create]
-dict for {net arrivals} $leaves {
-    set driver [leaf_driver $net]
-    if {$driver eq ""} continue
-    set root [tree_root $driver]
-    if {$root eq ""} continue
-    set sum 0.0
-    foreach arrival $arrivals {
-        set sum [expr {$sum + $arrival}]
-    }
-    dict lappend groups [$root getName] [list $net $driver [expr {$sum / [llength $arrivals]}]]
-}
-set stage 23e-12
-set added 0
-set index 0
-dict for {root entries} $groups {
-    set latest [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 2}]]
-    set moved 0
-    foreach entry $entries {
-        lassign $entry net driver mean
-        set stages [expr {int(($latest - $mean) / $stage)}]
-        if {$stages < 1} continue
-        set master [[$driver getMaster] getName]
-        set input [$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
-        set source [$input getNet]
-        set location [$driver getLocation]
-        for {set count 0} {$count < $stages} {incr count} {
-            set buffer [odb::dbInst_create $block $::buffer_master "clkbuf_leaf_delay_$index"]
-            set next [odb::dbNet_create $block "clknet_leaf_delay_$index"]
-            incr index
-            $next setSigType CLOCK
-            [$buffer findITerm A] connect $source
-            [$buffer findITerm Y] connect $next
-            $buffer setLocation {*}$location
-            $buffer setPlacementStatus PLACED
-            set source $next
+# Time every flop once: its leaf net, its clock mux and its arrivals
+proc flop_arrivals {block} {
+    sta::worst_slack_cmd max
+    set roots [dict create]
+    set found [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {![dict exists $roots $net]} {
+            set driver [driver_of $net]
+            dict set roots $net [expr {$driver eq "" ? "" : [tree_root [$driver getInst]]}]
         }
-        $input disconnect
-        $input connect $source
-        incr added $stages
-        incr moved
+        dict set found $inst [list $net [dict get $roots $net] [pin_arrivals "[$inst getName]/CLK"]]
     }
-    puts [format "cts: leaves of %s delayed to %.1f ps, %d of them" $root [expr {$latest * 1e12}] $moved]
+    return $found
 }
-puts "cts: $added leaf delay buffers added"
-detailed_placement
-estimate_parasitics -placement
 
-# Find the clock muxes by their shift clock
-sta::worst_slack_cmd max
-set muxes {}
-foreach inst [$block getInsts] {
-    if {![string match AO22* [[$inst getMaster] getName]]} continue
-    set ports {}
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
-            lappend ports [source_port [$iterm getNet]]
+# Mean arrival of a clock at the flops under one mux, as {slow fast}
+proc mean_arrival {flops mux clock} {
+    set sums {slow 0.0 fast 0.0}
+    set count 0
+    dict for {inst entry} $flops {
+        lassign $entry net root arrivals
+        if {$root ne $mux || ![dict exists $arrivals $clock slow]} continue
+        dict for {corner time} [dict get $arrivals $clock] {
+            dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+        }
+        incr count
+    }
+    if {!$count} {
+        utl::error FLW 68 "cts: no flop under [$mux getName] has a $clock arrival"
+    }
+    return [list [expr {[dict get $sums slow] / $count}] [expr {[dict get $sums fast] / $count}]]
+}
+
+# Pick the number of delay stages that leaves the smaller worst residual over both corners
+# A stage is cell delay, while the gaps it closes are partly wire, so a count set at the slow corner alone can leave
+# tens of picoseconds at the fast one.
+proc balance_stages {gaps delays} {
+    set best 0
+    set best_residual 1.0
+    for {set count 0} {$count <= 40} {incr count} {
+        set residual 0.0
+        foreach gap $gaps delay $delays {
+            set residual [expr {max($residual, abs($gap - $count * $delay))}]
+        }
+        if {$residual < $best_residual} {
+            set best $count
+            set best_residual $residual
         }
     }
-    if {"ring_clk" in $ports} {
-        dict set muxes ring $inst
-        continue
+    return $best
+}
+
+# Put a chain of delay buffers in front of an input pin, at its cell
+proc delay_pin {iterm stages name} {
+    if {!$stages} return
+    set block [ord::get_db_block]
+    set source [$iterm getNet]
+    set location [[$iterm getInst] getLocation]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set delay [odb::dbInst_create $block $::buffer_master "clkbuf_${name}_delay_$stage"]
+        $delay setLocation {*}$location
+        $delay setPlacementStatus PLACED
+        set next [odb::dbNet_create $block "clknet_${name}_delay_$stage"]
+        $next setSigType CLOCK
+        [$delay findITerm A] connect $source
+        [$delay findITerm Y] connect $next
+        set source $next
     }
-    foreach port $ports {
-        if {[regexp {^shift_clk([0-3])$} $port -> group]} {
-            dict set muxes $group $inst
-        }
-    }
+    $iterm disconnect
+    $iterm connect $source
 }
 
 # Put a chain of delay buffers between a mux and its tree
 proc delay_tree {mux stages name} {
+    if {!$stages} return
     set block [ord::get_db_block]
     set tree [[$mux findITerm Y] getNet]
     set loads [lsearch -all -inline -not -exact [$tree getITerms] [$mux findITerm Y]]
@@ -511,35 +465,353 @@ proc delay_tree {mux stages name} {
     }
 }
 
-# Balance the four group trees
-# Each mux gets a tree of its own, and the trees differ in depth with their regions. Functional paths and port
-# registers span groups, so each early tree is delayed to the latest by BUFx12 stages of about 23 ps at its mux.
-set means {}
-foreach group {0 1 2 3} {
-    dict set means $group [mean_latency [[dict get $muxes $group] getName] core_clk]
+set ::buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+
+# Move far clock gates to a nearer leaf
+# The tree builder clusters the clock gates of a mux net as macros, four to a leaf within 168 um, and hung a few gates
+# on its own delay buffers, up to 100 um from their driver (116 ps of clock slew in run I). A gate more than 30 um
+# from its driver moves to the net of the same tree that clocks gates from a buffer within 30 um of it and whose
+# arrival is nearest to that of its own net, so that its flops do not become the latest of the group.
+set limit [expr {30 * $dbu}]
+set gate_nets {}
+set gates {}
+sta::worst_slack_cmd max
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {![dict exists $gate_nets $net]} {
+        set arrivals [net_arrival $net]
+        if {![dict exists $arrivals core_clk slow]} continue
+        dict set gate_nets $net [list [tree_root [$driver getInst]] [centre_of [$driver getInst]] \
+            [dict get $arrivals core_clk slow]]
+    }
+    lappend gates [list $inst $net]
 }
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-foreach group {0 1 2 3} {
-    set gap [expr {$latest - [dict get $means $group]}]
-    set stages [expr {max(0, int(round($gap / 23e-12)))}]
-    delay_tree [dict get $muxes $group] $stages group$group
-    puts [format "cts: group %d tree %.0f ps ahead of the latest, %d delay buffers added" $group [expr {$gap * 1e12}] $stages]
+set moved 0
+foreach entry $gates {
+    lassign $entry inst net
+    lassign [dict get $gate_nets $net] root driver_centre arrival
+    set centre [centre_of $inst]
+    set separation [distance $centre $driver_centre]
+    if {$separation <= $limit} continue
+    set nearest ""
+    set nearest_gap 1.0
+    dict for {candidate place} $gate_nets {
+        lassign $place candidate_root candidate_centre candidate_arrival
+        if {$candidate_root ne $root || [distance $centre $candidate_centre] > $limit} continue
+        if {abs($candidate_arrival - $arrival) < $nearest_gap} {
+            set nearest $candidate
+            set nearest_gap [expr {abs($candidate_arrival - $arrival)}]
+        }
+    }
+    if {$nearest eq ""} {
+        puts [format "cts: %s stays %.1f um from its driver, with no gate net nearer" [$inst getName] \
+            [expr {$separation / double($dbu)}]]
+        continue
+    }
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $nearest
+    incr moved
 }
+puts "cts: $moved clock gates moved to a leaf within 30 um"
+estimate_parasitics -placement
+
+# Measure one BUFx12 stage at both corners
+# Run I counted 23 ps a stage, but a BUFx12 that drives the next one reads about 35 ps at SS on this tree, so the stage
+# is taken as the median over the tree's own buffer pairs that stand within 5 um of each other.
+sta::worst_slack_cmd max
+set samples {slow {} fast {}}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $::buffer_master || [llength [dict get $samples slow]] >= 400} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set loads [loads_of $output]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getMaster] ne $::buffer_master} continue
+    if {[distance [centre_of $inst] [centre_of [[lindex $loads 0] getInst]]] > 5 * $dbu} continue
+    set input [pin_arrivals "[$inst getName]/A"]
+    set output [pin_arrivals "[$inst getName]/Y"]
+    if {![dict exists $input core_clk fast] || ![dict exists $output core_clk fast]} continue
+    foreach corner {slow fast} {
+        dict lappend samples $corner [expr {[dict get $output core_clk $corner] - [dict get $input core_clk $corner]}]
+    }
+}
+if {[llength [dict get $samples slow]] < 10} {
+    utl::error FLW 69 "cts: too few BUFx12 pairs in the tree to measure a stage on"
+}
+set delays [lmap corner {slow fast} {
+    set sorted [lsort -real [dict get $samples $corner]]
+    lindex $sorted [expr {[llength $sorted] / 2}]
+}]
+puts [format "cts: a BUFx12 stage takes %.1f ps at the slow corner and %.1f ps at the fast corner, median of %d" \
+    {*}[lmap delay $delays {expr {$delay * 1e12}}] [llength [dict get $samples slow]]]
+
+# Bring early leaves up to their group
+# The tree builder left up to 116 ps between the leaves of one group on run H's placement, mostly between gated and
+# free branches. Each leaf's flops are averaged at both corners, and a leaf that arrives ahead of its group's latest
+# leaf gets the BUFx12 stages in front of its driver that leave it closest at both. The groups are balanced after this.
+set leaves [dict create]
+set leaf_roots [dict create]
+dict for {inst entry} [flop_arrivals $block] {
+    lassign $entry net root arrivals
+    if {$root eq "" || ![dict exists $arrivals core_clk fast]} continue
+    dict lappend leaves $net [list [dict get $arrivals core_clk slow] [dict get $arrivals core_clk fast]]
+    dict set leaf_roots $net $root
+}
+set groups [dict create]
+dict for {net arrivals} $leaves {
+    set means [lmap corner {0 1} {expr {[tcl::mathop::+ {*}[lmap pair $arrivals {lindex $pair $corner}]] / [llength $arrivals]}}]
+    dict lappend groups [[dict get $leaf_roots $net] getName] [list $net [[driver_of $net] getInst] $means]
+}
+set added 0
+set index 0
+dict for {root entries} $groups {
+    set latest [lmap corner {0 1} {tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 2 $corner}]}]
+    set moved 0
+    foreach entry $entries {
+        lassign $entry net driver means
+        set stages [balance_stages [lmap target $latest mean $means {expr {$target - $mean}}] $delays]
+        if {$stages < 1} continue
+        set master [[$driver getMaster] getName]
+        delay_pin [$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] $stages leaf_$index
+        incr index
+        incr added $stages
+        incr moved
+    }
+    puts [format "cts: leaves of %s delayed to %.1f ps, %d of them" $root [expr {[lindex $latest 0] * 1e12}] $moved]
+}
+puts "cts: $added leaf delay buffers added"
 detailed_placement
 estimate_parasitics -placement
 
-# Delay the ring tree to the group 0 tree
-# In shift mode the ring flops share the group 0 chains on shift_clk0, and their own tree is far shorter than the core
-# trees, which made every chain step from a ring flop to a core flop a hold miss.
-set ring_mux [dict get $muxes ring]
-set gap [expr {[mean_latency [[dict get $muxes 0] getName] shift_clk0] - [mean_latency [$ring_mux getName] shift_clk0]}]
-set stages [expr {max(0, int(round($gap / 23e-12)))}]
-delay_tree $ring_mux $stages ring
-puts [format "cts: ring tree %.0f ps ahead of group 0, %d delay buffers added" [expr {$gap * 1e12}] $stages]
-detailed_placement
+# Find the clock muxes by their shift clock
+set muxes {}
+set shift_pins {}
+foreach inst [$block getInsts] {
+    if {![string match AO22* [[$inst getMaster] getName]]} continue
+    set ports {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+            lappend ports [source_port [$iterm getNet]] $iterm
+        }
+    }
+    if {"ring_clk" in $ports} {
+        dict set muxes ring $inst
+        continue
+    }
+    foreach {port iterm} $ports {
+        if {[regexp {^shift_clk([0-3])$} $port -> group]} {
+            dict set muxes $group $inst
+            dict set shift_pins $group $iterm
+        }
+    }
+}
+
+# Balance the group trees in both modes and the ring tree to group 0
+# Functional paths and port registers span groups, so each early group tree gets BUFx12 stages at its mux output, which
+# delay it in both modes. Each shift clock reaches its mux by its own route, which made the groups differ by up to
+# 133 ps at FF in shift mode in run I, so each early shift clock then gets stages at its own mux input, after the mux
+# output stages are counted. The shift clocks keep their stagger, since each arrival counts from its own edge. The
+# ring flops shift in group 0's chains on shift_clk0, and their own tree is far shorter than the core trees, which
+# made every chain step from a ring flop to a core flop a hold miss, so the ring tree is delayed to group 0.
+# A stage at a mux output can add almost nothing, since it also takes the wire off the weak mux, so the stages are
+# counted again on the new tree until no group, shift clock or ring tree is more than half a stage early.
+proc latest {means} {
+    return [lmap corner {0 1} {tcl::mathfunc::max {*}[lmap {group pair} $means {lindex $pair $corner}]}]
+}
+
+for {set round 0} {$round < 4} {incr round} {
+    set flops [flop_arrivals $block]
+    set core_means {}
+    set shift_means {}
+    foreach group {0 1 2 3} {
+        dict set core_means $group [mean_arrival $flops [dict get $muxes $group] core_clk]
+        dict set shift_means $group [mean_arrival $flops [dict get $muxes $group] shift_clk$group]
+    }
+    set ring_mean [mean_arrival $flops [dict get $muxes ring] shift_clk0]
+
+    # Count stages for the mux outputs, then for the shift inputs with those counted
+    # The targets are the latest group's means in the first round, and later rounds only correct toward them, so that
+    # a group that overshoots by part of a stage does not make the others chase it.
+    if {!$round} {
+        set core_latest [latest $core_means]
+    }
+    set core_stages {}
+    foreach group {0 1 2 3} {
+        set gaps [lmap target $core_latest mean [dict get $core_means $group] {expr {$target - $mean}}]
+        dict set core_stages $group [balance_stages $gaps $delays]
+        dict set shift_means $group [lmap mean [dict get $shift_means $group] delay $delays {
+            expr {$mean + [dict get $core_stages $group] * $delay}
+        }]
+    }
+    if {!$round} {
+        set shift_latest [latest $shift_means]
+    }
+    set shift_stages {}
+    foreach group {0 1 2 3} {
+        set gaps [lmap target $shift_latest mean [dict get $shift_means $group] {expr {$target - $mean}}]
+        dict set shift_stages $group [balance_stages $gaps $delays]
+    }
+    set group0 [lmap mean [dict get $shift_means 0] delay $delays {expr {$mean + [dict get $shift_stages 0] * $delay}}]
+    set ring_gaps [lmap target $group0 mean $ring_mean {expr {$target - $mean}}]
+    set ring_stages [balance_stages $ring_gaps $delays]
+    set total [expr {[tcl::mathop::+ {*}[dict values $core_stages] {*}[dict values $shift_stages]] + $ring_stages}]
+    if {!$total} break
+
+    foreach group {0 1 2 3} {
+        delay_tree [dict get $muxes $group] [dict get $core_stages $group] group${group}_$round
+        delay_pin [dict get $shift_pins $group] [dict get $shift_stages $group] shift${group}_$round
+        puts [format "cts: round %d, group %d %.0f and %.0f ps early at the slow and fast corners, %d delay buffers added" \
+            $round $group {*}[lmap target $core_latest mean [dict get $core_means $group] {expr {($target - $mean) * 1e12}}] \
+            [dict get $core_stages $group]]
+        puts [format "cts: round %d, shift_clk%d %.0f and %.0f ps early in shift mode, %d delay buffers added" $round $group \
+            {*}[lmap target $shift_latest mean [dict get $shift_means $group] {expr {($target - $mean) * 1e12}}] \
+            [dict get $shift_stages $group]]
+    }
+    delay_tree [dict get $muxes ring] $ring_stages ring_$round
+    puts [format "cts: round %d, ring tree %.0f and %.0f ps early against group 0, %d delay buffers added" $round \
+        {*}[lmap gap $ring_gaps {expr {$gap * 1e12}}] $ring_stages]
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Hang each SRAM on its own buffer at the latency of the flops it talks to
+# The SRAM is clocked after the leaf and group delays are in place, so that it keeps time with its address, data and
+# output registers. Its buffer is fed from a tree net that arrives early enough, chosen for its distance and its
+# lead at 1 ps per um, and BUFx12 stages make up what is left. A short feed keeps the macro's latency close under
+# either wire estimate. Nets that clock flops directly are left alone, so that no leaf gets the extra wire.
+
+# Find the nearest net whose arrival plus the buffer's own delay stays below the target
+proc feeding_net {root_name target x y buffer_delay} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set best ""
+    set best_score 1e30
+    set best_distance 0
+    foreach net [ungated_nets [$block findNet $root_name]] {
+        if {[driver_of $net] eq ""} continue
+        set clocks_flops 0
+        foreach iterm [loads_of $net] {
+            if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                set clocks_flops 1
+                break
+            }
+        }
+        if {$clocks_flops} continue
+        set arrivals [net_arrival $net]
+        if {![dict exists $arrivals core_clk slow]} continue
+        set early [expr {$target - [dict get $arrivals core_clk slow] - $buffer_delay}]
+        if {$early < 0} continue
+        set separation [driver_distance $net $x $y]
+        set score [expr {$early + $separation / double($dbu) * 1e-12}]
+        if {$score < $best_score} {
+            set best $net
+            set best_score $score
+            set best_distance $separation
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 70 "cts: no tree net under $root_name arrives early enough"
+    }
+    return [list $best [expr {$best_distance / double($dbu)}]]
+}
+
+set flops [flop_arrivals $block]
+set sram_feeds {}
+dict for {name root_name} $::sram_clock_roots {
+    sta::worst_slack_cmd max
+    set inst [$block findInst $name]
+    set pin [[$inst findITerm clk] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+
+    # Average the flops on both sides of the macro
+    set macro [get_cells [string map {\\ ""} $name]]
+    set inputs [get_pins -of_objects $macro -filter "direction == input && name != clk"]
+    set outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set talking {}
+    set cells [concat [get_fanin -to $inputs -startpoints_only -flat -only_cells] \
+        [get_fanout -from $outputs -endpoints_only -flat -only_cells]]
+    foreach cell $cells {
+        set flop [sta::sta_to_db_inst $cell]
+        if {[dict exists $flops $flop]} {
+            set arrivals [lindex [dict get $flops $flop] 2]
+            if {[dict exists $arrivals core_clk slow]} {
+                dict set talking $flop [dict get $arrivals core_clk]
+            }
+        }
+    }
+    if {![dict size $talking]} {
+        utl::error FLW 60 "cts: no flop found that talks to $name"
+    }
+    set target [lmap corner {slow fast} {
+        expr {[tcl::mathop::+ {*}[lmap times [dict values $talking] {dict get $times $corner}]] / [dict size $talking]}
+    }]
+
+    lassign [feeding_net $root_name [lindex $target 0] $x $y [lindex $delays 0]] source separation
+    set buffer [odb::dbInst_create $block $::buffer_master "clkbuf_sram_[$inst getId]"]
+    set side [expr {$x > [[$inst getBBox] xMin] + [[$inst getBBox] getDX] / 2 ? 1 : -1}]
+    $buffer setLocation [expr {$x + $side * 2 * $dbu}] $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_sram_[$inst getId]"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    dict set sram_feeds $name [list $buffer $target [dict size $talking] $root_name $x $y]
+}
 estimate_parasitics -placement
 
-# Report the tree before repair
+# Feed a late SRAM again from an earlier net
+# The wire to the buffer and the macro's clock pin add to the buffer's delay, so a macro that arrives more than half
+# a stage late is fed again, with the delay it actually took from its feeding net.
+sta::worst_slack_cmd max
+dict for {name feed} $sram_feeds {
+    lassign $feed buffer target talkers root_name x y
+    set arrival [dict get [pin_arrivals "$name/clk"] core_clk slow]
+    if {$arrival - [lindex $target 0] <= [lindex $delays 0] / 2} continue
+    set taken [expr {$arrival - [dict get [net_arrival [[$buffer findITerm A] getNet]] core_clk slow]}]
+    lassign [feeding_net $root_name [lindex $target 0] $x $y $taken] source separation
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $source
+}
+estimate_parasitics -placement
+
+# Make up the rest with BUFx12 stages in front of each SRAM buffer
+sta::worst_slack_cmd max
+dict for {name feed} $sram_feeds {
+    lassign $feed buffer target talkers root_name x y
+    set source [[$buffer findITerm A] getNet]
+    set arrival [dict get [pin_arrivals "$name/clk"] core_clk]
+    set gaps [lmap time $target corner {slow fast} {expr {$time - [dict get $arrival $corner]}}]
+    set stages [balance_stages $gaps $delays]
+    delay_pin [$buffer findITerm A] $stages sram_[[$block findInst $name] getId]
+    puts [format "cts: %s fed from %s, %.1f um from its clock pin, %.0f ps ahead of its %d flops, %d delay buffers added" \
+        $name [$source getName] [expr {[driver_distance $source $x $y] / double($dbu)}] [expr {[lindex $gaps 0] * 1e12}] \
+        $talkers $stages]
+}
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Report the balance before repair
+set flops [flop_arrivals $block]
+foreach group {0 1 2 3} {
+    puts [format "cts: group %d mean latency %.1f and %.1f ps in core_clk, %.1f and %.1f ps in shift_clk%d" $group \
+        {*}[lmap time [mean_arrival $flops [dict get $muxes $group] core_clk] {expr {$time * 1e12}}] \
+        {*}[lmap time [mean_arrival $flops [dict get $muxes $group] shift_clk$group] {expr {$time * 1e12}}] $group]
+}
+puts [format "cts: ring mean latency %.1f and %.1f ps in shift_clk0" \
+    {*}[lmap time [mean_arrival $flops [dict get $muxes ring] shift_clk0] {expr {$time * 1e12}}]]
+sta::worst_slack_cmd max
+dict for {name feed} $sram_feeds {
+    lassign $feed buffer target
+    set arrival [dict get [pin_arrivals "$name/clk"] core_clk]
+    puts [format "cts: %s clocked %.1f and %.1f ps after its flops at the slow and fast corners" $name \
+        {*}[lmap time $target corner {slow fast} {expr {([dict get $arrival $corner] - $time) * 1e12}}]]
+}
 report_clock_skew
 report_clock_skew -corner fast
 
@@ -548,14 +820,14 @@ report_clock_skew -corner fast
 set leaf_loads {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    set flops 0
+    set count 0
     foreach iterm [$net getITerms] {
         if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            incr flops
+            incr count
         }
     }
-    if {$flops} {
-        lappend leaf_loads [list $flops [$net getName]]
+    if {$count} {
+        lappend leaf_loads [list $count [$net getName]]
     }
 }
 set leaf_loads [lsort -integer -decreasing -index 0 $leaf_loads]

@@ -1,5 +1,6 @@
 # Rampion-CTX flow stages
 
+SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
 FLOW_REPO := $(abspath .)
@@ -19,7 +20,7 @@ FLOW_DONT_USE_LATE := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIx
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_REPO)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-	FLOW_REPO=$(FLOW_REPO) FLOW_RTL="$(FLOW_RTL)" NUM_CORES=8
+	FLOW_REPO=$(FLOW_REPO) FLOW_RTL="$(FLOW_RTL)" NUM_CORES=$(FLOW_THREADS)
 
 flow_section = awk -v name='$(1)' '/^\#\# /{on = ($$0 == "\#\# " name)} on' flow/config.mk
 flow_header = awk '/^\#\# /{exit} 1' flow/config.mk
@@ -122,7 +123,7 @@ $(FLOW_STAMPS)/ctsrepair.done: $(FLOW_STAMPS)/ctsrepair.hash $(FLOW_STAMPS)/cts.
 	@echo "flow: timing repair after the clock tree"
 	mkdir -p $(FLOW_WORK)/logs/asap7/rampion_ctx/base
 	RESULTS_DIR=$(FLOW_RESULTS) FLOW_HOME=$(FLOW_HOME) FLOW_REPO=$(FLOW_REPO) \
-		CTS_REPAIR_DONT_USE="$(FLOW_DONT_USE_LATE)" openroad -exit -no_init -threads 8 flow/cts_repair.tcl \
+		CTS_REPAIR_DONT_USE="$(FLOW_DONT_USE_LATE)" openroad -exit -no_init -threads $(FLOW_THREADS) flow/cts_repair.tcl \
 		2>&1 | tee $(FLOW_WORK)/logs/asap7/rampion_ctx/base/4_2_cts_repair.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
 
@@ -131,7 +132,7 @@ $(FLOW_STAMPS)/globalroute.done: $(FLOW_STAMPS)/globalroute.hash $(FLOW_STAMPS)/
 	@echo "flow: global routing and repair"
 	mkdir -p $(FLOW_WORK)/logs/asap7/rampion_ctx/base $(FLOW_WORK)/reports/asap7/rampion_ctx/base
 	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_WORK)/reports/asap7/rampion_ctx/base FLOW_HOME=$(FLOW_HOME) \
-		FLOW_REPO=$(FLOW_REPO) GRT_DONT_USE="$(FLOW_DONT_USE_LATE)" openroad -exit -no_init -threads 8 flow/global_route.tcl \
+		FLOW_REPO=$(FLOW_REPO) GRT_DONT_USE="$(FLOW_DONT_USE_LATE)" openroad -exit -no_init -threads $(FLOW_THREADS) flow/global_route.tcl \
 		2>&1 | tee $(FLOW_WORK)/logs/asap7/rampion_ctx/base/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
 
