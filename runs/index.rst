@@ -29,6 +29,7 @@ H    9248bed     global route    -350      -105.8    -112 ps   0         n/a    
 I    ef42a24     tree, repair    -25.3     -0.025    +4.7 ps   n/a       n/a     +0.9% (hold)
 I    ef42a24     global route    +0.23     0         -39.8 ps  0         n/a     +0.3% (repair)
 I    ef42a24     detailed route  n/a       n/a       n/a       0         27,866  iteration 0
+J    faebe20     tree, repair    -3.5      -0.0048   +0.45 ps  n/a       n/a     +0.8% (hold)
 ===  ==========  ==============  ========  ========  ========  ========  ======  ==============
 
 After the clock tree, slack is with propagated clocks and placement
@@ -43,6 +44,6 @@ before its repair, which was stopped.
 
 Records: `run A <run_a.rst>`_, `run B <run_b.rst>`_, `run C <run_c.rst>`_,
 `run C clock tree <run_c_cts.rst>`_, `run D <run_d.rst>`_, `run E <run_e.rst>`_,
-`run F <run_f.rst>`_, `run G <run_g.rst>`_, `run H and run I <run_h.rst>`_,
+`run F <run_f.rst>`_, `run G <run_g.rst>`_, `run H and run I <run_h.rst>`_, `run J <run_j.rst>`_,
 `IR cases <ir_cases.rst>`_, `RC calibration <rc_calibration.rst>`_,
 `checks seen failing <checks.rst>`_.
