@@ -201,6 +201,8 @@ foreach bterm [$block getBTerms] {
 if {$added != 32} {
     utl::error FLW 63 "cts: $added scan port buffers added, 32 expected"
 }
+# Cells keep the detailed placement's padding (CELL_PAD_IN_SITES_DETAIL_PLACEMENT in flow/config.mk) when legalized again
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 global_connect
 puts "cts: 32 scan port buffers of [$port_buffer getName] added"

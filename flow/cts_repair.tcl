@@ -6,6 +6,8 @@ set results $::env(RESULTS_DIR)
 # Read both corners
 source $::env(FLOW_REPO)/flow/corners.tcl
 read_db $results/4_1_cts.odb
+# Cells keep the detailed placement's padding (CELL_PAD_IN_SITES_DETAIL_PLACEMENT in flow/config.mk) when legalized again
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set block [ord::get_db_block]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 # Clock wires are estimated on M5, as the tree was built (flow/cts_pre.tcl)

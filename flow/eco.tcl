@@ -18,6 +18,8 @@ proc step_done {name} {
 # Read both corners
 source $::env(FLOW_REPO)/flow/corners.tcl
 read_db $results/5_3_fillcell.odb
+# Cells keep the detailed placement's padding (CELL_PAD_IN_SITES_DETAIL_PLACEMENT in flow/config.mk) when legalized again
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

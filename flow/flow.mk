@@ -18,6 +18,9 @@ FLOW_DONT_USE_SYNTH := $(FLOW_DONT_USE) SDF*
 FLOW_DONT_USE_LATE := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
 	X*xp*_ASAP7* ICG* DFFHQx4*
 
+# The standalone stages legalize with the detailed placement's padding.
+FLOW_DP_PAD := $(shell sed -n 's/^export CELL_PAD_IN_SITES_DETAIL_PLACEMENT *= *//p' flow/config.mk)
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_REPO)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_REPO=$(FLOW_REPO) FLOW_RTL="$(FLOW_RTL)" NUM_CORES=$(FLOW_THREADS)
@@ -123,7 +126,7 @@ $(FLOW_STAMPS)/ctsrepair.done: $(FLOW_STAMPS)/ctsrepair.hash $(FLOW_STAMPS)/cts.
 	@echo "flow: timing repair after the clock tree"
 	mkdir -p $(FLOW_WORK)/logs/asap7/rampion_ctx/base
 	RESULTS_DIR=$(FLOW_RESULTS) FLOW_HOME=$(FLOW_HOME) FLOW_REPO=$(FLOW_REPO) \
-		CTS_REPAIR_DONT_USE="$(FLOW_DONT_USE_LATE)" openroad -exit -no_init -threads $(FLOW_THREADS) flow/cts_repair.tcl \
+		CTS_REPAIR_DONT_USE="$(FLOW_DONT_USE_LATE)" CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(FLOW_DP_PAD) openroad -exit -no_init -threads $(FLOW_THREADS) flow/cts_repair.tcl \
 		2>&1 | tee $(FLOW_WORK)/logs/asap7/rampion_ctx/base/4_2_cts_repair.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
 
@@ -132,7 +135,7 @@ $(FLOW_STAMPS)/globalroute.done: $(FLOW_STAMPS)/globalroute.hash $(FLOW_STAMPS)/
 	@echo "flow: global routing and repair"
 	mkdir -p $(FLOW_WORK)/logs/asap7/rampion_ctx/base $(FLOW_WORK)/reports/asap7/rampion_ctx/base
 	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_WORK)/reports/asap7/rampion_ctx/base FLOW_HOME=$(FLOW_HOME) \
-		FLOW_REPO=$(FLOW_REPO) GRT_DONT_USE="$(FLOW_DONT_USE_LATE)" openroad -exit -no_init -threads $(FLOW_THREADS) flow/global_route.tcl \
+		FLOW_REPO=$(FLOW_REPO) GRT_DONT_USE="$(FLOW_DONT_USE_LATE)" CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(FLOW_DP_PAD) openroad -exit -no_init -threads $(FLOW_THREADS) flow/global_route.tcl \
 		2>&1 | tee $(FLOW_WORK)/logs/asap7/rampion_ctx/base/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
 
@@ -150,7 +153,7 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
 	@echo "flow: post-route ECO"
 	mkdir -p $(FLOW_WORK)/logs/asap7/rampion_ctx/base $(FLOW_WORK)/reports/asap7/rampion_ctx/base
 	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_WORK)/reports/asap7/rampion_ctx/base FLOW_HOME=$(FLOW_HOME) \
-		FLOW_REPO=$(FLOW_REPO) ECO_DONT_USE="$(FLOW_DONT_USE_LATE)" ECO_ROUTE_ARGS="$(FLOW_ROUTE_ARGS)" \
+		FLOW_REPO=$(FLOW_REPO) ECO_DONT_USE="$(FLOW_DONT_USE_LATE)" CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(FLOW_DP_PAD) ECO_ROUTE_ARGS="$(FLOW_ROUTE_ARGS)" \
 		openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl \
 		2>&1 | tee $(FLOW_WORK)/logs/asap7/rampion_ctx/base/5_4_eco.log; test $${PIPESTATUS[0]} -eq 0
 	touch $@
