@@ -29,6 +29,7 @@ H    9248bed     global route    -350      -105.8    -112 ps   0         n/a    
 I    ef42a24     tree, repair    -25.3     -0.025    +4.7 ps   n/a       n/a     +0.9% (hold)
 I    ef42a24     global route    +0.23     0         -39.8 ps  0         n/a     +0.3% (repair)
 I    ef42a24     detailed route  n/a       n/a       n/a       0         27,866  iteration 0
+I    ef42a24     detailed route  n/a       n/a       n/a       0         2,863   iteration 1
 J    faebe20     tree, repair    -3.5      -0.0048   +0.45 ps  n/a       n/a     +0.8% (hold)
 ===  ==========  ==============  ========  ========  ========  ========  ======  ==============
 

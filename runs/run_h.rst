@@ -258,8 +258,17 @@ end-of-line keep-out fell from 10,188 to 7,461, M2 shorts from 3,523 to 1,788
 and M3 spacing from 1,955 to 1,184, while M5 and M6 shorts rose from 378 and
 198 to 552 and 253 with the wire moved up. The iteration took 15 minutes more
 than run F's, on a machine shared with other work, and peaked at 32.6 GB on 8
-threads. Iteration 1 and later were not run, so it is not known yet whether
-the route converges to zero.
+threads.
+
+The route was then started again from the same global route, with no iteration
+cap on 8 threads, and left to run. Its iteration 0 ended at 27,866 markers
+again, in 1 h 21 min at 32.9 GB. Iteration 1 ended at 2,863 markers in 2 h 9
+min at 35.9 GB, against run F's 5,075; the largest classes were M2 end-of-line
+keep-out (867), M2 recheck (361) and M3 spacing (321). Iteration 2 had reached
+2,387 markers at half its course when the machine was shut down, which ended
+the run. The log went with the machine; the figures here are the ones read off
+it while the run went on. No routed database of run I exists, and whether the
+route reaches zero is not known.
 
 .. image:: run_i_layout.png
 
