@@ -289,7 +289,36 @@ step_done "incremental global route"
 if {[string trim $::env(ECO_ROUTE_ARGS)] eq ""} {
     utl::error FLW 84 "eco: no detailed-route arguments given"
 }
-detailed_route -output_drc $reports/5_4_eco_drc.rpt {*}$::env(ECO_ROUTE_ARGS)
+# A pin left without an access point stops the router (DRT-1231), also on nets that the ECO did not touch. The wires
+# of those nets are removed and the route runs again, three times at most.
+set route_log $reports/5_4_eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -file $route_log {detailed_route -output_drc $reports/5_4_eco_drc.rpt {*}$::env(ECO_ROUTE_ARGS)}} message]} {
+        break
+    }
+    if {$message ne "DRT-1231" || $attempt == 3} {
+        utl::error FLW 88 "eco: detailed routing stopped in attempt $attempt: $message"
+    }
+    set file [open $route_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    set cleared 0
+    foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 89 "eco: pin $pin named by the router is not found on a net"
+        }
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    if {$cleared == 0} {
+        utl::error FLW 88 "eco: detailed routing stopped with DRT-1231 and no routed net to clear"
+    }
+    puts "eco: wires removed from $cleared nets without pin access, routing again"
+}
 check_antennas -report_file $reports/5_4_eco_antennas.log
 if {![design_is_routed -verbose]} {
     utl::error FLW 87 "eco: nets are left unrouted"

@@ -50,3 +50,9 @@ The testbench was run against a behavioural stand-in of the design with 79
 faults that a plusarg switches on, and every fault made at least one run fail
 while the clean stand-in passed. The mutant check of the sign-off command
 measures the same on the RTL itself (27 of 30 and 18 of 20 caught).
+
+The post-route ECO's stops after a router error (FLW-88 and FLW-89, in the
+retry after DRT-1231) have not run yet, on a bad input or otherwise, because
+no routed database of the current flow exists. Only their parsing of the
+router's message and the pin lookup were run, on a floorplan database with a
+written message.
