@@ -7,9 +7,16 @@ the 544-bit bus of the packet path crosses it from west to east. The two copies
 are identical and differ only in their position on the register ring. The ports
 and registers are specified in the Rampion-CTX interface.
 
-The block is not signed off. The layout figures in these notes come from run F,
-the first routed layout, whose detailed routing stopped with 5,075 violations and
-whose timing fails in both modes. The record of run F lists what is open.
+The block is not signed off. Every layout figure in these notes (pin positions,
+supply straps, chain length, clock insertion, IR drop, parasitics and the timing
+model) comes from run F's database, the only one that has reached GDS so far.
+Run F took the RTL of commit de98c8f through the flow of commit 9dafb0a. Its
+detailed routing stopped with 5,075 violations, and its timing fails in both
+modes, as the record of run F lists. Its RTL also predates the miss-queue change
+of commit dd1e013, which the bench passes on the RTL but which no database holds
+yet. The database of the next release replaces run F's, and with it every
+figure that these notes give for run F. Where a script was run again later on
+run F's database, its commit is given beside the figure.
 
 Outline and pins
 ----------------
@@ -25,8 +32,8 @@ two layers alternating from pin to pin. A pin is 0.024 um wide on M4 and M5 and
 The table lists the pins of run F's routed database by edge, with neighbouring
 bits of one bus joined into a row. The bits run from the first centre to the
 second, so bit 0 of ``ptb_in_data`` is at the bottom of the west edge. x counts
-from the west edge of the die and y from its south edge. The table is generated
-by ``scripts/report/pins.tcl``::
+from the west edge of the die and y from its south edge. You generate the table
+for another database with ``scripts/report/pins.tcl``::
 
     REPORT_ODB=build/flow/results/asap7/rampion_ctx/base/6_final.odb \
     PINS_TABLE=pins.rst openroad -no_init -exit scripts/report/pins.tcl
@@ -122,6 +129,28 @@ The logic on the far side of each port must run on the same clock as the port,
 block gates its own clocks, so you supply free-running clocks. In functional mode
 the shift clocks are not used, and you can hold them low.
 
+Inside the block, each scan group has a clock mux at the root of its own tree,
+and the ring node has a fifth mux and tree. The table gives the insertion delay
+from the clock pins to the registers in run F's routed database, in ``func``
+mode with the final SPEF (the record of run F, section The project's scripts).
+
+=========  ================  ================
+Tree       Insertion, SS     Insertion, FF
+=========  ================  ================
+Group 0    875.7 ps          607.1 ps
+Group 1    816.5 ps          555.5 ps
+Group 2    617.1 ps          374.6 ps
+Group 3    651.1 ps          394.4 ps
+Ring       557.5 ps          320.9 ps
+=========  ================  ================
+
+The port budgets count from the mean clock arrival at the port registers, so
+your clock tree must bring the clock of the logic that faces each port to that
+same mean (see Constraints). The clock structure that replaces run F's, with
+groups drawn by region, reaches its latest flop at 698 ps at SS in run J, on
+placement parasitics only (the record of run J). No database of that structure
+has been routed.
+
 The tester drives the four shift clocks through the chip's test pins. The
 shift-mode SDC places their edges at 0, 1.25, 2.5 and 3.75 ns at the block's
 pins, so any skew that the chip adds between them changes the time left inside
@@ -183,13 +212,33 @@ The DMA engine serves the three host channels (``host_rq``, ``host_rd`` and
 * Finish every accepted write before ``core_rst_n`` asserts.
 
 At most four fill requests (``FILLS``) are outstanding. ``host_rd_ready`` is high
-whenever the core is out of reset, so fills can be returned back to back. The
-block installs at best one fill per 9 cycles, and about one per 14 under full
-traffic. These rates are derived in the Rampion-CTX specification, section Host
-port rates, and no run has measured them. Fills that return faster wait in the
-fill buffer, and a longer stream of misses backs up into the lookup and update
+whenever the core is out of reset, so fills can be returned back to back. Both
+host directions move 256 bits per cycle in bursts of up to four fills and four
+spills. Over a longer stream the block installs one fill per 9 cycles at best
+and at least one per 14 under full traffic, as the Rampion-CTX specification
+derives in section Host port rates. Fills that return faster wait in the fill
+buffer, and a longer stream of misses backs up into the lookup and update
 ports. A stalled ``host_wr`` delays the installs of dirty victims, and with them
 the fills that replace them, but does not stop lookups to cached contexts.
+
+The bench's workload run measured these rates on the RTL at commit 563149b, with
+a DMA model that answers in 8 cycles and a stream of misses that evict dirty
+contexts.
+
+=====================================  ==============  =========
+Figure                                 Bound           Measured
+=====================================  ==============  =========
+Fill bits per cycle, bursts            256             256
+Spill bits per cycle, bursts           256             256
+Fill bits per cycle, sustained         at least 18.3   24.4
+Spill bits per cycle, sustained        at least 18.3   24.4
+Installs per 100 cycles, sustained     at least 7.1    9.5
+=====================================  ==============  =========
+
+A DMA engine that takes more than 20 cycles to answer lowers the sustained
+rate, because only four fills are in flight. The specification gives the rate
+for longer latencies, for example 1.2 fill bits per cycle when the DMA engine
+takes 1 us.
 
 Pass-through
 ------------
@@ -318,9 +367,16 @@ at x = 125 um, so 30 VDD and 36 VSS feed points in all. ``flow/bumps.tcl`` finds
 them on the floorplan database. ``signoff/bump_sources.toml`` holds the points
 that it wrote for run C, and run F's floorplan gave the same points.
 
+The block's static IR drop is checked in the two cases of the Rampion-CTX
+specification, section Power and IR drop, and by the sign-off command at the
+workload's average power. Every figure in the table is from run F's routed
+database. The ``make ir`` figures use the workload activity that run F
+simulated on its final netlist, and the sign-off figure uses the sign-off
+command's own run of the workload.
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 18 18 16
+   :widths: 34 12 17 17 20
 
    * - Case
      - Power
@@ -328,36 +384,45 @@ that it wrote for run C, and run F's floorplan gave the same points.
      - VSS drop
      - Source
    * - Functional, 1.25 times the highest 300 ns window of the workload
-     - 63.6 mW
-     - 1.69% (11.8 mV)
-     - 1.67% (11.7 mV)
-     - ``make ir``, run F
+     - 100.0 mW
+     - 2.66% (18.60 mV)
+     - 2.29% (16.00 mV)
+     - ``make ir`` at commit b872ce9
    * - Shift at 200 MHz with random fill
-     - 17.1 mW
-     - 0.38% (2.6 mV)
-     - 0.36% (2.5 mV)
-     - ``make ir``, run F
+     - 21.1 mW
+     - 0.49% (3.46 mV)
+     - 0.43% (3.03 mV)
+     - ``make ir`` at commit b872ce9
    * - Workload average
      - 83.6 mW
      - 2.16% (15.1 mV)
      - 1.74% (12.2 mV)
-     - sign-off, run F
+     - Sign-off, run F
 
 The drops are static, at the typical corner, from the feed points to the cell
 and macro pins, and taken against 0.7 V. They are estimates, because the SRAM
-currents come from the specification's figures of 3.0 mW per 256x128 and
-1.0 mW per 256x32 macro (0.1 mW each in shift) rather than from a memory model.
-``make ir`` puts these figures in place of the kit's typical view, and the
-sign-off run adds them to it, which is why its power is higher. The worst VDD
-point of the sign-off run is at the tag macro ``u_directory.tag_b0``. The maps
-of both ``make ir`` cases are in ``runs/ir/``.
+currents rest on the kit's typical-only Liberty view and on the
+specification's budgets of 3.0 mW per 256x128 and 1.0 mW per 256x32 macro
+(0.1 mW each in shift) rather than on a memory model. Both ``make ir`` and the
+sign-off command add each macro's budget to the power of its Liberty view. In
+the functional case ``make ir`` also scales all Liberty power by 1.25, the
+SRAMs' included. The worst VDD point, in the functional case and in
+sign-off's, is at the tag macro ``u_directory.tag_b0``. The maps of both
+``make ir`` cases are in ``runs/ir/``.
+
+Run F's own ``make ir``, with the script of commit 9dafb0a, read 1.69% on VDD
+and 1.67% on VSS in the functional case (63.6 mW) and 0.38% and 0.36% in shift
+(17.1 mW). That script put each SRAM's budget in place of its Liberty power,
+which made its functional case lighter than sign-off's. The record *IR cases
+against sign-off* compares the two models.
 
 The drops of the block and of the levels above it add. The specification gives
 the block 3% of the supply on each rail (21 mV at 0.7 V), from its pads to its
-cell and macro pins, and sets no smaller share, so the block assumes the whole of
-a 3% budget. The largest drop measured, 2.16% on VDD in run F's sign-off, takes
-72% of it. Against a chip limit of 3%, that leaves 5.9 mV (0.84%) for the
-package, the bumps and the chip's grid above the pads.
+cell and macro pins, and sets no smaller share, so the block assumes the whole
+of a 3% budget. The largest drop measured, 2.66% on VDD in the functional case
+of ``make ir``, takes 89% of it, and sign-off's 2.16% takes 72%. Against a chip
+limit of 3%, the functional case leaves 2.4 mV (0.34%) for the package, the
+bumps and the chip's grid above the pads.
 
 SRAM layout
 -----------
@@ -365,7 +430,9 @@ SRAM layout
 The block GDS places the twelve SRAMs by cell name but does not contain their
 layout, because the kit's fakeram macros come with LEF and a typical Liberty
 view only. Merge a GDS that defines these two cells, with the LEF outlines and
-pins of the kit, before chip DRC and LVS.
+pins of the kit, before chip DRC and LVS. ``make views`` checks that the block
+GDS holds each of the two cells as an empty cell under its own name, placed in
+the block, so that the merge replaces it.
 
 .. list-table::
    :header-rows: 1
@@ -401,14 +468,17 @@ different constants.
    * - ``constraints/func.sdc``
      - ``func``
      - ``core_clk`` at 1.176 ns and ``ring_clk`` at 10 ns, ``test_mode`` and
-       ``scan_en`` at 0, the port budgets on their clocks, a one-period bound
-       without hold on the ring crossing and on both resets
+       ``scan_en`` at 0, the port budgets on their clocks, the scan ports at the
+       pass-through's 590 ps on ``core_clk``, a one-period bound without hold on
+       the ring crossing and on both resets
    * - ``constraints/shift.sdc``
      - ``shift``
      - ``shift_clk0`` to ``shift_clk3`` at 5 ns with their stagger,
        ``test_mode`` and ``scan_en`` at 1, functional inputs against
-       ``shift_clk0`` and outputs against ``shift_clk3``, scan ports at 2.5 ns
-       against their group's clock
+       ``shift_clk0`` and outputs against ``shift_clk3`` with their functional
+       budgets, the ring ports at 4 ns against ``shift_clk0``, scan ports at
+       2.5 ns against their group's clock, a one-period bound without hold on
+       both resets
 
 Both set 35 ps of setup and 8 ps of hold uncertainty, a 5% derate (10% on the
 SRAMs, which have only a typical view), a ``BUFx2_ASAP7_75t_R`` driver on every
@@ -421,13 +491,13 @@ through ``at_mean_arrival`` from the sign-off installation's ``sdc.tcl``, which
 both files source. ``make views`` therefore reads each of them on the routed
 database and writes it back as ``rampion_ctx_func.sdc`` and
 ``rampion_ctx_shift.sdc`` in ``build/views``, where every port delay names its
-reference pin and nothing outside the file is needed. Read back at SS, the
-written files give the same worst setup, worst hold and TNS as the committed
-ones in both modes (run F's database). They lose the comments that give the
-reasons for each exception, which stay in the committed files. At chip level
-the budgets are what the logic on the far side of each port must meet, counted
-from the mean arrival, so the chip clock tree must balance the clock inside the
-block with the clock of the logic that faces it.
+reference pin and nothing outside the file is needed. Use these written files
+at chip level. Read back at SS on run F's database, they give the same worst
+setup, worst hold and TNS as the committed ones in both modes. They lose the
+comments that give the reason for each exception, which stay in the committed
+files. At chip level the budgets are what the logic on the far side of each
+port must meet, counted from the mean arrival, so the chip clock tree must
+balance the clock inside the block with the clock of the logic that faces it.
 
 ``flow/rampion_ctx.sdc`` is the flow's own file, with both modes at once for
 repair, and is not a hand-off view.
@@ -438,9 +508,10 @@ Timing model
 ``rampion_ctx_slow.lib`` and ``rampion_ctx_fast.lib`` model the block in
 ``func`` mode at the SS corner (0.63 V, 100 C) and the FF corner (0.77 V, 0 C).
 ``write_timing_model`` writes each from the final layout and its extracted
-parasitics, in an OpenROAD session that holds only that corner's libraries,
-because a session with both corners gives the fast model the slow
-clock-to-output delays. The cell is ``rampion_ctx``.
+parasitics, in an OpenROAD run that loads only that corner's libraries, because
+a run with both corners gives the fast model the slow clock-to-output delays.
+The cell is ``rampion_ctx``. To time the chip in ``func`` mode, you read the
+model of each corner as the library of the block.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +570,8 @@ insertion delays.
 The tolerance covers the one approximation of the model. The wire between an
 output buffer and its pin is reduced to a capacitance, so your load is not
 charged through the wire's resistance, and the model reads low by up to 6.3 ps
-where a buffer stands far from its pin. On run F's database the check gave:
+where a buffer stands far from its pin. ``make views`` at commit cf1e0b7 gave
+these figures on run F's database:
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +619,7 @@ Hand-off views
      - Constraints of both modes
 
 The IR maps are in ``runs/ir/``. ``make scan-sim`` and ``make bist-sim`` run the
-scan shift and memory BIST simulations on the final netlist. Run F wrote every
-view above. Its layout is not final, because detailed routing stopped with
-5,075 violations and the sign-off DRC and LVS checks failed, and no chip-level
-run has read its views.
+scan shift and memory BIST simulations on the final netlist. The views of run
+F's database come from ``make views`` at commit cf1e0b7. Its layout is not
+final, because detailed routing stopped with 5,075 violations and the sign-off
+DRC and LVS checks failed, and no chip-level run has read its views.
