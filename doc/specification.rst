@@ -78,14 +78,13 @@ the flops behind a gate.
 Size
 ----
 
-The planned size is about 77,000 cells at ``LOG_ENTRIES`` = 16. The flow's flat
-synthesis of the frozen RTL gives 76,568 cells, the 12 SRAMs included, and
-15,408 flops (run C, repeated exactly in run E). ``LOG_ENTRIES`` stands at 16,
-the floor of its range of 16 to 48, so ``FILLS`` is 4. The sign-off size check
-allows 1.5 times the 100,000 cells that the specification's limits plan, and
-run F passed it.
-Placement, the clock tree and repair then add buffers, so run F's routed
-database holds 85,867 cells.
+The planned size is about 77,000 cells. ``LOG_ENTRIES`` stands at 16, the
+floor of its range of 16 to 48, so ``FILLS`` is 4. The flow's flat synthesis of
+the frozen RTL gives 76,568 cells, the 12 SRAMs included, and 15,408 flops (run
+C, repeated exactly in run E). Placement, the clock tree and repair add
+buffers, and run F's routed database holds 85,867 cells. The sign-off size
+check allows 1.5 times the 100,000 cells of the specification's limits, and run
+F passed it.
 
 The table gives each unit from ``make unit-cells``, which runs the same
 synthesis again with the hierarchy kept. It optimizes nothing across units, so
@@ -165,8 +164,8 @@ its total is higher than the flat count. Cells and area include the SRAMs.
      - 81,188
      - 23,118.9
 
-The first estimate of about 50,000 cells was made before any synthesis, and
-three things that it did not count make up most of the difference:
+The first estimate of about 50,000 cells was made before any synthesis. Three
+kinds of cell that it did not count make up most of the difference:
 
 * Registers. The architecture registers the 256-bit data path in the eight
   store write buffers, the fill buffer (one beat per fill), the response queue
@@ -182,14 +181,13 @@ three things that it did not count make up most of the difference:
 * Buffers. The same netlist holds 6,790 buffers, so inverters and buffers
   together are 19% of the cells.
 
-The log is not the cause. At 16 entries it is 3,894 cells. A trial synthesis
-with ABC mapping, on the RTL before the path cuts of run A, gave 61,624 cells
-(15,472 flops) at 16 entries and 68,336 at 32, so each 16 entries cost about
-6,700 cells. Run A's flow synthesis of a snapshot from before the same cuts,
-without ABC, counted 79,653 cells and 15,529 flops. The two counts differ by
-about 18,000 cells on nearly the same flops, which shows how much the mapping
-adds. No value of ``LOG_ENTRIES`` brings the block near 50,000, and nothing was
-cut or added to move the count.
+The log is 3,894 cells at 16 entries, and each further 16 entries add about
+6,700 cells. A trial synthesis with ABC mapping, of the RTL before run A's path
+cuts, gave 61,624 cells (15,472 flops) at 16 entries and 68,336 at 32. Mapping
+without ABC adds about 18,000 cells on nearly the same flops, since run A's flow
+synthesis of a snapshot from before the same cuts counted 79,653 cells and
+15,529 flops. No value of ``LOG_ENTRIES`` therefore brings the block near
+50,000, and no logic is cut or added to move the count.
 
 Directory and store
 -------------------
@@ -314,9 +312,9 @@ interface, section Updates. The RTL applies it as follows.
 
 The write-buffer check compares the set only, so a lookup also waits for other
 contexts of its set, which costs lookups on random QPNs some of their rate.
-Updates are held at issue for the installing QPN, during the
-issue stop of an install, the flush walk and BIST. An update hit in stage 2
-waits one cycle when its macro is reserved for a write-back.
+Updates are held at issue for the installing QPN, during the issue stop of an
+install, the flush walk and BIST. An update hit in stage 2 waits one cycle when
+its macro is reserved for a write-back.
 
 After 4 consecutive cycles in which the lookup side lost to updates, new updates
 and prefetch checks are held at issue until the lookup moves. This bounds the
@@ -579,7 +577,8 @@ equals the fill rate.
      - 0.071
      - 18.3
      - 15.5
-   * - Measured, stream of misses that evict dirty contexts
+   * - Measured by the workload run at commit 563149b, stream of misses
+       that evict dirty contexts
      - 10.5
      - 0.095
      - 24.4
@@ -618,10 +617,11 @@ more than 2% below its bound. The margin allows for the up to 4 fill beats and
 4 spill beats that the buffers hold at either end of the window, about 1.4% of
 the 286 installs that the bound gives.
 
-The plan expected about 0.6 fills per cycle, which predates the whole-pipeline
-drain and does not hold. Under back-to-back installs issue stops for up to 9
-cycles in each install. The 256 bits per cycle of the host port hold only for
-bursts of up to 4 fills and 4 spills.
+Under back-to-back installs, issue stops for up to 9 cycles in each install.
+The 256 bits per cycle of the host port therefore hold only for bursts of up to
+4 fills and 4 spills. The first plan's figure of about 0.6 fills per cycle
+assumed a drain of the victim's set and way only, which the whole-pipeline
+drain replaced (Rampion-CTX design review, row A3).
 
 Clocks, resets and modes
 ------------------------
@@ -733,7 +733,8 @@ the store macros in view.
    * - 0
      - West
      - West of the store rows, and inside the store field between the rows'
-       outer edges (row channel and pin channels); every ring-domain flop
+       outer edges (row channel and pin channels), and every ring-domain
+       flop
    * - 1
      - South
      - Below the lower store row, then the east region from the bottom up
@@ -753,11 +754,10 @@ location, and again after the clock tree, leaf by leaf, so that consecutive flop
 of a chain share a leaf wherever they can (section Clock trees). In the second
 stitch each chain starts at the free flop of its group nearest its ``scan_in``
 pin and ends at the free flop nearest its ``scan_out`` pin, and its share of the
-leaf order runs between them. All scan pins are on the south edge, so the chains
-of groups 0 and 1 end within 8 um of their pins, while those of group 3 end about
-127 um and those of group 2 about 233 um away, the nearest that their regions
-allow (up to 406 um in run I). No chain ends on the first stage of a
-synchronizer.
+leaf order runs between them. All scan pins are on the south edge. In run J the
+chains of groups 0 and 1 end within 8 um of their pins, while those of group 3
+end about 127 um and those of group 2 about 233 um away, the nearest that their
+regions allow. No chain ends on the first stage of a synchronizer.
 
 No chain crosses a group boundary, so every shift path starts and ends on one
 shift clock and no lockup latch is needed. ``SDFH`` has only a ``QN`` output, so
@@ -789,20 +789,19 @@ tree instead (see below).
 
 Before the tree is built, every clock gate net and the ring clock net is cut
 wherever its loads straddle a macro or leave a gap of more than 20 um, and each
-part gets its own gate copy (for the ring, its own ``BUFx12``) at its centre. The
-stitch splits a gate's loads by count, and the lookup column select, which sits
-in both pin channels of a store row, kept clusters on both sides of two macros.
-The tree builder placed such a subtree in one channel and reached the other
-across the macros, which left leaf wires of 60 to 70 um and up to 333 ps of
-clock slew at global routing in run I. On run I's placement the cut adds 139
-gate copies on 53 nets and cuts the ring net in two.
+part gets its own gate copy (for the ring, its own ``BUFx12``) at its centre.
+Without the cut, a gate whose loads lie in both pin channels of a store row,
+such as the lookup column select, gets one subtree that reaches across the
+macros with leaf wires of 60 to 70 um, which gave up to 333 ps of clock slew at
+global routing in run I. On run I's placement the cut adds 139 gate copies on
+53 nets and cuts the ring net in two (the record of run J).
 
-Run F split the trees of its two widest groups into two fields each, with a
-buffer at each field's centre. On run E's placement with the groups above and
-the copied gates, that split added about 190 ps of insertion to every group
-(mean latency 716 to 775 ps at SS, against 553 to 576 ps without it), because
-the tree builder delays every branch to the deepest, and it improved the skew
-of those two groups by 17 and 18 ps only. The trees are therefore built whole.
+Each group tree is built whole. Splitting a group into two fields, each under a
+buffer at its centre, adds insertion to every group, because the tree builder
+delays every branch to the deepest. On run E's placement with the groups above
+and the copied gates, a split of the two widest groups added about 190 ps (mean
+latency 716 to 775 ps at SS, against 553 to 576 ps without it) and improved the
+skew of those two groups by 17 and 18 ps only.
 
 After the tree:
 
@@ -815,10 +814,10 @@ After the tree:
 #. A clock gate more than 30 um from its driver moves to the net of its tree
    that clocks gates from a buffer within 30 um of it and whose arrival is
    nearest to that of its own net. The tree builder clusters the gates of a mux
-   net four to a leaf within 168 um, and run I had gate clock pins 100 um from
-   their driver, at 116 ps of slew. Limiting that cluster to 30 um instead
-   lengthened the trunks of group 0 and delayed its latest leaf by 55 ps under
-   the platform's wire estimate, so it was not kept.
+   net four to a leaf within 168 um, which left gate clock pins 100 um from
+   their driver at 116 ps of slew in run I. A cluster limit of 30 um is not
+   used instead, because it lengthens the trunks of group 0 and delays its
+   latest leaf by 55 ps under the platform's wire estimate.
 #. A ``BUFx12`` stage is measured on the tree, as the median over its buffer
    pairs that stand within 5 um of each other (23 ps at SS and 14 ps at FF).
 #. Each leaf that arrives ahead of the latest leaf of its group gets, in front
@@ -840,9 +839,11 @@ After the tree:
    not used. A macro that still arrives more than half a stage late is fed again
    from an earlier net, and stages in front of its buffer make up what is left.
 
-Run J builds this tree on run I's placement. It reads as follows in the clocks
+Run J builds this tree on run I's placement, and the table gives its figures
+beside those of run I's tree (the record of run J). They come from the clocks
 report on placement parasitics, with the platform's clock wire estimate and,
-where the two differ, with the M5 estimate that the tree is balanced on.
+where the two differ, with the M5 estimate that the tree is balanced on. Run J
+was not routed, so none of them is a sign-off figure.
 
 .. list-table::
    :header-rows: 1
@@ -942,7 +943,7 @@ path cuts (run C) gave these figures.
    * - Cells by threshold
      - 17,298 LVT, 50,169 RVT, 9,089 SLVT (11.9% SLVT)
 
-Without ABC the count is not comparable with the one in Size. The outline
+The ABC trial counts in Size are not comparable with these. The outline
 follows from the area:
 
 * core area = (10,273.8 + 12,640.3) / 0.52 = 44,066 um2,
@@ -952,8 +953,8 @@ follows from the area:
   248.400 um,
 * die = core plus a 1.08 um margin on each side, 179.550 x 250.560 um.
 
-The plan assumed about 8,000 um2 of cells and a core of 168 x 236 um. The
-outline is derived again from the flow's synthesis of the frozen RTL.
+The outline was fixed at RTL freeze. It replaces the first plan's core of
+168 x 236 um, which rested on an estimate of about 8,000 um2 of cells.
 
 The data macros stand in two rows of four, fields 0 to 7 (``h0``) in the upper
 row and fields 8 to 15 (``h1``) in the lower. In each row, columns 0 and 1 face
@@ -964,11 +965,12 @@ update merge, BIST muxes and hold buffers. The rows start 14 um from the west
 edge of the core and end at 14 + 4 x 16.72 + 2 x 10 + 2 = 102.88 um, which
 leaves an east region about 74.5 um wide. The two rows and the 24 um channel
 between them take 2 x 84 + 24 = 192 um of the height, so the north and south
-strips are (248.40 - 192) / 2 = 28.2 um each, give or take the macro grid below. The four tag macros stand in one
-row at the top of the east region, 4 um east of the store rows, mirrored in
-pairs in the same way, near the lookup and update ports. Macro origins are
-placed on a 2.16 um grid, which is both a row boundary and an M4 track, so a
-macro can sit up to half that grid from the figures above.
+strips are (248.40 - 192) / 2 = 28.2 um each, give or take the macro grid
+below. The four tag macros stand in one row at the top of the east region, 4 um
+east of the store rows, mirrored in pairs in the same way, near the lookup and
+update ports. Macro origins are placed on a 2.16 um grid, which is both a row
+boundary and an M4 track, so a macro can sit up to half that grid from the
+figures above.
 
 .. list-table::
    :header-rows: 1
@@ -1035,18 +1037,23 @@ and M7 over the macros.
 Routing
 -------
 
-Global routing and its repair run in one session, because an incremental route
-needs the routes of the same session. The router keeps half the tracks of M2 and
-45% of M3 back, and a fifth of M4 to M7. Run E's global route had used 48% of
+Global routing and its repair run in one OpenROAD process, because an
+incremental route needs the routes that the same process built. The router
+keeps half the tracks of M2 and 45% of M3 back, and a fifth of M4 to M7. This
+pushes longer nets to the upper layers, because run E's global route used 48% of
 M2 and 52% of M3 but 15% of M7, and the detailed router's markers were mostly
-M2 and M3 spacing and end-of-line errors, so longer nets are pushed up. On the
-routes, the stage repairs slew, capacitance and fanout, then setup, then hold
-in one pass capped at 3% new cells, with an incremental route after each. The
-layer resistance and capacitance of the estimate are fitted to run F's sign-off
-extraction, which brought the mean setup error of the worst 1,000 endpoints
-from +33 to +17 ps, with a spread of about 34 ps that comes from nets the
-detailed router laid out differently (run record *RC calibration*). Detailed routing then runs to zero
-violations, with no iteration cap.
+M2 and M3 spacing and end-of-line errors. On the routes, the stage repairs
+slew, capacitance and fanout, then setup, then hold in one pass capped at 3%
+new cells, with an incremental route after each. The layer resistance and
+capacitance of the estimate are fitted to run F's sign-off extraction, which
+brings the mean setup error of the worst 1,000 endpoints from +33 to +17 ps,
+with a spread of about 34 ps that comes from nets the detailed router lays out
+differently (the record *RC calibration*).
+
+Detailed routing then runs to zero violations, with no iteration cap. No run
+has reached zero yet. Run I's route was cut short halfway through iteration
+2, at 2,387 markers, and left no database (the record of run H, section
+Detailed routing of run I).
 
 Power grid and bumps
 --------------------
@@ -1109,7 +1116,7 @@ Power and IR drop
 
 Static IR drop must stay within 3% of the supply on each rail, which is 21 mV at
 0.7 V. This share belongs to the block alone and runs from its bump pads to the
-cell and macro pins, and it is checked in two cases:
+cell and macro pins. It is checked in two cases.
 
 .. list-table::
    :header-rows: 1
@@ -1122,8 +1129,8 @@ cell and macro pins, and it is checked in two cases:
      - 1.25 times the highest 300 ns window of the workload run
      - 3.0 mW per 256x128 and 1.0 mW per 256x32, 28 mW in all
    * - Shift
-     - Random fill at 200 MHz: every flop output toggles at half rate, and the
-       SRAM outputs hold, because ``scan_en`` deselects every SRAM
+     - Random fill at 200 MHz, with every flop output toggling at half rate
+       and the SRAM outputs held, because ``scan_en`` deselects every SRAM
      - 0.1 mW per macro, 1.2 mW in all
 
 Each SRAM draws its budget on top of the power of the kit's Liberty model, which
@@ -1141,7 +1148,10 @@ above the 0.338 and 0.356 ohm per square of the kit's extraction rules. Each
 bump feeds its rail at the points given in Power grid and bumps.
 
 The sign-off command checks the average power of the workload with the bumps as
-sources. You run both cases, for VDD and VSS separately, with ``make ir``.
+sources. You run both cases, for VDD and VSS separately, with ``make ir``. The
+results on run F's database, which are estimates because the SRAM power rests
+on the kit's typical-only Liberty view and the budgets, are in the Rampion-CTX
+integration notes, section Power and IR drop.
 
 Port budgets
 ------------
@@ -1205,7 +1215,7 @@ Verification
 ------------
 
 The self-checking testbench (``tb/rampion_ctx_tb.sv``) is written from this
-specification and the interface by someone other than the RTL's author. Its
+specification and the interface, independently of the RTL. Its
 reference model (``tb/ctx_model.sv``) holds the true context of each QPN,
 applies updates in acceptance order, packs and unpacks host beats, and checks
 each response against the ordering rules of the interface. A DMA-engine model
@@ -1351,9 +1361,9 @@ the bench judges only what does not depend on the order of the groups:
   output, ``ring_in_ready`` included.
 
 The run therefore also passes on a netlist whose groups are drawn by location.
-On copies of the RTL in which one of the five clock muxes passed no shift
-clock, or passed ``core_clk`` (``ring_clk`` for the ring node) as well, each of
-the ten runs failed.
+It fails on copies of the RTL in which one of the five clock muxes passes no
+shift clock, or passes ``core_clk`` (``ring_clk`` for the ring node) as well.
+All ten such copies were run, and each failed.
 
 The bench runs in Verilator, which has two states, so its own checks for unknown
 bits cannot fire. Four-state coverage comes from the project's reset check in
@@ -1361,35 +1371,37 @@ Icarus (``make xprop``, ``scripts/xprop/run.sh``), which starts the RTL or a
 netlist with every register and SRAM word unknown, applies both resets with the
 clocks running, and fails if any valid or ready output, ``ptb_out_ctrl[0]`` or
 the ring outputs are unknown in a cycle after the reset has acted. On a copy of
-the RTL with ``host_wr_valid`` tied to X it failed with "core cycle 3 unknown:
+the RTL with ``host_wr_valid`` tied to X, it fails with "core cycle 3 unknown:
 host_wr_valid" in all 498 core cycles that it checks.
 
-No RTL file writes a part-select with a variable index (``x[W*i +: W] = ...``).
-Yosys (``read_slang``) turns such a write into a select with a negative offset
-when it writes the netlist form that the mutant runs simulate, and
-Verilator reads that select as zero, so merged fields outside slot 0 were
-lost. Field writes are loops over constant slices instead. Reads with a
-variable index are safe, because their offset is never negative.
+Field writes in the RTL are loops over constant slices, and no RTL file writes
+a part-select with a variable index (``x[W*i +: W] = ...``). Yosys
+(``read_slang``) turns such a write into a select with a negative offset in the
+netlist form that the mutant runs simulate, and Verilator reads that select as
+zero, which loses every merged field outside slot 0. Reads with a variable
+index are safe, because their offset is never negative.
 
 The ordering rules of the directory, log and spill/fill are model-checked with
 two Murphi models, ``ctx_messages`` (the messages between the engine and the DMA
 engine, with host memory) and ``ctx_pipeline`` (the directory, log and both
 pipelines cycle by cycle at the smallest size at which requests collide).
 ``make model`` runs them with rumur, outside CI, and both pass. The pipeline
-model found two faults in the update retry path, and both are fixed in the RTL:
+model found two faults in the update retry path, and the RTL has the fix of
+each.
 
 * Two updates to one uncached QPN in consecutive cycles, while fills reserve
-  every way of its set, both fail in stage 2, and the second found a one-entry
-  retry register full. The retry queue now holds updates in order (three in the
-  RTL, see Miss queue, update retry and responses).
-* A lookup accepted with an update of its QPN that went to the retry register
-  replayed after the install without the update. The conflict rule now matches
-  the retry queue for new lookups and replays.
+  every way of its set, both fail in stage 2, and the second finds a one-entry
+  retry register full. The retry queue therefore holds updates in order (three
+  in the RTL, see Miss queue, update retry and responses).
+* A lookup accepted with an update of its QPN that goes to the retry register
+  replays after the install without the update. The conflict rule therefore
+  matches the retry queue for new lookups and replays.
 
 Both cases are in ``test=install``. The contents of the models, what they leave
-out and the decisions taken in them are described in Protocol models. The RTL follows those decisions. Its HOLD and DRAIN conditions
-include stage 1, its 4-cycle gap is counted before DRAIN, and its conflict rule
-counts the update port.
+out and the decisions taken in them are described in Protocol models. The RTL
+follows those decisions. Its HOLD and DRAIN conditions include stage 1, its
+4-cycle gap is counted before DRAIN, and its conflict rule counts the update
+port.
 
 .. list-table::
    :header-rows: 1
