@@ -5,12 +5,13 @@ The plan was reviewed twice by working concrete cases through it. Findings R1
 to R15 come from the first review and S1 to S6 from the second. Rows A1 and A2
 record the two architecture changes that followed, and A3 what they cost in
 install rate. P1 and P2 are the faults that the pipeline model found. The fix
-column describes the design as the Rampion-CTX specification now has it, and
-the last two columns name what covers each row on the RTL as it now stands.
+column describes the design as the Rampion-CTX specification gives it, and the
+last two columns name what covers each row on the current RTL.
 
-A row is closed when the bench run or Murphi model that covers it passes. All
-twelve bench runs pass on the RTL and both models pass. A row stays open while
-the run that would cover it has not been done or does not pass.
+A row is closed when the bench run, Murphi model or flow run that covers it
+passes. All twelve bench runs pass on the RTL, and both models pass. A row
+stays open while the run that would cover it has not been made or does not
+pass.
 
 The first review also recomputed the 6-cycle hit latency, the worst pipeline
 stage at the slow corner, the port budgets in both modes, the pin counts per
@@ -96,7 +97,7 @@ edge, the routing tracks for the pass-through and the store data, the packing of
        from LEF areas and the flow's cell area, and no region passes 60% at
        global placement.
      - CI floorplan script densities, global-route overflow
-     - Closed (run C: densities 43.1% at most, no global-route overflow)
+     - Closed (run C, densities 43.1% at most and no global-route overflow)
    * - R9
      - One feed point at the centre of each bump on the checkerboard gives about
        3.7% drop over the store rows, and VDD and VSS bumps share M9 lines.
@@ -104,8 +105,10 @@ edge, the routing tracks for the pass-through and the store data, the packing of
      - Each 16 um pad feeds every M9 strap of its rail under it. M8 and M9 are
        widest over the store rows.
      - IR script, both cases, each rail
-     - Open (the IR script ran only on a placement before the east bump
-       column was fed, and read 3.19% on VSS in the functional case)
+     - Closed as an estimate (``make ir`` at commit b872ce9 on run F's
+       database reads 2.66% on VDD and 2.29% on VSS in the functional case,
+       0.49% and 0.43% in shift). Before the east bump column was fed, a
+       placement read 3.19% on VSS in the functional case.
    * - R10
      - Flush reports done with a fill and its logged updates in flight, and
        the next core reset drops them. The shared reset also drops host
@@ -122,8 +125,8 @@ edge, the routing tracks for the pass-through and the store data, the packing of
      - Medium
      - The clock-gate wrapper also enables on the reset of its domain.
      - ``core_reset``, four-state simulation
-     - Closed (bench, and the four-state run on the RTL and on the
-       synthesized netlist of run C)
+     - Closed (bench, and the four-state run on the RTL, on the synthesized
+       netlist of run C and on run F's final netlist)
    * - R12
      - A new lookup overtakes the replay of an older one to the same QPN. A
        full miss queue blocks replays. A ready from a flop takes a request
@@ -211,7 +214,9 @@ edge, the routing tracks for the pass-through and the store data, the packing of
      - Entries merge into the working register one per cycle in MERGE, with
        requests for the QPN held meanwhile.
      - ``install`` (32 updates to one field), setup timing at the slow corner
-     - Closed at placement (run C, +5.99 ps); open after the clock tree
+     - Open. Setup met at placement in run C (+5.99 ps) and on global-route
+       parasitics in run I (+0.23 ps), and no database of the current flow is
+       routed.
    * - A1
      - The plan waited only for requests on the set and way of the victim, so
        requests on other ways kept tag reads older than the install (S1, S2).
@@ -240,9 +245,10 @@ edge, the routing tracks for the pass-through and the store data, the packing of
        28 bits per cycle idle and about 18 under traffic (24 and 15.5 Gb/s),
        and issue stops for up to 9 cycles per install. Misses are served at
        about 60 to 94 million fills per second instead of about 510 million.
-     - Derived in the specification, section Host port rates, and measured
-       by ``workload`` over 381 installs: 9.5 installs and 24.4 fill bits
-       per 100 cycles and per cycle, against bounds of 7.1 and 18.3.
+     - Derived in the specification, section Host port rates. Measured by
+       ``workload`` at commit 563149b over 381 installs, with 9.5 installs
+       per 100 cycles and 24.4 fill bits per cycle against bounds of 7.1 and
+       18.3.
      - Accepted
    * - P1
      - Two updates to one uncached QPN in consecutive cycles while fills
@@ -270,13 +276,14 @@ edge, the routing tracks for the pass-through and the store data, the packing of
 Scan groups and clock trees
 ---------------------------
 
-The first routed run (run F) showed that groups cut at the median of the flop
+In the first routed run (run F), groups cut at the median of the flop
 locations held flops on both sides of the store macros, and their trees
-branched over the macros to leaves up to 310 ps late. The change that replaced
-them (groups drawn by region, clock gates copied by location, chains stitched
-again by leaf after the tree, trees balanced at their muxes, and repair on
-global-route parasitics) was given to a reviewer who had no part in it,
-together with the requirements. Rows C1 to C9 are that review's findings.
+branched over the macros to leaves up to 310 ps late. The structure that
+replaces them has groups drawn by region, clock gates copied by location,
+chains stitched again by leaf after the tree, trees balanced at their muxes,
+and repair on global-route parasitics. It was reviewed in the same way,
+independently of its design and with only the requirements beside it, and rows
+C1 to C9 are that review's findings.
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +305,8 @@ together with the requirements. Rows C1 to C9 are that review's findings.
        The west group keeps a two-field split below its mux.
      - Skew of each group, ``make reports`` and the sign-off ``clocks``
        check
-     - Open: run I reads 36 to 69 ps at SS on placement parasitics, not
-       yet routed
+     - Open. On placement parasitics at SS, run I reads 36 to 69 ps and run
+       J 34 to 85 ps (24 to 29 ps with the M5 estimate). Neither is routed.
    * - C2
      - Nothing brings the four group trees to one latency, yet port
        registers and functional paths span groups, and the four groups must
@@ -308,8 +315,10 @@ together with the requirements. Rows C1 to C9 are that review's findings.
      - After the tree, each early group gets BUFx12 stages at its mux
        output, one for every 23 ps that its mean latency runs ahead of the
        latest group. The ring tree is matched to group 0 the same way.
-     - Skew between groups, ``make reports``; ``port_skew_ns`` at sign-off
-     - Open: port registers 40 ps from their mean in run I, not yet routed
+     - Skew between groups in ``make reports``, and ``port_skew_ns`` at
+       sign-off
+     - Open. Port registers are 40 ps from their mean in run I and 51.2 ps
+       in run J, on placement parasitics. Neither is routed.
    * - C3
      - A hold pass capped at 3% of the cells allows 2,297 buffers, but the
        SRAM inputs alone (1,272 address, data and control pins) may need two
@@ -319,8 +328,9 @@ together with the requirements. Rows C1 to C9 are that review's findings.
        global-route parasitics with a cap of 3%, so the two passes allow
        about 6,200 buffers. The remaining misses are measured at sign-off.
      - Hold slack at FF, sign-off ``slack``
-     - Open: run I used 2,154 and 122 buffers, with no RSZ-0060, and
-       ended at -39.8 ps on global-route parasitics
+     - Open. Run I used 2,154 and 122 buffers, with no RSZ-0060, and ended
+       at -39.8 ps on global-route parasitics. Run J used 2,030 after the
+       tree and has not been globally routed.
    * - C4
      - One hold pass at a 5 ps margin on estimated parasitics can leave
        misses that sign-off sees, and the change did not name the corners or
@@ -330,7 +340,7 @@ together with the requirements. Rows C1 to C9 are that review's findings.
        constraints leave ``scan_en`` and ``test_mode`` free, so shift paths
        are repaired as well.
      - Sign-off ``slack`` in both modes at FF
-     - Open, not yet routed
+     - Open, no database of this structure routed
    * - C5
      - A flop left on a branch net is moved to the nearest leaf, which could
        lie under another clock gate or group.
@@ -347,7 +357,7 @@ together with the requirements. Rows C1 to C9 are that review's findings.
      - The gate is copied per cluster of at most 32 loads before the groups
        are drawn (C1), so each copy joins the group of its own region.
      - Group counts of the floorplan check, equivalence at sign-off
-     - Open: groups of 3,852 flops in run H, equivalence not yet run
+     - Open. Groups of 3,852 flops in run H, equivalence not yet run
    * - C7
      - The balancing of the group counts might not converge when the largest
        group gives flops to a group that is full.
@@ -365,7 +375,7 @@ together with the requirements. Rows C1 to C9 are that review's findings.
      - The delay chain is kept and matched at SS. The scan steps between ring
        and core flops are repaired for hold at both corners.
      - Shift-mode hold at FF, scan shift simulation on the final netlist
-     - Open, not yet routed
+     - Open, no database of this structure routed
    * - C9
      - Group 2's mux centre falls in a 3.9 um slot between store column 3
        and the first tag macro.

@@ -97,14 +97,15 @@ Update word
 Bits     Name       Meaning
 =======  =========  =====================================================
 23:0     qpn        Queue-pair number
-27:24    op         Bit 24 selects the operation; bits 27 to 25 are ignored
+27:24    op         Bit 24 selects the operation, bits 27 to 25 are ignored
 31:28    field      Field index, 0 to 15
 47:32    mask       Bits written by a masked write
 63:48    value      Operand
 =======  =========  =====================================================
 
 A masked write (op bit 24 low) sets the field to ``(old & ~mask) | (value & mask)``.
-An add (op bit 24 high) sets it to ``old + value`` modulo 2^16; the mask is not used.
+An add (op bit 24 high) sets it to ``old + value`` modulo 2^16 and ignores the
+mask.
 
 Descriptor
 ----------
@@ -122,7 +123,7 @@ Bits     Name       Meaning
 63:48    (zero)
 =======  =========  =====================================================
 
-A ``host_rq`` descriptor carries only qpn and fill; halves and mask are zero.
+A ``host_rq`` descriptor carries only qpn and fill, with halves and mask zero.
 The DMA engine answers it with exactly one ``host_rd`` beat carrying the same
 qpn and fill number, and the mask and halves of the last spill of that QPN. A
 context that was never spilled is returned with mask 0 and halves 0, and reads as
@@ -169,28 +170,30 @@ Conflict rule. A lookup and an update conflict when they need one store macro in
 the same cycle, when an update finds its macro's write buffer full, when an
 install holds the pipeline, when the lookup's QPN matches an update in the
 update pipeline or an update waiting to retry its tag read, or when a write
-buffer holds any context of the lookup's set. The lookup then waits. A context sits in store
-column (way + set) mod 4, where set is the low 8 bits of the QPN, and a fill takes
-the lowest-numbered free way of its set, so after a reset the first context of set
-s sits in column s mod 4. Lookups to contexts in columns 0 and 1 and updates to
-contexts of other sets in columns 2 and 3 never conflict, and run together at one each per cycle
-when consecutive updates either go to one context or rotate over the four macros
-of columns 2 and 3.
+buffer holds any context of the lookup's set. The lookup then waits.
+
+A context sits in store column (way + set) mod 4, where set is the low 8 bits of
+the QPN, and a fill takes the lowest-numbered free way of its set, so after a
+reset the first context of set s sits in column s mod 4. Lookups to contexts in
+columns 0 and 1 and updates to contexts of other sets in columns 2 and 3 never
+conflict. They run together at one each per cycle when consecutive updates
+either go to one context or rotate over the four macros of columns 2 and 3.
 
 Doorbells
 ---------
 
 A doorbell names a QPN whose context will soon be needed. The kind byte is not
-interpreted. Doorbells enter a 16-entry queue. A doorbell that finds the queue full
-is accepted and dropped, and counted in ``DBL_DROPPED``. Up to three more doorbells
-can be held in the port and in the prefetcher's stages, so a doorbell is dropped
-only when 16 to 19 are held. The prefetcher checks each
-queued QPN against the last 16 QPNs that it checked and drops repeats. Otherwise
-it reads the tags. If the context is not cached and no fill is open for it, it
-opens a fill, which installs the context clean. A prefetch that finds no free fill
-or way is dropped. Doorbells never change a context. While ``PREFETCH_EN`` is
+interpreted. Doorbells enter a 16-entry queue. A doorbell that finds the queue
+full is accepted and dropped, and counted in ``DBL_DROPPED``. Up to three more
+doorbells can be held in the port and in the prefetcher's stages, so a doorbell
+is dropped only when 16 to 19 are held. The prefetcher checks each queued QPN
+against the last 16 QPNs that it checked and drops repeats. Otherwise it reads
+the tags. If the context is not cached and no fill is open for it, it opens a
+fill, which installs the context clean. A prefetch that finds no free fill or
+way is dropped. Doorbells never change a context. While ``PREFETCH_EN`` is
 clear, doorbells are accepted and discarded. Setting ``FLUSH`` discards the
-doorbells that are queued. Doorbells discarded for either reason are not counted.
+doorbells that are queued. Doorbells discarded for either reason are not
+counted.
 
 Host port
 ---------
@@ -229,8 +232,8 @@ Bits     Name        Meaning
 =======  ==========  ====================================================
 7        response    0 for a request, 1 for a response
 6        write       1 for a write
-5        error       Responses only: the access failed
-4:0      hops        Requests only: nodes still to pass; zero in responses
+5        error       Set in a response when the access failed
+4:0      hops        Nodes still to pass in a request, zero in a response
 =======  ==========  ====================================================
 
 A node takes a request whose hop count is zero and sends its response in its
@@ -240,10 +243,11 @@ of its request. A read response carries the register's value. A write
 response carries the data written. A frame is forwarded only once all six bytes
 have arrived.
 
-An access to an unknown address has the error bit set; a read returns zero and a
-write has no effect. An access while the core is in reset is answered with the
-error bit set and data zero. An access that a core reset interrupts is answered
-with the error bit and data zero, and a write in it may or may not take effect.
+An access to an unknown address is answered with the error bit set. A read of
+one returns zero, and a write has no effect. An access while the core is in
+reset is answered with the error bit set and data zero. An access that a core
+reset interrupts is answered with the error bit and data zero, and a write in it
+may or may not take effect.
 
 Registers
 ---------
@@ -305,12 +309,12 @@ before then.
 
 A core reset clears the directory (every context becomes invalid), the log, the
 fill tracker, the miss queue, the prefetcher, both buffers, the response queue,
-the registers and the pass-through valids. Dirty contexts are lost: write them
-back with a flush first. The lookup, update, doorbell and ``host_rd`` ports are
-not ready, and ``rsp_valid``, ``host_rq_valid`` and ``host_wr_valid`` are low,
-from at most three cycles after ``core_rst_n`` falls until after it rises. The
-ports are ready again within four cycles after ``core_rst_n`` rises. The DMA engine
-shares ``core_rst_n``, so no host transfer crosses a core reset.
+the registers and the pass-through valids. Dirty contexts are lost, so you write
+them back with a flush first. The lookup, update, doorbell and ``host_rd`` ports
+are not ready, and ``rsp_valid``, ``host_rq_valid`` and ``host_wr_valid`` are
+low, from at most three cycles after ``core_rst_n`` falls until after it rises.
+The ports are ready again within four cycles after ``core_rst_n`` rises. The DMA
+engine shares ``core_rst_n``, so no host transfer crosses a core reset.
 
 A ring reset clears the ring node. A register access in flight is dropped without
 a response, and a write in flight may or may not take effect. ``ring_in_ready``

@@ -90,9 +90,9 @@ Every request completes                         yes       yes
 ==============================================  ========  ========
 
 "Every request completes" is a ``liveness`` property in the message model. In
-the pipeline model the liveness proof took longer than the limit, so that model
-uses stuttering deadlock detection instead: a state in which no input changes
-anything, while a request is still open, is reported.
+the pipeline model the liveness proof takes longer than the limit, so that
+model uses stuttering deadlock detection instead. It reports a state in which
+no input changes anything while a request is still open.
 
 Results
 -------
@@ -309,7 +309,7 @@ which the testbench run ``test=reserved`` drives after its own checks.
 5. Return X's fill so that ``host_rd`` accepts its beat four cycles after
    ``host_rq`` accepts X's request, so that its install starts in the cycle in
    which the first lookup is replayed. Return the other two fills later. The
-   case is that sharp: delays of 1, 2, 3, 5 and 6 cycles did not reach it, and
+   case is that sharp. Delays of 1, 2, 3, 5 and 6 cycles do not reach it, and
    the run repeats the sequence at each of them.
 6. Raise ``rsp_ready``. The original answers X one cycle before the mutant.
 
@@ -318,15 +318,15 @@ nor the 128-cycle bound of the Rampion-CTX interface applies to it, and the
 order and data of the responses are the same. No specified rule tells a
 response one cycle later apart, so the bench has no check for it.
 
-The same sequence exposed a fault of the original, which is now mended. The
-second lookup of X reached stage 2 after the first had been loaded for replay, so
-the first entry's woken bit was already clear and its wait still named the fill
-that had just been installed. The second lookup copied that spent wait and was
-never woken unless an install reused the fill number, and later lookups of X
-waited behind it. A lookup now counts an older entry in flight as woken, so it is
-woken at once and replays right behind that entry. The change is one OR gate on
-the data side of the wait copy in the miss queue, with no new register and no
-longer select path. The sequence now answers both lookups of X in order, and the
-mutant still answers the first one a cycle later. The unit test
-``miss_queue_tb`` repeats the case on the miss queue alone, with a new lookup
-issued in the cycle of the rejoin.
+The same sequence exposed a fault of the earlier RTL, which is mended. The
+second lookup of X reaches stage 2 after the first has been loaded for replay,
+so the first entry's woken bit is already clear while its wait still names the
+fill that has just been installed. A lookup therefore counts an older entry in
+flight as woken, so it is woken at once and replays right behind that entry.
+Without this rule, as in the earlier RTL, the second lookup copies the spent
+wait and is never woken unless an install reuses the fill number, and later
+lookups of X wait behind it. The rule is one OR gate on the data side of the
+wait copy in the miss queue, with no new register and no longer select path. The
+sequence answers both lookups of X in order, and the mutant still answers the
+first one a cycle later. The unit test ``miss_queue_tb`` repeats the case on the
+miss queue alone, with a new lookup issued in the cycle of the rejoin.
