@@ -36,15 +36,15 @@ iteration 0 with 27,866 markers, against run F's 35,337 at the same point.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Lookup rate on hits | 100% | 100% | bench `test=workload`, commit 563149b | met |
+| Lookup rate on hits | 100% | 100% | bench `test=workload`, commit cd4fe2b | met |
 | Update rate beside the lookups | 100% | 100% | the same | met |
 | Spill and fill port rate, bursts | 256 bits/cycle | 256 and 256 | the same | met |
 | Sustained fill and spill rate | 18.3 bits/cycle (specification's bound) | 24.4 and 24.4 | the same, 381 installs | met |
 | Sustained installs | 7.1 per 100 cycles | 9.5 | the same | met |
 | Hit latency | 8 cycles at most | 6 | the same | met |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make function`, commit 563149b; CI on b810eb8 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make function` on a clean clone of commit cd4fe2b | met |
 | Coverage | 90% lines and branches | 99.6% lines, 99.7% branches | the same | met |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 with the bench of 4104870; the runs that 563149b changed pass on run F's final netlist | `signoff --only gatesim`, run F | met with the earlier bench |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 with the bench of 4104870, on the RTL of de98c8f; not run on the RTL of dd1e013 | `signoff --only gatesim`, run F | open for the current RTL |
 | Setup at SS, routed | 0 | -555 ps func, -618 ps shift | run F sign-off | open |
 | Setup at SS, global route | 0 | +0.23 ps after repair (run I); run H stalled at -75.6 ps | run I, commit ef42a24 | met before routing |
 | Hold at FF, routed | 0 | -199 ps | run F sign-off | open |
@@ -61,7 +61,7 @@ iteration 0 with 27,866 markers, against run F's 35,337 at the same point.
 | Power on the workload | none set | 83.6 mW at TT | run F sign-off | estimate |
 | Static IR drop, sign-off | 3% | VDD 2.16%, VSS 1.74% | run F sign-off | met, estimate |
 | Static IR drop per rail, both cases | 3% | functional 2.66% VDD, 2.29% VSS; shift 0.49%, 0.43% | `make ir` on run F's database, commit b872ce9 | met, estimate |
-| No unknown control output after reset | none | none | `make xprop` on the RTL (CI, b810eb8) and on run F's netlist | met |
+| No unknown control output after reset | none | none | `make xprop` on the RTL, commit cd4fe2b, and on run F's netlist | met |
 | Scan shift through every chain | all 16 | 16 of 963 flops, no mismatch | `make scan-sim` on run F's netlist | met on run F |
 | Scan enables from `scan_en` | all | 15,682 of 15,682 on run H's placement | scan tracer, commit 9248bed | met |
 | Memory BIST on a netlist | no failing macro | `BIST_FAILS` 0 | `make bist-sim` on run F's netlist | met on run F |
