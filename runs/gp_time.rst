@@ -1,0 +1,179 @@
+Global placement: where the time goes and the -6.25 ns worst slack
+==================================================================
+
+Global placement (``3_3_place_gp``) takes most of the CI time, and both of its
+timing-driven passes print a worst slack that no timing report of the placed
+design shows. This record reads run K's stage on commit cd4fe2b (8 threads)
+and repeats the stage with the changed placement SDC on a copy of run K's
+``3_2_place_iop.odb`` (4 threads). The timings were read off the log lines as
+they appeared.
+
+Where the time goes
+-------------------
+
+The stage runs two timing-driven passes, at overflow 0.634 (iteration 240) and
+0.192 (iteration 359). Each pass runs the resizer's ``repair_design`` on the
+placement as it stands, keeps the result, rebuffers every driver for timing
+and then reads the slack of every net. Run K spent its 29.9 minutes like this:
+
+==============================================  ============
+Step of run K's ``3_3_place_gp``                Minutes
+==============================================  ============
+Initial and Nesterov placement to pass 1        1.5
+Pass 1, up to the end of ``repair_design``      21.0
+Pass 1, rebuffering and net slacks              2.4
+Nesterov placement to pass 2                    0.5
+Pass 2, whole pass                              3.9
+Rest of the placement, parasitics, stitch       0.5
+==============================================  ============
+
+.. code-block:: text
+
+   [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+   [INFO GPL-0101]    Iter: 240, overflow: 0.634, keep resizer changes at: 1, HPWL: 640156145
+   [INFO RSZ-0039] Resized 352 instances.
+   [INFO RSZ-0038] Inserted 3620 buffers in 1042 nets.
+   [INFO GPL-0106] Timing-driven: worst slack -6.2499996e-09
+
+The first ``repair_design`` is slow because of the order in which it works.
+Placement starts with the synthesis buffers removed, so ``scan_en`` is a
+single net of 15,474 pins, on the ``SE`` pin of every flop and clock gate.
+The resizer repairs drivers from the deepest level up and reaches the
+``scan_en`` buffer last. Before that it resizes many flops to drive their
+long output wires, and each resize makes it estimate again the wires of every
+net on the flop, so the 15,474-pin net is rebuilt as a Steiner tree
+(Prim-Dijkstra) and reduced each time. The same repair on a copy of the pass
+1 placement, with a debug line per driver, spent 969 of its first 1,180 s
+(69,549 of the 74,295 drivers, where it was stopped) on 133 flop outputs
+(``u_update.s1_data``, ``u_prefetch.head_qpn``, ``u_passthrough.stage1_data``,
+``u_install.work`` and others) at about 7 s each. Stack samples of the
+process inside those nets stopped in ``EstimateParasitics::updateParasitics``,
+``pdr::primDijkstra`` and ``ReduceToPi``. Pass 2 finds ``scan_en`` already buffered by pass 1 and takes
+under 4 minutes.
+
+No placement setting changes this. Both passes run ``repair_design`` whether
+they keep its result or not, so ``GPL_KEEP_OVERFLOW`` only adds a second full
+repair, and fewer passes save only pass 2. The remedy lies in the scan swap,
+which connects ``SE`` to ``scan_en`` at the floorplan, before any buffering:
+connecting ``SE`` with the chains after global placement, or giving
+``scan_en`` a buffer tree that placement keeps, leaves pass 1 without the
+large net. That change was not made or measured here.
+
+The -6.25 ns worst slack
+------------------------
+
+The placer takes the worst slack from the resizer's slack at each net's
+driver, and the resizer reads an input port that drives nothing as a slack of
+minus its arrival. ``scan_in`` has no loads until the chains are stitched
+after global placement, and ``scan_in[12]`` to ``scan_in[15]`` arrive at the
+group 3 edge (3.75 ns) plus the 2.5 ns scan budget. On the placement at
+pass 1, before its repair, the input ports read:
+
+.. code-block:: text
+
+   input port -6249.999512 {scan_in[15]}
+   input port -5000.000000 {scan_in[11]}
+   input port -3750.000000 {scan_in[7]}
+   input port -2500.000000 {scan_in[3]}
+   input port -640.000000 {host_rd_desc[63]}
+
+No path ends at these ports, so ``report_checks`` never shows them. On run
+K's placed database, with the chains stitched, the same reading gives
+-640 ps, from the 31 input bits that the block never reads (``host_rd_desc``
+bits 28 to 31 and 48 to 63, ``dbl_data`` bits 24 to 31, ``upd_data`` bits 25
+to 27), each at minus its input budget.
+
+The figure matters because the placer scales its net weights between the
+worst slack and the slack of the worst tenth of the nets. With the worst held
+at -6.25 ns, the nets that really fail sit near the light end of that ramp
+and get little more weight than any other net.
+
+Changes to the placement SDC
+----------------------------
+
+Both changes are in ``flow/rampion_ctx.sdc``, so they reach every stage that
+reads it, and the sign-off constraints of both modes are unchanged.
+
+- The functional input budgets go only on input ports that drive a pin. The
+  31 unread bits lose their input delays. They reach no endpoint, so no check
+  changes.
+- ``scan_in`` takes ``set_max_delay 2465`` and ``set_min_delay 8`` from the
+  port, without clock latency, in place of an input delay of 2.5 ns (0 ns for
+  hold) against its group's clock. The first ``SI`` pin of each chain keeps
+  the 2.5 ns that remain of the shift period, with the 35 ps setup and 8 ps
+  hold uncertainty written into the bounds. On run K's placed database the
+  checks read the same before and after (setup 2,433.0 ps and hold -8.9 ps on
+  ``u_spill.host_wr_data[34]/SI``). Against the mean clock arrival of the old
+  form, the bound ignores how far that register's clock is from the mean of
+  its group, and the same 16 pins are also timed against ``core_clk``, to the
+  same bound. Like the reset synchronizer inputs, which the file already bounds
+  this way, the 16 pins are counted by ``check_setup`` among unconstrained
+  endpoints, because their startpoint is unclocked: 15,700 against 15,684 (the
+  rest are ``SE`` pins, since the flow SDC leaves ``scan_en`` free).
+
+Results
+-------
+
+The changed run repeats run K's placement exactly up to pass 1, so pass 1
+repairs the same cells. Slack on the placed database is read with the same
+script for both, on the slow corner alone, with ``constraints/func.sdc`` and
+placement parasitics:
+
+==========================================  ==============  ==============
+Figure                                      Run K           Changed SDC
+==========================================  ==============  ==============
+Threads                                     8               4
+``3_3_place_gp`` elapsed                    29:53           25:52
+``global_placement``                        1,731 s         1,501 s
+Pass 1 to the end of ``repair_design``      21.0 min        19.2 min
+Pass 1, whole pass                          23.4 min        21.0 min
+Pass 2, whole pass                          3.9 min         3.0 min
+Worst slack printed by both passes          -6.25 ns        0
+Timing-driven area                          +4.23%          +4.22%
+Final iteration                             403             406
+func WNS, SS, placement parasitics          -376.4 ps       -507.7 ps
+func TNS, SS, placement parasitics          -69.76 ns       -84.23 ns
+func failing endpoints                      1,010           637
+Clock gate enables, count and total         39, -8.09 ns    47, -12.46 ns
+Other endpoints, worst and total            -208.6 ps,      -219.5 ps,
+                                            -61.68 ns       -71.77 ns
+==========================================  ==============  ==============
+
+The time fell by 4 minutes, but pass 1 did the same repair (352 resized, 3,620
+buffers in 1,042 nets), and run K shared the machine with the probes of this
+record during its first pass, so the difference is not due to the change. The
+worst slack of both passes now reads 0, the slack of the unread bits, and no
+real net of either pass read less, so the ramp starts just below the most
+critical nets. The worst endpoints of both databases are the enables of the
+pass-through stage 2 clock gate copies, behind one ``NAND2x1`` from the reset
+synchronizer at 1.4 ns of slew. The stitch creates those copies after global
+placement and nothing repairs them before ``3_4_place_resized``, so they say
+little about the placement. Among the other endpoints, most of both totals
+is on the store write buffers (``u_store.g_buffer``, 791 endpoints and
+-47.5 ns in run K, 447 and -68.4 ns with the change). The changed placement
+fails at fewer endpoints but by more in total, so on these figures it is
+neither better nor worse before repair.
+
+The early sign-off passed on the changed database (``signoff run
+signoff/rampion_ctx.toml --early``, 4 min 12 s):
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 245 s
+   PASS  constrained  19 of 19 items passed, 246 s
+   PASS  sdc          27 of 27 items passed, 250 s
+   SIGNOFF PARTIAL rampion_ctx (not signed off): 5 passed; not run: design, bench, ...
+
+The floorplan check passed on it too, with every region between 39.0% and
+42.4% dense. On run K's placed database, ``scan_en`` is a tree under a
+``BUFx12`` port buffer, and no signal net outside the clock roots has more
+than 1,000 pins.
+
+Not checked
+-----------
+
+The CI time target is not met, since the first pass still spends about 20
+minutes in ``repair_design``. The scan swap change that would remove that was
+not tried. Neither database was taken past global placement, so the effect of
+the new weights on the repaired and routed design is unknown, and the shift
+mode was not compared.
