@@ -57,7 +57,22 @@ repair, and fewer passes save only pass 2. The remedy lies in the scan swap,
 which connects ``SE`` to ``scan_en`` at the floorplan, before any buffering:
 connecting ``SE`` with the chains after global placement, or giving
 ``scan_en`` a buffer tree that placement keeps, leaves pass 1 without the
-large net. That change was not made or measured here.
+large net. A trial of the first, with ``SE`` of every flop taken off
+``scan_en`` before placement and put back just before the stitch (and the
+changed SDC below), ran the stage in 10:14 on 4 threads:
+
+.. code-block:: text
+
+   [INFO RSZ-0039] Resized 370 instances.
+   [INFO RSZ-0038] Inserted 3373 buffers in 1056 nets.
+   [INFO GPL-1013] Total timing-driven delta area: 465.95 (+3.81%)
+   Took 554 seconds: global_placement -density 0.45 ... -timing_driven ...
+
+Pass 1 took 5.4 minutes, of which ``repair_design`` 3.9, and pass 2 took 2.7.
+That trial leaves ``scan_en`` unbuffered with its 15,474 pins for
+``3_4_place_resized``, whose time was not measured, and its placement read
+-480.1 ps and -162.75 ns (929 endpoints) with ``constraints/func.sdc``. It
+is not part of the flow.
 
 The -6.25 ns worst slack
 ------------------------
@@ -173,7 +188,8 @@ Not checked
 -----------
 
 The CI time target is not met, since the first pass still spends about 20
-minutes in ``repair_design``. The scan swap change that would remove that was
-not tried. Neither database was taken past global placement, so the effect of
+minutes in ``repair_design``. The scan swap change that removes it was only
+tried as above, and its cost in ``3_4_place_resized`` and its larger total
+slack were not looked into. Neither database was taken past global placement, so the effect of
 the new weights on the repaired and routed design is unknown, and the shift
 mode was not compared.
