@@ -3,8 +3,8 @@ Global placement: where the time goes and the -6.25 ns worst slack
 
 Global placement (``3_3_place_gp``) takes most of the CI time, and both of its
 timing-driven passes print a worst slack that no timing report of the placed
-design shows. This record reads run K's stage on commit cd4fe2b (8 threads)
-and repeats the stage with the changed placement SDC on a copy of run K's
+design shows. This record reads run K's stage on commit 41f06f1 (8 threads)
+and repeats the stage with a trial placement SDC on a copy of run K's
 ``3_2_place_iop.odb`` (4 threads). The timings were read off the log lines as
 they appeared.
 
@@ -59,7 +59,7 @@ connecting ``SE`` with the chains after global placement, or giving
 ``scan_en`` a buffer tree that placement keeps, leaves pass 1 without the
 large net. A trial of the first, with ``SE`` of every flop taken off
 ``scan_en`` before placement and put back just before the stitch (and the
-changed SDC below), ran the stage in 10:14 on 4 threads:
+trial SDC below), ran the stage in 10:14 on 4 threads:
 
 .. code-block:: text
 
@@ -103,11 +103,12 @@ worst slack and the slack of the worst tenth of the nets. With the worst held
 at -6.25 ns, the nets that really fail sit near the light end of that ramp
 and get little more weight than any other net.
 
-Changes to the placement SDC
-----------------------------
+A trial placement SDC
+---------------------
 
-Both changes are in ``flow/rampion_ctx.sdc``, so they reach every stage that
-reads it, and the sign-off constraints of both modes are unchanged.
+A copy of ``flow/rampion_ctx.sdc`` with two changes was run through the same
+stage. It is not part of the flow, for the reasons under Results. The sign-off
+constraints of both modes were not touched.
 
 - The functional input budgets go only on input ports that drive a pin. The
   31 unread bits lose their input delays. They reach no endpoint, so no check
@@ -129,13 +130,13 @@ reads it, and the sign-off constraints of both modes are unchanged.
 Results
 -------
 
-The changed run repeats run K's placement exactly up to pass 1, so pass 1
+The trial run repeats run K's placement exactly up to pass 1, so pass 1
 repairs the same cells. Slack on the placed database is read with the same
 script for both, on the slow corner alone, with ``constraints/func.sdc`` and
 placement parasitics:
 
 ==========================================  ==============  ==============
-Figure                                      Run K           Changed SDC
+Figure                                      Run K           Trial SDC
 ==========================================  ==============  ==============
 Threads                                     8               4
 ``3_3_place_gp`` elapsed                    29:53           25:52
@@ -165,11 +166,13 @@ synchronizer at 1.4 ns of slew. The stitch creates those copies after global
 placement and nothing repairs them before ``3_4_place_resized``, so they say
 little about the placement. Among the other endpoints, most of both totals
 is on the store write buffers (``u_store.g_buffer``, 791 endpoints and
--47.5 ns in run K, 447 and -68.4 ns with the change). The changed placement
+-47.5 ns in run K, 447 and -68.4 ns with the change). The trial placement
 fails at fewer endpoints but by more in total, so on these figures it is
-neither better nor worse before repair.
+neither better nor worse before repair. Because it gains neither time nor
+slack, and its ``scan_in`` bound moves 16 ``SI`` pins among the endpoints that
+``check_setup`` counts as unconstrained, the flow keeps its SDC.
 
-The early sign-off passed on the changed database (``signoff run
+The early sign-off passed on the trial database (``signoff run
 signoff/rampion_ctx.toml --early``, 4 min 12 s):
 
 .. code-block:: text

@@ -1,0 +1,75 @@
+Run K: the current RTL and tree from an empty build, with cells padded for pin access
+====================================================================================
+
+Run K is ``make final FLOW_THREADS=8`` from an empty build folder, at commit
+41f06f1 up to the tree's repair and at commit 4e1be7a from global routing on.
+It is the first run of the RTL of commit dd1e013 (the miss-queue wake fix) and
+of run J's tree to pass through the whole flow. It also adds one change for the
+router: every cell is padded by one site on each side in detailed placement
+(``CELL_PAD_IN_SITES_DETAIL_PLACEMENT`` = 1), and the later stages keep the
+padding when they legalize again.
+
+Why the padding
+---------------
+
+Run I's router ended iteration 0 with 27,866 markers, and the largest classes
+were M2 end-of-line keep-out (7,461) and M2 shorts (1,788). They lie at the
+pins of abutting cells, in places where global routing showed no overflow, so
+the cause is pin access rather than track supply. ASAP7's M2 end-of-line
+keep-out reaches past a wire end, and two abutting cells with pins near their
+shared edge leave no legal way to reach both on M2. A free site on each side of
+every cell removes the abutment. Global placement was left unpadded, and the
+padding costs little at the block's density:
+
+.. code-block:: text
+
+   total displacement      20487.7 u
+   average displacement        0.2 u
+   max displacement           19.3 u
+
+Placement and tree
+------------------
+
+Synthesis and the floorplan took 4 and 3 minutes. Global placement took 29
+min 53 s, most of it in the two timing-driven passes, which again printed a
+worst slack of -6.25 ns (``GPL-0106``). Detailed placement ended at +6.70 ps
+of setup with ideal clocks. The tree took 17 min 40 s and its repair 13
+minutes.
+
+From ``scripts/report/clocks.tcl`` on the tree as built (``4_1_cts.odb``),
+placement parasitics and the platform's clock wire estimate, against run J's
+tree on run I's placement:
+
+=====================================  ==========================  ==========================
+Figure                                 Run J                       Run K
+=====================================  ==========================  ==========================
+Group skew g0 to g3, SS                85/34/68/47 ps              70/39/68/40 ps
+Latest flop, func, SS                  698 ps                      676 ps
+Port registers off mean, SS            51.2 ps                     28.0 ps
+Scan steps between leaves              n/a                         12,503 before, 1,599 after
+Setup / hold after the tree's repair   -3.5 / +0.45 ps             +0.56 / -3.26 ps
+Hold buffers                           2,030                       588
+``BUFx12`` in the tree                 4,424                       4,251
+=====================================  ==========================  ==========================
+
+Group skew stays over the 58.8 ps limit in groups 0 and 2 on this estimate;
+run J read both within 29 ps with the M5 clock estimate, which was not run
+here. Every chain starts and ends within 12 um of its scan pins in groups 0
+and 1, and about 125 and 225 um away in groups 3 and 2.
+
+Global routing
+--------------
+
+Global routing ended without overflow in 13 min 47 s, with M2 at 49.0% and M3
+at 60.1% of their adjusted capacity (1,254,764 um of wire). On its calibrated
+parasitics, before repair, setup read -419.9 ps at SS and hold -80.3 ps at FF,
+with 927 slew and 7 capacitance violations. The slew repair put 444 buffers on
+274 nets.
+
+The setup repair then started at -502 ps on the store write-buffer inputs
+(``u_store.g_buffer[*].entry[*]/D``). Their worst paths come from the update
+merge stage (``u_update.s4_from_store``) through a fanout tree of about 30
+loads per buffer and some 700 ps of logic. The repair reached -141 ps in 170
+iterations and -138 ps after 1,154, about 20 minutes, and was stopped there.
+The stage now holds the repair to 400 iterations, and it was run again from
+the tree's database.
