@@ -46,9 +46,10 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 
 # Repair setup
-# The repair is held to 400 iterations. Run K's repair took the worst slack from -502 to -141 ps in its first 170
-# iterations and then gained 3 ps in the next 1,000 (about 20 minutes); the rest is left to the post-route ECO.
-repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 200 -max_iterations 400 -verbose
+# The repair works on the worst 5% of the failing endpoints with at most 10 passes each, about a second a pass. Run K's
+# repair over 20% with 200 passes took the worst slack from -502 to -141 ps in its first 170 passes and then gained 3 ps
+# in the next 1,000, and -max_iterations did not bound it. The rest is left to the post-route ECO.
+repair_timing -setup -setup_margin 0 -repair_tns 5 -max_passes 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_setup.rpt
