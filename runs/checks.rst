@@ -44,6 +44,8 @@ Check                       Bad input                                        Wha
 ``make model``              Stage-1 hold of the installing QPN removed       ``every log entry has its fill`` violated
 ``make model``              Partner tag from the stale read                  ``every valid way has a tag`` violated
 ``make model``              Fill request not waiting for the spill           ``fill read overtakes a spill`` violated
+``flow/scan_swap.tcl``      The scan enable tree built with the ``SE`` pin   one cell not reached from ``scan_en``,
+                            of one log entry flop left open                  FLW-0033
 ==========================  ===============================================  ===========================================
 
 The testbench was run against a behavioural stand-in of the design with 79
