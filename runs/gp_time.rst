@@ -196,3 +196,124 @@ tried as above, and its cost in ``3_4_place_resized`` and its larger total
 slack were not looked into. Neither database was taken past global placement, so the effect of
 the new weights on the repaired and routed design is unknown, and the shift
 mode was not compared.
+
+Buffer tree for scan_en
+-----------------------
+
+The scan swap now gives ``scan_en`` a buffer tree at the floorplan, so that
+placement never sees the 15,474-pin net. The swap collects every ``SE`` pin on
+``scan_en`` (15,408 flops and the 54 clock gates, whose ``SE`` the RTL ties to
+``scan_en``) and keys each by the hierarchy of its instance. A clock gate goes
+with the unit that holds it, since its flops sit beside it. Units of fewer than
+24 loads, such as the synchronizers, are folded into their parent, which leaves
+67 units. Each unit is cut into runs of whole registers of at most 200 loads,
+and each run gets a ``BUFx4f_ASAP7_75t_R`` (``scan_enable_buffer_N`` driving
+``scan_enable_N``). The 119 leaves of this design exceed 100, so the leaves of
+each top unit with more than one leaf share a second-level buffer, at most 16
+to one. That makes 14 second-level buffers. ``scan_en`` keeps 22 loads: these
+14, the 5 leaves of single-leaf units, and the two ``NOR2`` gates of the store
+macro enables and one logic buffer that read it. The buffer is an RVT cell of middle drive that the flow's don't-use
+list allows. Because ``scan_en`` holds one value in each mode and the flow SDC
+leaves it free, the tree has no timed path to spend the SLVT share on, and
+repair sizes the cells afterwards. A last step walks down from ``scan_en``
+through the tree and stops the floorplan with FLW-33 if the ``SE`` pin of any
+flop or clock gate is not reached.
+
+Timing-driven global placement begins with ``remove_buffers``. On a copy of
+run K's floorplan with the tree added, that command removed 7,001 buffers, the
+133 of the tree among them, and put all 15,474 pins back on ``scan_en``. The
+tree is therefore marked don't-touch until the stitch after global placement
+frees it. The first run marked the cells, and the stage stopped in pass 1,
+because the port buffering skipped ``scan_en`` and the repair may not move the
+input pin of a don't-touch cell:
+
+.. code-block:: text
+
+   [WARNING RSZ-0085] Input scan_en can't be buffered due to dont-touch fanout scan_enable_buffer_0/A
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'scan_enable_buffer_64/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net scan_enable_126
+
+The mark now sits on the 133 tree nets instead. ``remove_buffers`` keeps the
+tree (6,868 buffers removed, as in run K), ``scan_en`` gets its port buffer,
+and the repair of both passes leaves the tree nets alone. The stitch prints
+``scan: 133 scan enable nets freed for repair``, and ``3_4_place_resized``
+then repairs them with the rest (188 nets against run K's 89). After detailed
+placement the tree cells range from ``BUFx4`` to ``BUFx16f``, and the largest
+signal net outside the clock nets has 106 pins.
+
+The run went from synthesis through detailed placement on this branch
+(``make place``, 4 threads), on a machine shared with another flow run.
+
+==========================================  ==============  ==============
+Figure                                      Run K           Buffer tree
+==========================================  ==============  ==============
+Threads                                     8               4
+``3_1_place_gp_skip_io`` elapsed            0:50            0:28
+``3_2_place_iop`` elapsed                   0:31            0:27
+``3_3_place_gp`` elapsed                    29:53           9:44
+``global_placement``                        1,731 s         520 s
+Stage start to the end of pass 1            24.9 min        at most 5.9 min
+Pass 2, whole pass                          3.9 min         3.0 min
+Pass 1, resized and buffers inserted        352, 3,620      344, 3,295
+Pass 1 repair area (GPL-0107)               +3.26%          +2.98%
+Pass 2 repair area (GPL-0107)               +0.95%          +0.79%
+Worst slack of both passes (GPL-0106)       -6.25 ns        -6.25 ns
+Timing-driven area (GPL-1013)               +4.23%          +3.79%
+``3_4_place_resized`` elapsed               1:59            2:16
+``3_5_place_dp`` elapsed                    4:00            3:55
+Setup endpoints failing before repair       7               0
+Worst slack after detailed placement        6.70 ps         20.55 ps
+TNS after detailed placement                0.00            0.00
+Overlaps, row and site problems             0               0
+Region density after global placement       38.5 to 42.9%   37.8 to 44.2%
+==========================================  ==============  ==============
+
+The log was first read 5.8 minutes into the stage, when pass 1 had already
+ended, so the figure is a bound on the initial placement and pass 1 together.
+Pass 2 was timed from its log lines as they appeared. Both passes still read -6.25 ns, the slack of
+the unloaded ``scan_in`` ports explained above. The slack figures are the
+lines that ``flow/place_repair.tcl`` prints with the flow SDC, one run each.
+
+.. code-block:: text
+
+   [INFO GPL-0107] Timing-driven: repair_design delta area: 365.132 um^2 (+2.98%)
+   [INFO GPL-0107] Timing-driven: repair_design delta area: 99.042 um^2 (+0.79%)
+   [INFO GPL-1013] Total timing-driven delta area: 464.17 (+3.79%)
+   Took 520 seconds: global_placement -density 0.45 ... -timing_driven ...
+   Elapsed time: 9:44.19[h:]min:sec.
+   [INFO RSZ-0098] No setup violations found
+   worst slack max 20.55
+   tns max 0.00
+
+The floorplan check and the early sign-off passed on the global placement
+(``make floorplan-check early``, 4 min 32 s together):
+
+.. code-block:: text
+
+   check: PASS
+   PASS  exceptions   3 of 3 items passed, 229 s
+   PASS  constrained  19 of 19 items passed, 230 s
+   PASS  sdc          27 of 27 items passed, 234 s
+   SIGNOFF PARTIAL rampion_ctx (not signed off): 5 passed; not run: design, bench, ...
+
+The scan shift simulation (``scripts/scan/run.sh``) passed on a netlist
+written from the detailed placement. Its tracer found all 15,682 scan enables
+(the flops, the clock gates and the 220 gate copies of the stitch) driven from
+``scan_en`` through buffers, and the shift compared 15,920 bits through 16
+chains of 963 flops with no mismatch:
+
+.. code-block:: text
+
+   scan: 15682 scan enables of flops and clock gates driven from scan_en
+   FIGURE scan_bits_compared 15920
+   FIGURE scan_mismatches 0
+   PASS scan
+
+Not checked
+~~~~~~~~~~~
+
+The whole CI job was not timed, so its total is estimated only by the 20
+minutes that global placement lost. The two runs used different thread counts
+on a shared machine, and the slack after detailed placement comes from one run
+of each. Nothing past detailed placement was run, so the effect on the clock
+tree, the routed timing and the shift mode is unknown.
