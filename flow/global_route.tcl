@@ -45,15 +45,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
-# Repair setup
-# The repair works on the worst 5% of the failing endpoints with at most 10 passes each, about a second a pass. Run K's
-# repair over 20% with 200 passes took the worst slack from -502 to -141 ps in its first 170 passes and then gained 3 ps
-# in the next 1,000, and -max_iterations did not bound it. The rest is left to the post-route ECO.
-repair_timing -setup -setup_margin 0 -repair_tns 5 -max_passes 10 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_setup.rpt
-estimate_parasitics -global_routing
+# Leave setup to the post-route ECO
+# Run K's setup repair on these parasitics stalled three times on the store write-buffer inputs, at -141 ps (20% of the
+# endpoints, 200 passes) and -166 ps (5%, 10 passes), at several seconds a pass, and no iteration or pass bound ended
+# it. Its paths come from the update merge stage through fanout trees of about 30 loads, which the placement must
+# shorten; the routed database is repaired on its extraction.
 
 # Repair hold
 # The pass is capped at 3% of the cells in new buffers. A pass that ends over the cap raises RSZ-0060 after its

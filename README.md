@@ -19,20 +19,27 @@ in its run record.
 ## Status
 
 The design is **not signed off**. The last whole sign-off run is run F's, on
-the RTL of commit de98c8f (frozen) with the flow of commit 9dafb0a: SIGNOFF
-FAIL, with setup, hold, clock, electrical, routing, DRC and LVS misses
-(`runs/run_f.rst`, `signoff/pending`).
+the RTL of commit de98c8f with the flow of commit 9dafb0a: SIGNOFF FAIL, with
+setup, hold, clock, electrical, routing, DRC and LVS misses (`runs/run_f.rst`,
+`signoff/pending`).
 
-Runs H and I are the first runs of the clock structure that replaces run F's:
-scan groups drawn by region around the store macros, clock gates copied so that
-none drives more than 32 loads, chains stitched again leaf by leaf after the
-tree, and group trees balanced at their muxes, with repair on calibrated
-global-route parasitics (`runs/run_h.rst`). Run I adds delays on the early
-leaves of each group. Both were judged at the tree and at global routing, and
-neither has been routed to the end. Run H's setup repair on global-route
-parasitics stalled and was stopped. Run I met setup on global-route parasitics
-(+0.23 ps) with hold at -39.8 ps, and its detailed route was stopped after
-iteration 0 with 27,866 markers, against run F's 35,337 at the same point.
+The RTL changed once after that freeze, at commit dd1e013: a lookup that
+rejoins the miss queue behind an older lookup in flight is now woken at once.
+The fault was found by a failing bench sequence, which `test=reserved` now
+drives. The bench, coverage and mutant figures below are on that RTL.
+
+Runs H to J replaced run F's clock structure: scan groups drawn by region
+around the store macros, clock gates copied and cut at the macros, chains
+stitched again leaf by leaf after the tree, and group trees balanced at their
+muxes in both modes, with repair on calibrated global-route parasitics
+(`runs/run_h.rst`, `runs/run_j.rst`). Run I's detailed route, the first of
+that structure, ended iteration 1 at 2,863 markers (run F 5,075) and was cut
+off in iteration 2 at 2,387 when its machine was shut down.
+
+Run K is the first run from an empty build with the current RTL and tree. It
+also pads every cell by one site in detailed placement, against the M2
+end-of-line markers that dominated run I's route (`runs/run_k.rst`).
+RUN_K_STATUS
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -103,7 +110,7 @@ The mutant check leaves three survivors:
   cycle later on a sequence that the Rampion-CTX models document, section
   Freeze mutant. That lookup was a miss, so no specified latency applies, and
   the bench has no check that could tell the two apart. The same sequence
-  exposed a fault of the RTL, which is mended (see below), and `test=reserved`
+  exposed a fault of the RTL, which commit dd1e013 mended, and `test=reserved`
   now drives it.
 - `ctx_allocator.sv:86`, one tap of the victim LFSR. The interface leaves the
   victim order free, so no check at the ports applies.
@@ -179,6 +186,7 @@ project's scripts.
 | `doc/` | Specification, interface, integration notes, design review, models |
 | `runs/` | The table of runs and a record of each run that decided something |
 
-The RTL is frozen at commit de98c8f, with `LOG_ENTRIES` = 16. Its size by unit
-and the derivation of the outline are in the Rampion-CTX specification, sections
-Size and Floorplan.
+The RTL was frozen at commit de98c8f, with `LOG_ENTRIES` = 16, and changed
+once since, at commit dd1e013, for the miss-queue fault that a failing bench
+sequence showed. Its size by unit and the derivation of the outline are in the
+Rampion-CTX specification, sections Size and Floorplan.
