@@ -31,6 +31,9 @@ I    ef42a24     global route    +0.23     0         -39.8 ps  0         n/a    
 I    ef42a24     detailed route  n/a       n/a       n/a       0         27,866  iteration 0
 I    ef42a24     detailed route  n/a       n/a       n/a       0         2,863   iteration 1
 J    faebe20     tree, repair    -3.5      -0.0048   +0.45 ps  n/a       n/a     +0.8% (hold)
+K    41f06f1     placement       +6.70     0         n/a       n/a       n/a     11,685
+K    41f06f1     tree, repair    +0.56     0         -3.26 ps  n/a       n/a     +0.9% (hold)
+K    41f06f1     global route    -419.9    -293.5    -80.3 ps  0         n/a     before repair
 ===  ==========  ==============  ========  ========  ========  ========  ======  ==============
 
 After the clock tree, slack is with propagated clocks and placement
@@ -39,7 +42,7 @@ row is the sign-off command's, with extracted parasitics: WNS is the worst of
 both modes at SS, TNS the functional mode's at SS, and the DRC column the
 router's count. Ft is the split-tree trial beside run F, from run E's
 placement through repair and global route. From run H on, the RTL column gives
-the commit of the flow; the RTL is de98c8f's throughout. Global-route rows are
+the commit of the flow; the RTL is de98c8f's up to run J and dd1e013's from run K on. Global-route rows are
 on the stage's own calibrated global-route parasitics; run H's row is from
 before its repair, which was stopped.
 

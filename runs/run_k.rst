@@ -69,7 +69,23 @@ with 927 slew and 7 capacitance violations. The slew repair put 444 buffers on
 The setup repair then started at -502 ps on the store write-buffer inputs
 (``u_store.g_buffer[*].entry[*]/D``). Their worst paths come from the update
 merge stage (``u_update.s4_from_store``) through a fanout tree of about 30
-loads per buffer and some 700 ps of logic. The repair reached -141 ps in 170
-iterations and -138 ps after 1,154, about 20 minutes, and was stopped there.
-The stage now holds the repair to 400 iterations, and it was run again from
-the tree's database.
+loads per buffer and some 700 ps of logic. The repair stalled in three
+attempts, each of which was stopped:
+
+=============================================  ==========  ============================
+Setup repair on global-route parasitics        Worst       Where it stopped gaining
+=============================================  ==========  ============================
+20% of endpoints, 200 passes (commit 41f06f1)   -138 ps     -141 ps after 170 of 1,154
+Same, with ``-max_iterations 400`` (4e1be7a)    -140.7 ps   no bound reached at 632
+5% of endpoints, 10 passes (f6b6fa2)            -165.9 ps   -166 ps after 359 of 760
+=============================================  ==========  ============================
+
+Each attempt ran on for 10 to 20 minutes with no change and no bound that
+ended it, and each held the detailed route back. The global-route stage now
+leaves setup to the post-route ECO (commit 8b9d4d6), and the fault is one of
+placement: the write-buffer inputs sit far from the merge stage that feeds
+them.
+
+Run K's flow for the rest of its stages is commit 1982744, which is 8b9d4d6
+with the scan swap and stitch of 0db5772, the versions that its floorplan and
+placement ran with. Its stages up to the tree's repair were kept.
