@@ -89,3 +89,47 @@ them.
 Run K's flow for the rest of its stages is commit 1982744, which is 8b9d4d6
 with the scan swap and stitch of 0db5772, the versions that its floorplan and
 placement ran with. Its stages up to the tree's repair were kept.
+
+After the slew repair (444 buffers on 274 nets, 927 slew violations down to 53)
+and the hold repair (106 buffers), the stage ended at -502.4 ps of setup and
+-28.8 ps of hold (TNS -302.0 ns):
+
+.. code-block:: text
+
+   grt: after repair
+   worst slack max -502.39
+   worst slack min -28.76
+   tns max -302041.72
+
+The stage's database was routed again in a session of its own with the same
+layers and calibrated parasitics. Of the failing setup endpoints that it
+listed (up to 2,000 for each clock), 970 are store write-buffer bits, 82 are
+in the spill FIFO, 33 in the miss queue and 26 in the prefetch head. The
+worst path runs from a store macro's read port through the read-data select
+and the update merge into ``u_store.g_buffer[1].entry[121]``. It crosses two
+long wires that the slew repair buffered (about 300 ps of wire buffers), and
+its capture flop, behind a clock-gate copy with leaf delays, is clocked
+128 ps before the macro:
+
+.. code-block:: text
+
+   657.1 ^ clkbuf_sram_75028/Y (BUFx12_ASAP7_75t_L)
+   900.7 ^ u_store.store_c2_h0.u_macro/rd_out[49] (fakeram_256x128)
+  1109.9 ^ wire18591/Y (BUFx6f_ASAP7_75t_R)
+  1260.8 ^ wire18590/Y (BUFx3_ASAP7_75t_L)
+  1382.0 ^ wire18576/Y (BUFx3_ASAP7_75t_L)
+  1464.5 ^ wire18575/Y (BUFx3_ASAP7_75t_L)
+  2111.3 ^ u_store.g_buffer[1].entry[121]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+  1709.4 ^ u_store.g_buffer[1].entry[121]$_DFF_P_/CLK (capture, next edge)
+  -425.0   slack (VIOLATED)
+
+The tree aligns each macro to the mean latency of the flops that it feeds or
+reads, and the write buffers sit early in that spread. Both the wire and the
+skew are placement and tree causes, which the next run has to take on before
+any repair can close these paths.
+
+.. image:: run_k_layout.png
+
+Run K at global routing, drawn by ``make picture`` with ``PICTURE_ODB`` set to
+its ``5_1_grt.odb``. The database has no detailed wiring, so the clock nets are
+not drawn.
