@@ -45,10 +45,10 @@ export PLACE_DENSITY = 0.45
 # Run E's routability passes ran twelve times, never reached their target and went back to the first placement, for
 # 25 of the stage's 33 minutes. Its global route then had no overflow on any layer.
 export GPL_ROUTABILITY_DRIVEN = 0
-# Run I's router ended iteration 0 with 27,866 markers, 7,461 of them M2 end-of-line keep-out and 1,788 M2 shorts, at
-# pins of abutting cells where global routing showed no overflow. One free site on each side of every cell in detailed
-# placement gives each cell's M2 pin access room; the later stages keep it when they legalize again (flow/flow.mk).
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# Cells are not padded. Run K padded every cell by one site against run I's M2 end-of-line markers, and its router's
+# iteration 0 still ended at 28,537 markers (7,200 M2 end-of-line keep-out) against run I's 27,866 (7,461). The later
+# stages read the same setting when they legalize again (flow/flow.mk).
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_REPO)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_REPO)/flow/place_repair.tcl
 

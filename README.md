@@ -8,9 +8,9 @@ unpacks fills, and carries a 544-bit bus of the packet path through two flop
 stages. It is one flat level, `rampion_ctx`, in ASAP7 at 850 MHz, about 77,000
 cells, with full scan in 16 chains on four staggered shift clocks.
 
-![Placed layout of run I](runs/run_i_layout.png)
+![Run K at global routing](runs/run_k_layout.png)
 
-The picture shows run I at global routing: the store macros in two rows on the
+The picture shows run K at global routing: the store macros in two rows on the
 west side, the tag macros at the top of the east region, the placed cells in
 grey, and the flops coloured by scan group (west green, south yellow, north
 cyan, east magenta, ring red). Run F's routed layout and its router markers are
@@ -39,7 +39,12 @@ off in iteration 2 at 2,387 when its machine was shut down.
 Run K is the first run from an empty build with the current RTL and tree. It
 also pads every cell by one site in detailed placement, against the M2
 end-of-line markers that dominated run I's route (`runs/run_k.rst`).
-RUN_K_STATUS
+Run K's tree came out with group skew of 70, 39, 68 and 40 ps at SS on
+placement parasitics (58.8 ps allowed), the port registers 28 ps from their
+mean, and the latest flop at 676 ps, and its repair met setup (+0.56 ps) with
+hold at -3.26 ps for 588 hold buffers. Global routing had no overflow, but its
+setup repair stalled three times near -140 ps on the store write-buffer inputs,
+so that stage now leaves setup to the post-route ECO. RUN_K_DRT
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -53,12 +58,12 @@ RUN_K_STATUS
 | Coverage | 90% lines and branches | 99.6% lines, 99.7% branches | the same | met |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 with the bench of 4104870, on the RTL of de98c8f; not run on the RTL of dd1e013 | `signoff --only gatesim`, run F | open for the current RTL |
 | Setup at SS, routed | 0 | -555 ps func, -618 ps shift | run F sign-off | open |
-| Setup at SS, global route | 0 | +0.23 ps after repair (run I); run H stalled at -75.6 ps | run I, commit ef42a24 | met before routing |
+| Setup at SS, global route | 0 | run K -419.9 ps before repair, its repair stalled near -140 ps; run I +0.23 ps after repair | run K, commit 41f06f1; run I, commit ef42a24 | open |
 | Hold at FF, routed | 0 | -199 ps | run F sign-off | open |
 | Hold at FF, global route | 0 | -39.8 ps after repair | run I | open |
-| Skew within a group, SS | 58.8 ps | routed 278, 257, 45, 67 ps; tree with leaf delays 55, 36, 69, 69 ps (placement parasitics) | run F sign-off; run I, commit ef42a24 | open |
-| Port registers from their mean, SS | 58.8 ps | routed 131 ps; 40 ps on placement parasitics | run F sign-off; run I | open |
-| Insertion, SS | as short as the structure allows | 673 ps to the latest flop, against 1,009 ps in run G | run I tree, placement parasitics | improved |
+| Skew within a group, SS | 58.8 ps | routed 278, 257, 45, 67 ps; run K's tree 70, 39, 68, 40 ps on placement parasitics | run F sign-off; run K, commit 41f06f1 | open |
+| Port registers from their mean, SS | 58.8 ps | routed 131 ps; 28 ps on placement parasitics | run F sign-off; run K | open |
+| Insertion, SS | as short as the structure allows | 676 ps to the latest flop, against 1,009 ps in run G | run K tree, placement parasitics | improved |
 | Clock pin slew at TT | 60 ps | 633 ps, 107 pins over | run F sign-off | open |
 | Slew and capacitance | Liberty's | 1,100 pins over slew (run F); 7 pins at global route, up to 392 ps against 320 (run I) | run F sign-off; run I | open |
 | Global-route overflow | none | 0 on every layer, M2 48%, M3 60%, M7 19% | runs H and I | met |
@@ -78,7 +83,7 @@ RUN_K_STATUS
 | Scan chains | 16, balanced | 16 of 963 flops | run H | met |
 | Region density at placement | 60% at most | 42.9% at most | floorplan check on run H | met |
 | Cells | about 77,000 (planned size) | 76,568 | flow synthesis, runs C to H | met |
-| CI time | 20 minutes (aim) | 47 min 26 s from a clean clone | `.ci/run` on b810eb8, machine shared with two flow runs | over the aim |
+| CI time | 20 minutes (aim) | 24 min 40 s from a clean clone, global placement 7 min 42 s | `.ci/run` on 8b9d4d6 with `SIGNOFF_JOBS=6 FLOW_THREADS=6`, beside a global-routing run | over the aim |
 
 SRAM timing and power rest on the kit's typical-only Liberty view and the
 specification's power budgets, so every figure that involves the macros is an
@@ -96,8 +101,8 @@ estimate.
   structure has been routed to the end; run I was stopped after iteration 0.
 - Release 1.0 is not made. The only routed database is run F's, from an
   older flow, with 5,075 router violations.
-- CI takes 47 minutes against the aim of 20, 28 of them in timing-driven
-  global placement.
+- CI takes about 25 minutes against the aim of 20. The scan enable tree cut
+  global placement from 30 minutes to under 8.
 
 ### Known gaps in the bench
 
@@ -160,16 +165,17 @@ stage fails when nets are left unrouted or the router leaves more violations
 than the route stage did.
 
 `build/` may be a link to a scratch disk. Every stage reruns when the content of
-its inputs changes. `make ci` took 47 min 26 s from a
-clean clone of commit b810eb8, beside two flow runs: bench, coverage and mutants
-about 7 minutes, the unit, macro and four-state tests 3, global placement 29
-(27 of them in its timing-driven passes), the early sign-off 5 and the
-floorplan check 1. Stage times of run H on 8 threads, on the same shared
-machine: placement 28 minutes (global placement 21), the tree 9, repair after
-it 21, and global routing with pin access 30 before its repair. In run F,
-detailed routing took 2 h 41 min for two iterations (36 GB at its peak), the
-final stage and GDS 11 minutes, and the sign-off run 63 minutes beside the
-project's scripts.
+its inputs changes. `make ci` took 24 min 40 s from a clean clone of commit
+8b9d4d6, with `SIGNOFF_JOBS=6` and `FLOW_THREADS=6`, beside a global-routing
+run: bench, coverage, mutants and the unit, macro and four-state tests 6
+minutes, synthesis and floorplan 6.5, global placement 8.5 and the early
+sign-off with the floorplan check 4. Stage times of run K on 8 threads: synthesis 4
+minutes, floorplan 3, global placement 30 (before the scan enable tree, which
+brings it under 10), detailed placement 6, the tree 18, repair after it 13,
+and global routing 13 before its repair. In run F, detailed routing took 2 h
+41 min for two iterations (36 GB at its peak), and in run I the first two
+iterations took 3 h 30 min (35.9 GB). The final stage and GDS took 11 minutes
+in run F, and the sign-off run 63 minutes beside the project's scripts.
 
 ## Layout
 
