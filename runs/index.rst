@@ -34,6 +34,8 @@ J    faebe20     tree, repair    -3.5      -0.0048   +0.45 ps  n/a       n/a    
 K    41f06f1     placement       +6.70     0         n/a       n/a       n/a     11,685
 K    41f06f1     tree, repair    +0.56     0         -3.26 ps  n/a       n/a     +0.9% (hold)
 K    41f06f1     global route    -419.9    -293.5    -80.3 ps  0         n/a     before repair
+K    1982744     global route    -502.4    -302.0    -28.8 ps  0         n/a     +0.5% (repair)
+K    1982744     detailed route  n/a       n/a       n/a       0         28,537  iteration 0
 ===  ==========  ==============  ========  ========  ========  ========  ======  ==============
 
 After the clock tree, slack is with propagated clocks and placement

@@ -133,3 +133,47 @@ any repair can close these paths.
 Run K at global routing, drawn by ``make picture`` with ``PICTURE_ODB`` set to
 its ``5_1_grt.odb``. The database has no detailed wiring, so the clock nets are
 not drawn.
+
+Detailed routing
+----------------
+
+The router started from the stage's database with no iteration cap on 8
+threads, beside CI and the path report above. Its iteration 0 against run I's,
+which had no padding:
+
+=================  ==============  ==============
+Iteration 0        Run I           Run K
+=================  ==============  ==============
+At 30%             6,221           6,329
+At 60%             11,206          11,301
+At 80%             15,602          15,183
+At 100%            18,492          18,086
+End of iteration   27,866          28,537
+Elapsed            79 min          66.5 min
+Peak memory        32.9 GB         33.3 GB
+=================  ==============  ==============
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 28537.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    317      0    610      0     97      0     97      0
+   EOL                  0   1065      0    157      0    194      0     37      0      7      0      2
+   Metal Spacing       79    574      0   1217      0    728      0    295      0     34      0     18
+   Recheck             18   5178      0   3263      0   1188      0    626      0    159      0     19
+   Short                0   1829     67    389     13    493     53    512     15    225     13     69
+   eolKeepOut           0   7200      0    563      0    859      0    228      0     24      0      6
+
+M2 end-of-line keep-out fell only from 7,461 to 7,200, and M2 shorts and M3
+spacing are within 3% of run I's. The padding therefore does not reach the
+cause, and the markers are not made by abutting cells. The likelier cause,
+not yet shown on this database, is the choice of access points within each
+cell, which can put the wire ends of neighbouring pins on adjacent M2 tracks.
+The flow drops the padding again (commit 6a43c46). Run I
+showed that the router clears most of these markers in iteration 1 (2,863
+left), so the open question is the time of iterations 1 and later, not the
+count at iteration 0.
+
+Run K's iteration 1 was still running when this record was written, and its
+routed database, the post-route ECO, the final stage and sign-off have not
+run.

@@ -44,7 +44,11 @@ placement parasitics (58.8 ps allowed), the port registers 28 ps from their
 mean, and the latest flop at 676 ps, and its repair met setup (+0.56 ps) with
 hold at -3.26 ps for 588 hold buffers. Global routing had no overflow, but its
 setup repair stalled three times near -140 ps on the store write-buffer inputs,
-so that stage now leaves setup to the post-route ECO. RUN_K_DRT
+so that stage now leaves setup to the post-route ECO. It ended at -502.4 ps
+of setup and -28.8 ps of hold, on paths from the store macros' read ports into
+the store write buffers. The padding did not help the router: iteration 0
+ended at 28,537 markers against run I's 27,866, so the flow drops it again.
+Run K's later iterations, its ECO, final stage and sign-off have not run.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -60,14 +64,14 @@ so that stage now leaves setup to the post-route ECO. RUN_K_DRT
 | Setup at SS, routed | 0 | -555 ps func, -618 ps shift | run F sign-off | open |
 | Setup at SS, global route | 0 | run K -419.9 ps before repair, its repair stalled near -140 ps; run I +0.23 ps after repair | run K, commit 41f06f1; run I, commit ef42a24 | open |
 | Hold at FF, routed | 0 | -199 ps | run F sign-off | open |
-| Hold at FF, global route | 0 | -39.8 ps after repair | run I | open |
+| Hold at FF, global route | 0 | -28.8 ps after repair | run K, commit 1982744 | open |
 | Skew within a group, SS | 58.8 ps | routed 278, 257, 45, 67 ps; run K's tree 70, 39, 68, 40 ps on placement parasitics | run F sign-off; run K, commit 41f06f1 | open |
 | Port registers from their mean, SS | 58.8 ps | routed 131 ps; 28 ps on placement parasitics | run F sign-off; run K | open |
 | Insertion, SS | as short as the structure allows | 676 ps to the latest flop, against 1,009 ps in run G | run K tree, placement parasitics | improved |
 | Clock pin slew at TT | 60 ps | 633 ps, 107 pins over | run F sign-off | open |
-| Slew and capacitance | Liberty's | 1,100 pins over slew (run F); 7 pins at global route, up to 392 ps against 320 (run I) | run F sign-off; run I | open |
-| Global-route overflow | none | 0 on every layer, M2 48%, M3 60%, M7 19% | runs H and I | met |
-| Detailed-route violations | none | 5,075 after iteration 1 (run F); 27,866 after iteration 0 (run I, run F 35,337) | run F; run I, commit ef42a24 | open |
+| Slew and capacitance | Liberty's | 1,100 pins over slew (run F); 53 pins at global route after repair, from 927 (run K) | run F sign-off; run K | open |
+| Global-route overflow | none | 0 on every layer, M2 49%, M3 60%, M7 20% | runs H, I and K | met |
+| Detailed-route violations | none | run I 27,866 after iteration 0 and 2,863 after iteration 1 (run F 35,337 and 5,075); run K 28,537 after iteration 0 | run I, commit ef42a24; run K, commit 1982744 | open |
 | DRC and LVS | clean | 8 rules; 255 shorts | run F sign-off | open |
 | Crossings and structure | all listed | 5 of 5, 7 of 7 | `signoff --only` on run F, commit 008ea14 | met |
 | Power on the workload | none set | 83.6 mW at TT | run F sign-off | estimate |
@@ -92,17 +96,26 @@ estimate.
 ### What is open
 
 - Setup and hold, routed. Run F missed both by hundreds of picoseconds. On
-  global-route parasitics, run I's repair met setup (+0.23 ps) and left hold
-  at -39.8 ps, on flops whose copied clock gate drives them at 333 ps of slew.
-  No database of the new structure has been extracted after routing.
-- Clock skew within the groups and clock-pin slew. Run I's leaf delays bring
-  the groups to 36 to 69 ps at SS on placement parasitics, against 58.8 ps.
+  global-route parasitics, run I's repair met setup (+0.23 ps), while run K,
+  with the current RTL and tree, ends at -502.4 ps. Its worst paths run from
+  the store macros' read ports over long wires into write-buffer flops that
+  are clocked about 128 ps before the macros, which the placement and the
+  tree have to fix. No database of the new structure has been extracted
+  after routing.
+- Clock skew within the groups and clock-pin slew. Run K's tree reads 39 to
+  70 ps at SS on placement parasitics, against 58.8 ps.
 - Detailed routing to zero violations, DRC and LVS. No run of the new
-  structure has been routed to the end; run I was stopped after iteration 0.
+  structure has been routed to the end. Run I reached 2,387 markers in
+  iteration 2 before its machine was shut down, and run K's iteration 0 gave
+  28,537. The first two iterations take about three hours on 8 threads.
 - Release 1.0 is not made. The only routed database is run F's, from an
   older flow, with 5,075 router violations.
 - CI takes about 25 minutes against the aim of 20. The scan enable tree cut
   global placement from 30 minutes to under 8.
+- The scan enable tree has been run only through detailed placement, where
+  it met setup (+20.6 ps, `runs/gp_time.rst`). The post-route ECO has never
+  run its routing step on a real database, and the gate-level runs have not
+  run on the netlists of the current RTL.
 
 ### Known gaps in the bench
 
