@@ -2,16 +2,6 @@
 
 set block [ord::get_db_block]
 
-# Free the scan enable tree for repair
-set released 0
-foreach net [$block getNets] {
-    if {[string match scan_enable_* [$net getName]] && [$net isDoNotTouch]} {
-        $net setDoNotTouch 0
-        incr released
-    }
-}
-puts "scan: $released scan enable nets freed for repair"
-
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
