@@ -1043,8 +1043,10 @@ keeps half the tracks of M2 and 45% of M3 back, and a fifth of M4 to M7. This
 pushes longer nets to the upper layers, because run E's global route used 48% of
 M2 and 52% of M3 but 15% of M7, and the detailed router's markers were mostly
 M2 and M3 spacing and end-of-line errors. On the routes, the stage repairs
-slew, capacitance and fanout, then setup, then hold in one pass capped at 3%
-new cells, with an incremental route after each. The layer resistance and
+slew, capacitance and fanout, then hold in one pass capped at 3% new cells,
+with an incremental route after each. Setup is left to the post-route ECO,
+because the repair stalled on the store write-buffer paths in run K (the
+record of run K). The layer resistance and
 capacitance of the estimate are fitted to run F's sign-off extraction, which
 brings the mean setup error of the worst 1,000 endpoints from +33 to +17 ps,
 with a spread of about 34 ps that comes from nets the detailed router lays out
@@ -1053,7 +1055,9 @@ differently (the record *RC calibration*).
 Detailed routing then runs to zero violations, with no iteration cap. No run
 has reached zero yet. Run I's route was cut short halfway through iteration
 2, at 2,387 markers, and left no database (the record of run H, section
-Detailed routing of run I).
+Detailed routing of run I). Cells are not padded in detailed placement, since
+one site of padding left run K's iteration 0 at the count of run I's (the
+record of run K).
 
 Power grid and bumps
 --------------------
