@@ -43,12 +43,15 @@ Run K's tree came out with group skew of 70, 39, 68 and 40 ps at SS on
 placement parasitics (58.8 ps allowed), the port registers 28 ps from their
 mean, and the latest flop at 676 ps, and its repair met setup (+0.56 ps) with
 hold at -3.26 ps for 588 hold buffers. Global routing had no overflow, but its
-setup repair stalled three times near -140 ps on the store write-buffer inputs,
+setup repair stalled three times, at -141 to -166 ps, on the store write-buffer inputs,
 so that stage now leaves setup to the post-route ECO. It ended at -502.4 ps
 of setup and -28.8 ps of hold, on paths from the store macros' read ports into
 the store write buffers. The padding did not help the router: iteration 0
 ended at 28,537 markers against run I's 27,866, so the flow drops it again.
 Run K's later iterations, its ECO, final stage and sign-off have not run.
+Since run K, the flow also gives `scan_en` a buffer tree at the scan swap,
+which brings global placement from 30 minutes to under 10 and has been run
+through detailed placement only (`runs/gp_time.rst`).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
