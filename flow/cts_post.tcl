@@ -115,6 +115,89 @@ foreach net [$block getNets] {
     }
 }
 
+# Split leaves that span far more than a cluster
+# The tree builder's clusters are bounded at CTS_CLUSTER_DIAMETER (30 um), but in run N it drew one leaf of group 0,
+# clknet_leaf_95, over 16 flops from y 6.9 to 121.6 um along the west edge, where flops are sparse: its BUFx12 at
+# y 73.8 um gave 69.4 ps of clock slew at TT on the four southern flops, over the sign-off clock slew bar of 60 ps.
+# It was the only leaf of flops whose sinks spanned more than 61 um (half perimeter of their box); the next were
+# clock gate nets of four loads. A leaf of flops whose sinks span more than 80 um is cut along its longer side into
+# parts of equal count, one for every 60 um of span. The part nearest the driver keeps it; every other part gets a
+# copy of the driver at its centre, fed from the driver's input net. The leaf balance below then treats each part as
+# a leaf of its own, and the chains are stitched on the new leaves.
+set split_span 80.0
+set split_part 60.0
+set split_index 0
+set scale [expr {1.0 / [$block getDbUnitsPerMicron]}]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks [list $iterm {*}[centre_of $inst]]
+        }
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * $scale}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) * $scale}]
+    set span [expr {$width + $height}]
+    if {$span <= $split_span} continue
+    set parts [expr {int(ceil($span / $split_part))}]
+    set sinks [lsort -integer -index [expr {$height > $width ? 2 : 1}] $sinks]
+    set size [expr {int(ceil([llength $sinks] / double($parts)))}]
+    set groups {}
+    for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+        lappend groups [lrange $sinks $first [expr {$first + $size - 1}]]
+    }
+    # Centre of each part, and the part nearest the driver
+    set driver_inst [$driver getInst]
+    set driver_centre [centre_of $driver_inst]
+    set centres {}
+    set kept 0
+    set kept_distance 1e12
+    set index 0
+    foreach group $groups {
+        set centre [list [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}] \
+            [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]]
+        lappend centres $centre
+        if {[distance $centre $driver_centre] < $kept_distance} {
+            set kept $index
+            set kept_distance [distance $centre $driver_centre]
+        }
+        incr index
+    }
+    set input [[$driver_inst findITerm A] getNet]
+    set index -1
+    foreach group $groups centre $centres {
+        incr index
+        if {$index == $kept} continue
+        set copy [odb::dbInst_create $block [$driver_inst getMaster] "clkbuf_split_$split_index"]
+        set box [$copy getBBox]
+        $copy setLocation [expr {[lindex $centre 0] - ([$box xMax] - [$box xMin]) / 2}] [lindex $centre 1]
+        $copy setPlacementStatus PLACED
+        set part_net [odb::dbNet_create $block "clknet_split_$split_index"]
+        $part_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm Y] connect $part_net
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $part_net
+        }
+        incr split_index
+    }
+    puts [format "cts: leaf %s split: %d flops over %.1f x %.1f um cut into %d parts of up to %d" [$net getName] \
+        [llength $sinks] $width $height [llength $groups] $size]
+}
+puts "cts: $split_index leaf driver copies added"
+if {$split_index} {
+    detailed_placement
+}
+
 # Stitch the chains again by leaf
 # The chains were cut by location before the tree existed, so a chain step could join two flops on distant leaves and
 # carry their skew as a hold miss in both modes. Each group's flops are now ordered leaf by leaf, the leaves along a

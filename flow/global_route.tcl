@@ -39,7 +39,10 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Repair slew, capacitance and fanout
-repair_design -verbose
+# Run N's repair here left no slew miss on these parasitics, while sign-off found 29 pins over the limit at SS on the
+# extracted ones, the worst at 377.5 ps against 320 ps (18% over), on two nets of 15 loads spread over about 100 um.
+# The repair therefore aims 20% under each slew limit.
+repair_design -slew_margin 20 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
@@ -54,7 +57,9 @@ estimate_parasitics -global_routing
 # Repair hold
 # The pass is capped at 3% of the cells in new buffers. A pass that ends over the cap raises RSZ-0060 after its
 # buffers are placed, which is reported, and the misses left are measured below and at sign-off.
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 3 -max_passes 1 -verbose} message]} {
+# Run N's repair here aimed 5 ps over each hold check and ended at +1.97 ps on these parasitics, while the routed and
+# extracted database read -9.33 ps at FF before the post-route ECO: an 11.3 ps gap, which the margin of 15 ps covers.
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 3 -max_passes 1 -verbose} message]} {
     puts "grt: hold repair stopped: $message"
 }
 global_route -start_incremental
