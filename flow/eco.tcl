@@ -59,7 +59,11 @@ step_done "constraints"
 # Report setup at SS, hold at FF and the electrical checks
 # The checks are parsed from the report, and each count must equal the timer's own, so that a report that is missing
 # or reads differently stops the stage.
+# After master swaps the timer's incremental update gave a wrong worst setup slack on run N's database: -4,775.26 ps,
+# where a full update of the same state gave +0.23 ps, the figure of the path report and of sign-off. Every figure
+# and every round of swaps is therefore read after a full update.
 proc report_figures {label} {
+    sta::find_timing_cmd 1
     set setup [expr {[sta::worst_slack_scene slow max] * 1e12}]
     set setup_total [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e12}]
     set hold [expr {[sta::worst_slack_scene fast min] * 1e12}]
@@ -150,6 +154,7 @@ proc twin_master {master order} {
 proc swap_on_paths {label path_delay scene order keep_property margin} {
     set swaps 0
     for {set round 1} {$round <= 40} {incr round} {
+        sta::find_timing_cmd 1
         set paths {}
         foreach end [find_timing_paths -path_delay $path_delay -scenes $scene -group_path_count 1000 \
                 -endpoint_path_count 1 -slack_max 0] {
