@@ -59,6 +59,10 @@ N    2231896     detailed route  n/a       n/a       n/a       0         0      
 N    2231896     routed, extr.   -64.14    -1.639    -9.33 ps  0         0       before the ECO
 N    2231896     post-route ECO  +0.23     0         -5.75 ps  0         0       100 VT swaps
 N    2231896     sign-off        +0.25     0         -5.75 ps  0         0       13,626 cells
+O    329e3c4     placement       +3.25     0         n/a       n/a       n/a     n/a
+O    329e3c4     tree, repair    -4.76     -0.0048   +2.31 ps  n/a       n/a     680 hold buffers
+O    329e3c4     global route    -41.72    -6.83     -30.1 ps  0         n/a     before repair
+O    329e3c4     global route    -47.41    -7.93     -8.09 ps  0         n/a     1,345 hold buffers
 ===  ==========  ==============  ========  ========  ========  ========  ======  ==============
 
 After the clock tree, slack is with propagated clocks and placement
@@ -76,7 +80,7 @@ before its repair, which was stopped.
 Records: `run A <run_a.rst>`_, `run B <run_b.rst>`_, `run C <run_c.rst>`_,
 `run C clock tree <run_c_cts.rst>`_, `run D <run_d.rst>`_, `run E <run_e.rst>`_,
 `run F <run_f.rst>`_, `run G <run_g.rst>`_, `run H and run I <run_h.rst>`_, `run J <run_j.rst>`_, `run K <run_k.rst>`_,
-`run L <run_l.rst>`_, `run M <run_m.rst>`_, `run N <run_n.rst>`_,
+`run L <run_l.rst>`_, `run M <run_m.rst>`_, `run N <run_n.rst>`_, `run O <run_o.rst>`_,
 `post-route buffer ECO on run N <eco_route_study.rst>`_,
 `group 0 clock skew at the tree stage <cts_group0.rst>`_,
 `run M markers at placement <markers_m.rst>`_,
