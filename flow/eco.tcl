@@ -148,9 +148,13 @@ proc twin_master {master order} {
 }
 
 # Swap cells on failing paths for their threshold twins
-# Each failing endpoint's path is walked from the endpoint back, and the first combinational cell whose output keeps
-# the margin on the other check takes its next twin in the given order. Pin names are taken before any swap, since a
-# swap invalidates the timer's paths. Pin slacks come in the library's ps. Returns the number of cells swapped.
+# Each failing endpoint's path is walked from the endpoint back, and the first cell whose output keeps the margin on
+# the other check takes its next twin in the given order. Pin names are taken before any swap, since a swap
+# invalidates the timer's paths. Pin slacks come in the library's ps. Returns the number of cells swapped.
+# The launching flop counts as a cell of its path. Run P's ECO, which walked combinational cells only, left setup at
+# -5.18 ps on five paths whose gates were all SLVT already, from one LVT flop, and hold at -13.27 ps on one path into a
+# store macro's write enable whose gates were all RVT; with the flops included, the same database gave setup +0.03 ps
+# and hold -4.88 ps. Clock gates keep their cells, since they are part of the balanced tree.
 proc swap_on_paths {label path_delay scene order keep_property margin} {
     set swaps 0
     for {set round 1} {$round <= 40} {incr round} {
@@ -167,7 +171,7 @@ proc swap_on_paths {label path_delay scene order keep_property margin} {
                 set pin [get_pins -quiet $name]
                 if {$pin eq "" || [get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
                 set inst [[sta::sta_to_db_pin $pin] getInst]
-                if {[[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+                if {[string match ICG* [[$inst getMaster] getName]]} continue
                 set target [twin_master [$inst getMaster] $order]
                 if {$target eq "NULL"} continue
                 set kept [get_property $pin $keep_property]
