@@ -1080,6 +1080,12 @@ After the tree:
 
 #. Flops that the tree builder left on a branch net move to the nearest leaf
    buffer on that net.
+#. A leaf of flops whose sinks span more than 80 um (half perimeter of their
+   box) is cut along its longer side into parts of equal count, one for every
+   60 um of span, and each part but the one nearest the driver gets a copy of
+   the driver at its centre. The tree builder drew one such leaf over 115 um
+   of the west edge's sparse flops, with 69.4 ps of clock slew at TT on its
+   far flops in run N (the record of run O).
 #. The chains are stitched again (section Scan). Each group's leaves are
    visited along a serpentine of 20 um bands, and the flops of each leaf in the
    same order, and the sequence is cut into four chains of equal length between
@@ -1174,8 +1180,13 @@ markers were mostly M2 and M3 spacing and end-of-line errors (the record of
 run E, section Global and detailed routing, and the record RC calibration,
 section What was compared).
 
-On the routes, the stage repairs slew, capacitance and fanout, then hold in one
-pass capped at 3% new cells, with an incremental route after each. Setup is
+On the routes, the stage repairs slew, capacitance and fanout to 20% under
+each limit, then hold to a margin of 15 ps in one pass capped at 3% new
+cells, with an incremental route after each. The margins cover what the
+extraction after detailed routing adds: run N's repair, without a slew margin
+and with 5 ps of hold margin, read no slew miss and +1.97 ps of hold on the
+stage's parasitics, and 29 slew misses and -9.33 ps of hold on the extraction
+(the record of run O). Setup is
 left to the post-route ECO, because the repair stalled on the store
 write-buffer paths in run K (the record of run K, section Global routing).
 

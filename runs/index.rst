@@ -63,6 +63,13 @@ O    329e3c4     placement       +3.25     0         n/a       n/a       n/a    
 O    329e3c4     tree, repair    -4.76     -0.0048   +2.31 ps  n/a       n/a     680 hold buffers
 O    329e3c4     global route    -41.72    -6.83     -30.1 ps  0         n/a     before repair
 O    329e3c4     global route    -47.41    -7.93     -8.09 ps  0         n/a     1,345 hold buffers
+P    671ac95     global route    -47.41    -7.93     -8.09 ps  0         n/a     as run O
+P    671ac95     detailed route  n/a       n/a       n/a       0         25,785  iteration 0
+P    671ac95     detailed route  n/a       n/a       n/a       0         0       iteration 6
+P    671ac95     routed, extr.   -79.99    -1.926    -21.4 ps  0         0       before the ECO
+P    671ac95     post-route ECO  -5.18     -0.018    -13.3 ps  0         0       161 VT swaps
+P2   6f17d60     post-route ECO  +0.03     0         -4.88 ps  0         0       164 VT swaps
+P2   6f17d60     sign-off        -0.35     -0.0013   -4.88 ps  0         0       13,775
 ===  ==========  ==============  ========  ========  ========  ========  ======  ==============
 
 After the clock tree, slack is with propagated clocks and placement
@@ -80,7 +87,7 @@ before its repair, which was stopped.
 Records: `run A <run_a.rst>`_, `run B <run_b.rst>`_, `run C <run_c.rst>`_,
 `run C clock tree <run_c_cts.rst>`_, `run D <run_d.rst>`_, `run E <run_e.rst>`_,
 `run F <run_f.rst>`_, `run G <run_g.rst>`_, `run H and run I <run_h.rst>`_, `run J <run_j.rst>`_, `run K <run_k.rst>`_,
-`run L <run_l.rst>`_, `run M <run_m.rst>`_, `run N <run_n.rst>`_, `run O <run_o.rst>`_,
+`run L <run_l.rst>`_, `run M <run_m.rst>`_, `run N <run_n.rst>`_, `run O <run_o.rst>`_, `runs P and P2 <run_p.rst>`_,
 `post-route buffer ECO on run N <eco_route_study.rst>`_,
 `group 0 clock skew at the tree stage <cts_group0.rst>`_,
 `run M markers at placement <markers_m.rst>`_,

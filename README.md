@@ -8,62 +8,68 @@ unpacks fills, and carries a 544-bit bus of the packet path through two flop
 stages. It is one flat level, `rampion_ctx`, in ASAP7 at 850 MHz, about 80,000
 cells (77,000 planned), with full scan in 16 chains on four staggered shift clocks.
 
-![Release 1.1, run N's final layout](runs/run_n_final_layout.png)
+![Run P2's final layout](runs/run_p_final_layout.png)
 
-The picture shows release 1.1 (run N): the store macros in two rows on the
+The picture shows run P2, the newest build: the store macros in two rows on the
 west side, the tag macros at the top of the east region, the placed cells in
 grey, the flops coloured by scan group (west green, south yellow, north cyan,
 east magenta, ring red) and the clock nets in white.
 
 ## Status
 
-Release 1.1 is commit 2231896, tagged `v1.1`, built as run N by one flow from
-an empty build folder at that commit, from an RTL that is unchanged since
-commit 85bdf3c. It is **not signed off**: its sign-off run under the release
-bars reads SIGNOFF FAIL, with 26 checks passed and three failed: hold at FF
-(-5.75 ps), clock-pin slew at TT (69.4 ps on 4 pins) and slew (29 pins at SS).
-Setup, routing, DRC and LVS, which release 1.0 missed, pass. The open items
-are listed under What is open, each on the pending list with its figure and
-cause, and the section Release 1.1 says how the release was built.
+The newest build is run P2, commit 6f17d60: run P's routed database (the flow
+from an empty build folder at commit 671ac95, whose stages up to detailed
+routing have the same inputs as at 6f17d60) taken on from the post-route ECO,
+which at 6f17d60 may also swap the threshold of a path's launching flop
+(`runs/run_p.rst`). It is **not signed off**: its sign-off run under the
+release bars reads SIGNOFF FAIL, with 26 checks passed and three failed, and
+its recording run, with the pending rows of commit 0329535, reads SIGNOFF OPEN with 26 checks passed and slack and electrical open.
+Clock-pin slew, which release 1.1 missed, now passes (38.1 ps against 60 ps),
+and the release run's clocks failure was only the stale pending row of that
+item, which the command asks to remove and commit 0329535 removed. Open are
+setup by 0.35 ps on 6 endpoints, hold by 4.88 ps on 3 endpoints and slew on 4
+pins at SS and 4 at FF, each on the pending list with its figure and cause.
+Release 1.1 (commit 2231896, tag `v1.1`, run N) is still the last release;
+the section Release 1.1 says how it was built.
 
 Each figure in the table names the run and commit that gave it. Runs are
 recorded in `runs/`, with a table of all runs in `runs/index.rst`.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Lookup rate on hits | 100% | 100% | bench `test=workload` in the release sign-off run, commit 2231896 | met |
+| Lookup rate on hits | 100% | 100% | bench `test=workload` in run P2's release sign-off run, commit 6f17d60 | met |
 | Update rate beside the lookups | 100% | 100% | the same | met |
 | Spill and fill port rate, bursts | 256 bits/cycle | 256 and 256 | the same | met |
-| Sustained fill and spill rate | 18.3 bits/cycle (specification's bound) | 24.4 and 24.4 | the same, 381 installs | met |
+| Sustained fill and spill rate | 18.3 bits/cycle (specification's bound) | 24.4 and 24.4 | the same | met |
 | Sustained installs | 7.1 per 100 cycles | 9.5 | the same | met |
 | Hit latency | 8 cycles at most | 6 | the same | met |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | the release sign-off run, commit 2231896 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run P2's release sign-off run, commit 6f17d60 | met |
 | Coverage | 90% lines and branches | 99.6% lines, 99.7% branches | the same | met |
-| Gate-level runs | all pass | 24 of 24, synthesized and final netlists | release sign-off run, commit 2231896 | met |
-| Setup at SS, routed | 0 | +0.25 ps in `func` and met in `shift`; -64.1 ps before the post-route ECO | release sign-off run, commit 2231896 | met |
-| Hold at FF, routed | 0 | -5.75 ps in `func` (36 of 32,438 endpoints, response entries and store macro data inputs), -5.01 ps in `shift` (12 endpoints); -9.33 ps before the ECO | release sign-off run, commit 2231896 | open |
-| Skew within a group and between groups, SS | 58.8 ps | 38.1, 18.2, 30.8 and 30.2 ps in groups 0 to 3, ring 15.0 ps, in `func`; 34.5 ps clock skew in the sign-off clock check | `make signoff` reports on the final SPEF and the release sign-off run, commit 2231896 | met |
-| Port registers from their mean, SS | 58.8 ps | 12.6 ps for `core_clk`, 1.4 ps for `ring_clk`, in `func`; 17.7 ps for `core_clk` (20.3 ps over all clocks) in the sign-off check | `make signoff` reports on the final SPEF and the release sign-off run, commit 2231896 | met |
-| Insertion, SS | as short as the structure allows | 635.2 ps to group 0, 530.8 ps to the ring | `make signoff` reports on the final SPEF, commit 2231896 | stated |
-| Clock pin slew at TT | 60 ps | 69.4 ps, 4 of 15,408 clock pins over, all on the leaf net `clknet_leaf_95`, worst `u_spill.fifo_data[2][70]` | release sign-off run, commit 2231896 | open |
-| Slew, capacitance and fanout | Liberty's | slew: 29 pins over at SS, 9 at TT, 17 at FF, worst `place13017/A` 377.5 ps against 320 ps; capacitance and fanout met | release sign-off run, commit 2231896 | open |
-| Global-route overflow | none | 0 on every layer, 35.77% of resources used | run N, commit 2231896 | met |
-| Detailed-route violations | none | 0 after iteration 4 (25,121 after iteration 0), 1 h 8 min on 12 threads at 38.1 GB | run N, commit 2231896 | met |
-| DRC and LVS | clean | DRC 3 of 3 items passed (the deck on 94 of 468 windows; 66,140 markers in 18 rules that stock blocks also break, not judged), LVS 7 of 7, routing check 5 of 5 | release sign-off run, commit 2231896 | met |
-| Crossings and structure | all listed | 5 of 5, 7 of 7 | release sign-off run, commit 2231896 | met |
-| Power on the workload | none set | 90.4 mW (macros 57.7, clock 16.6, leakage 1.8) | release sign-off run, commit 2231896 | estimate |
-| Static IR drop, sign-off | 3% | VDD 2.26% (15.8 mV), VSS 2.08% | release sign-off run, commit 2231896 | met, estimate |
-| Static IR drop per rail, both cases | 3% | functional 2.81% VDD (19.7 mV), 2.66% VSS at 111.8 mW; shift 0.49% and 0.47% at 22.9 mW | `make ir` in run N's `make signoff`, commit 2231896 | met, estimate |
-| No unknown control output after reset | none | none on the RTL and the final netlist | `make xprop` on the RTL (CI) and `make xprop-final` in run N's `make signoff`, commit 2231896 | met |
-| Scan shift through every chain | all 16 | 16 chains of 963 flops, 995 bits each, no mismatch | `make scan-sim` in run N's `make signoff`, commit 2231896 | met |
-| Memory BIST on the final netlist | no failing macro | `BIST_FAILS` 0 | `make bist-sim` in run N's `make signoff`, commit 2231896 | met |
-| Timing model against the block | 10 ps | 6,358 arcs at each corner, worst -3.5 ps at SS and -3.9 ps at FF | `make views` in run N's `make signoff`, commit 2231896 | met |
-| SLVT share | 35% at most | 7.72% of 90,030 logic cells | `make signoff` reports, commit 2231896 | met |
-| Start utilization, die area | 52%, 44,980 to 44,995 um2 | 52.9%, 44,988 um2 | run N, commit 2231896 (the outline of commit fa77334) | met |
-| Scan chains | 16, balanced | 16 of 963 flops | run N, commit 2231896 | met |
-| Cells | about 77,000 (planned size) | 80,333 synthesized, 4% over with one update merge for each store macro | run N's synthesis, commit 2231896 | over the plan, within the size check |
-| Flow time, empty build to sign-off | 5 hours (aim) | 2 h 59 min: 1 h 59 min from synthesis to GDS (40 minutes on 4 threads to global routing, 1 h 8 min of detailed routing, 10 minutes of ECO and final on 12 threads), then 38 minutes of sign-off and 21 of IR drop | run N, commit 2231896 | met |
-| CI time | 20 minutes (aim) | 645 s (10 min 45 s); 564 s on commit 2231896 | `.ci/run` on a clean clone of commit 4aab108 with nothing beside it; on 2231896 beside run N's flow on 4 threads | met |
+| Gate-level runs | all pass | 24 of 24, synthesized and final netlists | the same | met |
+| Setup at SS, routed | 0 | -0.35 ps in `func` on 6 of 32,461 endpoints, all from the input `host_wr_ready` to `u_spill` FIFO entries; met in `shift`; -79.99 ps before the post-route ECO | run P2's release sign-off run, commit 6f17d60 | open |
+| Hold at FF, routed | 0 | -4.88 ps in `func` on 3 of 32,438 endpoints (a store macro's write enable, and two `scan_in` ports to `SI` pins at -0.86 and -0.77 ps); met in `shift`; -21.43 ps before the ECO | the same | open |
+| Skew within a group and between groups, SS | 58.8 ps | 60.1, 13.9, 35.0 and 30.0 ps in groups 0 to 3, ring 13.8 ps, in `func` | `make signoff` reports on run P2's final SPEF, commit 6f17d60 | group 0 over by 1.3 ps |
+| Port registers from their mean, SS | 58.8 ps | 18.2 ps for `core_clk`, 1.3 ps for `ring_clk`, in `func`; 32.1 ps for `core_clk` in the sign-off check | `make signoff` reports on run P2's final SPEF and its release sign-off run, commit 6f17d60 | met |
+| Insertion, SS | as short as the structure allows | 663.8 ps to group 0, 528.9 ps to the ring | `make signoff` reports on run P2's final SPEF, commit 6f17d60 | stated |
+| Clock pin slew at TT | 60 ps | 38.1 ps, no pin over, worst `u_spill.u_compressor.capture_ctx[154]` | run P2's release sign-off run, commit 6f17d60 | met |
+| Slew, capacitance and fanout | Liberty's | slew: 4 pins over at SS and 4 at FF, none at TT, worst `_092432_/B2` 329.8 ps against 320 ps; capacitance and fanout met | the same | open |
+| Global-route overflow | none | 0 on every layer, 35.80% of resources used | run P, commit 671ac95 | met |
+| Detailed-route violations | none | 0 after iteration 6 (25,785 after iteration 0), 1 h 9 min on 12 threads at 38.5 GB | run P, commit 671ac95 | met |
+| DRC and LVS | clean | DRC 3 of 3 items passed (the deck on 94 of 468 windows; 66,521 markers in 17 rules that stock blocks also break, not judged), LVS 7 of 7, routing check 5 of 5 | run P2's release sign-off run, commit 6f17d60 | met |
+| Crossings and structure | all listed | 5 of 5, 7 of 7 | the same | met |
+| Power on the workload | none set | 90.5 mW | the same | estimate |
+| Static IR drop, sign-off | 3% | VDD 2.26% (15.8 mV), VSS 2.08% | the same | met, estimate |
+| Static IR drop per rail, both cases | 3% | functional 2.81% VDD (19.7 mV), 2.66% VSS at 111.9 mW; shift 0.49% and 0.47% at 22.9 mW | `make ir` on run P2's final database, commit 6f17d60 | met, estimate |
+| No unknown control output after reset | none | none on the RTL and the final netlist | `make xprop` on the RTL (CI) and `make xprop-final` in run P2's `make signoff`, commit 6f17d60 | met |
+| Scan shift through every chain | all 16 | 16 chains of 963 flops, 995 bits each, no mismatch | `make scan-sim` in run P2's `make signoff`, commit 6f17d60 | met |
+| Memory BIST on the final netlist | no failing macro | `BIST_FAILS` 0 | `make bist-sim` in run P2's `make signoff`, commit 6f17d60 | met |
+| Timing model against the block | 10 ps | 6,358 arcs at each corner, worst -4.4 ps at SS and -6.2 ps at FF | `make views` in run P2's `make signoff`, commit 6f17d60 | met |
+| SLVT share | 35% at most | 7.58% of 91,382 logic cells | `make signoff` reports on run P2, commit 6f17d60 | met |
+| Start utilization, die area | 52%, 44,980 to 44,995 um2 | 52.9%, 44,988 um2 | run P, commit 671ac95 (the outline of commit fa77334) | met |
+| Scan chains | 16, balanced | 16 of 963 flops | run P2, commit 6f17d60 | met |
+| Cells | about 77,000 (planned size) | 80,321 synthesized, 4% over with one update merge for each store macro | run P's synthesis, commit 671ac95 | over the plan, within the size check |
+| Flow time, empty build to sign-off | 5 hours (aim) | run P: 2 h 20 min from synthesis to GDS (59 minutes on 4 threads to global routing, of which 30 min global routing with its hold repair; 1 h 9 min of detailed routing and 12 min of ECO and final on 12 threads); run N, release 1.1: 2 h 59 min to the end of IR drop | run P, commit 671ac95; run N, commit 2231896 | met for run N; run P's sign-off was not timed alone |
+| CI time | 20 minutes (aim) | 641 s (10 min 41 s) | `.ci/run` on a clean clone of commit 671ac95, beside run P's global routing on 4 threads | met |
 
 SRAM timing and power rest on the kit's typical-only Liberty view and the
 specification's power budgets, so every figure that involves the macros is an
@@ -71,29 +77,41 @@ estimate.
 
 ### What is open
 
-- Hold at FF: -5.75 ps in `func` on 36 endpoints, response entries fed from
-  `u_lookup.channel0` and store macro data inputs, and -5.01 ps in `shift` on
-  12, store write buffer entries to the macros' data inputs. The combinational
-  cells of the worst paths are already RVT, the slowest threshold, so the
-  post-route ECO, which keeps every wire and only swaps thresholds, cannot slow
-  them. They need hold buffers, and so new wires. A buffer ECO on the routed
-  database (`flow/eco_route.tcl`, a study that no make rule calls) placed 105
-  hold buffers and 62 slew buffers, but its router then worked over the whole
-  block and was stopped (`runs/eco_route_study.rst`).
-- Clock pin slew at TT: 69.4 ps against 60 ps on 4 of 15,408 clock pins. All
-  four are flops at the south end of the leaf net `clknet_leaf_95` of group 0,
-  whose driver at (13.6, 73.8) um feeds 16 flops spread from y 6.9 to 121.6 um
-  along the west edge: a leaf cluster that the tree builder drew across the
-  edge's sparse flops (`runs/run_n.rst`, section Clock tree).
-- Slew at SS: 29 pins over 320 ps. Most sit on two nets: the 15 loads of an
-  `INVx2` spread over 97 um (worst `place13017/A`, 377.5 ps), and 12 `SE` pins
-  of the clock gate copies `u_install.u_victim_gate.u_icg_copy_*` on one net
-  across 125 um from a wire repeater. They need new buffers before detailed
-  routing, or a post-route ECO that places and routes them.
-- The post-route ECO's printed setup figure after its swaps read -4,775 ps on
-  run N while its own path report of the same state, and the sign-off run,
-  read setup met (`runs/run_n.rst`, section Post-route ECO): the summary line
-  is wrong and has not been mended.
+- Setup at SS: -0.35 ps in `func` on 6 endpoints, from the input
+  `host_wr_ready` to `u_spill` FIFO entries (1.3 ps in all). The post-route
+  ECO's own timing read these paths as met (+0.03 ps worst), so its port
+  budgets or corner setting differ from the sign-off command's on input paths
+  by a fraction of a picosecond; not examined.
+- Hold at FF: -4.88 ps in `func` on the write enable of
+  `u_store.store_c2_h1.u_macro`, from `u_install.state[9]` through three gates
+  whose cells, and the launching flop, are already RVT, the slowest threshold.
+  Global routing's hold repair left this path at -8.09 ps with RSZ-0064 while
+  it repaired 1,386 other endpoints to a 15 ps margin, and the reason it gave
+  up on this one was not found; on placement parasitics the path has +25 ps
+  of hold and +114 ps of setup. Two `scan_in` ports reach `SI` pins at -0.86
+  and -0.77 ps in `func`.
+- Slew: 4 pins at SS (worst `_092432_/B2`, 329.8 ps against 320 ps) and 4 at
+  FF (worst `wire15672/A`, 327.5 ps, and three `SE` pins of
+  `u_lookup.channel1`). Release 1.1 had 29 at SS; global routing now repairs to
+  20% under each limit and read none on its own parasitics; these few appear
+  on the extracted wires.
+  They need new buffers and wires, which the post-route ECO does not place.
+- Group 0's skew in the project's clock report: 60.1 ps at SS against the
+  5% target of 58.8 ps (38.1 ps in release 1.1). Its latest flops are the
+  store write-buffer entries behind the clock gates of `u_store.g_buffer[5]`
+  and `[7]` (663.8 ps) and its earliest the pass-through stage on
+  `clknet_leaf_84` (603.7 ps). The tree stage's estimate gave group 0 a leaf
+  spread of 19.9 ps, so the routed clock wires add the rest. The 1,345 hold
+  buffers that global routing now places, whose worst endpoints were the store
+  macros' data inputs between the store rows, may have lengthened those
+  branches: the box of the store macros holds 1,089 of the final database's
+  4,339 hold buffers, against 715 of 3,108 in release 1.1. The branches' own
+  wires were not compared, so the cause is not confirmed. The sign-off command's clock checks pass.
+- Run P's own sign-off runs were stopped by the out-of-memory killer when run
+  P2's sign-off was started beside them, so run P, the one build from an
+  empty folder at one commit, has no sign-off verdict; run P2's release run was
+  killed in the same way and run again, beside its recording run and `make
+  ir`, and its figures are the ones above.
 
 ### Known gaps in the bench
 
@@ -124,13 +142,71 @@ Four-state coverage comes from `make xprop` (Icarus), which fails when a control
 output is unknown after reset and was seen to fail on RTL with `host_wr_valid`
 tied to X.
 
+## Runs P and P2
+
+Run P is the flow from an empty build folder at commit 671ac95:
+
+```
+make globalroute FLOW_THREADS=4 FLOW_ROUTE_END_ITER=15
+make signoff SIGNOFF_RELEASE=1 FLOW_ROUTE_END_ITER=15 FLOW_THREADS=12
+```
+
+Against release 1.1 it changes three things, first judged at global routing
+in run O (`runs/run_o.rst`): the tree stage cuts a leaf of flops whose sinks
+span more than 80 um into parts with copies of its driver (one leaf, the one
+that carried every clock-pin slew miss of release 1.1), global routing's
+`repair_design` aims 20% under each slew limit, and its hold repair takes a
+15 ps margin in place of 5 ps. The post-route ECO now reads its figures after
+a full timing update. Its detailed routing left no violation after iteration 6.
+
+Run P2 takes run P's routed database on from the post-route ECO at commit
+6f17d60, whose ECO may also swap the threshold of a path's launching flop, in
+a copy of run P's build folder, with
+
+```
+make signoff SIGNOFF_RELEASE=1 FLOW_ROUTE_END_ITER=15 FLOW_THREADS=8
+make signoff-run SIGNOFF_RELEASE=1 FLOW_ROUTE_END_ITER=15 FLOW_THREADS=8
+make ir
+make signoff-record FLOW_ROUTE_END_ITER=15
+```
+
+the second command because the out-of-memory killer stopped the first
+command's release run, and the third because the first command was stopped
+before it reached IR drop. The last ran at commit 0329535, which changes only
+the pending rows. The ECO moved setup from -79.99 to +0.03 ps and hold from
+-21.43 to -4.88 ps on its own timing (run P's ECO, with combinational cells
+only: -5.18 and -13.27 ps). The release run read
+
+```
+FAIL  electrical   9 of 13 items passed
+        fail slew/func/SS: 4 pins over; worst _092432_/B2 0.3298 ns (at most 0.32), _093707_/B 0.3296 ns (at most 0.32)
+        fail slew/func/FF: 4 pins over; worst wire15672/A 0.3275 ns (at most 0.32), u_lookup.channel1[155]$_DFF_P_/SE 0.3259 ns (at most 0.32)
+FAIL  slack        34 of 36 items passed
+        fail setup/func/SS: -0.000352 ns (at least 0), host_wr_ready to u_spill.fifo_data[2][115]$_DFFE_PP_/D; 6 of 32461 endpoints miss, by 0.001309 ns in all
+        fail hold/func/FF: -0.004879 ns (at least 0), u_install.state[9]$_DFF_P_/QN to u_store.store_c2_h1.u_macro/we_in; 3 of 32438 endpoints miss, by 0.006513 ns in all
+FAIL  clocks       22 of 23 items passed
+        fail pending/*: nothing fails under the pending row rampion_ctx:clocks: remove the row
+SIGNOFF FAIL rampion_ctx (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+(the electrical check lists the same items for `shift`). The recording run
+with the pending rows of commit 0329535 read
+
+```
+SIGNOFF OPEN rampion_ctx (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
+
+and wrote `runs/signoff.csv`. The project's own scripts passed on run P2's
+final netlist and layout: the views and the timing model check, scan shift
+through all 16 chains, memory BIST, the four-state reset check and the
+reports.
+
 ## Release 1.1
 
 Release 1.1 is commit 2231896, tagged `v1.1`. The commits after it on main
-change the records, the documents and the pending rows' text and add the
-study script `flow/eco_route.tcl`, which no make rule calls; no file that the
-flow or the sign-off command reads has changed besides `signoff/pending` and
-`runs/signoff.csv`, which run N's recording run wrote. Its
+first changed only the records, the documents and the pending rows' text and
+added the study script `flow/eco_route.tcl`, which no make rule calls; from
+commit 329e3c4 on they change the flow (section Runs P and P2). Its
 database is run N's (`runs/run_n.rst`), built from an empty build folder at
 that commit with
 
@@ -239,13 +315,14 @@ the database it runs on, and times both corners on that extraction in a second
 session, which writes the database and fails (FLW-93) if its patch count
 changed. It repairs setup by swapping cells for their twins
 of another threshold voltage, which have the same outline and pins, and mends
-hold by giving the first combinational cell on each failing path its next
-slower twin where setup allows. It fails if a cell was added or changed its
-function or width. Because no wire changes, the extraction stays valid, and
-the figures at the end of its log (`5_4_eco.log`) are routed ones, except
-the setup figure after the swaps, which on run N read a slack that no path
-has (What is open); its path reports (`5_4_eco_setup_after.rpt`) are right. Slew misses
-and hold misses that need new buffers are left to the flow before routing.
+hold by giving the first cell on each failing path, the launching flop
+included and clock gates left out, its next slower twin where setup allows.
+It reads every figure and every round of swaps after a full timing update,
+since the incremental update after swaps had given run N's summary a setup
+slack that no path had. It fails if a cell was added or changed its function
+or width. Because no wire changes, the extraction stays valid, and the
+figures at the end of its log (`5_4_eco.log`) are routed ones. Slew misses and
+hold misses that need new buffers are left to the flow before routing.
 
 `build/` may be a link to a scratch disk. Every stage reruns when the content of
 its inputs changes. The flow's make runs one job at a time, so you can call it
@@ -263,11 +340,11 @@ Two settings are for runs that have to end by a set time or be released:
 | `FLOW_ROUTE_END_ITER=N` | Stops the router after its iteration N (0 is the first). The default routes to zero violations. The stages hash it, so a capped database is never taken for an uncapped one. |
 | `SIGNOFF_RELEASE=1` | Makes `make signoff` run the sign-off command under the release bars, under which an open item fails, and record the figures in a second run in `build/signoff/record`, since the command takes the two in separate runs. |
 
-Stage times of run N, on 4 threads up to global routing and 12 from there:
-synthesis 2 minutes, floorplan 1, global placement 5, detailed placement 2,
-the tree 10, repair after it 6, global routing with its repair 15, detailed
-routing 1 h 8 min (38.1 GB at its peak), the post-route ECO 5 and the final
-stage 5. The two sign-off runs side by side, with the views, scan and BIST
+Stage times of run P, on 4 threads up to global routing and 12 from there:
+synthesis 2 minutes, floorplan 1, global placement 6, detailed placement 2,
+the tree 11, repair after it 7, global routing with its repair 30 (run N: 15,
+with a third of the hold margin), detailed routing 1 h 9 min (38.5 GB at its
+peak), the post-route ECO 7 and the final stage 5. Run N's sign-off: the two sign-off runs side by side, with the views, scan and BIST
 beside them, took 38 minutes, most of it in the timing audit of each mode. Run
 M's stages took about twice as long in its session, at the same thread counts
 and with the same placement result (`runs/run_m.rst`).
