@@ -69,7 +69,7 @@ recorded in `runs/`, with a table of all runs in `runs/index.rst`.
 | Scan chains | 16, balanced | 16 of 963 flops | run P2, commit 6f17d60 | met |
 | Cells | about 77,000 (planned size) | 80,321 synthesized, 4% over with one update merge for each store macro | run P's synthesis, commit 671ac95 | over the plan, within the size check |
 | Flow time, empty build to sign-off | 5 hours (aim) | run P: 2 h 20 min from synthesis to GDS (59 minutes on 4 threads to global routing, of which 30 min global routing with its hold repair; 1 h 9 min of detailed routing and 12 min of ECO and final on 12 threads); run N, release 1.1: 2 h 59 min to the end of IR drop | run P, commit 671ac95; run N, commit 2231896 | met for run N; run P's sign-off was not timed alone |
-| CI time | 20 minutes (aim) | 641 s (10 min 41 s) | `.ci/run` on a clean clone of commit 671ac95, beside run P's global routing on 4 threads | met |
+| CI time | 20 minutes (aim) | 639 s (10 min 39 s); 641 s on commit 671ac95 beside run P's global routing on 4 threads | `.ci/run` on a clean clone of commit 5d3acb3 with nothing beside it | met |
 
 SRAM timing and power rest on the kit's typical-only Liberty view and the
 specification's power budgets, so every figure that involves the macros is an
