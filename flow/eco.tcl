@@ -155,13 +155,14 @@ proc twin_master {master order} {
 # -5.18 ps on five paths whose gates were all SLVT already, from one LVT flop, and hold at -13.27 ps on one path into a
 # store macro's write enable whose gates were all RVT; with the flops included, the same database gave setup +0.03 ps
 # and hold -4.88 ps. Clock gates keep their cells, since they are part of the balanced tree.
-proc swap_on_paths {label path_delay scene order keep_property margin} {
+# Endpoints under the aim (ps) are repaired.
+proc swap_on_paths {label path_delay scene order keep_property margin aim} {
     set swaps 0
     for {set round 1} {$round <= 40} {incr round} {
         sta::find_timing_cmd 1
         set paths {}
         foreach end [find_timing_paths -path_delay $path_delay -scenes $scene -group_path_count 1000 \
-                -endpoint_path_count 1 -slack_max 0] {
+                -endpoint_path_count 1 -slack_max $aim] {
             lappend paths [lmap pin [[$end path] pins] {get_full_name $pin}]
         }
         if {![llength $paths]} break
@@ -194,14 +195,81 @@ proc swap_on_paths {label path_delay scene order keep_property margin} {
 # placement valid, and the extraction stays true. Routing the changed nets again after a wider repair made the router
 # take up the whole block again on run M, and repair_timing's own threshold swaps removed the wires of 90 nets there.
 # A cell with a faster twin takes it where 15 ps of hold slack at FF stays (RVT, LVT, SLVT).
-set setup_swaps [swap_on_paths setup max slow {_R _L _L _SL} slack_min 15]
+# Run P2's ECO ended at +0.03 ps at SS, and sign-off read -0.35 ps on the same six paths from the input host_wr_ready,
+# so the swaps aim 3 ps over each setup check and 2 ps over each hold check.
+set setup_swaps [swap_on_paths setup max slow {_R _L _L _SL} slack_min 15 3]
 step_done "setup repair"
 
 # Slow down cells on hold paths by threshold voltage
 # repair_timing mends hold only with new buffers, which need new wires. A cell with a slower twin takes it where 25
 # ps of setup slack at SS stays (SLVT, LVT, RVT).
-set hold_swaps [swap_on_paths hold min fast {_SL _L _L _R} slack_max 25]
+set hold_swaps [swap_on_paths hold min fast {_SL _L _L _R} slack_max 25 2]
 step_done "hold repair"
+
+# Drive the nets over the slew limit harder by threshold voltage
+# Run P2's ECO read 8 pins over the slew limit, among them the input of a BUFx24 wire repeater at FF, driven by an
+# RVT BUFx24. The driver of each net with a pin over the limit takes its faster twin where 15 ps of hold slack at FF
+# stays at its output; the checks are read after a full timing update.
+proc slew_violator_pins {} {
+    sta::find_timing_cmd 1
+    set path $::reports/5_4_eco_slew_round.rpt
+    report_check_types -max_slew -violators > $path
+    set pins {}
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin]} {
+            if {[lsearch $pins $pin] < 0} {
+                lappend pins $pin
+            }
+        }
+    }
+    close $file
+    if {[llength $pins] != [sta::max_slew_violation_count]} {
+        utl::error FLW 83 "eco: $path lists [llength $pins] slew violations, the timer counts [sta::max_slew_violation_count]"
+    }
+    return $pins
+}
+proc swap_for_slew {margin} {
+    set swaps 0
+    for {set round 1} {$round <= 5} {incr round} {
+        set pins [slew_violator_pins]
+        if {![llength $pins]} break
+        set drivers {}
+        foreach name $pins {
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] \
+                    -filter "direction == output"] {
+                if {[lsearch $drivers [get_full_name $driver]] < 0} {
+                    lappend drivers [get_full_name $driver]
+                }
+            }
+        }
+        set moved 0
+        foreach name $drivers {
+            set pin [get_pins $name]
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            if {[string match ICG* [[$inst getMaster] getName]]} continue
+            set target [twin_master [$inst getMaster] {_R _L _L _SL}]
+            if {$target eq "NULL"} {
+                puts "eco: slew round $round: $name drives a net over the limit and has no faster twin"
+                continue
+            }
+            set kept [get_property $pin slack_min]
+            if {$kept ne "INF" && $kept < $margin} {
+                puts [format "eco: slew round %d: %s keeps only %.2f ps of hold, left as it is" $round $name $kept]
+                continue
+            }
+            $inst swapMaster $target
+            incr moved
+        }
+        incr swaps $moved
+        puts [format "eco: slew round %d: %d pins over the limit, %d drivers swapped" $round [llength $pins] $moved]
+        if {!$moved} break
+    }
+    puts "eco: [llength [nets_without_wires]] nets without wires after the slew swaps"
+    return $swaps
+}
+set slew_swaps [swap_for_slew 15]
+step_done "slew repair"
 
 # Check that only thresholds changed
 # Any added cell, or any swap to a master of another function or outline, would need placement and routing.
@@ -221,7 +289,7 @@ foreach inst [$block getInsts] {
     }
     incr swapped
 }
-puts "eco: $swapped cells changed threshold, $hold_swaps of them for hold"
+puts "eco: $swapped cells changed threshold, $hold_swaps of them for hold and $slew_swaps for slew"
 
 # Check that every net with two or more pins still has its wires
 set unrouted [nets_without_wires]

@@ -38,11 +38,30 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Report the slews of the pins that sign-off found over the limit in run P2, on these parasitics
+# Each is compared with its extracted slew in the run record, which sets the repair's slew margin below.
+proc report_watched_slews {label} {
+    foreach name {_092432_/B2 _093707_/B _089634_/B _091109_/B wire15672/A} {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            puts "grt: $label: $name is not in this netlist"
+            continue
+        }
+        puts [format "grt: %s: %s slew %.1f ps" $label $name [expr {[get_property $pin slew_max] * 1.0}]]
+    }
+}
+report_watched_slews "before repair"
+
 # Repair slew, capacitance and fanout
 # Run N's repair here left no slew miss on these parasitics, while sign-off found 29 pins over the limit at SS on the
 # extracted ones, the worst at 377.5 ps against 320 ps (18% over), on two nets of 15 loads spread over about 100 um.
-# The repair therefore aims 20% under each slew limit.
-repair_design -slew_margin 20 -verbose
+# Run P2's repair aimed 20% under each limit, and sign-off still found 4 pins over at SS (worst 329.8 ps, on the five
+# loads of one AND2x2 spread over 111 um) and 4 at FF (worst 327.5 ps, a BUFx24 wire repeater's input). On these
+# parasitics the same placement gave that AND2x2's worst load 240.5 ps and the repeater's input 258.5 ps before repair:
+# the extraction read them 37% and 27% slower. The repair therefore aims 35% under each limit (208 ps for 320 ps),
+# which such a gap takes to 285 ps.
+set slew_margin 35
+repair_design -slew_margin $slew_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
@@ -59,9 +78,62 @@ estimate_parasitics -global_routing
 # buffers are placed, which is reported, and the misses left are measured below and at sign-off.
 # Run N's repair here aimed 5 ps over each hold check and ended at +1.97 ps on these parasitics, while the routed and
 # extracted database read -9.33 ps at FF before the post-route ECO: an 11.3 ps gap, which the margin of 15 ps covers.
-if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 3 -max_passes 1 -verbose} message]} {
+set hold_margin 15
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3 -max_passes 1 -verbose} message]} {
     puts "grt: hold repair stopped: $message"
 }
+
+# Mend the hold misses that the repair leaves
+# Runs O and P ended the repair at -8.09 ps on one endpoint, the write enable of u_store.store_c2_h1.u_macro, with
+# RSZ-0064, and that path reached sign-off at -4.88 ps; a trial on run P's tree with the margins of this stage left
+# 8 store macro address and write-enable pins under 0 ps, the worst at -24.31 ps, and one delay cell each brought the
+# worst hold slack of the stage to +0.44 ps. Each endpoint still under 0 ps at FF takes a delay cell in
+# front of its pin, one a round, until it reaches the margin, as long as its setup slack at SS keeps 60 ps; the cell
+# grows with the miss (HB1 for less than 25 ps short of the margin, up to HB4). Every cell inserted is listed.
+proc mend_hold {margin setup_keep} {
+    set cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+    set targets {}
+    foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 \
+            -slack_max 0] {
+        lappend targets [get_full_name [$end pin]]
+    }
+    puts "grt: hold mend: [llength $targets] endpoints under 0 ps at FF after the repair"
+    set mended $targets
+    set inserted 0
+    for {set round 1} {$round <= 6 && [llength $targets]} {incr round} {
+        set next {}
+        foreach name $targets {
+            set pin [get_pins $name]
+            set hold [get_property $pin slack_min]
+            set setup [get_property $pin slack_max]
+            if {$hold >= $margin} continue
+            if {$setup ne "INF" && $setup < $setup_keep} {
+                puts [format "grt: hold mend: %s at %.2f ps keeps only %.2f ps of setup, left as it is" $name $hold $setup]
+                continue
+            }
+            # A larger cell for a larger miss
+            set cell [lindex $cells [expr {min(3, int(($margin - $hold) / 25.0))}]]
+            incr inserted
+            insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+                -buffer_name hold_mend_$inserted -net_name hold_mend_net
+            puts [format "grt: hold mend: %s at %.2f ps hold, %.2f ps setup: %s hold_mend_%d inserted" $name $hold \
+                $setup $cell $inserted]
+            lappend next $name
+        }
+        estimate_parasitics -global_routing
+        set targets $next
+    }
+    foreach name $mended {
+        set pin [get_pins $name]
+        puts [format "grt: hold mend: %s now at %.2f ps hold, %.2f ps setup" $name [get_property $pin slack_min] \
+            [get_property $pin slack_max]]
+    }
+    puts "grt: hold mend: $inserted delay cells inserted"
+}
+mend_hold $hold_margin 60
+
+# Repair slew again, since the hold buffers load their drivers' nets
+repair_design -slew_margin $slew_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_hold.rpt
@@ -71,6 +143,7 @@ global_connect
 # Report
 estimate_parasitics -global_routing
 puts "grt: after repair"
+report_watched_slews "after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -63,14 +63,19 @@ set_output_delay {*}$first -max 4000 -add_delay $ring_out
 set_output_delay {*}$first -min 0 -add_delay $ring_out
 
 # Scan ports
-# scan_in only reaches SI pins, which carry data in shift alone, so it is timed against its group's shift clock only. scan_out keeps the functional 590 ps against core_clk as well.
+# scan_in only reaches SI pins, which carry data in shift alone, but functional mode still times both scan ports
+# against core_clk with the pass-through budget, so both keep it here beside their group's shift clock. Run P2 timed
+# scan_in against the shift clocks only, and its hold repair left two scan_in paths to SI pins at -0.86 and -0.77 ps
+# in the functional sign-off.
+set_input_delay {*}$core -max 590 -add_delay [get_ports scan_in*]
+set_input_delay {*}$core -min 0 -add_delay [get_ports scan_in*]
 set_output_delay {*}$core -max 590 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 for {set group 0} {$group < 4} {incr group} {
     set group_clock [at_mean_arrival shift_clk$group]
     for {set chain [expr {4 * $group}]} {$chain < 4 * $group + 4} {incr chain} {
-        set_input_delay {*}$group_clock -max 2500 [get_ports "scan_in\[$chain\]"]
-        set_input_delay {*}$group_clock -min 0 [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$group_clock -max 2500 -add_delay [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$group_clock -min 0 -add_delay [get_ports "scan_in\[$chain\]"]
         set_output_delay {*}$group_clock -max 2500 -add_delay [get_ports "scan_out\[$chain\]"]
         set_output_delay {*}$group_clock -min 0 -add_delay [get_ports "scan_out\[$chain\]"]
     }
