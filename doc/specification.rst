@@ -1180,15 +1180,25 @@ markers were mostly M2 and M3 spacing and end-of-line errors (the record of
 run E, section Global and detailed routing, and the record RC calibration,
 section What was compared).
 
-On the routes, the stage repairs slew, capacitance and fanout to 20% under
+On the routes, the stage repairs slew, capacitance and fanout to 35% under
 each limit, then hold to a margin of 15 ps in one pass capped at 3% new
-cells, with an incremental route after each. The margins cover what the
-extraction after detailed routing adds: run N's repair, without a slew margin
-and with 5 ps of hold margin, read no slew miss and +1.97 ps of hold on the
-stage's parasitics, and 29 slew misses and -9.33 ps of hold on the extraction
-(the record of run O). Setup is
-left to the post-route ECO, because the repair stalled on the store
+cells, then gives each endpoint that the hold repair leaves under 0 ps a delay
+cell in front of its pin, and repairs slew once more, since the hold buffers
+load their drivers' nets; an incremental route follows each repair. The
+margins cover what the extraction after detailed routing adds: run N's repair,
+without a slew margin and with 5 ps of hold margin, read no slew miss and
++1.97 ps of hold on the stage's parasitics, and 29 slew misses and -9.33 ps of
+hold on the extraction (the record of run O); run P2's, at 20% under each slew
+limit, left pins whose extracted slew was 27% to 37% over their estimate at
+this stage (the record of run Q). The hold repair stops short of some store
+macro address and write-enable pins (RSZ-0064), which the delay cells mend.
+Setup is left to the post-route ECO, because the repair stalled on the store
 write-buffer paths in run K (the record of run K, section Global routing).
+
+The flow's constraints hold both modes at once. ``scan_in`` carries its
+group's shift clock and, as the functional constraints require, ``core_clk``
+with the pass-through budget, so that the hold repair sees the functional
+``scan_in`` paths to the ``SI`` pins too.
 
 The layer resistance and capacitance of the estimate are fitted to run F's
 sign-off extraction. The fit brings the mean setup error of the worst 1,000
@@ -1199,9 +1209,8 @@ Result).
 Detailed routing then runs to zero violations, with no iteration cap. Cells are
 not padded in detailed placement, since one site of padding left run K's
 iteration 0 at the count of run I's (the record of run K, section Detailed
-routing). No run has yet been routed to zero. The furthest, run I, stood at
-2,387 markers halfway through iteration 2 when it ended, and left no database
-(the record of run H, section Detailed routing of run I).
+routing). Runs N and P reached zero violations after iterations 4 and 6,
+under a cap of 15 iterations that did not bind (the records of runs N and P).
 
 Power grid and bumps
 --------------------

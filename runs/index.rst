@@ -58,7 +58,7 @@ N    2231896     detailed route  n/a       n/a       n/a       0         25,121 
 N    2231896     detailed route  n/a       n/a       n/a       0         0       iteration 4
 N    2231896     routed, extr.   -64.14    -1.639    -9.33 ps  0         0       before the ECO
 N    2231896     post-route ECO  +0.23     0         -5.75 ps  0         0       100 VT swaps
-N    2231896     sign-off        +0.25     0         -5.75 ps  0         0       13,626 cells
+N    2231896     sign-off        +0.25     0         -5.75 ps  0         0       13,626
 O    329e3c4     placement       +3.25     0         n/a       n/a       n/a     n/a
 O    329e3c4     tree, repair    -4.76     -0.0048   +2.31 ps  n/a       n/a     680 hold buffers
 O    329e3c4     global route    -41.72    -6.83     -30.1 ps  0         n/a     before repair

@@ -317,12 +317,18 @@ changed. It repairs setup by swapping cells for their twins
 of another threshold voltage, which have the same outline and pins, and mends
 hold by giving the first cell on each failing path, the launching flop
 included and clock gates left out, its next slower twin where setup allows.
+It aims 3 ps over each setup check and 2 ps over each hold check, since run
+P2's ECO read +0.03 ps of setup on paths that sign-off read at -0.35 ps, and
+gives the driver of each net with a pin over the slew limit its faster twin
+where hold allows.
 It reads every figure and every round of swaps after a full timing update,
 since the incremental update after swaps had given run N's summary a setup
 slack that no path had. It fails if a cell was added or changed its function
 or width. Because no wire changes, the extraction stays valid, and the
 figures at the end of its log (`5_4_eco.log`) are routed ones. Slew misses and
-hold misses that need new buffers are left to the flow before routing.
+hold misses that need new buffers are left to global routing, which repairs
+slew 35% under each limit and gives the hold misses that its repair leaves a
+delay cell each.
 
 `build/` may be a link to a scratch disk. Every stage reruns when the content of
 its inputs changes. The flow's make runs one job at a time, so you can call it
