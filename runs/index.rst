@@ -70,6 +70,13 @@ P    671ac95     routed, extr.   -79.99    -1.926    -21.4 ps  0         0      
 P    671ac95     post-route ECO  -5.18     -0.018    -13.3 ps  0         0       161 VT swaps
 P2   6f17d60     post-route ECO  +0.03     0         -4.88 ps  0         0       164 VT swaps
 P2   6f17d60     sign-off        -0.35     -0.0013   -4.88 ps  0         0       13,775
+Q    9d5f913     global route    -42.69    -6.93     -41.4 ps  0         n/a     before repair
+Q    9d5f913     global route    -41.48    -7.17     +0.44 ps  0         n/a     383 + 8 hold cells
+Q    9d5f913     detailed route  n/a       n/a       n/a       0         25,751  iteration 0
+Q    9d5f913     detailed route  n/a       n/a       n/a       0         0       iteration 6
+Q    9d5f913     routed, extr.   -66.47    -2.789    -8.22 ps  0         0       before the ECO
+Q    9d5f913     post-route ECO  +3.00     0         +2.42 ps  0         0       162 VT swaps
+Q    085ca31     sign-off        +3.31     0         +2.42 ps  0         0       13,865
 ===  ==========  ==============  ========  ========  ========  ========  ======  ==============
 
 After the clock tree, slack is with propagated clocks and placement
@@ -80,14 +87,16 @@ router's count. Ft is the split-tree trial beside run F, from run E's
 placement through repair and global route. From run H on, the RTL column gives
 the commit of the flow; the RTL is de98c8f's up to run J, dd1e013's in runs K and L, and 85bdf3c's from run M on. Run N's post-route ECO row is from the
 stage's path report, since its printed summary read a setup slack that no path
-has (``run_n.rst``). Global-route rows are
+has (``run_n.rst``). Run Q's hold cells at global route are the repair's 383
+buffers and the 8 delay cells of the hold mend; its sign-off row is under the
+release bars, at commit 085ca31, whose flow files are 9d5f913's. Global-route rows are
 on the stage's own calibrated global-route parasitics; run H's row is from
 before its repair, which was stopped.
 
 Records: `run A <run_a.rst>`_, `run B <run_b.rst>`_, `run C <run_c.rst>`_,
 `run C clock tree <run_c_cts.rst>`_, `run D <run_d.rst>`_, `run E <run_e.rst>`_,
 `run F <run_f.rst>`_, `run G <run_g.rst>`_, `run H and run I <run_h.rst>`_, `run J <run_j.rst>`_, `run K <run_k.rst>`_,
-`run L <run_l.rst>`_, `run M <run_m.rst>`_, `run N <run_n.rst>`_, `run O <run_o.rst>`_, `runs P and P2 <run_p.rst>`_,
+`run L <run_l.rst>`_, `run M <run_m.rst>`_, `run N <run_n.rst>`_, `run O <run_o.rst>`_, `runs P and P2 <run_p.rst>`_, `run Q <run_q.rst>`_,
 `post-route buffer ECO on run N <eco_route_study.rst>`_,
 `group 0 clock skew at the tree stage <cts_group0.rst>`_,
 `run M markers at placement <markers_m.rst>`_,

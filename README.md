@@ -8,68 +8,62 @@ unpacks fills, and carries a 544-bit bus of the packet path through two flop
 stages. It is one flat level, `rampion_ctx`, in ASAP7 at 850 MHz, about 80,000
 cells (77,000 planned), with full scan in 16 chains on four staggered shift clocks.
 
-![Run P2's final layout](runs/run_p_final_layout.png)
+![Run Q's final layout](runs/run_q_final_layout.png)
 
-The picture shows run P2, the newest build: the store macros in two rows on the
+The picture shows run Q, release 1.2: the store macros in two rows on the
 west side, the tag macros at the top of the east region, the placed cells in
 grey, the flops coloured by scan group (west green, south yellow, north cyan,
 east magenta, ring red) and the clock nets in white.
 
 ## Status
 
-The newest build is run P2, commit 6f17d60: run P's routed database (the flow
-from an empty build folder at commit 671ac95, whose stages up to detailed
-routing have the same inputs as at 6f17d60) taken on from the post-route ECO,
-which at 6f17d60 may also swap the threshold of a path's launching flop
-(`runs/run_p.rst`). It is **not signed off**: its sign-off run under the
-release bars reads SIGNOFF FAIL, with 26 checks passed and three failed, and
-its recording run, with the pending rows of commit 0329535, reads SIGNOFF OPEN with 26 checks passed and slack and electrical open.
-Clock-pin slew, which release 1.1 missed, now passes (38.1 ps against 60 ps),
-and the release run's clocks failure was only the stale pending row of that
-item, which the command asks to remove and commit 0329535 removed. Open are
-setup by 0.35 ps on 6 endpoints, hold by 4.88 ps on 3 endpoints and slew on 4
-pins at SS and 4 at FF, each on the pending list with its figure and cause.
-Release 1.1 (commit 2231896, tag `v1.1`, run N) is still the last release;
-the section Release 1.1 says how it was built.
+Release 1.2 is **signed off**: run Q, the flow from an empty build folder
+with the files of commit 085ca31 (tag `v1.2`), read SIGNOFF PASS under the
+release bars, 29 checks passed in both modes, and SIGNOFF PASS in its
+recording run, which wrote `runs/signoff.csv` (`runs/run_q.rst`, and the
+section Release 1.2 below). The project's own scripts passed on its final netlist and
+layout in the same `make signoff`. One target of the project's own clock
+report is missed: group 0's skew, 62.8 ps against 58.8 ps (section What is
+open).
 
 Each figure in the table names the run and commit that gave it. Runs are
 recorded in `runs/`, with a table of all runs in `runs/index.rst`.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Lookup rate on hits | 100% | 100% | bench `test=workload` in run P2's release sign-off run, commit 6f17d60 | met |
+| Lookup rate on hits | 100% | 100% | bench `test=workload` in run Q's release sign-off run, commit 085ca31 | met |
 | Update rate beside the lookups | 100% | 100% | the same | met |
 | Spill and fill port rate, bursts | 256 bits/cycle | 256 and 256 | the same | met |
 | Sustained fill and spill rate | 18.3 bits/cycle (specification's bound) | 24.4 and 24.4 | the same | met |
 | Sustained installs | 7.1 per 100 cycles | 9.5 | the same | met |
 | Hit latency | 8 cycles at most | 6 | the same | met |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run P2's release sign-off run, commit 6f17d60 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run Q's release sign-off run, commit 085ca31 | met |
 | Coverage | 90% lines and branches | 99.6% lines, 99.7% branches | the same | met |
 | Gate-level runs | all pass | 24 of 24, synthesized and final netlists | the same | met |
-| Setup at SS, routed | 0 | -0.35 ps in `func` on 6 of 32,461 endpoints, all from the input `host_wr_ready` to `u_spill` FIFO entries; met in `shift`; -79.99 ps before the post-route ECO | run P2's release sign-off run, commit 6f17d60 | open |
-| Hold at FF, routed | 0 | -4.88 ps in `func` on 3 of 32,438 endpoints (a store macro's write enable, and two `scan_in` ports to `SI` pins at -0.86 and -0.77 ps); met in `shift`; -21.43 ps before the ECO | the same | open |
-| Skew within a group and between groups, SS | 58.8 ps | 60.1, 13.9, 35.0 and 30.0 ps in groups 0 to 3, ring 13.8 ps, in `func` | `make signoff` reports on run P2's final SPEF, commit 6f17d60 | group 0 over by 1.3 ps |
-| Port registers from their mean, SS | 58.8 ps | 18.2 ps for `core_clk`, 1.3 ps for `ring_clk`, in `func`; 32.1 ps for `core_clk` in the sign-off check | `make signoff` reports on run P2's final SPEF and its release sign-off run, commit 6f17d60 | met |
-| Insertion, SS | as short as the structure allows | 663.8 ps to group 0, 528.9 ps to the ring | `make signoff` reports on run P2's final SPEF, commit 6f17d60 | stated |
-| Clock pin slew at TT | 60 ps | 38.1 ps, no pin over, worst `u_spill.u_compressor.capture_ctx[154]` | run P2's release sign-off run, commit 6f17d60 | met |
-| Slew, capacitance and fanout | Liberty's | slew: 4 pins over at SS and 4 at FF, none at TT, worst `_092432_/B2` 329.8 ps against 320 ps; capacitance and fanout met | the same | open |
-| Global-route overflow | none | 0 on every layer, 35.80% of resources used | run P, commit 671ac95 | met |
-| Detailed-route violations | none | 0 after iteration 6 (25,785 after iteration 0), 1 h 9 min on 12 threads at 38.5 GB | run P, commit 671ac95 | met |
-| DRC and LVS | clean | DRC 3 of 3 items passed (the deck on 94 of 468 windows; 66,521 markers in 17 rules that stock blocks also break, not judged), LVS 7 of 7, routing check 5 of 5 | run P2's release sign-off run, commit 6f17d60 | met |
+| Setup at SS, routed | 0 | +3.31 ps in `func`, from `host_wr_ready` to `u_spill` FIFO entries; +85.2 ps in `shift`; -66.47 ps before the post-route ECO | the same | met |
+| Hold at FF, routed | 0 | +2.42 ps in `func` (a store macro's write data), +2.49 ps in `shift`; -8.22 ps before the ECO | the same | met |
+| Skew within a group and between groups, SS | 58.8 ps | 62.8, 16.2, 34.0 and 29.0 ps in groups 0 to 3, ring 14.3 ps, in `func`; group 0 63.7 ps in `shift` | `make signoff` reports on run Q's final SPEF, commit 085ca31 | group 0 over by 4.0 ps |
+| Port registers from their mean, SS | 58.8 ps | 14.6 ps for `core_clk`, 1.6 ps for `ring_clk`, in `func`; 42.3 ps for `core_clk` in the sign-off check (46.2 ps at FF) | `make signoff` reports on run Q's final SPEF and its release sign-off run, commit 085ca31 | met |
+| Insertion, SS | as short as the structure allows | 665.9 ps to group 0, 528.8 ps to the ring | `make signoff` reports on run Q's final SPEF, commit 085ca31 | stated |
+| Clock pin slew at TT | 60 ps | 38.1 ps, no pin over, worst `u_spill.u_compressor.capture_ctx[154]` | run Q's release sign-off run, commit 085ca31 | met |
+| Slew, capacitance and fanout | Liberty's | no pin over at any corner; worst slew 270.4 ps against 320 ps at SS | the same | met |
+| Global-route overflow | none | 0 on every layer, 35.71% of resources used | run Q, commit 085ca31 | met |
+| Detailed-route violations | none | 0 after iteration 6 (25,751 after iteration 0), 1 h 4 min on 12 threads at 38.2 GB | run Q, commit 085ca31 | met |
+| DRC and LVS | clean | DRC 3 of 3 items passed (the deck on 94 of 468 windows; 66,082 markers in 17 rules that stock blocks also break, not judged), LVS 7 of 7, routing check 5 of 5 | run Q's release sign-off run, commit 085ca31 | met |
 | Crossings and structure | all listed | 5 of 5, 7 of 7 | the same | met |
-| Power on the workload | none set | 90.5 mW | the same | estimate |
+| Power on the workload | none set | 90.6 mW | the same | estimate |
 | Static IR drop, sign-off | 3% | VDD 2.26% (15.8 mV), VSS 2.08% | the same | met, estimate |
-| Static IR drop per rail, both cases | 3% | functional 2.81% VDD (19.7 mV), 2.66% VSS at 111.9 mW; shift 0.49% and 0.47% at 22.9 mW | `make ir` on run P2's final database, commit 6f17d60 | met, estimate |
-| No unknown control output after reset | none | none on the RTL and the final netlist | `make xprop` on the RTL (CI) and `make xprop-final` in run P2's `make signoff`, commit 6f17d60 | met |
-| Scan shift through every chain | all 16 | 16 chains of 963 flops, 995 bits each, no mismatch | `make scan-sim` in run P2's `make signoff`, commit 6f17d60 | met |
-| Memory BIST on the final netlist | no failing macro | `BIST_FAILS` 0 | `make bist-sim` in run P2's `make signoff`, commit 6f17d60 | met |
-| Timing model against the block | 10 ps | 6,358 arcs at each corner, worst -4.4 ps at SS and -6.2 ps at FF | `make views` in run P2's `make signoff`, commit 6f17d60 | met |
-| SLVT share | 35% at most | 7.58% of 91,382 logic cells | `make signoff` reports on run P2, commit 6f17d60 | met |
-| Start utilization, die area | 52%, 44,980 to 44,995 um2 | 52.9%, 44,988 um2 | run P, commit 671ac95 (the outline of commit fa77334) | met |
-| Scan chains | 16, balanced | 16 of 963 flops | run P2, commit 6f17d60 | met |
-| Cells | about 77,000 (planned size) | 80,321 synthesized, 4% over with one update merge for each store macro | run P's synthesis, commit 671ac95 | over the plan, within the size check |
-| Flow time, empty build to sign-off | 5 hours (aim) | run P: 2 h 20 min from synthesis to GDS (59 minutes on 4 threads to global routing, of which 30 min global routing with its hold repair; 1 h 9 min of detailed routing and 12 min of ECO and final on 12 threads); run N, release 1.1: 2 h 59 min to the end of IR drop | run P, commit 671ac95; run N, commit 2231896 | met for run N; run P's sign-off was not timed alone |
-| CI time | 20 minutes (aim) | 639 s (10 min 39 s); 641 s on commit 671ac95 beside run P's global routing on 4 threads | `.ci/run` on a clean clone of commit 5d3acb3 with nothing beside it | met |
+| Static IR drop per rail, both cases | 3% | functional 2.81% VDD (19.7 mV), 2.66% VSS at 112.0 mW; shift 0.52% and 0.48% at 23.0 mW | `make ir` in run Q's `make signoff`, commit 085ca31 | met, estimate |
+| No unknown control output after reset | none | none on the RTL and the final netlist | `make xprop` on the RTL (CI) and `make xprop-final` in run Q's `make signoff`, commit 085ca31 | met |
+| Scan shift through every chain | all 16 | 16 chains of 963 flops, 15,920 bits compared, no mismatch | `make scan-sim` in run Q's `make signoff`, commit 085ca31 | met |
+| Memory BIST on the final netlist | no failing macro | `BIST_FAILS` 0 | `make bist-sim` in run Q's `make signoff`, commit 085ca31 | met |
+| Timing model against the block | 10 ps | 6,358 arcs at each corner, worst -5.4 ps at SS and -7.3 ps at FF | `make views` in run Q's `make signoff`, commit 085ca31 | met |
+| SLVT share | 35% at most | 7.52% of 91,956 logic cells | `make signoff` reports on run Q, commit 085ca31 | met |
+| Start utilization, die area | 52%, 44,980 to 44,995 um2 | 52.9%, 44,988 um2 | run Q, commit 085ca31 (the outline of commit fa77334) | met |
+| Scan chains | 16, balanced | 16 of 963 flops | run Q, commit 085ca31 | met |
+| Cells | about 77,000 (planned size) | 80,321 synthesized, 4% over with one update merge for each store macro | run Q's synthesis, commit 085ca31 | over the plan, within the size check |
+| Flow time, empty build to sign-off | 5 hours (aim) | run Q: 3 h 18 min from an empty build folder to the end of IR drop (2 h 12 min to GDS, then 43 min of sign-off runs, views, scan, BIST and reports side by side, then 22 min of IR drop) | run Q, commit 085ca31 | met |
+| CI time | 20 minutes (aim) | 573 s (9 min 33 s) on a clean clone of commit 9d5f913, beside run Q's synthesis and placement | `.ci/run` | met |
 
 SRAM timing and power rest on the kit's typical-only Liberty view and the
 specification's power budgets, so every figure that involves the macros is an
@@ -77,41 +71,28 @@ estimate.
 
 ### What is open
 
-- Setup at SS: -0.35 ps in `func` on 6 endpoints, from the input
-  `host_wr_ready` to `u_spill` FIFO entries (1.3 ps in all). The post-route
-  ECO's own timing read these paths as met (+0.03 ps worst), so its port
-  budgets or corner setting differ from the sign-off command's on input paths
-  by a fraction of a picosecond; not examined.
-- Hold at FF: -4.88 ps in `func` on the write enable of
-  `u_store.store_c2_h1.u_macro`, from `u_install.state[9]` through three gates
-  whose cells, and the launching flop, are already RVT, the slowest threshold.
-  Global routing's hold repair left this path at -8.09 ps with RSZ-0064 while
-  it repaired 1,386 other endpoints to a 15 ps margin, and the reason it gave
-  up on this one was not found; on placement parasitics the path has +25 ps
-  of hold and +114 ps of setup. Two `scan_in` ports reach `SI` pins at -0.86
-  and -0.77 ps in `func`.
-- Slew: 4 pins at SS (worst `_092432_/B2`, 329.8 ps against 320 ps) and 4 at
-  FF (worst `wire15672/A`, 327.5 ps, and three `SE` pins of
-  `u_lookup.channel1`). Release 1.1 had 29 at SS; global routing now repairs to
-  20% under each limit and read none on its own parasitics; these few appear
-  on the extracted wires.
-  They need new buffers and wires, which the post-route ECO does not place.
-- Group 0's skew in the project's clock report: 60.1 ps at SS against the
-  5% target of 58.8 ps (38.1 ps in release 1.1). Its latest flops are the
-  store write-buffer entries behind the clock gates of `u_store.g_buffer[5]`
-  and `[7]` (663.8 ps) and its earliest the pass-through stage on
-  `clknet_leaf_84` (603.7 ps). The tree stage's estimate gave group 0 a leaf
-  spread of 19.9 ps, so the routed clock wires add the rest. The 1,345 hold
-  buffers that global routing now places, whose worst endpoints were the store
-  macros' data inputs between the store rows, may have lengthened those
-  branches: the box of the store macros holds 1,089 of the final database's
-  4,339 hold buffers, against 715 of 3,108 in release 1.1. The branches' own
-  wires were not compared, so the cause is not confirmed. The sign-off command's clock checks pass.
-- Run P's own sign-off runs were stopped by the out-of-memory killer when run
-  P2's sign-off was started beside them, so run P, the one build from an
-  empty folder at one commit, has no sign-off verdict; run P2's release run was
-  killed in the same way and run again, beside its recording run and `make
-  ir`, and its figures are the ones above.
+Nothing is on the pending list (`signoff/pending` is empty). Open against the
+project's own targets and records:
+
+- Group 0's skew in the project's clock report: 62.8 ps at SS in `func` and
+  63.7 ps in `shift`, against the 5% target of 58.8 ps (run P2: 60.1 ps;
+  release 1.1: 38.1 ps). The sign-off command's clock checks pass. On run P2's
+  final database the spread lies between branches, each leaf within 2 ps: the
+  gated write-buffer branches of `u_store.g_buffer[5]` and `[7]` arrive at 654
+  to 664 ps, the pass-through leaves at 604 to 611 ps and the gated branch of
+  `g_buffer[2]` at 612 ps. Why those two gated branches arrive 50 ps after
+  their sibling was not found (`runs/run_q.rst`, section Clocks in the
+  project's report).
+- Global routing's hold mend checks setup only before it inserts a delay cell.
+  In run Q each of its eight cells cost its store macro pin 71 to 110 ps of
+  setup by the end of the stage, against the 60 ps it asks for, and none went
+  under 0 ps; a pin with less room could.
+- The hold repair of global routing stops short on store macro address and
+  write-enable pins (RSZ-0064; 8 pins in run Q, worst -24.31 ps); the delay
+  cells mend them, and why the repair gives up there was not found.
+- The post-route ECO and the sign-off command read setup on the
+  `host_wr_ready` input paths about 0.4 ps apart (run P2: +0.03 against
+  -0.35 ps); the ECO's 3 ps aim covers the gap, whose cause was not examined.
 
 ### Known gaps in the bench
 
@@ -141,6 +122,79 @@ The bench runs in two-state Verilator, so its unknown-value checks cannot fire.
 Four-state coverage comes from `make xprop` (Icarus), which fails when a control
 output is unknown after reset and was seen to fail on RTL with `host_wr_valid`
 tied to X.
+
+## Release 1.2
+
+Release 1.2 is commit 085ca31, tagged `v1.2`. Its database is run Q's
+(`runs/run_q.rst`), built from an empty build folder with
+
+```
+make globalroute FLOW_THREADS=4 FLOW_ROUTE_END_ITER=15
+make signoff SIGNOFF_RELEASE=1 FLOW_ROUTE_END_ITER=15 FLOW_THREADS=12
+```
+
+The run started at commit 9d5f913; commit 085ca31, made before the sign-off
+steps started, emptied the pending list and changed only documents, which no
+flow stage reads, so every file the run read is 085ca31's. The router left no
+violation after iteration 6, so the cap of 15 iterations did not bind.
+
+| Stage | Time | Threads |
+|---|---|---|
+| Synthesis to global routing | 56 minutes | 4 |
+| Detailed routing | 1 h 4 min | 12 |
+| Post-route ECO and final | 7 and 5 minutes | 12 |
+| Both sign-off runs side by side, with the views, scan, BIST and reports | 43 minutes | 8 jobs for each run |
+| `make ir`, both cases | 22 minutes | 3 |
+
+Against release 1.1 (run N) it changes the following, each judged at global
+routing or on a routed database before the run (`runs/run_o.rst`,
+`runs/run_p.rst`, `runs/run_q.rst`):
+
+- The tree stage cuts a leaf of flops whose sinks span more than 80 um into
+  parts with copies of its driver; this closed the clock-pin slew misses.
+- Global routing repairs slew 35% under each limit, before and after its hold
+  repair, repairs hold to a 15 ps margin, and gives each endpoint that the
+  hold repair leaves under 0 ps a delay cell.
+- The flow's constraints time `scan_in` against `core_clk` as well, as the
+  functional constraints do.
+- The post-route ECO reads its figures after a full timing update, may swap
+  a path's launching flop, aims 3 ps over setup and 2 ps over hold, and speeds
+  up the drivers of nets over the slew limit.
+
+The sign-off run under the release bars (`signoff run
+signoff/rampion_ctx.toml --release`) gave:
+
+```
+PASS  slack        36 of 36 items passed
+PASS  electrical   13 of 13 items passed
+PASS  clocks       22 of 22 items passed
+PASS  routing      5 of 5 items passed
+PASS  drc          3 of 3 items passed
+PASS  lvs          7 of 7 items passed
+SIGNOFF PASS rampion_ctx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+The checks that passed are lock, design, bench, coverage, mutants, gate-level
+runs, size, equivalence, RTL match, structure, crossings, placement, macros,
+grid, routing, DRC, LVS, corners, parasitics, power, IR drop, slack, clocks,
+electrical, sdc, constrained, exceptions, goals and record; antenna, frozen,
+rebuilt, levels and faults had nothing to judge. The recording run beside it
+read
+
+```
+SIGNOFF PASS rampion_ctx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
+
+and wrote its figures to `runs/signoff.csv`. The project's own scripts
+passed on the final netlist and layout in the same `make signoff`: the views
+and the timing model check, scan shift through all 16 chains, memory BIST, the
+four-state reset check and the reports.
+
+The hand-off views are in `build/views` after `make views`: GDS with the
+fakeram cells as named empty cells, LEF abstract, Liberty timing models of
+`func` at SS and FF, the netlist, SPEF at both corners and the SDC of both
+modes. The Rampion-CTX integration notes say how to use them; their figures
+are still release 1.1's (run N).
 
 ## Runs P and P2
 
@@ -196,7 +250,8 @@ with the pending rows of commit 0329535 read
 SIGNOFF OPEN rampion_ctx (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-and wrote `runs/signoff.csv`. The project's own scripts passed on run P2's
+and wrote `runs/signoff.csv`, which run Q's recording run has since
+replaced. The project's own scripts passed on run P2's
 final netlist and layout: the views and the timing model check, scan shift
 through all 16 chains, memory BIST, the four-state reset check and the
 reports.
@@ -267,7 +322,7 @@ SIGNOFF OPEN rampion_ctx (not signed off): 25 passed; open: slack, clocks, elect
 ```
 
 with every miss on the pending list (`signoff/pending`), and wrote its figures
-to `runs/signoff.csv`. The pending rows' text was brought to these figures
+to `runs/signoff.csv` (since replaced by run Q's). The pending rows' text was brought to these figures
 after the run, in a later commit; the run itself read the rows of commit 2231896,
 written before it with run M's figures, which name the same three items. The project's own scripts
 passed on the final netlist and layout in the same `make signoff`: the views
@@ -346,12 +401,12 @@ Two settings are for runs that have to end by a set time or be released:
 | `FLOW_ROUTE_END_ITER=N` | Stops the router after its iteration N (0 is the first). The default routes to zero violations. The stages hash it, so a capped database is never taken for an uncapped one. |
 | `SIGNOFF_RELEASE=1` | Makes `make signoff` run the sign-off command under the release bars, under which an open item fails, and record the figures in a second run in `build/signoff/record`, since the command takes the two in separate runs. |
 
-Stage times of run P, on 4 threads up to global routing and 12 from there:
-synthesis 2 minutes, floorplan 1, global placement 6, detailed placement 2,
-the tree 11, repair after it 7, global routing with its repair 30 (run N: 15,
-with a third of the hold margin), detailed routing 1 h 9 min (38.5 GB at its
-peak), the post-route ECO 7 and the final stage 5. Run N's sign-off: the two sign-off runs side by side, with the views, scan and BIST
-beside them, took 38 minutes, most of it in the timing audit of each mode. Run
+Stage times of run Q, on 4 threads up to global routing and 12 from there:
+synthesis 2 minutes, floorplan 1, global placement 5, detailed placement 2,
+the tree 10, repair after it 6, global routing with its repair 29, detailed
+routing 1 h 4 min (38.2 GB at its peak), the post-route ECO 7 and the final
+stage 5. Run Q's sign-off: the two sign-off runs side by side, with the views, scan and BIST
+beside them, took 43 minutes (the release run 35), most of it in the timing audit of each mode. Run
 M's stages took about twice as long in its session, at the same thread counts
 and with the same placement result (`runs/run_m.rst`).
 
