@@ -7,16 +7,15 @@ the 544-bit bus of the packet path crosses it from west to east. The two copies
 are identical and differ only in their position on the register ring. The ports
 and registers are specified in the Rampion-CTX interface.
 
-The block is not signed off. Release 1.1 is run N, built by one flow from an
-empty build folder at commit 2231896 on the RTL of commit 85bdf3c; its
-detailed routing ended with no violation, and its sign-off run passed routing,
-DRC and LVS and left hold, clock-pin slew and slew open (README, section
-Release 1.1). The pins, the clock arrivals, the scan and BIST results and the IR drop figures in these
-notes are run N's. The other layout figures come from run M, release 1.0, the
-same RTL through the flow of commit 7ced200, whose floorplan and placement
-stages run N runs unchanged; run N differs in its clock tree, which trims each leaf by
-threshold voltage, and in its post-route ECO, which keeps the router's patch
-shapes. Each figure names the run and the command that gave it.
+The block is signed off. Release 1.2 is run Q, built by one flow from an
+empty build folder with the files of commit 085ca31 on the RTL of commit
+85bdf3c; its detailed routing ended with no violation, and its sign-off run
+under the release bars read SIGNOFF PASS in both modes (README, section
+Release 1.2). The pins, the clock arrivals, the scan and BIST results and the
+IR drop figures in these notes are run Q's. The other layout figures come from
+run M, release 1.0, the same RTL through the flow of commit 7ced200, whose
+pins equal run Q's (section Outline and pins). Each figure names the run and
+the command that gave it.
 
 Outline and pins
 ----------------
@@ -29,7 +28,7 @@ edges are on M5 and M7, and pins on the west and east edges are on M4 and M6, th
 two layers alternating from pin to pin. A pin is 0.024 um wide on M4 and M5 and
 0.032 um wide on M6 and M7, and four times as long as it is wide.
 
-The table lists the pins of run N's final database (``6_final.odb``) by edge,
+The table lists the pins of run Q's final database (``6_final.odb``) by edge,
 with neighbouring bits of one bus joined into a row. The bits run from the first
 centre to the second, so bit 0 of ``ptb_in_data`` is at the bottom of the west
 edge. x counts from the west edge of the die and y from its south edge.
@@ -39,8 +38,8 @@ database in the same way::
     REPORT_ODB=build/flow/results/asap7/rampion_ctx/base/6_final.odb \
     PINS_TABLE=pins.rst openroad -no_init -exit scripts/report/pins.tcl
 
-The table of run N's final database equals run M's line for line, and run M's
-pins lie at exactly the positions of run F's.
+The table of run Q's final database equals those of runs N and M line for
+line, and run M's pins lie at exactly the positions of run F's.
 
 =======================  =====  ====  ======  ====================
 Port                     Edge   Pins  Layers  Centre (um)
@@ -152,19 +151,19 @@ Inside the block, each scan group has a clock mux at the root of its own tree,
 and the ring node has a fifth mux and tree. Each group covers one region of the
 floorplan. In shift mode the ring flops belong to group 0 and are clocked by
 ``shift_clk0``. The table gives the earliest and latest clock arrival at the
-registers of each tree, counted from the clock pin, in run N's final database
+registers of each tree, counted from the clock pin, in run Q's final database
 with its final SPEF. ``scripts/report/run.sh`` measured them, in the reports
-step of run N's ``make signoff``, with
+step of run Q's ``make signoff``, with
 ``REPORT_SPEF`` set to ``6_final.spef`` and ``6_final.odb`` as its argument.
 
 =========  =====  ================  ================  ================  ================
 Tree       Flops  ``func``, SS      ``func``, FF      ``shift``, SS     ``shift``, FF
 =========  =====  ================  ================  ================  ================
-Group 0    3,724  597.2 to 635.2    349.9 to 383.8    577.8 to 615.8    330.0 to 363.9
-Group 1    3,852  605.1 to 623.3    353.4 to 370.9    595.1 to 613.3    335.7 to 353.3
-Group 2    3,852  598.8 to 629.7    354.9 to 386.1    626.8 to 657.6    378.0 to 409.2
-Group 3    3,852  596.0 to 626.1    352.8 to 384.1    587.9 to 618.1    343.6 to 374.8
-Ring       128    515.8 to 530.8    290.8 to 305.5    in group 0        in group 0
+Group 0    3,724  603.1 to 665.9    349.6 to 422.2    577.0 to 640.6    324.6 to 397.2
+Group 1    3,852  608.5 to 624.7    356.8 to 370.2    601.8 to 618.0    339.7 to 353.1
+Group 2    3,852  606.0 to 640.0    359.2 to 393.4    592.9 to 627.0    349.4 to 383.5
+Group 3    3,852  598.8 to 627.8    354.3 to 385.7    594.9 to 623.9    347.0 to 378.4
+Ring       128    514.4 to 528.8    293.6 to 308.0    in group 0        in group 0
 =========  =====  ================  ================  ================  ================
 
 The figures are in ps. The ``shift`` columns of group 0 include its 128 ring
@@ -179,8 +178,8 @@ buffers only.
 ============  =========  ========  ========  ==========================
 Clock         Registers  Mean, SS  Mean, FF  Farthest from the mean
 ============  =========  ========  ========  ==========================
-``core_clk``  867        609.2 ps  364.1 ps  12.6 ps (SS), 12.8 ps (FF)
-``ring_clk``  8          523.4 ps  298.2 ps  1.4 ps (SS), 0.8 ps (FF)
+``core_clk``  867        615.6 ps  369.6 ps  14.6 ps (SS), 14.1 ps (FF)
+``ring_clk``  8          521.6 ps  300.7 ps  1.6 ps (SS), 0.9 ps (FF)
 ============  =========  ========  ========  ==========================
 
 The tester drives the four shift clocks through the chip's test pins. The
@@ -336,9 +335,9 @@ change ``test_mode`` only while ``core_clk``, ``ring_clk`` and the shift clocks
 are stopped, and change ``scan_en`` only while the shift clocks are stopped.
 
 Group 0 also holds every ring-domain flop. The 16 chains have equal length, 963
-flops each in run N's final netlist. Every flop has only an inverted output, so
+flops each in run Q's final netlist. Every flop has only an inverted output, so
 a chain of odd length returns its input inverted. ``make scan-sim`` traced and
-shifted every chain of run N's final netlist and compared 15,920 bits with no
+shifted every chain of run Q's final netlist and compared 15,920 bits with no
 mismatch.
 
 The block is timed in two modes, ``func`` and ``shift``. Capture with
@@ -347,7 +346,7 @@ agree the capture clocking with the test engineer before you use it.
 
 Memory BIST is started over the ring with ``BIST_START`` after a completed flush.
 It leaves every context invalid, and the ports stay closed until ``FLUSH`` is
-cleared. ``make bist-sim`` ran it on run N's final netlist. Flush and BIST
+cleared. ``make bist-sim`` ran it on run Q's final netlist. Flush and BIST
 completed, and ``BIST_FAILS`` read 0 over the twelve SRAMs.
 
 Power and IR drop
@@ -403,9 +402,9 @@ and 36 VSS feed points in the log of its power grid step).
 
 The block's static IR drop is checked in the two cases of the Rampion-CTX
 specification, section Power and IR drop, and by the sign-off command at the
-workload's average power. Every figure in the table is run N's, from its final
-database, in its ``make signoff`` at commit 2231896. ``make ir`` ran the bench's
-workload on run N's final netlist for its activity, and the sign-off figure
+workload's average power. Every figure in the table is run Q's, from its final
+database, in its ``make signoff`` with the files of commit 085ca31. ``make ir``
+ran the bench's workload on run Q's final netlist for its activity, and the sign-off figure
 uses the sign-off command's own run of the workload.
 
 .. list-table::
@@ -418,20 +417,20 @@ uses the sign-off command's own run of the workload.
      - VSS drop
      - Source
    * - Functional, 1.25 times the highest 300 ns window of the workload
-     - 111.8 mW
+     - 112.0 mW
      - 2.81% (19.70 mV)
      - 2.66% (18.60 mV)
-     - ``make ir``, run N
+     - ``make ir``, run Q
    * - Shift at 200 MHz with random fill
-     - 22.9 mW
-     - 0.49% (3.44 mV)
-     - 0.47% (3.32 mV)
-     - ``make ir``, run N
+     - 23.0 mW
+     - 0.52% (3.62 mV)
+     - 0.48% (3.33 mV)
+     - ``make ir``, run Q
    * - Workload average
-     - 90.4 mW
+     - 90.6 mW
      - 2.26% (15.8 mV)
      - 2.08% (14.6 mV)
-     - Sign-off, run N
+     - Sign-off, run Q
 
 The drops are static, at the typical corner, from the feed points to the cell
 and macro pins, and taken against 0.7 V. They are estimates, because the SRAM
@@ -443,8 +442,8 @@ the functional case ``make ir`` also scales all Liberty power by 1.25, the
 SRAMs' included. The worst VDD point, in the functional case and in
 sign-off's, is at the tag macro ``u_directory.tag_b0`` (140.85, 200.45 um), and
 the worst VSS point at the SRAM clock buffer ``clkbuf_sram_65954`` (124.69,
-220.86 um), in run N. The maps of both ``make ir`` cases on run N's database
-are in ``runs/ir/``.
+220.86 um), in run Q as in run N. The maps of both ``make ir`` cases on run
+Q's database are in ``runs/ir/``.
 
 Run F's own ``make ir``, with the script of commit 9dafb0a, read 1.69% on VDD
 and 1.67% on VSS in the functional case (63.6 mW) and 0.38% and 0.36% in shift
@@ -455,11 +454,11 @@ against sign-off* compares the two models.
 The drops of the block and of the levels above it add. The specification gives
 the block 3% of the supply on each rail (21 mV at 0.7 V), from its pads to its
 cell and macro pins, and sets no smaller share, so the block assumes the whole
-of a 3% budget. The largest drop measured in run N, 2.81% on VDD in the
+of a 3% budget. The largest drop measured in run Q, 2.81% on VDD in the
 functional case of ``make ir``, takes 94% of it, and sign-off's 2.26% takes
 75%. Against a chip limit of 3%, the functional case leaves 1.3 mV (0.19%) for
 the package, the bumps and the chip's grid above the pads. Run F's functional
-case read 2.66% at 100.0 mW; run N's reads more at 111.8 mW, the power of its
+case read 2.66% at 100.0 mW; run Q's reads more at 112.0 mW, the power of its
 peak window on the current RTL and tree.
 
 SRAM layout
@@ -655,10 +654,9 @@ Hand-off views
    * - ``rampion_ctx_func.sdc``, ``rampion_ctx_shift.sdc``
      - Constraints of both modes
 
-The IR maps in ``runs/ir/`` are run N's. ``make scan-sim`` and ``make bist-sim``
+The IR maps in ``runs/ir/`` are run Q's. ``make scan-sim`` and ``make bist-sim``
 run the scan shift and memory BIST simulations on the final netlist. The views of
-release 1.1 come from ``make views`` in run N's ``make signoff`` at commit
-2231896, on a layout whose detailed routing ended with no violation and which
-passed the sign-off routing, DRC and LVS checks. Its sign-off left hold at FF,
-clock-pin slew at TT and slew open (README, section Release 1.1), and no
-chip-level run has read its views.
+release 1.2 come from ``make views`` in run Q's ``make signoff`` with the files
+of commit 085ca31, on a layout whose detailed routing ended with no violation
+and whose sign-off read SIGNOFF PASS under the release bars (README, section
+Release 1.2). No chip-level run has read its views.

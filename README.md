@@ -193,8 +193,8 @@ four-state reset check and the reports.
 The hand-off views are in `build/views` after `make views`: GDS with the
 fakeram cells as named empty cells, LEF abstract, Liberty timing models of
 `func` at SS and FF, the netlist, SPEF at both corners and the SDC of both
-modes. The Rampion-CTX integration notes say how to use them; their figures
-are still release 1.1's (run N).
+modes. The Rampion-CTX integration notes say how to use them, with run Q's pins,
+clock arrivals, scan, BIST and IR drop figures.
 
 ## Runs P and P2
 
