@@ -48,6 +48,8 @@ Check                       Bad input                                        Wha
 ``flow/eco.tcl``            One ``NAND2x1`` swapped to a ``NOR2x1``          ``_075872_`` not a threshold twin, FLW-0091
 ``flow/eco.tcl``            ``extract_parasitics`` in the ECO's session      0 router patches against 170,751, FLW-0093
                             before it writes
+``flow/eco.tcl``            One line added to the slew report that the       1 slew violation listed against 0
+                            timer does not count, run Q's routed database    counted, FLW-0083
 ``flow/scan_swap.tcl``      The scan enable tree built with the ``SE`` pin   one cell not reached from ``scan_en``,
                             of one log entry flop left open                  FLW-0033
 ==========================  ===============================================  ===========================================
