@@ -63,7 +63,7 @@ recorded in `runs/`, with a table of all runs in `runs/index.rst`.
 | Scan chains | 16, balanced | 16 of 963 flops | run Q, commit 085ca31 | met |
 | Cells | about 77,000 (planned size) | 80,321 synthesized, 4% over with one update merge for each store macro | run Q's synthesis, commit 085ca31 | over the plan, within the size check |
 | Flow time, empty build to sign-off | 5 hours (aim) | run Q: 3 h 18 min from an empty build folder to the end of IR drop (2 h 12 min to GDS, then 43 min of sign-off runs, views, scan, BIST and reports side by side, then 22 min of IR drop) | run Q, commit 085ca31 | met |
-| CI time | 20 minutes (aim) | 628 s (10 min 28 s) on a clean clone of commit 4a00da6, with nothing else running; 573 s on commit 9d5f913 beside run Q's synthesis and placement | `.ci/run` | met |
+| CI time | 20 minutes (aim) | 628 s (10 min 28 s) on a clean clone of commit 4a00da6, beside a 4-thread scratch run of the post-route ECO; 573 s on commit 9d5f913 beside run Q's synthesis and placement | `.ci/run` | met |
 
 SRAM timing and power rest on the kit's typical-only Liberty view and the
 specification's power budgets, so every figure that involves the macros is an
