@@ -80,7 +80,9 @@
       "tb/ctx_model.sv",
       "tb/rampion_ctx_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

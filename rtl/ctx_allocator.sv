@@ -29,6 +29,7 @@ module ctx_allocator #(
   input  logic [FILL_W-1:0] free1_idx,
   input  logic              log_can_merge,
   input  logic              log_has_free,
+  input  logic              withhold,
 
   output logic              l_open,
   output logic [FILL_W-1:0] l_fill,
@@ -90,7 +91,8 @@ module ctx_allocator #(
   // Lookup side
   assign l_avail = ~l_reserved;
   assign l_way   = pick_way(l_avail, l_valid4, lfsr[1:0]);
-  assign l_open  = l_req && !l_tmatch && l_avail != 4'd0 && free0_valid;
+  // Open no fill while the miss queue keeps a freed one for a replay elsewhere
+  assign l_open  = l_req && !l_tmatch && l_avail != 4'd0 && free0_valid && !withhold;
   assign l_fill  = l_tmatch ? l_tidx : free0_idx;
 
   always_comb begin
@@ -111,7 +113,7 @@ module ctx_allocator #(
   assign u_avail    = ~u_reserved & ~((l_open && same_set) ? 4'(1 << l_way) : 4'd0);
   assign u_way      = pick_way(u_avail, u_valid4, lfsr[3:2]);
   assign u_free     = l_open ? free1_valid : free0_valid;
-  assign u_can_open = u_avail != 4'd0 && u_free;
+  assign u_can_open = u_avail != 4'd0 && u_free && !withhold;
   assign log_ok     = log_can_merge || log_has_free;
 
   always_comb begin

@@ -59,6 +59,7 @@ module ctx_fill_tracker #(
 
   logic [FILLS-1:0]  valid;
   logic [FILLS-1:0]  requested;
+  logic [FILLS-1:0]  sent;
   logic [FILLS-1:0]  arrived;
   logic [23:0]       qpn [FILLS];
   logic [1:0]        way [FILLS];
@@ -68,6 +69,9 @@ module ctx_fill_tracker #(
   logic              pick_valid;
   logic [FILL_W-1:0] pick_idx;
   logic              send;
+  logic              taken;
+  logic [2:0]        taken_delay;
+  logic [2:0][FILL_W-1:0] taken_idx;
   logic [FILL_W-1:0] order [FILLS];
   logic [FILL_W-1:0] order_head;
   logic [FILL_W-1:0] order_tail;
@@ -118,7 +122,7 @@ module ctx_fill_tracker #(
   end
 
   // Check a returned beat against its open fill
-  assign beat_ok     = fill_num < 4'(FILLS) && valid[fill_num[FILL_W-1:0]] && requested[fill_num[FILL_W-1:0]] && !arrived[fill_num[FILL_W-1:0]] && qpn[fill_num[FILL_W-1:0]] == fill_qpn;
+  assign beat_ok     = fill_num < 4'(FILLS) && valid[fill_num[FILL_W-1:0]] && sent[fill_num[FILL_W-1:0]] && !arrived[fill_num[FILL_W-1:0]] && qpn[fill_num[FILL_W-1:0]] == fill_qpn;
   assign fill_accept = fill_valid && beat_ok;
 
   always_ff @(posedge clk) begin
@@ -171,15 +175,36 @@ module ctx_fill_tracker #(
     end
   end
 
+  // Mark a request sent three edges after host_rq takes it, because a beat that
+  // host_rd accepts at edge t is checked here for edge t+3. A beat that arrived
+  // at or before the take edge is then refused.
+  assign taken = host_rq_valid && host_rq_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_delay <= '0;
+    end else begin
+      taken_delay <= {taken_delay[1:0], taken};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_idx <= {taken_idx[1:0], host_rq_desc[24 +: FILL_W]};
+  end
+
   // Track each fill from open to install
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
       requested <= '0;
+      sent <= '0;
       arrived <= '0;
     end else begin
       if (send) begin
         requested[cand_idx] <= 1'b1;
+      end
+      if (taken_delay[2]) begin
+        sent[taken_idx[2]] <= 1'b1;
       end
       if (fill_accept) begin
         arrived[fill_num[FILL_W-1:0]] <= 1'b1;
@@ -187,6 +212,7 @@ module ctx_fill_tracker #(
       if (release_valid) begin
         valid[release_idx] <= 1'b0;
         requested[release_idx] <= 1'b0;
+        sent[release_idx] <= 1'b0;
         arrived[release_idx] <= 1'b0;
       end
       if (l_open) begin

@@ -23,6 +23,7 @@ module ctx_lookup_pipe #(
   // Update port and pipeline, for ordering
   input  logic [1:0]            upd_port_after,
   input  logic                  upd_port_pop,
+  input  logic [47:0]           upd_port_qpn,
   input  logic                  upd_issue_valid,
   input  logic [23:0]           upd_issue_qpn,
   input  logic [HAZARDS-1:0]    upd_hz_valid,
@@ -105,7 +106,11 @@ module ctx_lookup_pipe #(
   logic                cand_valid;
   logic [23:0]         cand_qpn;
   logic [7:0]          cand_opcode;
-  logic                age_ok;
+  logic                take_replay;
+  logic                prefer_head;
+  logic                replay_gate;
+  logic                port_hazard;
+  logic                wait_reset;
   logic                hazard;
   logic                held;
   logic                issue;
@@ -128,6 +133,7 @@ module ctx_lookup_pipe #(
   logic [1:0]          col;
   logic [3:0]          col_busy;
   logic [3:0]          way_busy;
+  logic [3:0]          col_pending;
   logic                conflict;
   logic                rq_room;
   logic                freeze;
@@ -177,7 +183,8 @@ module ctx_lookup_pipe #(
     .in_data   ({lkp_opcode, lkp_qpn}),
     .out_valid (head_valid),
     .out_ready (head_pop),
-    .out_data  (head_data)
+    .out_data  (head_data),
+    .out_spare ()
   );
 
   // Count the updates accepted no later than each waiting lookup
@@ -203,15 +210,28 @@ module ctx_lookup_pipe #(
     end
   end
 
-  // Pick a replay ahead of a new lookup
+  // Pick a replay ahead of a new lookup, but give a waiting new lookup the cycle after each
+  // replay turn, so that replays that miss again or wait cannot hold a hit back for long
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefer_head <= 1'b0;
+    end else begin
+      prefer_head <= take_replay;
+    end
+  end
+
+  assign take_replay = rp_valid && !(prefer_head && head_valid);
   assign cand_valid  = rp_valid || head_valid;
-  assign cand_qpn    = rp_valid ? rp_qpn : head_data[23:0];
-  assign cand_opcode = rp_valid ? rp_opcode : head_data[31:24];
-  assign age_ok      = rp_valid || age[0] == 2'd0 || (age[0] == 2'd1 && upd_port_pop);
+  assign cand_qpn    = take_replay ? rp_qpn : head_data[23:0];
+  assign cand_opcode = take_replay ? rp_opcode : head_data[31:24];
+  assign replay_gate = take_replay || prefer_head || !rp_pending;
+
+  // Compare a new lookup with the older updates still in the update port
+  assign port_hazard = !take_replay && ((age[0] != 2'd0 && upd_port_qpn[23:0] == cand_qpn) || (age[0] == 2'd2 && upd_port_qpn[47:24] == cand_qpn));
 
   // Wait behind older updates to the same context
   always_comb begin
-    hazard = upd_issue_valid && upd_issue_qpn == cand_qpn;
+    hazard = port_hazard || (upd_issue_valid && upd_issue_qpn == cand_qpn);
     for (int i = 0; i < HAZARDS; i++) begin
       if (upd_hz_valid[i] && upd_hz_qpn[24*i +: 24] == cand_qpn) begin
         hazard = 1'b1;
@@ -225,27 +245,32 @@ module ctx_lookup_pipe #(
   end
 
   assign held     = hold_all || (hold_qpn_valid && hold_qpn == cand_qpn);
-  assign issue    = cand_valid && (rp_valid || !rp_pending) && age_ok && !hazard && !held && (!s1_valid || !freeze);
-  assign rp_issue = issue && rp_valid;
-  assign head_pop = issue && !rp_valid;
+  assign issue    = cand_valid && replay_gate && !hazard && !held && (!s1_valid || !freeze);
+  assign rp_issue = issue && take_replay;
+  assign head_pop = issue && !take_replay;
 
   // Read copy A for the candidate, whether or not it issues
   assign tag_ce  = cand_valid && !hold_all;
   assign tag_set = cand_qpn[7:0];
 
-  // Count cycles lost to updates, to hold new updates back
-  assign blocked = (s2_valid && s2_hit && !older_waiter && conflict) || (cand_valid && (rp_valid || !rp_pending) && !held && age_ok && hazard);
+  // Count cycles lost to updates, to hold new updates back. The count is kept through install
+  // stops and replay cycles, because new updates would otherwise win every short window between
+  // installs, and cleared when the waiting lookup moves or waits on an older update in the port.
+  assign blocked    = (s2_valid && s2_hit && !older_waiter && conflict) || (cand_valid && replay_gate && !held && !port_hazard && hazard);
+  assign wait_reset = head_pop || port_hazard || (!head_valid && !blocked);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       wait_count <= 3'd0;
       wait_long <= 1'b0;
-    end else if (!blocked) begin
+    end else if (blocked) begin
+      if (wait_count != 3'd4) begin
+        wait_count <= wait_count + 3'd1;
+        wait_long <= wait_count == 3'd3;
+      end
+    end else if (wait_reset) begin
       wait_count <= 3'd0;
       wait_long <= 1'b0;
-    end else if (wait_count != 3'd4) begin
-      wait_count <= wait_count + 3'd1;
-      wait_long <= wait_count == 3'd3;
     end
   end
 
@@ -262,7 +287,7 @@ module ctx_lookup_pipe #(
     if (issue) begin
       s1_qpn <= cand_qpn;
       s1_opcode <= cand_opcode;
-      s1_replay <= rp_valid;
+      s1_replay <= take_replay;
       s1_idx <= rp_idx;
     end
   end
@@ -316,12 +341,15 @@ module ctx_lookup_pipe #(
 
   // Let updates and buffer drains have the store first. The busy column of each way is found
   // beside the compare, and the hit way only picks it, because a QPN sits in one way at most.
+  // A hit also waits while a write buffer of its column holds its set, because stage 3 reads
+  // only the macros and younger updates may have reached one half's buffer and not the other's.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       col_busy[c] = (upd_s2_needs[2*c +: 2] | drain_next[2*c +: 2]) != 2'd0;
+      col_pending[c] = (buf_valid[2*c] && buf_set[16*c +: 8] == s2_qpn[7:0]) || (buf_valid[2*c+1] && buf_set[16*c+8 +: 8] == s2_qpn[7:0]);
     end
     for (int w = 0; w < 4; w++) begin
-      way_busy[w] = col_busy[2'(w) + s2_qpn[1:0]];
+      way_busy[w] = col_busy[2'(w) + s2_qpn[1:0]] || col_pending[2'(w) + s2_qpn[1:0]];
     end
   end
 

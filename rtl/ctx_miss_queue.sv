@@ -16,6 +16,7 @@ module ctx_miss_queue #(
   input  logic              s2_load,
 
   // Lookup in stage 2
+  input  logic              s2_valid,
   input  logic              s2_go,
   input  logic              s2_hit,
   input  logic              s2_replay,
@@ -39,11 +40,16 @@ module ctx_miss_queue #(
   output logic              rp_pending,
   input  logic              rp_issue,
 
+  // Freed fill kept for the chosen entry
+  output logic              withhold,
+  output logic              claim_end,
+
   output logic              empty
 );
 
   localparam logic [1:0] WAIT_FILL = 2'd0;
   localparam logic [1:0] WAIT_SET  = 2'd1;
+  localparam logic [1:0] WAIT_ANY  = 2'd2;
 
   logic [ENTRIES-1:0] valid;
   logic [ENTRIES-1:0] woken;
@@ -73,6 +79,14 @@ module ctx_miss_queue #(
   logic [1:0]         new_kind;
   logic [FILL_W-1:0]  new_fill;
   logic               new_woken;
+  logic [ENTRIES-1:0] eligible;
+  logic [ENTRIES-1:0] chosen;
+  logic [IDX_W-1:0]   chosen_idx;
+  logic               claim_valid;
+  logic [IDX_W-1:0]   claim_idx;
+  logic [2:0]         claim_left;
+  logic               claim_ready;
+  logic               claim_pass;
 
   // Find the older entries of the stage-1 lookup with its QPN, a cycle ahead. Every entry is older
   // than a new lookup. An entry that stage 2 writes in the same cycle is older than a new lookup
@@ -132,15 +146,63 @@ module ctx_miss_queue #(
   assign new_fill  = older_waiter ? copy_fill : l_fill;
   assign new_woken = older_waiter && copy_woken;
 
-  // Pick the oldest woken entry, one-hot, since the entries are in a total age order
+  // Choose the one entry that an install wakes for its freed fill and way: the oldest that
+  // waits on any install, or on the installed set. The others keep waiting, so each install
+  // costs at most one replay that can miss again.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      candidate[i] = valid[i] && woken[i] && !inflight[i];
+      eligible[i] = valid[i] && !woken[i] && !inflight[i] && (kind[i] == WAIT_ANY || (kind[i] == WAIT_SET && word[i][7:0] == wake_set));
     end
+    chosen_idx = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      chosen[i] = eligible[i] && (older[i] & eligible) == '0;
+      if (chosen[i]) begin
+        chosen_idx = chosen_idx | IDX_W'(i);
+      end
+    end
+  end
+
+  // Keep the freed fill for the chosen entry until its replay leaves stage 2, because the
+  // retried update that the same install wakes reaches stage 2 a cycle earlier and would
+  // otherwise take it. The claim lapses after 8 cycles, so a replay that cannot issue never
+  // holds fills back for long.
+  assign claim_pass = s2_go && s2_replay && s2_idx == claim_idx;
+  assign claim_end  = claim_valid && !wake && (claim_pass || claim_left == 3'd0);
+  assign withhold   = claim_valid && !(s2_valid && s2_replay && s2_idx == claim_idx);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      claim_valid <= 1'b0;
+    end else if (wake) begin
+      claim_valid <= chosen != '0;
+    end else if (claim_end) begin
+      claim_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wake) begin
+      claim_idx <= chosen_idx;
+      claim_left <= 3'd7;
+    end else if (claim_valid) begin
+      claim_left <= claim_left - 3'd1;
+    end
+  end
+
+  // Pick the claiming entry first, else the oldest woken entry, one-hot, since the entries
+  // are in a total age order
+  assign candidate   = valid & woken & ~inflight;
+  assign claim_ready = claim_valid && candidate[claim_idx];
+
+  always_comb begin
     pick_idx = '0;
     pick_word = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      pick[i] = candidate[i] && (older[i] & candidate) == '0;
+      if (claim_ready) begin
+        pick[i] = claim_idx == IDX_W'(i);
+      end else begin
+        pick[i] = candidate[i] && (older[i] & candidate) == '0;
+      end
       if (pick[i]) begin
         pick_idx = pick_idx | IDX_W'(i);
       end
@@ -148,11 +210,11 @@ module ctx_miss_queue #(
     end
   end
 
-  assign pick_valid = pick != '0;
+  assign pick_valid = candidate != '0;
 
   // Load the pick into the replay register, which keeps the pick and the read of the entry off
-  // the issue path. New lookups wait while an entry is woken but not yet loaded, so a replay
-  // still goes ahead of every new lookup.
+  // the issue path. A new lookup waits while an entry is woken but not yet loaded, unless the
+  // cycle before was a replay turn.
   assign load       = pick_valid && (!rp_valid || rp_issue);
   assign rp_pending = pick_valid;
 
@@ -195,7 +257,7 @@ module ctx_miss_queue #(
       end
       if (wake) begin
         for (int i = 0; i < ENTRIES; i++) begin
-          if (valid[i] && ((kind[i] == WAIT_FILL && fill[i] == wake_fill) || (kind[i] == WAIT_SET && word[i][7:0] == wake_set) || kind[i] == 2'd2)) begin
+          if ((valid[i] && kind[i] == WAIT_FILL && fill[i] == wake_fill) || chosen[i]) begin
             woken[i] <= 1'b1;
           end
         end
@@ -203,7 +265,16 @@ module ctx_miss_queue #(
     end
   end
 
+  // Let the entries of the installed set that were not chosen wait on any install, since
+  // their set now has a way that no fill reserves
   always_ff @(posedge clk) begin
+    if (wake) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (eligible[i] && !chosen[i] && kind[i] == WAIT_SET) begin
+          kind[i] <= WAIT_ANY;
+        end
+      end
+    end
     if (wait_now) begin
       kind[target] <= new_kind;
       fill[target] <= new_fill;

@@ -79,15 +79,13 @@ module ctx_regfile (
 
   assign bist_allowed = flush_done && !bist_busy;
 
-  // Answer the request and hold the answer until the request falls
+  // Answer the request and hold the answer until the request falls. A core
+  // reset leaves a given answer in place, because the ring node samples it up
+  // to two ring cycles after the acknowledge and may not yet see the reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (!req_sync) begin
       reg_ack <= 1'b0;
-      reg_error <= 1'b0;
-      reg_rdata <= 32'd0;
-    end else if (!req_sync) begin
-      reg_ack <= 1'b0;
-    end else if (!reg_ack) begin
+    end else if (!reg_ack && !rst) begin
       reg_ack <= 1'b1;
       if (!armed) begin
         reg_error <= 1'b1;

@@ -10,7 +10,8 @@ module ctx_skid #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic [WIDTH-1:0] out_spare
 );
 
   logic [1:0]       count;
@@ -24,6 +25,7 @@ module ctx_skid #(
   assign pop       = out_valid && out_ready;
   assign out_valid = count != 2'd0;
   assign out_data  = head;
+  assign out_spare = spare;
 
   // Count the entries
   always_comb begin

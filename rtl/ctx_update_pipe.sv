@@ -15,6 +15,7 @@ module ctx_update_pipe #(
   input  logic                  log_full,
   output logic [1:0]            port_after,
   output logic                  port_pop,
+  output logic [47:0]           port_qpn,
 
   // Prefetch checks
   input  logic                  pf_valid,
@@ -83,6 +84,7 @@ module ctx_update_pipe #(
   logic              skid_in_ready;
   logic              head_valid;
   logic [63:0]       head_data;
+  logic [63:0]       spare_data;
   logic              port_push;
   logic [1:0]        port_count;
 
@@ -185,8 +187,11 @@ module ctx_update_pipe #(
     .in_data   (upd_data),
     .out_valid (head_valid),
     .out_ready (port_pop),
-    .out_data  (head_data)
+    .out_data  (head_data),
+    .out_spare (spare_data)
   );
+
+  assign port_qpn = {spare_data[23:0], head_data[23:0]};
 
   // Choose the retry head, then a new update, then a prefetch check
   assign sel_retry = retry_count != 2'd0 && retry_woken && !retry_inflight;

@@ -142,11 +142,14 @@ module rampion_ctx #(
   logic [7:0]            rp_opcode;
   logic                  rp_pending;
   logic                  rp_issue;
+  logic                  withhold;
+  logic                  claim_end;
   logic                  mq_empty;
 
   // Update side
   logic [1:0]            upd_port_after;
   logic                  upd_port_pop;
+  logic [47:0]           upd_port_qpn;
   logic                  pf_valid;
   logic                  pf_ready;
   logic [23:0]           pf_qpn;
@@ -326,6 +329,7 @@ module rampion_ctx #(
     .port_empty     (lkp_port_empty),
     .upd_port_after (upd_port_after),
     .upd_port_pop   (upd_port_pop),
+    .upd_port_qpn   (upd_port_qpn),
     .upd_issue_valid(upd_issue_valid),
     .upd_issue_qpn  (upd_issue_qpn),
     .upd_hz_valid   (upd_hz_valid),
@@ -407,6 +411,7 @@ module rampion_ctx #(
     .s1_replay    (l_s1_replay),
     .s1_idx       (l_s1_idx),
     .s2_load      (l_s2_load),
+    .s2_valid     (l_s2_valid),
     .s2_go        (l_s2_go),
     .s2_hit       (l_s2_hit),
     .s2_replay    (l_s2_replay),
@@ -425,6 +430,8 @@ module rampion_ctx #(
     .rp_opcode    (rp_opcode),
     .rp_pending   (rp_pending),
     .rp_issue     (rp_issue),
+    .withhold     (withhold),
+    .claim_end    (claim_end),
     .empty        (mq_empty)
   );
 
@@ -442,6 +449,7 @@ module rampion_ctx #(
     .log_full       (log_full),
     .port_after     (upd_port_after),
     .port_pop       (upd_port_pop),
+    .port_qpn       (upd_port_qpn),
     .pf_valid       (pf_valid),
     .pf_ready       (pf_ready),
     .pf_qpn         (pf_qpn),
@@ -584,6 +592,7 @@ module rampion_ctx #(
     .free1_idx     (free1_idx),
     .log_can_merge (log_can_merge),
     .log_has_free  (log_has_free),
+    .withhold      (withhold),
     .l_open        (l_open),
     .l_fill        (l_fill),
     .l_way         (l_way),
@@ -686,7 +695,7 @@ module rampion_ctx #(
   );
 
   // Install sequence and flush
-  assign retry_wake = wake || log_free_event;
+  assign retry_wake = wake || log_free_event || claim_end;
   assign flush_idle = trk_empty && log_empty && mq_empty && retry_empty && !l_busy && !u_busy && buf_empty && pf_empty && rq_empty && lkp_port_empty;
 
   ctx_install #(

@@ -68,7 +68,7 @@ reason = "request and acknowledge of the four-phase ring handshake, and the core
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.in_frame", "u_regfile.reg_rdata", "u_regfile.reg_error"]
-reason = "address, write data and response are held stable while the request or acknowledge that qualifies them is high (specification, section Clocks, resets and modes)"
+reason = "address and write data are held stable while the request is high, and the response while the acknowledge is high, which falls only after the request and not at a core reset (specification, section Clocks, resets and modes)"
 
 [[crossing]]
 scheme = "reset"

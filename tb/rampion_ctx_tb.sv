@@ -2990,6 +2990,9 @@ module rampion_ctx_tb;
     settle();
   endtask
 
+  `include "lookup_tests.svh"
+  `include "error_tests.svh"
+
   // Select the run
   initial begin
     int seed;
@@ -3002,16 +3005,29 @@ module rampion_ctx_tb;
     note("reset done");
     case (test_name)
       "workload": test_workload();
-      "ordering": test_ordering();
-      "miss": test_miss();
-      "install": test_install();
+      "ordering": begin
+        test_ordering();
+        test_torn_lookup();
+      end
+      "miss": begin
+        test_miss();
+        test_lookup_fill_share();
+        test_cached_lookup_wait();
+      end
+      "install": begin
+        test_install();
+        test_unsent_request_beat();
+      end
       "reserved": begin
         test_reserved();
         test_waiter_replay();
       end
       "waiter_replay": test_waiter_replay();
       "prefetch": test_prefetch();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_reset_during_access();
+      end
       "ring_reset": test_ring_reset();
       "flush": test_flush();
       "bist": test_bist();

@@ -70,7 +70,7 @@
         `CHECK_LINE (s2_new);
         if (match_other == '0) begin
           `CHECK_LINE (!original.u_lookup.s2_hit);
-          `CHECK_LINE (original.l_tmatch || original.l_reserved == 4'hf || !original.free0_valid);
+          `CHECK_LINE (original.l_tmatch || original.l_reserved == 4'hf || !original.free0_valid || original.withhold);
           `CHECK_LINE (original.l_kind == original.u_miss.kind[marked_idx]);
           `CHECK_LINE (original.l_kind != 2'd0 || original.l_fill == original.u_miss.fill[marked_idx]);
           `CHECK_LINE (!woken[marked_idx]);

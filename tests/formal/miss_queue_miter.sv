@@ -80,6 +80,8 @@ module miss_queue_miter (
   logic [7:0]            m_rp_opcode;
   logic                  m_rp_pending;
   logic                  m_rp_issue;
+  logic                  m_withhold;
+  logic                  m_claim_end;
   logic                  m_mq_empty;
   logic                  m_l_open;
   logic [FILL_W-1:0]     m_l_fill;
@@ -110,6 +112,7 @@ module miss_queue_miter (
     .port_empty     (m_port_empty),
     .upd_port_after (original.upd_port_after),
     .upd_port_pop   (original.upd_port_pop),
+    .upd_port_qpn   (original.upd_port_qpn),
     .upd_issue_valid(original.upd_issue_valid),
     .upd_issue_qpn  (original.upd_issue_qpn),
     .upd_hz_valid   (original.upd_hz_valid),
@@ -171,6 +174,7 @@ module miss_queue_miter (
     .s1_replay    (m_s1_replay),
     .s1_idx       (m_s1_idx),
     .s2_load      (m_s2_load),
+    .s2_valid     (m_s2_valid),
     .s2_go        (m_s2_go),
     .s2_hit       (m_s2_hit),
     .s2_replay    (m_s2_replay),
@@ -189,6 +193,8 @@ module miss_queue_miter (
     .rp_opcode    (m_rp_opcode),
     .rp_pending   (m_rp_pending),
     .rp_issue     (m_rp_issue),
+    .withhold     (m_withhold),
+    .claim_end    (m_claim_end),
     .empty        (m_mq_empty)
   );
 
@@ -216,6 +222,7 @@ module miss_queue_miter (
     .free1_idx     (original.free1_idx),
     .log_can_merge (original.log_can_merge),
     .log_has_free  (original.log_has_free),
+    .withhold      (m_withhold),
     .l_open        (m_l_open),
     .l_fill        (m_l_fill),
     .l_way         (m_l_way),

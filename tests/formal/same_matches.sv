@@ -28,9 +28,11 @@ module same_matches (
     .IDX_W   (4),
     .FILL_W  (2)
   ) u_miss (
-    .clk, .rst, .scan_en (1'b0), .s1_qpn, .s1_replay, .s1_idx, .s2_load, .s2_go, .s2_hit, .s2_replay,
+    .clk, .rst, .scan_en (1'b0), .s1_qpn, .s1_replay, .s1_idx, .s2_load, .s2_valid, .s2_go, .s2_hit,
+    .s2_replay,
     .s2_idx, .s2_qpn, .s2_opcode, .older_waiter (), .l_kind, .l_fill, .wake, .wake_fill, .wake_set,
-    .rp_valid (), .rp_idx (), .rp_qpn (), .rp_opcode (), .rp_pending (), .rp_issue, .empty ()
+    .rp_valid (), .rp_idx (), .rp_qpn (), .rp_opcode (), .rp_pending (), .rp_issue, .withhold (),
+    .claim_end (), .empty ()
   );
 
   // Take the waiter matches of stage 2 as the block invariant states them, in any state

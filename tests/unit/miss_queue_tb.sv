@@ -6,6 +6,7 @@ module miss_queue_tb;
 
   localparam logic [1:0] WAIT_FILL = 2'd0;
   localparam logic [1:0] WAIT_SET  = 2'd1;
+  localparam logic [1:0] WAIT_ANY  = 2'd2;
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
@@ -33,6 +34,8 @@ module miss_queue_tb;
   logic [7:0]  rp_opcode;
   logic        rp_pending;
   logic        rp_issue;
+  logic        withhold;
+  logic        claim_end;
   logic        empty;
 
   always #1 clk = !clk;
@@ -49,6 +52,7 @@ module miss_queue_tb;
     .s1_replay    (s1_replay),
     .s1_idx       (s1_idx),
     .s2_load      (s1_valid),
+    .s2_valid     (s2_valid),
     .s2_go        (s2_valid),
     .s2_hit       (s2_hit),
     .s2_replay    (s2_replay),
@@ -67,6 +71,8 @@ module miss_queue_tb;
     .rp_opcode    (rp_opcode),
     .rp_pending   (rp_pending),
     .rp_issue     (rp_issue),
+    .withhold     (withhold),
+    .claim_end    (claim_end),
     .empty        (empty)
   );
 
@@ -199,7 +205,9 @@ module miss_queue_tb;
     expect_answers("fill wait", 2, 24'h00b2b1);
     $display("  %0d replays", replays);
 
-    // Two lookups of X wait on its set, and the older one rejoins on X's fill. The younger one
+    // Two lookups of X wait on its set. An install in the set wakes only the older one, which
+    // keeps the freed fill until it leaves stage 2, and the younger one then waits on any
+    // install. The older one opens X's fill, and the next install wakes the younger one, which
     // sits in the replay register through X's install, goes first and finds the older one in
     // flight, so it must replay behind it without another wake. A new lookup of Y issues in
     // that cycle and is answered between them.
@@ -211,15 +219,23 @@ module miss_queue_tb;
     if (dut.kind[0] != WAIT_SET || dut.kind[1] != WAIT_SET) fail("lookups of X do not wait on the set");
     hold = 1'b1;
     pulse_wake(2'd3, 8'h05);
+    if (!dut.woken[0] || dut.woken[1]) fail("a set wake did not wake the older lookup alone");
+    if (dut.kind[1] != WAIT_ANY) fail("younger lookup of the set does not wait on any install");
+    if (!withhold) fail("freed fill not kept for the woken lookup");
     open_x = 1'b1;
     fill_x = 2'd0;
-    repeat (3) @(negedge clk);
+    repeat (2) @(negedge clk);
     hold = 1'b0;
     @(negedge clk);
     hold = 1'b1;
-    repeat (4) @(negedge clk);
-    if (!rp_valid || rp_opcode != 8'hA2) fail("younger lookup not held in the replay register");
+    @(negedge clk);
+    if (!s2_valid || !s2_replay || withhold) fail("freed fill still kept with its lookup in stage 2");
+    @(negedge clk);
+    if (withhold) fail("freed fill kept after its lookup left stage 2");
     if (dut.kind[0] != WAIT_FILL || dut.fill[0] != 2'd0) fail("older lookup does not wait on X's fill");
+    pulse_wake(2'd2, 8'h07);
+    repeat (2) @(negedge clk);
+    if (!rp_valid || rp_opcode != 8'hA2) fail("younger lookup not held in the replay register");
     cached_x = 1'b1;
     open_x = 1'b0;
     pulse_wake(2'd0, 8'h05);

@@ -129,6 +129,19 @@ module ring_tb;
     last_fields = {reg_write, reg_addr, reg_wdata};
   end
 
+  // Check that the response changes only as the acknowledge rises, since the
+  // ring node samples it up to two ring cycles later
+  logic        last_ack = 1'b0;
+  logic [32:0] last_response;
+
+  always @(posedge core_clk) begin
+    if ({reg_error, reg_rdata} !== last_response && !(reg_ack && !last_ack)) begin
+      fail("response changed without a rising acknowledge");
+    end
+    last_ack = reg_ack;
+    last_response = {reg_error, reg_rdata};
+  end
+
   // Count start pulses
   always @(posedge core_clk) begin
     if (bist_start) bist_pulses = bist_pulses + 1;
@@ -188,6 +201,8 @@ module ring_tb;
 
   logic [47:0] frame;
   int pulses_before;
+  int answered;
+  int refused;
 
   initial begin
     repeat (6) @(negedge ring_clk);
@@ -301,6 +316,35 @@ module ring_tb;
       if (frame !== {32'h0, 8'h01, 8'hE0}) fail($sformatf("interrupted write answered %012h after a %0d-cycle reset", frame, length));
       access(1'b0, 8'h01, 32'h0, 1'b0, 32'h0000_0002, "read CONTROL after interrupted write");
     end
+
+    $display("ring_tb: core reset swept across the acknowledge");
+    // Odd delays get a reset of 8 core cycles, which the ring side may miss
+    answered = 0;
+    refused = 0;
+    for (int delay = 0; delay < 32; delay++) begin
+      fork
+        send_frame({32'h0000_0001, 8'(delay % 2), 1'b0, 1'(delay % 2), 6'd0}, 0);
+        begin
+          @(posedge reg_req);
+          repeat (delay) @(negedge core_clk);
+          core_rst_n = 1'b0;
+          repeat (delay % 2 ? 8 : 60) @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+      join
+      wait_frame(frame);
+      if (frame === {32'h0, 8'(delay % 2), 1'b1, 1'(delay % 2), 1'b1, 5'd0}) begin
+        refused = refused + 1;
+      end else if (frame === {delay % 2 ? 32'h1 : 32'h5243_5458, 8'(delay % 2), 1'b1, 1'(delay % 2), 1'b0, 5'd0}) begin
+        answered = answered + 1;
+      end else begin
+        fail($sformatf("access met by a core reset %0d cycles into it answered %012h", delay, frame));
+      end
+      repeat (4) @(negedge ring_clk);
+    end
+    $display("    %0d answered, %0d refused with the error bit", answered, refused);
+    if (answered == 0 || refused == 0) fail("sweep did not reach both outcomes");
+    access(1'b1, 8'h01, 32'h0000_0002, 1'b0, 32'h0000_0002, "write CONTROL after the sweep");
 
     $display("ring_tb: ring reset in mid-frame and mid-access");
     send_frame(48'h0000_0000_0000, 0);

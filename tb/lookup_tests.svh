@@ -1,0 +1,198 @@
+// Lookup ordering and wait tests
+
+  // Install time under traffic and the DMA model's 8 cycles give the bound on a lookup that misses.
+  // The lookup side allocates first, so each install frees an entry for the oldest lookup waiting on
+  // any install. At most RSP_CREDITS - 1 lookups are ahead of it, and its own fill is installed after
+  // at most FILLS installs, each within INSTALL_CYCLES_BOUND cycles. The 32 cycles cover the request,
+  // the DMA engine, the unpacker and the replay through the pipeline.
+  localparam int MISS_WAIT_BOUND = (RSP_CREDITS + FILLS) * INSTALL_CYCLES_BOUND + 32;
+  localparam int TORN_STREAM = 5000;
+  localparam int SHARE_STREAM = 3000;
+  localparam int CACHED_STREAM = 3000;
+
+  localparam string MISS_RULE = "Rampion-CTX interface, section Lookups, a lookup that misses is answered after the install; specification, section Allocation and victims, the lookup side allocates first";
+  localparam string CACHED_RULE = "Rampion-CTX interface, section Lookups, a lookup to a cached context is answered within 128 cycles while rsp_ready is high";
+
+  bit halves_watch = 1'b0;
+  bit wait_watch = 1'b0;
+  int wait_watched[bit [23:0]];
+  int wait_watch_max = 0;
+  int wait_watch_bound = 0;
+  int lookup_tag = 16'h9000;
+
+  // Check a response against every prefix of its QPN's updates
+  function automatic void check_response_prefix();
+    qpn_record entry;
+    int low_at;
+    int high_at;
+    if (rsp_valid !== 1'b1 || core_quiet_window() || !model.records.exists(rsp_qpn))
+      return;
+    entry = model.records[rsp_qpn];
+    if (entry.lookups.size() == 0 || entry.lookups[0].opcode !== rsp_opcode)
+      return;
+    for (int k = entry.lookups[0].lower; k < entry.states.size(); k++)
+      if (rsp_data === entry.states[k])
+        return;
+    low_at = -1;
+    high_at = -1;
+    for (int k = 0; k < entry.states.size(); k++) begin
+      if (rsp_data[127:0] === entry.states[k][127:0])
+        low_at = k;
+      if (rsp_data[255:128] === entry.states[k][255:128])
+        high_at = k;
+    end
+    fail($sformatf("QPN %06h response is not the initial context with a prefix of its updates applied: fields 0 to 7 as after update %0d, fields 8 to 15 as after update %0d, allowed updates %0d to %0d (Rampion-CTX interface, section Lookups)",
+                   rsp_qpn, low_at, high_at, entry.lookups[0].lower, entry.states.size() - 1));
+  endfunction
+
+  // Fail a watched lookup once its latency must exceed the bound
+  function automatic void check_watched_waits();
+    bit seen[bit [23:0]];
+    int waited;
+    bit answered;
+    foreach (in_flight[i]) begin
+      answered = !seen.exists(in_flight[i].qpn) && rsp_valid === 1'b1 && rsp_qpn == in_flight[i].qpn;
+      seen[in_flight[i].qpn] = 1'b1;
+      if (!wait_watched.exists(in_flight[i].qpn))
+        continue;
+      waited = int'(cycle - in_flight[i].accept_cycle) + (answered ? 0 : 1);
+      if (waited > wait_watch_max && wait_watched[in_flight[i].qpn] == wait_watch_bound)
+        wait_watch_max = waited;
+      if (waited > wait_watched[in_flight[i].qpn])
+        fail($sformatf("lookup of QPN %06h accepted at cycle %0d not answered within %0d cycles (%s)",
+                       in_flight[i].qpn, in_flight[i].accept_cycle, wait_watched[in_flight[i].qpn],
+                       wait_watched[in_flight[i].qpn] == WAIT_BOUND ? CACHED_RULE : MISS_RULE));
+    end
+  endfunction
+
+  // Check between the edges, ahead of the bench's own checks at the falling edge
+  always @(posedge core_clk) begin
+    #(core_half / 2);
+    if (!finished && reset_done) begin
+      if (halves_watch)
+        check_response_prefix();
+      if (wait_watch)
+        check_watched_waits();
+    end
+  end
+
+  function automatic bit [23:0] new_lookup_qpn(int low_set, int high_set);
+    lookup_tag++;
+    return qpn_of(lookup_tag, random_range(low_set, high_set));
+  endfunction
+
+  function automatic void watch_waits(int bound);
+    wait_watched.delete();
+    wait_watch_max = 0;
+    wait_watch_bound = bound;
+    wait_watch = 1'b1;
+  endfunction
+
+  // Update both halves of a hot context beside other contexts of its store column
+  task automatic test_torn_lookup();
+    bit [23:0] hot;
+    bit [23:0] others[$];
+    bit [23:0] target;
+    int sets[6] = '{8'h0d, 8'h11, 8'h15, 8'h19, 8'h1d, 8'h25};
+    longint start;
+    longint lookups_before;
+    hot = qpn_of(16'h7772, 8'h09);
+    foreach (sets[i])
+      others.push_back(qpn_of(16'h7772, sets[i]));
+
+    // Cache every context in way 0 of a set congruent to 1, so in column 1
+    lookup(hot);
+    settle();
+    fill_set(others);
+    expect_hit(hot);
+    note("seven contexts cached in store column 1");
+
+    // Offer an update and a lookup in every cycle, most of them to the hot context
+    halves_watch = 1'b1;
+    lookups_before = lookup_transfers;
+    start = cycle;
+    while (cycle < start + TORN_STREAM) begin
+      if (update_queue.size() == 0 && !update_busy) begin
+        target = chance(85) ? hot : others[random_range(0, others.size() - 1)];
+        if (chance(50))
+          add_field(target, random_range(0, 15), 16'(random_range(1, 16'hffff)));
+        else
+          write_field(target, random_range(0, 15), 16'($urandom), 16'hffff);
+      end
+      if (lookup_queue.size() == 0 && !lookup_busy)
+        lookup(chance(95) ? hot : others[random_range(0, others.size() - 1)]);
+      step();
+    end
+    settle();
+    halves_watch = 1'b0;
+    note($sformatf("%0d lookups beside updates to both halves gave prefixes",
+                   lookup_transfers - lookups_before));
+  endtask
+
+  // Look up new contexts while updates to other new contexts take the fills
+  task automatic test_lookup_fill_share();
+    longint start;
+    longint lookups_before;
+    longint updates_before;
+    bit [23:0] qpn;
+    watch_waits(MISS_WAIT_BOUND);
+    lookups_before = lookup_transfers;
+    updates_before = update_transfers;
+    start = cycle;
+    note($sformatf("misses in sets 0 to 63 beside update misses in sets 64 to 255, bound %0d cycles",
+                   MISS_WAIT_BOUND));
+    while (cycle < start + SHARE_STREAM) begin
+      if (lookup_queue.size() == 0 && !lookup_busy && chance(5)) begin
+        qpn = new_lookup_qpn(0, 63);
+        wait_watched[qpn] = MISS_WAIT_BOUND;
+        lookup(qpn);
+      end
+      if (update_queue.size() == 0 && !update_busy && chance(20))
+        write_field(new_lookup_qpn(64, 255), random_range(0, 15), 16'(random_range(1, 16'hffff)));
+      step();
+    end
+    settle();
+    note($sformatf("%0d lookups and %0d updates that miss, longest lookup wait %0d cycles",
+                   lookup_transfers - lookups_before, update_transfers - updates_before, wait_watch_max));
+    wait_watch = 1'b0;
+  endtask
+
+  // Look up cached contexts while updates and lookups that miss keep the installs busy
+  task automatic test_cached_lookup_wait();
+    bit [23:0] cached[$];
+    bit [23:0] qpn;
+    longint start;
+    longint lookups_before;
+    for (int set = 0; set < 16; set++)
+      cached.push_back(new_lookup_qpn(set, set));
+    fill_set(cached);
+    note("16 contexts cached in sets 0 to 15");
+
+    // Hold the lookups that miss to their own bound too, since one stuck at the port head hides the cached ones behind it
+    watch_waits(WAIT_BOUND);
+    foreach (cached[i])
+      wait_watched[cached[i]] = WAIT_BOUND;
+    lookups_before = lookup_transfers;
+    start = cycle;
+    while (cycle < start + CACHED_STREAM) begin
+      if (lookup_queue.size() == 0 && !lookup_busy && chance(20)) begin
+        if (chance(30)) begin
+          qpn = new_lookup_qpn(64, 255);
+          wait_watched[qpn] = MISS_WAIT_BOUND;
+          lookup(qpn);
+        end
+        else
+          lookup(cached[random_range(0, cached.size() - 1)]);
+      end
+      if (update_queue.size() == 0 && !update_busy)
+        write_field(new_lookup_qpn(64, 255), random_range(0, 15), 16'(random_range(1, 16'hffff)));
+      step();
+    end
+    settle();
+    wait_watch = 1'b0;
+    foreach (cached[i])
+      if (fill_requests_of(cached[i]) != 1)
+        fail($sformatf("cached QPN %06h was evicted during the stream", cached[i]));
+    note($sformatf("%0d lookups, longest wait of a cached one %0d cycles",
+                   lookup_transfers - lookups_before, wait_watch_max));
+  endtask
