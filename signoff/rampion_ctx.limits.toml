@@ -101,6 +101,15 @@ min = 256
 figure = "bench_hit_latency_cycles"
 max = 8
 
+# The same 256 bits per cycle each way, sustained over a stream of misses
+[[goal]]
+figure = "bench_host_rd_sustained_bits_per_cycle"
+min = 256
+
+[[goal]]
+figure = "bench_host_wr_sustained_bits_per_cycle"
+min = 256
+
 # Outline fixed at RTL freeze: a 179.55 x 250.56 um die (core 177.39 x 248.40 um),
 # from 52% starting utilization and a height 1.4 times the width
 [[goal]]

@@ -33,8 +33,8 @@ recorded in `runs/`, with a table of all runs in `runs/index.rst`.
 |---|---|---|---|---|
 | Lookup rate on hits | 100% | 100% | bench `test=workload` in run Q's release sign-off run, commit 085ca31 | met |
 | Update rate beside the lookups | 100% | 100% | the same | met |
-| Spill and fill port rate, bursts | 256 bits/cycle | 256 and 256 | the same | met |
-| Sustained fill and spill rate | 18.3 bits/cycle (specification's bound) | 24.4 and 24.4 | the same | met |
+| Host port rate each way, sustained over a stream of misses | 256 bits/cycle | 24.4 fill and 24.4 spill bits/cycle | the same | missed (pending) |
+| Host port rate each way, bursts of up to four fills and four spills | 256 bits/cycle | 256 and 256 | the same | met for bursts |
 | Sustained installs | 7.1 per 100 cycles | 9.5 | the same | met |
 | Hit latency | 8 cycles at most | 6 | the same | met |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run Q's release sign-off run, commit 085ca31 | met |
