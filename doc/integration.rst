@@ -211,7 +211,10 @@ lookup, update, doorbell and ``host_rd`` ports are ready within four
 is in reset is answered with the error bit set.
 
 After power-up the two domains can be reset on their own. A ring reset leaves the
-core serving traffic, and a core reset leaves the ring node answering. The
+core serving traffic, and a core reset leaves the ring node answering.
+``ring_rst_n`` must reset every node of the ring and its master together,
+because a node in reset drops a frame that it is receiving and cuts one that it
+is sending, which leaves the ring out of frame. The
 transport pipeline and the DMA engine share ``core_rst_n`` with the block, so no
 transfer crosses a core reset. A core reset drops every dirty context, so you
 reset the core in this order:
@@ -247,24 +250,26 @@ whenever the core is out of reset, so fills can be returned back to back. Both
 host directions move 256 bits per cycle in bursts of up to four fills and four
 spills. Over a longer stream the block installs one fill per 9 cycles at best
 and at least one per 14 under full traffic, as the Rampion-CTX specification
-derives in section Host port rates. Fills that return faster wait in the fill
-buffer, and a longer stream of misses backs up into the lookup and update
-ports. A stalled ``host_wr`` delays the installs of dirty victims, and with them
-the fills that replace them, but does not stop lookups to cached contexts.
+derives in section Host port rates, so the sustained rate misses the
+requirement of 256 bits per cycle each way by about a factor of ten. Fills that
+return faster wait in the fill buffer, and a longer stream of misses backs up
+into the lookup and update ports. A stalled ``host_wr`` delays the installs of
+dirty victims, and with them the fills that replace them, but does not stop
+lookups to cached contexts.
 
-The bench's workload run measured these rates on the RTL at commit 563149b, with
+The bench's workload run measured these rates on the RTL of commit 1685913, with
 a DMA model that answers in 8 cycles and a stream of misses that evict dirty
 contexts.
 
-=====================================  ==============  =========
-Figure                                 Bound           Measured
-=====================================  ==============  =========
-Fill bits per cycle, bursts            256             256
-Spill bits per cycle, bursts           256             256
-Fill bits per cycle, sustained         at least 18.3   24.4
-Spill bits per cycle, sustained        at least 18.3   24.4
-Installs per 100 cycles, sustained     at least 7.1    9.5
-=====================================  ==============  =========
+=====================================  ===================  =========  =======
+Figure                                 Target               Measured   State
+=====================================  ===================  =========  =======
+Fill bits per cycle, sustained         256 (requirement)    24.4       missed
+Spill bits per cycle, sustained        256 (requirement)    24.4       missed
+Fill bits per cycle, bursts            256                  256        met
+Spill bits per cycle, bursts           256                  256        met
+Installs per 100 cycles, sustained     7.1 (specification)  9.5        met
+=====================================  ===================  =========  =======
 
 A DMA engine that takes more than 20 cycles to answer lowers the sustained
 rate, because only four fills are in flight. The specification gives the rate
@@ -277,8 +282,8 @@ Pass-through
 The bus of the packet path enters on the west edge and leaves on the east edge
 exactly two ``core_clk`` cycles later, the latency that the packet path's budget
 fixes. A word sampled on ``ptb_in_data`` and ``ptb_in_ctrl`` at edge t is on
-``ptb_out_data`` and ``ptb_out_ctrl`` from edge t+2. Each side has 590 ps outside
-the block.
+``ptb_out_data`` and ``ptb_out_ctrl`` from edge t+1, so the receiver samples it
+at edge t+2. Each side has 590 ps outside the block.
 
 Bit 0 of ``ptb_in_ctrl`` is taken as the bus's valid. Stage 1 captures every bit
 in every cycle, and stage 2 is clock-gated on the valid registered in stage 1, so

@@ -141,8 +141,11 @@ Lookups
 A lookup returns the context of its QPN, with ``rsp_qpn`` and ``rsp_opcode``
 copied from the request. A lookup that hits in the cache is answered six cycles
 after acceptance: accepted at edge t, ``rsp_valid`` is high from edge t+6, while
-nothing conflicts and ``rsp_ready`` is high. The lookup port accepts one lookup
-per cycle while at most ``RSP_CREDITS`` lookups are unanswered.
+nothing conflicts and ``rsp_ready`` is high. The lookup port accepts up to one
+lookup per cycle while fewer than ``RSP_CREDITS`` lookups are unanswered and its
+two-entry buffer has room. A lookup is unanswered from its acceptance until
+``rsp`` takes its response. The buffer fills while a lookup waits at issue, for
+example behind a conflict.
 
 A lookup that misses starts a fill, unless a fill of that QPN is already open, and
 waits. It is answered after the install. A lookup to a cached context is answered
@@ -161,10 +164,14 @@ Responses to lookups of different QPNs may be returned in any order.
 Updates
 -------
 
-The update port accepts one update per cycle. Updates to one QPN take effect in
-acceptance order. An update to a context that is not cached starts a fill, unless
-one is open, and is held in the pending-update log until the fill returns. The
-port stops accepting when the log is full.
+The update port accepts up to one update per cycle. Updates to one QPN take
+effect in acceptance order. An update to a context that is not cached starts a
+fill, unless one is open, and is held in the pending-update log until the fill
+returns. The port stops accepting when the log is full, and when its two-entry
+buffer fills while an earlier update waits to retry its tag read for a free log
+entry, fill or way. Every later update waits behind that one, whatever its
+context, so an update to a cached context can wait for the fills of the misses
+ahead of it.
 
 Conflict rule. A lookup and an update conflict when they need one store macro in
 the same cycle, when an update finds its macro's write buffer full, when an
@@ -175,9 +182,10 @@ buffer holds any context of the lookup's set. The lookup then waits.
 A context sits in store column (way + set) mod 4, where set is the low 8 bits of
 the QPN, and a fill takes the lowest-numbered free way of its set, so after a
 reset the first context of set s sits in column s mod 4. Lookups to contexts in
-columns 0 and 1 and updates to contexts of other sets in columns 2 and 3 never
-conflict. They run together at one each per cycle when consecutive updates
-either go to one context or rotate over the four macros of columns 2 and 3.
+columns 0 and 1 and updates to contexts of other sets in columns 2 and 3 use
+different macros. They run together at one each per cycle when consecutive
+updates either go to one context or rotate over the four macros of columns 2
+and 3.
 
 Doorbells
 ---------
@@ -191,9 +199,9 @@ against the last 16 QPNs that it checked and drops repeats. Otherwise it reads
 the tags. If the context is not cached and no fill is open for it, it opens a
 fill, which installs the context clean. A prefetch that finds no free fill or
 way is dropped. Doorbells never change a context. While ``PREFETCH_EN`` is
-clear, doorbells are accepted and discarded. Setting ``FLUSH`` discards the
-doorbells that are queued. Doorbells discarded for either reason are not
-counted.
+clear, new doorbells are accepted and discarded, and those already queued are
+still served. Setting ``FLUSH`` discards the queued doorbells and clears the
+recent-fetch filter. Doorbells discarded for either reason are not counted.
 
 Host port
 ---------
@@ -204,9 +212,10 @@ waits until it has been. The DMA engine must not let a read overtake an earlier
 write to the same slot.
 
 ``host_rd_ready`` is high whenever the core is out of reset, since the fill buffer
-holds one beat for every fill in flight. A beat whose fill number is not open, or
-whose QPN differs from the open fill's, is dropped and counted in
-``FILL_ERRORS``.
+holds one beat for every fill in flight. A beat is dropped and counted in
+``FILL_ERRORS`` when its fill number is not open, when ``host_rq`` has not yet
+taken its fill's request, when its QPN differs from the open fill's, or when it
+is the second beat for its fill.
 
 A victim that is dirty is spilled on ``host_wr`` as one beat. A clean victim is
 not spilled. The spill buffer holds ``SPILL_BEATS`` beats and sends one per cycle
@@ -245,9 +254,11 @@ have arrived.
 
 An access to an unknown address is answered with the error bit set. A read of
 one returns zero, and a write has no effect. An access while the core is in
-reset is answered with the error bit set and data zero. An access that a core
-reset interrupts is answered with the error bit and data zero, and a write in it
-may or may not take effect.
+reset is answered with the error bit set and data zero. An access is
+interrupted when a core reset is asserted between the ring node taking the last
+byte of the request and sending the first byte of its response. An interrupted
+access is answered either normally or with the error bit and data zero, and a
+write in it may or may not take effect.
 
 Registers
 ---------
@@ -262,14 +273,16 @@ Address     Name              Access  Meaning
                                       bit 2 ``BIST_DONE``, bit 3 ``BIST_FAIL``
 0x03        ``BIST_START``    WO      Writing 1 to bit 0 starts memory BIST
 0x04        ``BIST_FAILS``    RO      Bit i set when macro i failed
-0x05        ``DBL_DROPPED``   RC      Doorbells dropped at a full queue
-0x06        ``FILL_ERRORS``   RC      Fill beats dropped
+0x05        ``DBL_DROPPED``   WC      Doorbells dropped at a full queue
+0x06        ``FILL_ERRORS``   WC      Fill beats dropped
 ==========  ================  ======  =========================================
 
 ``DBL_DROPPED`` and ``FILL_ERRORS`` are 16-bit counters in bits 15 to 0. They
-stop at 0xFFFF and clear when written. An event in the cycle of the clearing
-write leaves the count at 1. Writes to read-only registers have no effect and no
-error. A read of ``BIST_START`` returns zero.
+stop at 0xFFFF. A write of any value clears them (WC), and a read leaves the
+count. An event in the cycle of the clearing write leaves the count at 1. Writes
+to read-only registers have no effect and no error. A read of ``BIST_START``
+returns zero. Bits that the table does not define (``CONTROL`` bits 31 to 2, for
+example) read as zero, and writing them has no effect.
 
 Macro numbers in ``BIST_FAILS``: 0 ``tag_a0``, 1 ``tag_a1``, 2 ``tag_b0``,
 3 ``tag_b1``, then ``store_c0_h0``, ``store_c0_h1``, ``store_c1_h0`` and so on
@@ -278,13 +291,16 @@ up to 11 ``store_c3_h1``.
 Flush
 -----
 
-Setting ``FLUSH`` closes the lookup, update and doorbell ports (their ready falls
-within two cycles). Lookups already accepted are answered, updates already
-accepted take effect, fills in flight are installed, and then every dirty
-context is written back on ``host_wr``. ``FLUSH_DONE`` is set when no request is
-in flight anywhere in the block, the log, fill tracker, miss queue and both
-buffers are empty and no context is dirty. Contexts stay cached and clean.
-Clearing ``FLUSH`` clears ``FLUSH_DONE`` and opens the ports again.
+Setting ``FLUSH`` closes the lookup, update and doorbell ports, and clearing it
+opens them again. Their ready outputs fall, and after a write that clears
+``FLUSH`` rise again where nothing else holds them, within two core cycles of
+the write taking effect, which is before its response leaves the ring node. Lookups
+already accepted are answered, updates already accepted take effect, fills in
+flight are installed, and then every dirty context is written back on
+``host_wr``. ``FLUSH_DONE`` is set when no request is in flight anywhere in the
+block, ``rsp`` has taken every response, the log, fill tracker, miss queue and
+both buffers are empty and no context is dirty. Contexts stay cached and clean.
+Clearing ``FLUSH`` clears ``FLUSH_DONE``.
 
 Memory BIST
 -----------
@@ -292,10 +308,12 @@ Memory BIST
 Writing 1 to bit 0 of ``BIST_START`` while ``FLUSH_DONE`` is set and
 ``BIST_BUSY`` is clear runs a March C- test over all twelve macros at once. Such
 a write at any other time is answered with the error bit and has no effect. A
-run takes 2,562 cycles. ``BIST_BUSY`` is set while it runs. At the end ``BIST_DONE``
-is set, ``BIST_FAILS`` shows the failing macros, ``BIST_FAIL`` is their OR, and
-every context is invalid, since the test overwrote the macros. The ports stay
-closed until ``FLUSH`` is cleared.
+write with bit 0 clear starts nothing, and is answered with the error bit at the
+same times as a write of 1. A run takes 2,562 cycles. ``BIST_BUSY`` is set while
+it runs. At the end ``BIST_DONE`` is set, ``BIST_FAILS`` shows the failing
+macros, ``BIST_FAIL`` is their OR, and every context is invalid, since the test
+overwrote the macros. ``BIST_DONE`` and ``BIST_FAILS`` hold until the next run
+starts or a core reset clears them. The ports stay closed until ``FLUSH`` is cleared.
 
 Resets
 ------

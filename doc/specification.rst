@@ -280,8 +280,8 @@ Pipelines
 ---------
 
 A lookup accepted at edge t is answered with ``rsp_valid`` high from edge t+6.
-The update port accepts one update per cycle. In the table, cycle k is the cycle
-after edge t+k.
+The Rampion-CTX interface, section Updates, gives when the update port accepts.
+In the table, cycle k is the cycle after edge t+k.
 
 .. list-table::
    :header-rows: 1
@@ -428,8 +428,9 @@ entry.
 
 A partial write followed by an add, or an add followed by a partial write,
 cannot be expressed as one operation, so each needs its own entry. Sixteen
-updates that alternate in this way fill the log with one field of one context.
-When the log is full the update port stops accepting.
+updates that alternate in this way fill the log with one field of one context,
+and the update port then stops accepting (Rampion-CTX interface, section
+Updates).
 
 Allocation and victims
 ----------------------
@@ -537,9 +538,9 @@ the retry queue and its place in the conflict rule.
 
 The response queue holds four responses, and the output register a fifth. A hit
 reads the store only when the queue, the output register and the lookups in
-stages 3 to 5 hold fewer than five, and otherwise waits in stage 2.
-``lkp_ready`` is the check of 12 credits, so a stalled ``rsp_ready`` never loses
-a read.
+stages 3 to 5 hold fewer than five, and otherwise waits in stage 2, so a
+stalled ``rsp_ready`` never loses a read. The Rampion-CTX interface, section
+Lookups, gives when ``lkp_ready`` is high.
 
 Spill, fill and compression
 ---------------------------
@@ -563,10 +564,9 @@ entries. The query is combinational over nine 24-bit compares, so the core
 registers what it derives from it.
 
 The unpacker registers the beat at the port, unpacks it and registers the
-result, so a beat accepted at edge t is in the fill buffer from edge t+3. A
-beat whose fill number is not open, whose request has not been sent, whose QPN
-differs from the open fill's, or which is the second for one fill, is dropped
-and counted in ``FILL_ERRORS``.
+result, so a beat accepted at edge t is in the fill buffer from edge t+3. The
+beats that are dropped and counted in ``FILL_ERRORS`` are listed in the
+Rampion-CTX interface, section Host port.
 
 Host port rates
 ---------------
@@ -667,22 +667,21 @@ older than the install (Rampion-CTX design review, rows A1 and A3).
 Flush and memory BIST
 ---------------------
 
-Flush closes the lookup, update and doorbell ports and discards the queued
-doorbells. When the pipeline, the log, the fill tracker, the miss queue, the
-retry queue, the write buffers and the fill buffer are empty, a walker visits
-all 1,024 sets and ways and sends each dirty context to the spill unit, clearing
-its dirty bit. ``FLUSH_DONE`` is set only when the walk is over, the spill unit
-is empty and nothing is in flight anywhere, including the skid buffers, the
-port registers and every update stage. An update accepted one cycle before
-flush starts is written to the store and spilled before done.
+Flush closes the lookup, update and doorbell ports, and empties the prefetcher
+as the Rampion-CTX interface, section Doorbells, gives. When the pipeline, the
+log, the fill tracker, the miss queue, the retry queue, the write buffers and
+the fill buffer are empty, a walker visits all 1,024 sets and ways and sends
+each dirty context to the spill unit, clearing its dirty bit. ``FLUSH_DONE`` is
+set only when the walk is over, the spill unit is empty and nothing is in flight
+anywhere, including the skid buffers, the port registers and every update stage.
+An update accepted one cycle before flush starts is written to the store and
+spilled before done.
 
 Memory BIST starts only while ``FLUSH_DONE`` is set. While it runs the core
 issues nothing. A run is 2,560 operations, and the engine is busy for 2,562
 cycles. When busy falls the engine pulses a valid clear for one cycle, and the
 core clears all valid and dirty bits, because the march test has overwritten
-the tags and contexts. The prefetcher clears its recent-fetch filter while the
-ports are closed for the same reason. The ports stay closed until ``FLUSH`` is
-cleared.
+the tags and contexts. The ports stay closed until ``FLUSH`` is cleared.
 
 Clocks, resets and modes
 ------------------------
@@ -743,8 +742,12 @@ high. The reset state of the core reaches the ring node through a two-flop
 synchronizer, so that an access during a core reset is answered with an error.
 A core reset shorter than about two ring cycles can be missed by the ring side.
 The register file therefore answers a request that is already high when it
-leaves reset with the error bit and data zero, and its request synchronizer has
-no reset for that reason.
+leaves reset, and that it has not answered yet, with the error bit and data
+zero, and its request synchronizer has no reset for that reason. A core reset
+leaves an answer that was already given in place, with its acknowledge, until
+the request falls. The ring node samples the answer up to two ring cycles after
+the acknowledge, so it reads either that answer or, when it sees the reset
+first, the error answer.
 
 Port budgets
 ------------
