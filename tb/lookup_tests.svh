@@ -127,6 +127,7 @@
     halves_watch = 1'b0;
     note($sformatf("%0d lookups beside updates to both halves gave prefixes",
                    lookup_transfers - lookups_before));
+    test_older_waiter_hit();
   endtask
 
   // Look up new contexts while updates to other new contexts take the fills
@@ -195,4 +196,153 @@
         fail($sformatf("cached QPN %06h was evicted during the stream", cached[i]));
     note($sformatf("%0d lookups, longest wait of a cached one %0d cycles",
                    lookup_transfers - lookups_before, wait_watch_max));
+    test_set_waiter_wake();
+  endtask
+
+  // A replay of a lookup that waited on a set is due after at most two installs and one DMA round trip
+  localparam int SET_WAKE_BOUND = 4 * INSTALL_CYCLES_BOUND + 64;
+  localparam string SET_WAKE_RULE = "specification, section Miss queue, update retry and responses, an install wakes the oldest entry that waits on any install or on the installed set";
+  localparam string SET_CHANGE_RULE = "specification, section Miss queue, update retry and responses, the other entries that waited on the installed set then wait on any install";
+
+  // Wait for the fill request of a lookup that waits on a set, while the other fills of the set stay held
+  task automatic expect_set_waiter_request(bit [23:0] waiter, int set, int ahead, string rule);
+    longint start;
+    start = cycle;
+    while (fill_requests_of(waiter) == 0) begin
+      step();
+      if (cycle - start > SET_WAKE_BOUND)
+        fail($sformatf("lookup of QPN %06h, waiting behind %0d older waiting lookups with every way of set %02h reserved, got no fill request within %0d cycles of an install in its set (%s)",
+                       waiter, ahead, set, SET_WAKE_BOUND, rule));
+    end
+  endtask
+
+  // Reserve every way of a set, queue lookups behind one held fill, and wake a fifth QPN of the set
+  task automatic set_waiter_round(int ahead, bit other_first, int round);
+    bit [23:0] holders[$];
+    bit [23:0] waiter;
+    bit [23:0] other;
+    int set;
+
+    // Reserve the set with updates, which take no miss-queue entry
+    set = 8'h40 + round;
+    dma_hold_new = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      holders.push_back(qpn_of(16'ha100 + 16'(4 * round + i), set));
+      write_field(holders[i], i, 16'h0101 * 16'(i + 1));
+    end
+    wait_fill_requests(4);
+
+    // Queue older lookups on the first held fill, then the lookup that waits on the set
+    for (int i = 0; i < ahead; i++)
+      lookup(holders[0]);
+    if (other_first) begin
+      other = qpn_of(16'ha200 + 16'(round), 8'hc0 + round);
+      lookup(other);
+    end
+    waiter = qpn_of(16'ha300 + 16'(round), set);
+    lookup(waiter);
+    step(40);
+    if (model.waiting_lookups(waiter) != 1 || fill_requests_of(waiter) != 0)
+      fail($sformatf("lookup of QPN %06h in reserved set %02h: %0d waiting, %0d fill requests, expected 1 and 0",
+                     waiter, set, model.waiting_lookups(waiter), fill_requests_of(waiter)));
+
+    // Return the second fill alone and expect the waiter's request before the others return
+    dma_hold_new = 1'b0;
+    dma_release(holders[1], cycle);
+    expect_set_waiter_request(waiter, set, ahead + (other_first ? 1 : 0), other_first ? SET_CHANGE_RULE : SET_WAKE_RULE);
+    dma_release_all(cycle);
+    settle();
+  endtask
+
+  // Wake lookups that wait on a reserved set, behind 0 to 11 older waiters
+  task automatic test_set_waiter_wake();
+    int round;
+    round = 0;
+    for (int ahead = 0; ahead < RSP_CREDITS; ahead++) begin
+      set_waiter_round(ahead, 1'b0, round);
+      round++;
+    end
+    note("a lookup waiting on a reserved set got its fill at the first install in the set, behind 0 to 11 waiters");
+    for (int ahead = 0; ahead < RSP_CREDITS - 1; ahead++) begin
+      set_waiter_round(ahead, 1'b1, round);
+      round++;
+    end
+    note("a lookup waiting on a reserved set got its fill at an install elsewhere once its set had a free way");
+  endtask
+
+  localparam int WAITER_STREAM = 400;
+
+  // Take a set that no fill beat has reached in this run, so its first context sits in column set mod 4
+  bit set_taken[int];
+
+  function automatic int unused_set(int column);
+    for (int set = column; set < 256; set += 4)
+      if (set_beat_cycle[set] == 0 && !set_taken.exists(set)) begin
+        set_taken[set] = 1'b1;
+        return set;
+      end
+    fail($sformatf("no set in store column %0d is left without a fill", column));
+    return 0;
+  endfunction
+
+  // Let a replay hit while an older lookup of its QPN still waits, beside updates to its store column
+  task automatic older_waiter_round(int column, int round);
+    bit [23:0] holders[$];
+    bit [23:0] stream_qpn;
+    bit [23:0] cached;
+    bit [23:0] waiter;
+    longint start;
+    longint lookups_before;
+
+    // Cache a context of the column and one of another column
+    stream_qpn = qpn_of(16'ha400 + 16'(round), unused_set(column));
+    cached = qpn_of(16'ha500 + 16'(round), unused_set((column + 2) % 4));
+    waiter = qpn_of(16'ha600 + 16'(round), unused_set(column));
+    lookup(stream_qpn);
+    lookup(cached);
+    settle();
+
+    // Hold every fill, so that two lookups of the waiter wait on any install
+    dma_hold_new = 1'b1;
+    for (int i = 0; i < FILLS; i++) begin
+      holders.push_back(qpn_of(16'ha700 + 16'(4 * round + i), unused_set(i)));
+      write_field(holders[i], i, 16'h1010 * 16'(i + 1));
+    end
+    wait_fill_requests(FILLS);
+    lookup(waiter);
+    lookup(waiter);
+    step(30);
+    if (model.waiting_lookups(waiter) != 2 || fill_requests_of(waiter) != 0)
+      fail($sformatf("lookups of QPN %06h with every fill in use: %0d waiting, %0d fill requests, expected 2 and 0",
+                     waiter, model.waiting_lookups(waiter), fill_requests_of(waiter)));
+
+    // Return one fill, so the first lookup opens the waiter's fill and its install picks the second
+    watch_waits(WAIT_BOUND);
+    wait_watched[cached] = WAIT_BOUND;
+    wait_watched[waiter] = MISS_WAIT_BOUND;
+    dma_hold_new = 1'b0;
+    dma_release(holders[0], cycle);
+    lookups_before = lookup_transfers;
+    start = cycle;
+    while (cycle < start + WAITER_STREAM) begin
+      if (update_queue.size() == 0 && !update_busy)
+        write_field(stream_qpn, random_range(0, 15), 16'($urandom));
+      if (lookup_queue.size() == 0 && !lookup_busy)
+        lookup(cached);
+      step();
+    end
+    wait_watch = 1'b0;
+    if (model.waiting_lookups(waiter) != 0)
+      fail($sformatf("%0d lookups of QPN %06h unanswered %0d cycles after a fill was freed for them (%s)",
+                     model.waiting_lookups(waiter), waiter, WAITER_STREAM, MISS_RULE));
+    note($sformatf("column %0d: QPN %06h answered twice beside updates to QPN %06h, %0d lookups of QPN %06h, longest wait %0d cycles",
+                   column, waiter, stream_qpn, lookup_transfers - lookups_before, cached, wait_watch_max));
+    dma_release_all(cycle);
+    settle();
+  endtask
+
+  // Replay hits behind older waiters while updates keep their column busy
+  task automatic test_older_waiter_hit();
+    for (int column = 0; column < 4; column++)
+      older_waiter_round(column, column);
   endtask
