@@ -149,7 +149,9 @@ example behind a conflict.
 
 A lookup that misses starts a fill, unless a fill of that QPN is already open, and
 waits. It is answered after the install. A lookup to a cached context is answered
-within 128 cycles while ``rsp_ready`` is high.
+within 128 cycles while ``rsp_ready`` is high, unless an update of its QPN, or of
+the lookup ahead of it in the port, waits for a fill in the update port or the
+retry queue (see Updates). It then waits for that fill.
 
 Ordering, for one QPN:
 
@@ -175,9 +177,10 @@ ahead of it.
 
 Conflict rule. A lookup and an update conflict when they need one store macro in
 the same cycle, when an update finds its macro's write buffer full, when an
-install holds the pipeline, when the lookup's QPN matches an update in the
-update pipeline or an update waiting to retry its tag read, or when a write
-buffer holds any context of the lookup's set. The lookup then waits.
+install holds the pipeline, when the lookup's QPN matches an update accepted
+no later than it that is still in the update port, an update in the update
+pipeline or an update waiting to retry its tag read, or when a write buffer
+holds any context of the lookup's set. The lookup then waits.
 
 A context sits in store column (way + set) mod 4, where set is the low 8 bits of
 the QPN, and a fill takes the lowest-numbered free way of its set, so after a
@@ -198,10 +201,12 @@ is dropped only when 16 to 19 are held. The prefetcher checks each queued QPN
 against the last 16 QPNs that it checked and drops repeats. Otherwise it reads
 the tags. If the context is not cached and no fill is open for it, it opens a
 fill, which installs the context clean. A prefetch that finds no free fill or
-way is dropped. Doorbells never change a context. While ``PREFETCH_EN`` is
-clear, new doorbells are accepted and discarded, and those already queued are
-still served. Setting ``FLUSH`` discards the queued doorbells and clears the
-recent-fetch filter. Doorbells discarded for either reason are not counted.
+way is dropped, and so is one that comes while a fill freed by an install is
+kept for a lookup that missed. Doorbells never change a context. While
+``PREFETCH_EN`` is clear, new doorbells are accepted and discarded, and those
+already queued are still served. Setting ``FLUSH`` discards the queued
+doorbells and clears the recent-fetch filter. Doorbells discarded for either
+reason are not counted.
 
 Host port
 ---------

@@ -319,9 +319,14 @@ reading for the next candidate. The valid bits cannot change while any request
 is in stages 1 to 5.
 
 Issue into stage 1 is arbitrated on each side. On the lookup side an install
-comes first, then the oldest woken miss-queue entry, then a new lookup. On the
-update side an install comes first, then the head of the retry queue, then a new
-update, and a prefetch check only when neither of those issues.
+comes first, then the replay register, which the miss queue loads with a woken
+entry, then the head of the lookup port. The head is offered in the cycle after
+each cycle in which the replay register was offered, whether or not that replay
+issued, so replays that wait or miss again cannot hold new lookups back for
+long. In other cycles the head also waits while a woken entry has not yet been
+loaded into the replay register. On the update side an install comes first,
+then the head of the retry queue, then a new update, and a prefetch check only
+when neither of those issues.
 
 Stalls and conflicts
 --------------------
@@ -335,7 +340,8 @@ interface, section Updates. The RTL applies it as follows.
 
    * - A lookup waits
      - Where
-   * - Until every update accepted no later than it has left the update port
+   * - While an update of its QPN that was accepted no later than it is still
+       in the update port (a new lookup only)
      - At issue
    * - While an update of its QPN is in update stages 1 to 4, issues in the
        same cycle, or waits in the retry queue
@@ -348,19 +354,51 @@ interface, section Updates. The RTL applies it as follows.
    * - While a macro of its column is claimed by the update in stage 2 or
        reserved for a write-back in the next cycle
      - In stage 2
+   * - While a write buffer of its column holds a context of its set
+     - In stage 2
    * - While the response queue has no room
      - In stage 2
 
-The write-buffer check compares the set only, so a lookup also waits for other
-contexts of its set, which costs lookups on random QPNs some of their rate.
+The write-buffer checks compare the set only, so a lookup also waits for other
+contexts of its set, which costs lookups on random QPNs some of their rate. A
+hit checks the buffers of its column again in stage 2 because stage 3 reads
+only the macros, never the buffers. Younger updates of its QPN can pass a hit
+that waits in stage 2, and when the buffer of one half has written back and the
+other has not, the two halves would come from different points of the update
+stream.
+
 Updates are held at issue for the installing QPN, during the issue stop of an
 install, the flush walk and BIST. An update hit in stage 2 waits one cycle when
 its macro is reserved for a write-back.
 
-After 4 consecutive cycles in which the lookup side lost to updates, new updates
-and prefetch checks are held at issue until the lookup moves. This bounds the
-wait of a lookup to a cached context, with ``rsp_ready`` high, as follows. The
-figure is derived from the RTL, not measured.
+The lookup side counts the cycles that it loses to updates. These are the
+cycles in which a hit waits in stage 2 for a macro or write buffer of its
+column, and those in which the candidate at issue waits for an update of its
+QPN in update stages 1 to 4, in the retry queue or issuing in the same cycle,
+or for a write buffer of its set. After 4 such cycles, new updates and prefetch
+checks are held at issue until the count is cleared. The count is kept through
+install stops and replay turns, because the short issue windows between
+installs would otherwise each start it afresh. In a cycle that loses nothing
+to updates, the count is cleared when the head of the lookup port issues, when
+the head waits for an older update of its QPN in the update port, or when the
+lookup port is empty. It is cleared in the second case because holding new
+updates would keep that older update in the port.
+
+The wait of a lookup to a cached context, from acceptance to the edge from
+which ``rsp_valid`` is high, is derived below from the RTL. It holds while
+``rsp_ready`` and ``host_wr_ready`` are high, the context stays cached, no
+flush, BIST or core reset takes place, and no update of the lookup's QPN, or of
+the QPN of the lookup ahead of it in the port, waits in the update port or the
+retry queue.
+
+The parts of the wait are these. An install stops all issue from DRAIN to
+WRITE, at most 11 cycles, and at least 5 cycles are open after each WRITE. In
+an open stretch the first cycle can go to loading a woken entry into the replay
+register and the second to the replay, and the head of the port then has every
+second cycle, so 5 open cycles give it at least two turns. After 4 turns lost
+to updates, new updates are held, and update stages 1 to 4 and the write
+buffers are empty within 6 cycles. The port holds at most one lookup ahead of
+the one that you measure.
 
 .. list-table::
    :header-rows: 1
@@ -368,30 +406,39 @@ figure is derived from the RTL, not measured.
 
    * - Part of the wait
      - Cycles
-   * - Port skid buffer
-     - 1
-   * - Up to 11 woken replays ahead of it, at most 4 per window between
-       installs, so 4 windows of 9 stopped and 4 issue cycles
-     - 52
-   * - Updates, 4 cycles lost and 5 for update stages 1 to 4 and the write
-       buffers to empty
-     - 9
-   * - Pipeline to ``rsp_valid``
+   * - Lookup ahead in the port, to its issue: 4 lost turns over two open
+       stretches and two stops, a stop that empties the update side, and 3
+       cycles of the next stretch
+     - 46
+   * - The lookup itself, to its issue, starting 2 cycles before its first
+       turn
+     - 48
+   * - Stage 2, 4 cycles lost and 6 for the update side to empty
+     - 10
+   * - Issue to ``rsp_valid``
      - 6
    * - Total
-     - 68
+     - 110
 
-An update of the same QPN that waits in the retry queue adds one update pass,
-about 6 cycles. The wait therefore stays near 70 cycles, against the 128 that
-the interface allows.
+When the lookup ahead is of a QPN that is being installed, it is also held at
+issue from HOLD to the end of WRITE, which lasts at most n + 15 cycles for a
+fill that merges n log entries (HOLD 1, MERGE n + 2, ROOM 1 and at most 11 from
+DRAIN to WRITE). The bound is then 125 + n cycles. Nothing limits the log
+entries of one fill below ``LOG_ENTRIES``, so this derivation reaches 128 cycles
+only for n of 3 or less. Scratch runs that queued a cached lookup behind a lookup
+of the installing QPN measured at most 67, 81 and 99 cycles with n = 16, 32 and
+48.
 
-The table leaves out the repeated replay of a lookup that rejoins the miss queue
-behind an older lookup of its QPN that is in flight (see Miss queue, update
-retry and responses). Each repeat takes one issue cycle. The four windows above
-have 16 issue cycles for 11 replays, and the 60 cycles left below 128 hold four
-more windows, so up to 21 repeats in one wait stay within the limit. A repeat
-needs an older lookup of the same QPN to be woken while the younger one waits in
-the replay register. No tighter count of repeats per wait is derived here.
+The hold on new updates after 4 lost turns does not stop the update retry
+queue. Its at most 3 entries can still take the lookup's column, which adds
+cycles to both bounds that are not derived here.
+
+The last condition above cannot be dropped. An update that waits in the retry
+queue for a fill, a way or a log entry is released only by an install, and every
+update accepted behind it waits too (Rampion-CTX interface, section Updates). A
+lookup waits for such an update of its own QPN, and a lookup behind it in the
+port waits with it, so the wait then follows the DMA engine's latency. Scratch
+runs with a DMA latency of 200 and 400 cycles measured 214 and 414 cycles.
 
 Pending-update log
 ------------------
@@ -445,6 +492,11 @@ cycle). The update side then excludes that way when its set is the same and
 takes the second free tracker entry, or joins the new fill when its QPN is the
 same. One QPN therefore gets at most one fill, and two misses in one set get
 different ways.
+
+After an install, the freed tracker entry can be kept for the replay of one
+miss-queue entry (see Miss queue, update retry and responses). While it is kept,
+no other lookup, update or prefetch check opens a fill, and each fares as when
+no tracker entry is free. A request can still join a fill that is already open.
 
 The fill tracker reserves the chosen set and way until the install. Until then
 the victim stays valid and can still hit.
@@ -510,15 +562,31 @@ Miss queue, update retry and responses
 A lookup that misses starts a fill, unless one is already open for its QPN, and
 enters the miss queue. The queue has one entry per response credit, 12 in all.
 An entry waits on a fill number, or on its set when all four ways are reserved,
-or on any install when no tracker entry is free. A lookup whose QPN matches an
-older entry (any entry for a new lookup, an older one for a replay) takes that
-entry's wait condition in stage 2 instead of its own hit or miss. If that entry
-is already woken or being replayed, the lookup is woken at once and replays
-behind it, because the entry's wait has already been met. Woken entries are
-replayed oldest first through stage 1, ahead of new lookups. A replay that
-misses again starts a new fill and keeps its place. Responses for one QPN
-therefore return in order, while responses for different QPNs can overtake each
-other.
+or on any install when it cannot open a fill for want of a tracker entry. A
+lookup whose QPN matches an older entry (any entry for a new lookup, an older
+one for a replay) takes that entry's wait condition in stage 2 instead of its
+own hit or miss. If that entry is already woken or being replayed, the lookup
+is woken at once and replays behind it, because the entry's wait has already
+been met.
+
+An install wakes every entry that waits on its fill, and at most one more,
+called the chosen entry. This is the oldest entry that waits on any install or
+on the installed set. The other entries that waited on the installed set then
+wait on any install, because the set now has a way that no fill reserves. Each
+install therefore wakes at most one replay that can miss again. Woken entries
+are loaded into the replay register one at a time, the chosen entry first and
+then the others oldest first, and replay through stage 1 in the order given in
+Pipelines. A replay that misses again starts a new fill and keeps its place.
+Responses for one QPN therefore return in order, while responses for different
+QPNs can overtake each other.
+
+The freed tracker entry is kept for the chosen entry from the install until its
+replay reaches stage 2, or for at most 8 cycles, so that lookups that miss get
+freed entries while updates that miss keep coming. The retried update that the
+same install wakes reaches stage 2 earlier than the replay and would otherwise
+take the entry. In stage 2 the replay allocates first as usual, and an update
+beside it can take a second free entry. The claim ends when the replay leaves
+stage 2, or after the 8 cycles, and its end wakes the update retry queue again.
 
 An update that misses joins the open fill for its QPN, or opens one, and merges
 into the newest log entry of its QPN and field or takes a free entry. An update
@@ -529,9 +597,9 @@ stage 2 while the queue is not empty joins it without a tag compare, and a new
 update issues only while the queue is empty. Three entries are needed because
 the port decides issue on the registered state of the queue, so two more
 updates can be in flight when the first one fails. The head re-issues after an
-install or a freed log entry and stays in the queue until its stage 2
-succeeds. Updates do not use the miss queue, which is reserved for lookups that
-hold a response credit.
+install, a freed log entry or the end of a claim on a freed tracker entry, and
+stays in the queue until its stage 2 succeeds. Updates do not use the miss
+queue, which is reserved for lookups that hold a response credit.
 
 Protocol models, section Findings and decisions, gives the two cases that need
 the retry queue and its place in the conflict rule.
@@ -1420,11 +1488,11 @@ All twelve runs pass on the RTL, and the workload run gives these figures.
      - Lookup rate with a lookup and an update to random cached contexts
        every cycle
      - none
-     - 52
+     - 53
    * - ``update_rate_random_pct``
      - Update rate in the same window
      - none
-     - 82
+     - 86
    * - ``host_rd_sustained_bits_per_cycle``
      - Fill bits per cycle over 4,000 cycles of misses that evict dirty
        contexts
@@ -1502,8 +1570,8 @@ each.
 Both cases are in ``test=install``. The contents of the models, what they leave
 out and the decisions taken in them are described in Protocol models. The RTL
 follows those decisions. Its HOLD and DRAIN conditions include stage 1, its
-4-cycle gap is counted before DRAIN, and its conflict rule counts the update
-port.
+4-cycle gap is counted before DRAIN, and its conflict rule includes the older
+updates of the lookup's QPN in the update port.
 
 .. list-table::
    :header-rows: 1

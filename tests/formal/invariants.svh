@@ -39,11 +39,10 @@
                  || original.u_bist.busy || original.u_bist.bist_en || original.u_bist.check_last
                  || original.u_bist.clear_valid || original.u_regfile.bist_start;
 
-  logic [11:0] valid, woken, inflight, candidates;
+  logic [11:0] valid, woken, inflight;
   assign valid = original.u_miss.valid;
   assign woken = original.u_miss.woken;
   assign inflight = original.u_miss.inflight;
-  assign candidates = valid & woken & ~inflight;
 
   // Check from the second cycle on, once the reset has acted
   always_comb begin
@@ -161,40 +160,22 @@
         `CHECK_ORDER (original.u_lookup.s1_idx != original.u_lookup.s2_idx);
       end
 
-      // Woken entries. An install wakes entries only while stages 1 to 3 are empty, so a
-      // woken entry that is in flight sits in the replay register and goes first.
+      // Woken entries. An install wakes entries only while stages 1 to 3 are empty, and only
+      // the replay register sends replays, so no replay is ahead of a woken entry in flight.
+      // New lookups can be, since each replay turn gives the next cycle to the port.
       if (s1_valid && original.u_lookup.s1_replay && s2_valid && original.u_lookup.s2_replay) begin
         `CHECK_WAKE (!woken[original.u_lookup.s1_idx]);
       end
       if (original.u_miss.rp_valid && woken[original.u_miss.rp_idx]) begin
-        `CHECK_WAKE (!s1_valid && !s2_valid);
+        `CHECK_WAKE (!(s1_valid && original.u_lookup.s1_replay) && !(s2_valid && original.u_lookup.s2_replay));
       end
 
-      // New lookups among the replays. A replay that rejoins behind an older entry in flight
-      // is woken at once, and a new lookup issued in that cycle goes ahead of it. That entry
-      // is the only one woken, is younger than the replay in stage 2, and is then loaded and
-      // replayed behind the new lookup. Two new lookups in a row never have replays around them.
-      if (s1_new && s2_new) begin
-        `CHECK_WAKE (!original.u_miss.rp_valid);
-        `CHECK_WAKE (candidates == '0);
-      end
-      if (s2_new) begin
-        `CHECK_WAKE (candidates == '0);
-      end
-      if (s2_new && s1_valid && original.u_lookup.s1_replay) begin
-        `CHECK_WAKE (!original.u_miss.rp_valid);
-      end
-      if (s2_new && original.u_miss.rp_valid) begin
-        `CHECK_WAKE (!s1_valid);
-      end
-      if (s1_new && (original.u_miss.rp_valid || candidates != '0)) begin
-        `CHECK_WAKE (s2_valid && original.u_lookup.s2_replay);
-        `CHECK_WAKE (!original.u_miss.rp_valid || candidates == '0);
-        `CHECK_WAKE ((candidates & (candidates - 12'd1)) == '0);
-        `CHECK_WAKE ((original.u_miss.older[original.u_lookup.s2_idx] & candidates) == '0);
-        if (original.u_miss.rp_valid) begin
-          `CHECK_WAKE (!original.u_miss.older[original.u_lookup.s2_idx][original.u_miss.rp_idx]);
-        end
+      // Claim of a freed fill. The claimed entry stays valid and woken or in flight until its
+      // replay leaves stage 2, which ends the claim.
+      if (original.u_miss.claim_valid) begin
+        `CHECK_WAKE (original.u_miss.claim_idx < 4'd12);
+        `CHECK_WAKE (valid[original.u_miss.claim_idx]);
+        `CHECK_WAKE (woken[original.u_miss.claim_idx] || inflight[original.u_miss.claim_idx]);
       end
     end
   end

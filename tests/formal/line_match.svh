@@ -76,7 +76,7 @@
           `CHECK_LINE (!woken[marked_idx]);
         end else if (marked_idx < other_idx) begin
           `CHECK_LINE (original.u_miss.kind[marked_idx] == original.u_miss.kind[other_idx]);
-          `CHECK_LINE (woken[marked_idx] == woken[other_idx]);
+          `CHECK_LINE ((woken[marked_idx] || inflight[marked_idx]) == (woken[other_idx] || inflight[other_idx]));
           `CHECK_LINE (original.u_miss.kind[marked_idx] != 2'd0 || original.u_miss.fill[marked_idx] == original.u_miss.fill[other_idx]);
         end
       end

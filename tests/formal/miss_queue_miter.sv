@@ -256,6 +256,7 @@ module miss_queue_miter (
     assert (m_busy == original.l_busy);
     assert (m_front_busy == original.l_front_busy);
     assert (m_mq_empty == original.mq_empty);
+    assert (m_claim_end == original.claim_end);
     assert (m_l_open == original.l_open);
     assert (m_l_fill == original.l_fill);
     assert (m_l_way == original.l_way);
