@@ -33,42 +33,109 @@ Pipeline model
 --------------
 
 ``ctx_pipeline.m`` advances the block one ``core_clk`` cycle per rule. The rule
-parameters are the inputs of the cycle: a new lookup, a new update (one that can
-merge with the newest log entry of its QPN or one that needs its own entry), a
-returned fill and ``host_wr_ready``. It contains the following, at the sizes in
-the table.
+parameters are the inputs of the cycle: a new lookup, a new update with the half
+that it writes (one that can merge with the newest log entry of its QPN, which
+then writes the same half, or one that needs its own entry), a returned fill,
+``host_wr_ready``, store traffic of another set and the lapse of a claim. It
+contains the following, at the sizes in the table.
 
-* Lookup side: port register, stage 1 tag read, stage 2 compare and allocator,
-  stage 3 store read and response check.
-* Update side: port register, stages 1 to 5, one write buffer per way, and an
-  update retry register.
-* Directory: one set of two ways sharing one tag word, valid and dirty bits.
-* Fill tracker, log, miss queue with replay, spill buffer and host memory.
+* Lookup side: port register, stage 1 tag read, stage 2 compare, allocator and
+  stalls, stage 3 read of both halves of the hit way from the macros, and the
+  response check.
+* Update side: port register, stages 1 to 4 (read of one half in stage 3, merge
+  with forwarding from that half's buffer in stage 4, deposit into the buffer at
+  the end of stage 4) and the retry queue.
+* Directory and store: one set of two ways sharing one tag word, valid and dirty
+  bits, two halves per way, and a one-entry write buffer per half that writes
+  back in a cycle in which its macro is not read.
+* Fill tracker, log, miss queue with the replay register and the claim on a
+  freed fill, spill buffer and host memory.
 * The install order MERGE, DRAIN, VICTIM and WRITE, with the stage 1 hold of the
   installing QPN, one log entry merged per cycle, four cycles of normal issue
   before the next DRAIN, and the partner tag taken from the VICTIM read.
-* The conflict rule between lookups and updates to one QPN.
+* The issue order of the lookup side and the conflict rule, listed below.
+* The count of cycles that the lookup side loses to updates, which holds new
+  updates at issue after 4.
 
 =====================  =====  ========================================
 Table                  Size   Reason
 =====================  =====  ========================================
 QPNs                   3      All in one set, one more than the ways
 Ways                   2      One tag word, so partner tags matter
+Halves                 2      A response can be torn between them
 Fills                  2      Both ways can be reserved at once
 Log entries            2      The log fills with two separate updates
 Miss queue, credits    2      A replay and a new lookup can meet
-Update retry register  2      See the findings below
+Update retry queue     2      See the findings below
 Updates, lookups       3, 2   Bound of the run
 =====================  =====  ========================================
 
-The model leaves out the store-macro port conflicts, the 4-cycle lookup
-priority over new updates, the skid buffers, the doorbell prefetcher, lookup
-stages 4 to 6, flush and memory BIST. None of these changes which data a request
-sees once the conflict rule and the install order hold, but the bench must cover
-flush with an update still in the update pipeline, and BIST clearing every valid
-bit, because no model does. The LFSR of the victim choice advances at each
-allocation instead of every cycle, so that a waiting state repeats and the
-deadlock check can see it.
+Each half holds the number of the newest update of its QPN that wrote it, so a
+context is a prefix of its QPN's updates when both halves agree with the first k
+updates, k being the larger of the two numbers. Host memory and fills hold the
+prefix length. The two halves of a context are symmetric, so the first update
+of each QPN writes half 0, which loses no case.
+
+Rules
+~~~~~
+
+A lookup issues from the replay register, except in the cycle after a cycle in
+which the replay register was offered, in which the head of the lookup port goes
+first. In other cycles the head also waits while a woken entry is not yet in the
+replay register. The miss queue loads the replay register with the entry that
+holds the claim when it is woken, and otherwise with the oldest woken entry.
+
+==================================================================  ========
+A lookup waits                                                      Where
+==================================================================  ========
+While an update of its QPN accepted no later than it is in the      At issue
+update port (a new lookup only)
+While an update of its QPN is in update stages 1 to 4, issues in    At issue
+the same cycle or waits in the retry queue
+While any write buffer is busy (every buffer holds the one set)     At issue
+During the install stop and while its QPN is being installed        At issue
+While the update in stage 2, or an update of another set, claims    Stage 2
+a macro of its way
+While a write buffer of its way is busy                             Stage 2
+==================================================================  ========
+
+A cycle counts as lost to updates when a hit waits in stage 2 or the lookup at
+issue waits for an update of its QPN or a write buffer. The count is kept
+through install stops and replay turns, and is cleared when the head of the
+lookup port issues, when the head waits for an older update in the update port,
+or when the port is empty and nothing is lost.
+
+An install wakes the entries that wait on its fill and the oldest entry that
+waits on any install. That entry holds a claim on the freed fill, so no lookup
+or update opens a fill while its replay is not in stage 2. The claim ends when
+the replay leaves stage 2, hit or miss, or when it lapses, and its end wakes the
+retry queue. A later install replaces the claim. The retry queue is also woken
+by an install, a freed log entry, the success of its head and the first update
+that enters it, and its head re-issues once per wake.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model has one set, so waiting on the set and waiting on any install are one
+wait. Other sets enter only as store traffic: in a cycle without a new request,
+an update of another set can claim either macro of the way that the lookup in
+stage 2 hits, which stalls that hit and keeps that macro's buffer from writing
+back in that cycle. This allows more than the RTL does in those cycles. To stay
+within the time limit, the model has no such traffic in cycles with a new
+request or without a hit in stage 2, so it does not show other sets delaying a
+write-back on the update side alone. The RTL lets a claim lapse after 8 cycles. The model lets it lapse in any cycle
+without a new request, which covers every lapse time and also an install
+without a claim.
+
+The model also leaves out the response queue and its stall (``rsp_ready``
+stays high), the skid buffers (each port holds one request), the drain that an
+update of another set forces on a buffer of this set, the doorbell prefetcher,
+lookup stages 4 to 6, flush and memory BIST. The bench must cover flush with an
+update still in the update pipeline, and BIST clearing every valid bit, because
+no model does. A new lookup that finds an older entry of its QPN joins the miss
+queue at issue, after the same issue checks, instead of in stage 2. The LFSR of
+the victim choice advances at each allocation instead of every cycle, so that a
+waiting state repeats and the deadlock check can see it.
 
 Properties
 ----------
@@ -92,17 +159,19 @@ Every request completes                         yes       yes
 "Every request completes" is a ``liveness`` property in the message model. In
 the pipeline model the liveness proof takes longer than the limit, so that
 model uses stuttering deadlock detection instead. It reports a state in which
-no input changes anything while a request is still open.
+no input changes anything while a request is still open. In the pipeline model
+a response is a prefix when its two halves come from one point of its QPN's
+update stream, and a spilled context is checked the same way.
 
 Results
 -------
 
-================  ========  ==========  ========
-Model             States    Rules       Run time
-================  ========  ==========  ========
-``ctx_messages``  244,215   1,008,332   5 s
-``ctx_pipeline``  944,204   5,285,550   31 s
-================  ========  ==========  ========
+================  =========  ==========  ========
+Model             States     Rules       Run time
+================  =========  ==========  ========
+``ctx_messages``  244,215    1,008,332   4 s
+``ctx_pipeline``  1,736,145  13,712,608  177 s
+================  =========  ==========  ========
 
 Run times are from one run on two threads and include no compile time. Both
 models pass with the decisions below.
@@ -127,6 +196,27 @@ the model, the specification and the RTL.
    context without it. The conflict rule now also matches the retry register,
    for new lookups and replays (14 cycles).
 
+With the current issue order, wake rule and store stalls, the model found two
+more cases. The RTL already keeps both rules, and the model now does too.
+
+3. A lookup that joins the miss queue behind an older entry of its QPN must pass
+   the issue checks of a new lookup, the update port included, because its
+   replay no longer checks the port. In the trace the replay of a lookup of X
+   waits in stage 2 for store traffic of another set until the lost-cycle count
+   reaches 4. A new lookup of X and an update of X are then accepted in one
+   cycle, the count holds the update in the port, and the lookup joins as woken,
+   replays and returns X without the update (22 cycles). In the RTL the lookup
+   joins in stage 2 after issuing, so it waits for the update in the port, and
+   that wait clears the count.
+4. A replay that finds an older entry of its QPN in the miss queue takes that
+   entry's wait in stage 2, like a new lookup. Two lookups of X wait on any
+   install. The first install chooses the older one, whose replay misses again
+   and opens X's fill. X's install wakes the older one on its fill and chooses
+   the younger, which holds the claim and is loaded first. Without the match it
+   hits and is answered before the older lookup (25 cycles). The RTL matches a
+   replay against the older entries of its QPN, and the claimed entry's place
+   ahead of older woken entries depends on that match.
+
 The model fixes these points of the design:
 
 * The stage 1 hold of the installing QPN and the issue stop of DRAIN take effect
@@ -135,26 +225,35 @@ The model fixes these points of the design:
   phase first, so both of its waits include stage 1.
 * The four cycles of normal issue are counted before DRAIN begins. An install
   that has finished its merge waits in MERGE until they have passed.
-* The conflict rule counts the update port register, so an update accepted in
-  the same cycle as a lookup holds it.
-* The retry register re-issues one update at a time and only after an install
-  or a freed log entry. A retried update that fails again returns to the head.
+* A new lookup waits for the updates of its QPN that were accepted no later than
+  it and are still in the update port, so an update accepted in the same cycle
+  holds it. A replay does not check the port, because every update there is
+  younger than the replay's lookup.
+* A hit waits in stage 2 while a write buffer of its way is busy, because
+  stage 3 reads only the macros.
+* The head of the retry queue re-issues once per wake. It is woken by an
+  install, a freed log entry, the end of a claim, the success of the previous
+  head and the first update that enters the empty queue. A retried update that
+  fails again returns to the head.
+* The end of a claim wakes the retry queue, because an update that failed while
+  the fill was kept waits for a wake.
 
 Planted faults
 --------------
 
-Each model was run once with a fault put into a copy, to show that its checks
-fail.
+Each model was run with a fault put into a copy, to show that its checks fail.
 
-================  =======================================  ======  ==========================================
-Model             Fault                                    Cycles  Property that failed
-================  =======================================  ======  ==========================================
-``ctx_messages``  Fill request does not wait for a spill   17      Fill request passes a spill of its QPN
-``ctx_messages``  The same, without that check             18      Fill returns a stale context
-``ctx_messages``  DMA lets a read pass a write             28      Fill returns a stale context
-``ctx_pipeline``  No stage 1 hold of the installing QPN    11      Every log entry has its fill
-``ctx_pipeline``  Partner tag from the allocating read     17      Every valid way has a tag
-================  =======================================  ======  ==========================================
+================  ================================================  ======  ==========================================
+Model             Fault                                             Cycles  Property that failed
+================  ================================================  ======  ==========================================
+``ctx_messages``  Fill request does not wait for a spill            17      Fill request passes a spill of its QPN
+``ctx_messages``  The same, without that check                      18      Fill returns a stale context
+``ctx_messages``  DMA lets a read pass a write                      28      Fill returns a stale context
+``ctx_pipeline``  No stage 1 hold of the installing QPN             11      Every log entry has its fill
+``ctx_pipeline``  Partner tag from the allocating read              17      Every valid way has a tag
+``ctx_pipeline``  No stage 2 wait on a write buffer of the way       19      Response is a prefix
+``ctx_pipeline``  The end of a claim does not wake the retry queue  21      Every request completes (deadlock)
+================  ================================================  ======  ==========================================
 
 The message model counts rule firings instead of cycles. In its first trace QPN
 0 is updated and installed, QPN 1 evicts it into the spill buffer, a second
@@ -163,12 +262,31 @@ the spill beat. In the first pipeline trace an update of the installing QPN is
 issued in the cycle in which MERGE begins, is logged after the last merge, and
 is left in the log when WRITE releases the fill. In the second, the fill that
 installs second writes the tag word it read when it allocated, so the way
-installed first loses its tag.
+installed first loses its tag. The first five rows were run on the model before
+its halves, claim and replay register were added, and the last two on the
+current model.
+
+In the sixth trace a replay of X waits in stage 2 while an update of another
+set reads the half 0 macro of X's way. Updates of X to half 0, half 1 and half 0
+pass it. The first stays in the half 0 buffer, because that macro is read in
+every cycle, the second writes back, and the replay then reads the second
+update without the first. This is the torn response that the stage 2 wait
+prevents, and the ordering run of the testbench covers it.
+
+In the seventh trace two lookups of X wait on any install and an update of X
+follows. The first install gives the claim to the older lookup, whose replay
+then waits at issue for the update of X, which fails in stage 2 because the
+fill is kept and enters the retry queue. A second install moves the claim to
+the younger lookup and wakes the retry queue, and the update fails again. When
+the claim lapses nothing wakes the retry queue, so the update and both replays
+wait for ever. The trace also shows why the claim must lapse at all: a claimed
+replay can wait for an update of its own QPN that waits for the kept fill.
 
 Testbench cases
 ---------------
 
-Each counterexample above is a case of the testbench.
+Each counterexample above is meant to be a case of the testbench. These are in
+it:
 
 * Two updates to one uncached QPN in consecutive cycles while fills reserve
   every way of its set, and again with the log full. Both must be applied in
@@ -182,15 +300,25 @@ Each counterexample above is a case of the testbench.
   many cycles apart. Both QPNs must then hit, and the evicted ones miss.
 * A dirty victim evicted with ``host_wr_ready`` held low, and a lookup of it in
   every cycle after its install. Its ``host_rq`` must follow its ``host_wr``.
+* A hot context of column 1 updated in both halves beside updates of other
+  contexts of that column, with lookups of it. Every response must be a prefix
+  of its updates (``test=ordering``).
+
+These two are not yet in the testbench:
+
+* A replay of X held in stage 2 until new updates are held, then a lookup and
+  an update of X in one cycle. The response must contain the update.
+* Two lookups of X waiting on any install, the older replay missing again, then
+  X's install. The responses must return in order.
 
 Surviving mutants
 -----------------
 
 The mutant check of the sign-off command leaves two survivors in the lookup
 side. The waiter match of the miss queue stuck at 0 (``ctx_miss_queue.sv``
-line 90, ``s2_qpn == s1_qpn``) is proved equivalent to the original at the
+line 104, ``s2_qpn == s1_qpn``) is proved equivalent to the original at the
 block's ports by the formal check in ``tests/formal/``. The freeze mutant of the
-lookup pipeline (``ctx_lookup_pipe.sv`` line 332, ``older_waiter`` stuck at 0)
+lookup pipeline (``ctx_lookup_pipe.sv`` line 360, ``older_waiter`` stuck at 0)
 is not equivalent, and the case below changes the ports.
 
 You run the formal check with::
@@ -285,15 +413,17 @@ are from one run of ``make formal`` held to two processor cores, in which the
 miss-queue check took 5 minutes 23 seconds and the whole target 6 minutes 48
 seconds.
 
-The wake layer lets a new lookup pass a woken entry in one case only. When a
-replay rejoins the queue behind an older entry of its QPN that is in flight, it
-is woken at once (see Freeze mutant below), and a new lookup issued in that
-cycle goes ahead of it. That entry is then the only woken one, and it is loaded
-and replayed behind the new lookup. Two new lookups in a row never have a replay
-or a woken entry beside them, which is what the line layers rest on.
+The results in the table are those of the RTL before the current issue order
+and wake rule. The order and wake layers in ``invariants.svh`` were written for
+that RTL, in which a new lookup passed a woken entry only when a replay rejoined
+the queue behind an older entry of its QPN that was in flight. The current RTL
+lets the head of the lookup port go first in the cycle after each replay turn,
+and an install wakes at most one entry that does not wait on its fill. The two
+layers have not been restated for this order, so the check is not a proof for
+the current RTL.
 
 With ``FORMAL_MUTATION=control`` the script instead replaces ``has_free`` in
-line 191 of the miss queue by 0, so that a lookup that misses never marks its
+line 253 of the miss queue by 0, so that a lookup that misses never marks its
 entry valid. The bounded check then fails in cycle 9, in which the first lookup
 after the reset misses in stage 2 and the copy's miss queue loads a different
 valid vector. The proof of the miter fails in its induction step.

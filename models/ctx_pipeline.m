@@ -10,14 +10,19 @@ const
   LOOKUP_BUDGET: 2;
   RETRY_DEPTH: 2;
   RESUME_CYCLES: 4;
+  LOST_LIMIT: 4;
+  NO_FOREIGN: 4;
 
 type
   Qpn: scalarset(QPN_COUNT);
   Way: 0..WAYS - 1;
+  Half: 0..1;
+  Seq: 1..UPDATE_BUDGET;
   FillNumber: 0..FILLS - 1;
   Count: 0..UPDATE_BUDGET;
   Order: 0..LOOKUP_BUDGET;
   TagWord: array[Way] of Qpn;
+  Context: array[Half] of Count;
 
   LookupStage: record
     busy: boolean;
@@ -33,6 +38,7 @@ type
     busy: boolean;
     qpn: Qpn;
     seq: Count;
+    half: Half;
     mergeable: boolean;
     retried: boolean;
     tags: TagWord;
@@ -40,7 +46,7 @@ type
     value: Count;
   end;
 
-  WaitKind: enum { WAIT_FILL, WAIT_SET, WOKEN, REPLAYING };
+  WaitKind: enum { WAIT_FILL, WAIT_ANY, WOKEN, LOADED, REPLAYING };
 
   Waiter: record
     busy: boolean;
@@ -49,6 +55,7 @@ type
     order: Order;
     wait: WaitKind;
     fill: FillNumber;
+    claimed: boolean;
   end;
 
   LogEntry: record
@@ -70,7 +77,6 @@ type
 
   WriteBuffer: record
     busy: boolean;
-    qpn: Qpn;
     value: Count;
   end;
 
@@ -81,6 +87,7 @@ type
 var
   -- transport side
   truth: array[Qpn] of Count;
+  halfOf: array[Qpn] of array[Seq] of Half;
   nextOrder: array[Qpn] of Order;
   nextResponse: array[Qpn] of Order;
   updatesLeft: 0..UPDATE_BUDGET;
@@ -91,8 +98,8 @@ var
   tags: TagWord;
   valid: array[Way] of boolean;
   dirty: array[Way] of boolean;
-  store: array[Way] of Count;
-  writeBuffers: array[Way] of WriteBuffer;
+  store: array[Way] of Context;
+  writeBuffers: array[Way] of array[Half] of WriteBuffer;
 
   -- lookup pipeline
   lookupPort: LookupStage;
@@ -100,6 +107,8 @@ var
   lookup2: LookupStage;
   lookup3: LookupStage;
   waiters: array[0..CREDITS - 1] of Waiter;
+  preferHead: boolean;
+  lost: 0..LOST_LIMIT;
 
   -- update pipeline
   updatePort: UpdateStage;
@@ -107,11 +116,10 @@ var
   update2: UpdateStage;
   update3: UpdateStage;
   update4: UpdateStage;
-  update5: UpdateStage;
   retries: array[0..RETRY_DEPTH - 1] of UpdateStage;
   retryCount: 0..RETRY_DEPTH;
   retryInFlight: boolean;
-  retryChanged: boolean;
+  retryWoken: boolean;
 
   -- log and fill tracker
   log: array[0..LOG_ENTRIES - 1] of LogEntry;
@@ -242,8 +250,21 @@ begin
   return false;
 end;
 
--- Conflict rule: a lookup waits while an update to its QPN is in the update
--- pipeline, the retry register or a write buffer.
+function anyBuffer(): boolean;
+begin
+  for w: Way do
+    for h: Half do
+      if writeBuffers[w][h].busy then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- Conflict rule at issue: a lookup waits while an update to its QPN is in
+-- update stages 1 to 4 or the retry queue, and while any write buffer holds a
+-- context of its set, which in this model is every busy buffer.
 function updateConflict(q: Qpn): boolean;
 begin
   for i: 0..RETRY_DEPTH - 1 do
@@ -253,15 +274,101 @@ begin
       end;
     end;
   end;
-  for w: Way do
-    if writeBuffers[w].busy then
-      if writeBuffers[w].qpn = q then
-        return true;
+  return anyBuffer() | updateFor(update1, q) | updateFor(update2, q)
+    | updateFor(update3, q) | updateFor(update4, q);
+end;
+
+-- A new lookup also waits for an update of its QPN accepted no later than it
+-- that is still in the update port. A replay never does.
+function portConflict(s: LookupStage): boolean;
+begin
+  if updatePort.busy then
+    return updatePort.qpn = s.qpn & updatePort.seq <= s.since;
+  end;
+  return false;
+end;
+
+-- Seq of the newest of the first k updates of q that wrote half h, else 0
+function lastOf(q: Qpn; h: Half; k: Count): Count;
+var
+  found: Count;
+begin
+  found := 0;
+  for n: Seq do
+    if n <= k then
+      if halfOf[q][n] = h then
+        found := n;
       end;
     end;
   end;
-  return updateFor(updatePort, q) | updateFor(update1, q) | updateFor(update2, q)
-    | updateFor(update3, q) | updateFor(update4, q) | updateFor(update5, q);
+  return found;
+end;
+
+function contextAfter(q: Qpn; k: Count): Context;
+var
+  c: Context;
+begin
+  for h: Half do
+    c[h] := lastOf(q, h, k);
+  end;
+  return c;
+end;
+
+-- Number of updates of q that a context holds when it is a prefix of them
+function prefixOf(q: Qpn; c: Context): Count;
+var
+  k: Count;
+begin
+  if c[0] > c[1] then
+    k := c[0];
+  else
+    k := c[1];
+  end;
+  for h: Half do
+    if lastOf(q, h, k) != c[h] then
+      error "context is no prefix of its QPN's updates";
+    end;
+  end;
+  return k;
+end;
+
+function claimHeld(): boolean;
+begin
+  for i: 0..CREDITS - 1 do
+    if waiters[i].busy & waiters[i].claimed then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function isWaiter(i: 0..CREDITS - 1; s: LookupStage): boolean;
+begin
+  return waiters[i].busy & waiters[i].wait = REPLAYING & s.busy & s.replay
+    & waiters[i].qpn = s.qpn & waiters[i].order = s.order;
+end;
+
+-- The freed fill is kept for the claimed entry until its replay is in stage 2.
+function withheld(): boolean;
+begin
+  for i: 0..CREDITS - 1 do
+    if waiters[i].busy & waiters[i].claimed then
+      return !isWaiter(i, lookup2);
+    end;
+  end;
+  return false;
+end;
+
+-- Update in stage 2 that reads a macro of way w in stage 3
+function updateClaims(w: Way): boolean;
+begin
+  if !update2.busy then
+    return false;
+  end;
+  if !update2.retried & retryCount > 0 then
+    return false;
+  end;
+  return hits(update2.tags, update2.qpn) = w;
 end;
 
 function waiterAhead(q: Qpn): 0..CREDITS;
@@ -284,13 +391,8 @@ var
   empty: boolean;
 begin
   empty := !lookup2.busy & !lookup3.busy & !update2.busy & !update3.busy
-    & !update4.busy & !update5.busy;
-  for w: Way do
-    if writeBuffers[w].busy then
-      empty := false;
-    end;
-  end;
-  return empty;
+    & !update4.busy;
+  return empty & !anyBuffer();
 end;
 
 function holdsInstalling(q: Qpn): boolean;
@@ -374,6 +476,9 @@ end;
 procedure pushRetry(s: UpdateStage; atHead: boolean);
 begin
   assert retryCount < RETRY_DEPTH "update retry register overflow";
+  if retryCount = 0 & !retryInFlight & !s.retried then
+    retryWoken := true;
+  end;
   if atHead then
     for i: 1..RETRY_DEPTH - 1 do
       if RETRY_DEPTH - i < retryCount + 1 then
@@ -401,9 +506,9 @@ begin
   retries[retryCount].busy := false;
 end;
 
--- Stage 2 of the update side: hit, log, or the retry register. An update that
+-- Stage 2 of the update side: hit, log, or the retry queue. An update that
 -- finds an older one waiting for retry joins it, to keep acceptance order.
-procedure updateStage2(pick: Way);
+procedure updateStage2(pick: Way; withhold: boolean);
 var
   w: 0..WAYS;
   f: 0..FILLS;
@@ -422,6 +527,9 @@ begin
     update3 := update2;
     update3.way := w;
     undefine update3.tags;
+    if update2.retried then
+      retryWoken := true;
+    end;
     return;
   end;
 
@@ -437,7 +545,7 @@ begin
       appendEntry(update2);
       logged := true;
     end;
-  else
+  elsif !withhold then
     f := freeFill();
     w := victim(pick);
     if f != FILLS & w != WAYS & logCount() < LOG_ENTRIES then
@@ -449,35 +557,93 @@ begin
 
   if !logged then
     pushRetry(update2, update2.retried);
-    retryChanged := false;
+  elsif update2.retried then
+    retryWoken := true;
   end;
 end;
 
--- Stage 2 of the lookup side: hit, or wait in the miss queue.
-procedure lookupStage2(pick: Way);
+-- A hit waits in stage 2 while the update in stage 2, or one of another set,
+-- claims a macro of its column, and while a write buffer of its column holds
+-- its set.
+function frozen(w: Way; foreign: 0..NO_FOREIGN): boolean;
+begin
+  if foreign != NO_FOREIGN then
+    if foreign / 2 = w then
+      return true;
+    end;
+  end;
+  return updateClaims(w) | writeBuffers[w][0].busy | writeBuffers[w][1].busy;
+end;
+
+-- Stage 2 of the lookup side: hit, or wait in the miss queue. A claimed replay
+-- ends its claim when it leaves, hit or miss.
+procedure lookupStage2(pick: Way; withhold: boolean; foreign: 0..NO_FOREIGN;
+                       var claimEnd: boolean);
 var
   w: 0..WAYS;
   f: 0..FILLS;
   i: 0..CREDITS;
+  j: 0..CREDITS;
 begin
-  w := hits(lookup2.tags, lookup2.qpn);
-  if w != WAYS then
-    lookup3 := lookup2;
-    lookup3.way := w;
-    undefine lookup3.tags;
-    return;
-  end;
-
+  i := CREDITS;
   if lookup2.replay then
-    i := CREDITS;
     for j: 0..CREDITS - 1 do
-      if waiters[j].busy & waiters[j].wait = REPLAYING then
-        if waiters[j].qpn = lookup2.qpn & waiters[j].order = lookup2.order then
-          i := j;
-        end;
+      if isWaiter(j, lookup2) then
+        i := j;
       end;
     end;
     assert i != CREDITS "replay without its miss-queue entry";
+
+    -- a replay that finds an older entry of its QPN takes that entry's wait
+    j := CREDITS;
+    for k: 0..CREDITS - 1 do
+      if k < i & waiters[k].busy & waiters[k].qpn = lookup2.qpn then
+        j := k;
+      end;
+    end;
+    if j != CREDITS then
+      if waiters[i].claimed then
+        waiters[i].claimed := false;
+        claimEnd := true;
+      end;
+      if waiters[j].wait = WAIT_FILL then
+        waiters[i].wait := WAIT_FILL;
+        waiters[i].fill := waiters[j].fill;
+      elsif waiters[j].wait = WAIT_ANY then
+        waiters[i].wait := WAIT_ANY;
+        undefine waiters[i].fill;
+      else
+        waiters[i].wait := WOKEN;
+        undefine waiters[i].fill;
+      end;
+      clearLookup(lookup2);
+      return;
+    end;
+  end;
+
+  w := hits(lookup2.tags, lookup2.qpn);
+  if w != WAYS then
+    if frozen(w, foreign) then
+      return;
+    end;
+    if i != CREDITS then
+      if waiters[i].claimed then
+        waiters[i].claimed := false;
+        claimEnd := true;
+      end;
+    end;
+    lookup3 := lookup2;
+    lookup3.way := w;
+    undefine lookup3.tags;
+    clearLookup(lookup2);
+    return;
+  end;
+
+  if i != CREDITS then
+    if waiters[i].claimed then
+      waiters[i].claimed := false;
+      claimEnd := true;
+    end;
   else
     i := 0;
     while waiters[i].busy do
@@ -487,13 +653,14 @@ begin
     waiters[i].qpn := lookup2.qpn;
     waiters[i].since := lookup2.since;
     waiters[i].order := lookup2.order;
+    waiters[i].claimed := false;
   end;
 
   f := fillOf(lookup2.qpn);
   if f = FILLS then
     f := freeFill();
     w := victim(pick);
-    if f != FILLS & w != WAYS then
+    if f != FILLS & w != WAYS & !withhold then
       openFill(f, lookup2.qpn, w);
     else
       f := FILLS;
@@ -503,15 +670,18 @@ begin
     waiters[i].wait := WAIT_FILL;
     waiters[i].fill := f;
   else
-    waiters[i].wait := WAIT_SET;
+    waiters[i].wait := WAIT_ANY;
     undefine waiters[i].fill;
   end;
+  clearLookup(lookup2);
 end;
 
--- Response leaves stage 3 with the data of the way it hit.
+-- Response leaves stage 3 with both halves of the way it hit, read from the
+-- macros only.
 procedure respond();
 var
   q: Qpn;
+  k: Count;
 begin
   q := lookup3.qpn;
   if !valid[lookup3.way] then
@@ -520,8 +690,9 @@ begin
   if tags[lookup3.way] != q then
     error "lookup returns another QPN's context";
   end;
-  assert store[lookup3.way] >= lookup3.since "response misses an earlier update";
-  assert store[lookup3.way] <= truth[q] "response holds a later update out of order";
+  k := prefixOf(q, store[lookup3.way]);
+  assert k >= lookup3.since "response misses an earlier update";
+  assert k <= truth[q] "response holds an update not yet accepted";
   assert lookup3.order = nextResponse[q] "responses out of order for one QPN";
   nextResponse[q] := nextResponse[q] + 1;
   inFlight := inFlight - 1;
@@ -551,7 +722,7 @@ begin
         fills[f].value := log[i].last;
         fills[f].merged := true;
         removeEntry(i);
-        retryChanged := true;
+        retryWoken := true;
         return;
       end;
     end;
@@ -570,10 +741,14 @@ begin
   return false;
 end;
 
+-- The install wakes the entries that wait on its fill and the oldest entry that
+-- waits on any install, which claims the freed fill. A new claim replaces an
+-- old one. With one set, waiting on the set and on any install are one wait.
 procedure writeInstall();
 var
   f: FillNumber;
   w: Way;
+  chosen: boolean;
 begin
   f := installing;
   w := fills[f].way;
@@ -581,12 +756,15 @@ begin
   tags[w] := fills[f].qpn;
   valid[w] := true;
   dirty[w] := fills[f].merged;
-  store[w] := fills[f].value;
+  store[w] := contextAfter(fills[f].qpn, fills[f].value);
+  chosen := false;
   for i: 0..CREDITS - 1 do
     if waiters[i].busy then
-      if waiters[i].wait = WAIT_SET then
+      waiters[i].claimed := false;
+      if waiters[i].wait = WAIT_ANY & !chosen then
+        chosen := true;
         waiters[i].wait := WOKEN;
-        undefine waiters[i].fill;
+        waiters[i].claimed := true;
       elsif waiters[i].wait = WAIT_FILL then
         if waiters[i].fill = f then
           waiters[i].wait := WOKEN;
@@ -597,7 +775,7 @@ begin
   end;
   undefine fills[f];
   fills[f].state := FILL_FREE;
-  retryChanged := true;
+  retryWoken := true;
   undefine installing;
   undefine victimTags;
   resume := 0;
@@ -615,6 +793,7 @@ begin
   undefine victimTags;
   undefine spillQpn;
   undefine spillValue;
+  undefine halfOf;
   for q: Qpn do
     truth[q] := 0;
     nextOrder[q] := 0;
@@ -624,7 +803,9 @@ begin
   for w: Way do
     valid[w] := false;
     dirty[w] := false;
-    writeBuffers[w].busy := false;
+    for h: Half do
+      writeBuffers[w][h].busy := false;
+    end;
   end;
   for i: 0..CREDITS - 1 do
     waiters[i].busy := false;
@@ -644,14 +825,15 @@ begin
   clearUpdate(update2);
   clearUpdate(update3);
   clearUpdate(update4);
-  clearUpdate(update5);
   undefine retries;
   for i: 0..RETRY_DEPTH - 1 do
     retries[i].busy := false;
   end;
   retryCount := 0;
   retryInFlight := false;
-  retryChanged := false;
+  retryWoken := false;
+  preferHead := false;
+  lost := 0;
   updatesLeft := UPDATE_BUDGET;
   lookupsLeft := LOOKUP_BUDGET;
   inFlight := 0;
@@ -662,36 +844,99 @@ begin
   spillBusy := false;
 end;
 
--- One core_clk cycle with its inputs: a new lookup, a new update, a returned
--- fill and host_wr_ready.
+-- Replay register: the claimed entry first when it is woken, else the oldest
+-- woken entry
+function replayPick(): 0..CREDITS;
+var
+  found: 0..CREDITS;
+begin
+  found := CREDITS;
+  for i: 0..CREDITS - 1 do
+    if waiters[i].busy & waiters[i].wait = WOKEN then
+      if waiters[i].claimed then
+        return i;
+      end;
+      if found = CREDITS then
+        found := i;
+      end;
+    end;
+  end;
+  return found;
+end;
+
+function replayLoaded(): 0..CREDITS;
+begin
+  for i: 0..CREDITS - 1 do
+    if waiters[i].busy & waiters[i].wait = LOADED then
+      return i;
+    end;
+  end;
+  return CREDITS;
+end;
+
+-- One core_clk cycle with its inputs: a new lookup, a new update and the half
+-- it writes, a returned fill, host_wr_ready, store traffic of another set, and
+-- the lapse of a claim.
 procedure clockCycle(wantLookup: boolean; lookupQpn: Qpn; updateKind: UpdateInput;
-                     updateQpn: Qpn; fillBack: 0..FILLS; spillReady: boolean);
+                     updateQpn: Qpn; updateHalf: Half; fillBack: 0..FILLS;
+                     spillReady: boolean; foreign: 0..NO_FOREIGN; lapse: boolean);
 var
   mergeReady: boolean;
   drained: boolean;
-  readWay: array[Way] of boolean;
+  readMacro: array[Way] of array[Half] of boolean;
   base: Count;
   w: Way;
+  hitWay: 0..WAYS;
+  h: Half;
   issued: boolean;
   retryWaiting: boolean;
+  withhold: boolean;
+  claimEnd: boolean;
+  woke: boolean;
+  blocked: boolean;
+  waitReset: boolean;
+  takeReplay: boolean;
+  gate: boolean;
+  held: boolean;
+  portWait: boolean;
+  headPop: boolean;
+  cand: LookupStage;
+  r: 0..CREDITS;
   j: 0..CREDITS;
   q: Qpn;
   pick: Way;
 begin
   pick := lfsr;
+  claimEnd := false;
+  woke := false;
+  blocked := false;
+  headPop := false;
+  portWait := false;
+
   -- sample conditions before the edge
   mergeReady := true;
   retryWaiting := retryCount > 0 & !retryInFlight;
   drained := pipelineEmpty();
+  withhold := withheld();
   if phase = INSTALL_MERGE then
     q := fills[installing].qpn;
     mergeReady := !(lookupFor(lookup2, q) | lookupFor(lookup3, q) | updateFor(update2, q)
-      | updateFor(update3, q) | updateFor(update4, q) | updateFor(update5, q));
+      | updateFor(update3, q) | updateFor(update4, q));
   end;
   for v: Way do
-    readWay[v] := false;
-    if lookup3.busy then
-      readWay[v] := lookup3.way = v;
+    for g: Half do
+      readMacro[v][g] := false;
+      if lookup3.busy then
+        readMacro[v][g] := lookup3.way = v;
+      end;
+      if update3.busy then
+        if update3.way = v & update3.half = g then
+          readMacro[v][g] := true;
+        end;
+      end;
+      if foreign = 2 * v + g then
+        readMacro[v][g] := true;
+      end;
     end;
   end;
 
@@ -700,15 +945,15 @@ begin
     respond();
   end;
 
-  -- update stages 4, 5 and the write buffers
+  -- update stage 4 merges with forwarding from its buffer, then each buffer
+  -- whose macro is not read writes back, then stage 4 deposits
   if update4.busy then
     w := update4.way;
-    if update5.busy & update5.way = w then
-      base := update5.value;
-    elsif writeBuffers[w].busy then
-      base := writeBuffers[w].value;
+    h := update4.half;
+    if writeBuffers[w][h].busy then
+      base := writeBuffers[w][h].value;
     else
-      base := store[w];
+      base := store[w][h];
     end;
     if !valid[w] then
       error "update written into an invalid way";
@@ -716,38 +961,36 @@ begin
     if tags[w] != update4.qpn then
       error "update written into another QPN's context";
     end;
-    assert base + 1 = update4.seq "update applied to a stale context";
-    update4.value := update4.seq;
+    assert base = lastOf(update4.qpn, h, update4.seq - 1) "update applied to a stale context";
   end;
   for v: Way do
-    if writeBuffers[v].busy then
-      if !readWay[v] | (update5.busy & update5.way = v) then
-        store[v] := writeBuffers[v].value;
+    for g: Half do
+      if writeBuffers[v][g].busy & !readMacro[v][g] then
+        store[v][g] := writeBuffers[v][g].value;
         dirty[v] := true;
-        undefine writeBuffers[v];
-        writeBuffers[v].busy := false;
+        undefine writeBuffers[v][g];
+        writeBuffers[v][g].busy := false;
       end;
     end;
   end;
-  if update5.busy then
-    w := update5.way;
-    writeBuffers[w].busy := true;
-    writeBuffers[w].qpn := update5.qpn;
-    writeBuffers[w].value := update5.value;
+  if update4.busy then
+    writeBuffers[update4.way][update4.half].busy := true;
+    writeBuffers[update4.way][update4.half].value := update4.seq;
   end;
-  update5 := update4;
-  undefine update5.tags;
   update4 := update3;
   clearUpdate(update3);
 
-  -- stage 2 and the allocator, update side first
-  if update2.busy then
-    updateStage2(pick);
-    clearUpdate(update2);
-  end;
+  -- stage 2 and the allocator, lookup side first
   if lookup2.busy then
-    lookupStage2(pick);
-    clearLookup(lookup2);
+    hitWay := hits(lookup2.tags, lookup2.qpn);
+    if hitWay != WAYS then
+      blocked := frozen(hitWay, foreign);
+    end;
+    lookupStage2(pick, withhold, foreign, claimEnd);
+  end;
+  if update2.busy then
+    updateStage2(pick, withhold);
+    clearUpdate(update2);
   end;
 
   -- stage 1 tag reads, before any install writes the tags
@@ -756,7 +999,7 @@ begin
     update2.tags := tags;
     clearUpdate(update1);
   end;
-  if lookup1.busy then
+  if lookup1.busy & !lookup2.busy then
     lookup2 := lookup1;
     lookup2.tags := tags;
     clearLookup(lookup1);
@@ -792,12 +1035,24 @@ begin
       victimTags := tags;
       spillBusy := true;
       spillQpn := tags[w];
-      spillValue := store[w];
+      spillValue := prefixOf(tags[w], store[w]);
       phase := INSTALL_WRITE;
     end;
   case INSTALL_WRITE:
     writeInstall();
+    woke := true;
     phase := INSTALL_IDLE;
+  end;
+
+  -- end of a claim, which wakes the retry queue
+  if lapse & !woke & claimHeld() then
+    for i: 0..CREDITS - 1 do
+      waiters[i].claimed := false;
+    end;
+    claimEnd := true;
+  end;
+  if claimEnd & !woke then
+    retryWoken := true;
   end;
 
   -- issue into stage 1, update side
@@ -806,61 +1061,95 @@ begin
       resume := resume + 1;
     end;
     if retryCount > 0 | retryInFlight then
-      if retryWaiting & retryChanged & !holdsInstalling(retries[0].qpn) then
+      if retryWaiting & retryWoken & !holdsInstalling(retries[0].qpn) then
         update1 := retries[0];
         update1.retried := true;
         popRetry();
         retryInFlight := true;
+        retryWoken := false;
       end;
-    elsif updatePort.busy & !holdsInstalling(updatePort.qpn) then
+    elsif updatePort.busy & lost < LOST_LIMIT & !holdsInstalling(updatePort.qpn) then
       update1 := updatePort;
       clearUpdate(updatePort);
     end;
   end;
 
-  -- issue into stage 1, lookup side: replay first, then the port
-  if phase = INSTALL_IDLE | phase = INSTALL_MERGE then
-    issued := false;
-    for i: 0..CREDITS - 1 do
-      if !issued & waiters[i].busy & waiters[i].wait = WOKEN then
-        if !holdsInstalling(waiters[i].qpn) & !updateConflict(waiters[i].qpn) then
-          issued := true;
-          waiters[i].wait := REPLAYING;
-          lookup1.busy := true;
-          lookup1.qpn := waiters[i].qpn;
-          lookup1.since := waiters[i].since;
-          lookup1.order := waiters[i].order;
-          lookup1.replay := true;
-        end;
+  -- issue into stage 1, lookup side: the replay register, except in the cycle
+  -- after a replay turn, then the port
+  r := replayLoaded();
+  takeReplay := r != CREDITS & !(preferHead & lookupPort.busy);
+  gate := takeReplay | preferHead | replayPick() = CREDITS;
+  held := !(phase = INSTALL_IDLE | phase = INSTALL_MERGE);
+  issued := lookup1.busy;
+  if takeReplay then
+    held := held | holdsInstalling(waiters[r].qpn);
+    if !held & !issued then
+      if updateConflict(waiters[r].qpn) then
+        blocked := true;
+      else
+        issued := true;
+        waiters[r].wait := REPLAYING;
+        lookup1.busy := true;
+        lookup1.qpn := waiters[r].qpn;
+        lookup1.since := waiters[r].since;
+        lookup1.order := waiters[r].order;
+        lookup1.replay := true;
       end;
     end;
-    if !issued & lookupPort.busy then
-      j := waiterAhead(lookupPort.qpn);
-      if j != CREDITS then
-        -- join the queue behind the older waiter without a tag read
-        for i: 0..CREDITS - 1 do
-          if !issued & !waiters[i].busy then
-            issued := true;
-            waiters[i].busy := true;
-            waiters[i].qpn := lookupPort.qpn;
-            waiters[i].since := lookupPort.since;
-            waiters[i].order := lookupPort.order;
-            if waiters[j].wait = REPLAYING then
-              waiters[i].wait := WOKEN;
-            else
-              waiters[i].wait := waiters[j].wait;
-            end;
-            if waiters[i].wait = WAIT_FILL then
-              waiters[i].fill := waiters[j].fill;
-            end;
+  elsif lookupPort.busy then
+    j := waiterAhead(lookupPort.qpn);
+    held := held | holdsInstalling(lookupPort.qpn);
+    portWait := portConflict(lookupPort);
+    if !gate | held | portWait then
+      -- a woken entry is not yet in the replay register, or the head is held
+    elsif updateConflict(lookupPort.qpn) then
+      blocked := true;
+    elsif !issued & j != CREDITS then
+      -- join the queue behind the older waiter without a tag read
+      for i: 0..CREDITS - 1 do
+        if !issued & !waiters[i].busy then
+          issued := true;
+          waiters[i].busy := true;
+          waiters[i].qpn := lookupPort.qpn;
+          waiters[i].since := lookupPort.since;
+          waiters[i].order := lookupPort.order;
+          waiters[i].claimed := false;
+          if waiters[j].wait = REPLAYING | waiters[j].wait = LOADED then
+            waiters[i].wait := WOKEN;
+          else
+            waiters[i].wait := waiters[j].wait;
+          end;
+          if waiters[i].wait = WAIT_FILL then
+            waiters[i].fill := waiters[j].fill;
           end;
         end;
-        clearLookup(lookupPort);
-      elsif !holdsInstalling(lookupPort.qpn) & !updateConflict(lookupPort.qpn) then
-        lookup1 := lookupPort;
-        lookup1.replay := false;
-        clearLookup(lookupPort);
       end;
+      clearLookup(lookupPort);
+      headPop := true;
+    elsif !issued then
+      lookup1 := lookupPort;
+      lookup1.replay := false;
+      clearLookup(lookupPort);
+      headPop := true;
+    end;
+  end;
+  preferHead := takeReplay;
+
+  -- count the cycles that the lookup side loses to updates
+  waitReset := headPop | portWait | (!lookupPort.busy & !headPop & !blocked);
+  if blocked then
+    if lost < LOST_LIMIT then
+      lost := lost + 1;
+    end;
+  elsif waitReset then
+    lost := 0;
+  end;
+
+  -- load the replay register
+  if replayLoaded() = CREDITS then
+    r := replayPick();
+    if r != CREDITS then
+      waiters[r].wait := LOADED;
     end;
   end;
 
@@ -889,9 +1178,11 @@ begin
   if updateKind != NO_UPDATE & !updatePort.busy & updatesLeft > 0 then
     updatesLeft := updatesLeft - 1;
     truth[updateQpn] := truth[updateQpn] + 1;
+    halfOf[updateQpn][truth[updateQpn]] := updateHalf;
     updatePort.busy := true;
     updatePort.qpn := updateQpn;
     updatePort.seq := truth[updateQpn];
+    updatePort.half := updateHalf;
     updatePort.mergeable := updateKind = UPDATE_MERGEABLE;
     updatePort.retried := false;
   end;
@@ -909,10 +1200,22 @@ end;
 -- Inputs of a cycle
 
 -- Skip input choices that cannot change the outcome of a cycle.
-function inputsUseful(fillBack: 0..FILLS; spillReady: boolean): boolean;
+function inputsUseful(fillBack: 0..FILLS; spillReady: boolean; foreign: 0..NO_FOREIGN;
+                      lapse: boolean): boolean;
 begin
   if spillReady & !spillBusy then
     return false;
+  end;
+  if lapse & !claimHeld() then
+    return false;
+  end;
+  if foreign != NO_FOREIGN then
+    if !lookup2.busy then
+      return false;
+    end;
+    if hits(lookup2.tags, lookup2.qpn) != foreign / 2 then
+      return false;
+    end;
   end;
   if fillBack != FILLS then
     return fills[fillBack].state = FILL_SENT;
@@ -920,42 +1223,65 @@ begin
   return true;
 end;
 
-ruleset l: Qpn; u: Qpn; merge: boolean; fillBack: 0..FILLS; spillReady: boolean do
+-- A mergeable update writes the field of the QPN's update before it, so it
+-- writes the same half. The halves of a context are symmetric, so the first
+-- update of each QPN writes half 0.
+function updateUseful(u: Qpn; merge: boolean; half: Half): boolean;
+begin
+  if truth[u] = 0 & half != 0 then
+    return false;
+  end;
+  if merge then
+    if truth[u] = 0 then
+      return false;
+    end;
+    return halfOf[u][truth[u]] = half;
+  end;
+  return true;
+end;
+
+ruleset l: Qpn; u: Qpn; merge: boolean; half: Half; fillBack: 0..FILLS; spillReady: boolean do
   rule "lookup and update"
-    lookupsLeft > 0 & updatesLeft > 0 & inputsUseful(fillBack, spillReady)
+    lookupsLeft > 0 & updatesLeft > 0 & updateUseful(u, merge, half)
+    & inputsUseful(fillBack, spillReady, NO_FOREIGN, false)
   ==>
   begin
-    clockCycle(true, l, merge ? UPDATE_MERGEABLE : UPDATE_SEPARATE, u, fillBack, spillReady);
+    clockCycle(true, l, merge ? UPDATE_MERGEABLE : UPDATE_SEPARATE, u, half, fillBack,
+               spillReady, NO_FOREIGN, false);
   end;
 end;
 
 ruleset l: Qpn; fillBack: 0..FILLS; spillReady: boolean do
   rule "lookup"
-    lookupsLeft > 0 & inputsUseful(fillBack, spillReady)
+    lookupsLeft > 0 & inputsUseful(fillBack, spillReady, NO_FOREIGN, false)
   ==>
   begin
-    clockCycle(true, l, NO_UPDATE, l, fillBack, spillReady);
+    clockCycle(true, l, NO_UPDATE, l, 0, fillBack, spillReady, NO_FOREIGN, false);
   end;
 end;
 
-ruleset u: Qpn; merge: boolean; fillBack: 0..FILLS; spillReady: boolean do
+ruleset u: Qpn; merge: boolean; half: Half; fillBack: 0..FILLS; spillReady: boolean do
   rule "update"
-    updatesLeft > 0 & inputsUseful(fillBack, spillReady)
+    updatesLeft > 0 & updateUseful(u, merge, half)
+    & inputsUseful(fillBack, spillReady, NO_FOREIGN, false)
   ==>
   begin
-    clockCycle(false, u, merge ? UPDATE_MERGEABLE : UPDATE_SEPARATE, u, fillBack, spillReady);
+    clockCycle(false, u, merge ? UPDATE_MERGEABLE : UPDATE_SEPARATE, u, half, fillBack,
+               spillReady, NO_FOREIGN, false);
   end;
 end;
 
--- The QPN of an idle cycle is never read. It is a rule parameter only because a
--- scalarset has no constant to pass.
-ruleset q: Qpn; fillBack: 0..FILLS; spillReady: boolean do
+-- Store traffic of other sets and the lapse of a claim come only in cycles
+-- without a new request. The QPN of such a cycle is never read. It is a rule
+-- parameter only because a scalarset has no constant to pass.
+ruleset q: Qpn; fillBack: 0..FILLS; spillReady: boolean; foreign: 0..NO_FOREIGN;
+        lapse: boolean do
   rule "no request"
-    inputsUseful(fillBack, spillReady)
+    inputsUseful(fillBack, spillReady, foreign, lapse)
     & !(idle() & lookupsLeft = 0 & updatesLeft = 0)
   ==>
   begin
-    clockCycle(false, q, NO_UPDATE, q, fillBack, spillReady);
+    clockCycle(false, q, NO_UPDATE, q, 0, fillBack, spillReady, foreign, lapse);
   end;
 end;
 
@@ -1011,6 +1337,7 @@ invariant "every waiter has its fill"
 invariant "idle cache and memory hold every update"
   idle() ->
     forall q: Qpn do
-      (hits(tags, q) != WAYS & store[hits(tags, q)] = truth[q])
+      (hits(tags, q) != WAYS & store[hits(tags, q)][0] = lastOf(q, 0, truth[q])
+        & store[hits(tags, q)][1] = lastOf(q, 1, truth[q]))
       | (hits(tags, q) = WAYS & memory[q] = truth[q])
     end;
