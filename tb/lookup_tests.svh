@@ -345,4 +345,114 @@
   task automatic test_older_waiter_hit();
     for (int column = 0; column < 4; column++)
       older_waiter_round(column, column);
+    test_claim_lapse();
+  endtask
+
+  localparam int CLAIM_ROUNDS = 16;
+  localparam int RESPONSE_SLOTS = 5;
+  // The bound covers the install, an 8-cycle claim kept for another waiter, and the replays behind the one held at issue
+  localparam int CLAIM_ANSWER_BOUND = 2 * INSTALL_CYCLES_BOUND + 64;
+  int claim_answer_max = 0;
+
+  localparam string CLAIM_RULE = "Rampion-CTX interface, section Lookups, a lookup that misses is answered after the install; specification, section Miss queue, update retry and responses, a lookup whose QPN matches an older entry takes that entry's wait condition";
+
+  // Wait for the given cycle
+  task automatic step_to(longint at);
+    while (cycle < at)
+      step();
+  endtask
+
+  // Let the claim on a freed fill lapse between two new lookups of one QPN, then install that QPN alone
+  task automatic claim_lapse_round(int offset, int round);
+    bit [23:0] holders[$];
+    bit [23:0] replayed;
+    bit [23:0] waiting;
+    bit [23:0] pair;
+    bit [23:0] filler;
+    int set;
+    longint beat_at;
+    longint start;
+    bit released;
+
+    // Take fresh sets, one for each context of the round
+    set = 8'h90 + 7 * round;
+    for (int i = 0; i < FILLS; i++)
+      holders.push_back(qpn_of(16'hb100 + 16'(round), set + i));
+    replayed = qpn_of(16'hb200 + 16'(round), set + FILLS);
+    waiting = qpn_of(16'hb300 + 16'(round), set + FILLS + 1);
+    pair = qpn_of(16'hb400 + 16'(round), set + FILLS + 2);
+    filler = qpn_of(16'hb500, 8'h8f);
+    lookup(filler);
+    settle();
+
+    // Hold every fill, so the next two lookups wait on any install
+    dma_hold_new = 1'b1;
+    foreach (holders[i])
+      write_field(holders[i], i, 16'h2020 * 16'(i + 1));
+    wait_fill_requests(FILLS);
+    lookup(replayed);
+    lookup(waiting);
+    step(20);
+
+    // Park an update of the first waiter in the retry queue, where it keeps that replay from issuing
+    write_field(replayed, 3, 16'h3333);
+    step(20);
+
+    // Fill the response queue with rsp_ready low, so a later hit waits in stage 2
+    rsp_ready_pct = 0;
+    repeat (RESPONSE_SLOTS)
+      lookup(filler);
+    step(20);
+
+    // Return one fill and queue a hit on its QPN, held until the install, with two lookups of a new QPN behind it.
+    // New lookups issue only in every other cycle beside the blocked replay, so the pair reaches stage 2 in
+    // consecutive cycles only when the hit waits there for the response queue and the stall ends just then.
+    beat_at = cycle + 2;
+    dma_release(holders[0], beat_at);
+    lookup(holders[0], beat_at + 4);
+    lookup(pair);
+    lookup(pair);
+    step_to(beat_at + 10 + offset);
+    rsp_ready_pct = 100;
+    step(40);
+
+    // Return the other fills one at a time until the pair's QPN has a fill, then return that one alone, so
+    // that only its own install can answer the pair
+    released = 1'b0;
+    for (int k = 0; k < 2 * FILLS && !released; k++) begin
+      if (dma_has(pair)) begin
+        dma_release(pair, cycle);
+        released = 1'b1;
+        start = cycle;
+        while (model.waiting_lookups(pair) != 0) begin
+          step();
+          if (cycle - start > CLAIM_ANSWER_BOUND)
+            fail($sformatf("stall offset %0d: %0d lookups of QPN %06h unanswered %0d cycles after its fill was returned, %0d other fills held (%s)",
+                           offset, model.waiting_lookups(pair), pair, CLAIM_ANSWER_BOUND, held_fills(), CLAIM_RULE));
+        end
+        if (cycle - start > claim_answer_max)
+          claim_answer_max = int'(cycle - start);
+      end
+      else begin
+        foreach (dma_pending[i])
+          if (dma_pending[i].ready_at == HELD) begin
+            dma_release(dma_pending[i].qpn, cycle);
+            break;
+          end
+        step(40);
+      end
+    end
+    if (!released)
+      fail($sformatf("stall offset %0d: no fill request for QPN %06h after %0d returned fills", offset, pair, 2 * FILLS));
+    dma_hold_new = 1'b0;
+    dma_release_all(cycle);
+    settle();
+  endtask
+
+  // Sweep the end of the response stall across the claim
+  task automatic test_claim_lapse();
+    for (int offset = 0; offset < CLAIM_ROUNDS; offset++)
+      claim_lapse_round(offset, offset);
+    note($sformatf("two lookups of one QPN around the end of a claim answered at most %0d cycles after its fill returned, %0d offsets",
+                   claim_answer_max, CLAIM_ROUNDS));
   endtask

@@ -2992,6 +2992,7 @@ module rampion_ctx_tb;
 
   `include "lookup_tests.svh"
   `include "error_tests.svh"
+  `include "model_tests.svh"
 
   // Select the run
   initial begin
@@ -3021,6 +3022,7 @@ module rampion_ctx_tb;
       "reserved": begin
         test_reserved();
         test_waiter_replay();
+        test_model_cases();
       end
       "waiter_replay": test_waiter_replay();
       "prefetch": test_prefetch();
