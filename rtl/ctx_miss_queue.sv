@@ -31,6 +31,7 @@ module ctx_miss_queue #(
   input  logic              wake,
   input  logic [FILL_W-1:0] wake_fill,
   input  logic [7:0]        wake_set,
+  input  logic              fill_free,
 
   // Replay, oldest first
   output logic              rp_valid,
@@ -87,6 +88,9 @@ module ctx_miss_queue #(
   logic [2:0]         claim_left;
   logic               claim_ready;
   logic               claim_pass;
+  logic               claim_over;
+  logic               rechoose;
+  logic               choose;
 
   // Find the older entries of the stage-1 lookup with its QPN, a cycle ahead. Every entry is older
   // than a new lookup. An entry that stage 2 writes in the same cycle is older than a new lookup
@@ -151,7 +155,7 @@ module ctx_miss_queue #(
   // costs at most one replay that can miss again.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      eligible[i] = valid[i] && !woken[i] && !inflight[i] && (kind[i] == WAIT_ANY || (kind[i] == WAIT_SET && word[i][7:0] == wake_set));
+      eligible[i] = valid[i] && !woken[i] && !inflight[i] && (kind[i] == WAIT_ANY || (wake && kind[i] == WAIT_SET && word[i][7:0] == wake_set));
     end
     chosen_idx = '0;
     for (int i = 0; i < ENTRIES; i++) begin
@@ -170,10 +174,24 @@ module ctx_miss_queue #(
   assign claim_end  = claim_valid && !wake && (claim_pass || claim_left == 3'd0);
   assign withhold   = claim_valid && !(s2_valid && s2_replay && s2_idx == claim_idx);
 
+  // Choose again in the cycle after a claim ends while a tracker entry is still free, because
+  // a chosen replay that hits or joins an open fill leaves the freed fill unused, and entries
+  // that wait on any install have no other wake
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      claim_over <= 1'b0;
+    end else begin
+      claim_over <= claim_end;
+    end
+  end
+
+  assign rechoose = claim_over && fill_free && !claim_valid && !wake;
+  assign choose   = wake || rechoose;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       claim_valid <= 1'b0;
-    end else if (wake) begin
+    end else if (choose) begin
       claim_valid <= chosen != '0;
     end else if (claim_end) begin
       claim_valid <= 1'b0;
@@ -181,7 +199,7 @@ module ctx_miss_queue #(
   end
 
   always_ff @(posedge clk) begin
-    if (wake) begin
+    if (choose) begin
       claim_idx <= chosen_idx;
       claim_left <= 3'd7;
     end else if (claim_valid) begin
@@ -255,9 +273,9 @@ module ctx_miss_queue #(
         woken[target] <= new_woken;
         inflight[target] <= 1'b0;
       end
-      if (wake) begin
+      if (choose) begin
         for (int i = 0; i < ENTRIES; i++) begin
-          if ((valid[i] && kind[i] == WAIT_FILL && fill[i] == wake_fill) || chosen[i]) begin
+          if ((wake && valid[i] && kind[i] == WAIT_FILL && fill[i] == wake_fill) || chosen[i]) begin
             woken[i] <= 1'b1;
           end
         end

@@ -424,6 +424,7 @@ module rampion_ctx #(
     .wake         (wake),
     .wake_fill    (wake_fill),
     .wake_set     (wake_set),
+    .fill_free    (free0_valid),
     .rp_valid     (rp_valid),
     .rp_idx       (rp_idx),
     .rp_qpn       (rp_qpn),

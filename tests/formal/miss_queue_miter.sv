@@ -187,6 +187,7 @@ module miss_queue_miter (
     .wake         (original.wake),
     .wake_fill    (original.wake_fill),
     .wake_set     (original.wake_set),
+    .fill_free    (original.free0_valid),
     .rp_valid     (m_rp_valid),
     .rp_idx       (m_rp_idx),
     .rp_qpn       (m_rp_qpn),

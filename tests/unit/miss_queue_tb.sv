@@ -65,6 +65,7 @@ module miss_queue_tb;
     .wake         (wake),
     .wake_fill    (wake_fill),
     .wake_set     (wake_set),
+    .fill_free    (1'b0),
     .rp_valid     (rp_valid),
     .rp_idx       (rp_idx),
     .rp_qpn       (rp_qpn),
