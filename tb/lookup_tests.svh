@@ -268,6 +268,7 @@
       round++;
     end
     note("a lookup waiting on a reserved set got its fill at an install elsewhere once its set had a free way");
+    test_any_install_wake();
   endtask
 
   localparam int WAITER_STREAM = 400;
@@ -455,4 +456,67 @@
       claim_lapse_round(offset, offset);
     note($sformatf("two lookups of one QPN around the end of a claim answered at most %0d cycles after its fill returned, %0d offsets",
                    claim_answer_max, CLAIM_ROUNDS));
+  endtask
+
+  localparam int ANY_INSTALL_GAPS = 16;
+  // A returned beat is in the fill buffer 3 cycles after host_rd takes it, and the fills held there, each with
+  // at most one log entry, are installed within FILLS * INSTALL_CYCLES_BOUND cycles. Each woken lookup then
+  // takes two cycles to load and replay, and is answered HIT_LATENCY cycles after it issues.
+  localparam int ANY_INSTALL_QUIET_BOUND = 3 + FILLS * INSTALL_CYCLES_BOUND + 2 * RSP_CREDITS + HIT_LATENCY;
+  localparam string ANY_INSTALL_RULE = "Rampion-CTX interface, section Lookups, a lookup that misses starts a fill, unless a fill of that QPN is already open, and waits, and is answered after the install";
+  int any_install_quiet_max = 0;
+
+  // Queue lookups of two new QPNs behind updates that open every fill, then stop and await every answer
+  task automatic any_install_round(int gap, int round);
+    bit [23:0] repeated;
+    bit [23:0] single;
+    longint start;
+    longint quiet_from;
+    longint beats_seen;
+    longint lookups_seen;
+    int limit;
+
+    // Open every fill with updates, and offer the lookups gap cycles later
+    for (int i = 0; i < FILLS; i++)
+      write_field(qpn_of(16'hd100 + 16'(round), fresh_set()), i, 16'h0505 * 16'(i + 1));
+    repeated = qpn_of(16'hd200 + 16'(round), fresh_set());
+    single = qpn_of(16'hd300 + 16'(round), fresh_set());
+    repeat (FILLS + 1)
+      lookup(repeated, cycle + gap);
+    lookup(single, cycle + gap);
+
+    // Bound the round by one fill after another for each of its QPNs, in case fills keep coming
+    limit = gap + FILLS + 2 + (FILLS + 2) * (dma_latency_max + 7 + INSTALL_CYCLES_BOUND) + ANY_INSTALL_QUIET_BOUND;
+
+    // Restart the quiet time at every fill beat or lookup taken, and while a fill is open at the DMA engine
+    start = cycle;
+    quiet_from = cycle;
+    beats_seen = fill_beat_transfers;
+    lookups_seen = lookup_transfers;
+    while (model.outstanding != 0 || lookup_queue.size() != 0 || lookup_busy) begin
+      step();
+      if (fill_beat_transfers != beats_seen || lookup_transfers != lookups_seen || dma_pending.size() != 0) begin
+        quiet_from = cycle;
+        beats_seen = fill_beat_transfers;
+        lookups_seen = lookup_transfers;
+      end
+      if (cycle - quiet_from > ANY_INSTALL_QUIET_BOUND)
+        fail($sformatf("lookup gap %0d: %0d lookups unanswered %0d cycles after the last fill beat, with no fill open and no traffic: %s (%s)",
+                       gap, model.outstanding, ANY_INSTALL_QUIET_BOUND, describe_in_flight(), ANY_INSTALL_RULE));
+      if (cycle - start > limit)
+        fail($sformatf("lookup gap %0d: %0d lookups unanswered %0d cycles after the round started: %s (%s)",
+                       gap, model.outstanding, limit, describe_in_flight(), ANY_INSTALL_RULE));
+    end
+    if (cycle - quiet_from > any_install_quiet_max)
+      any_install_quiet_max = int'(cycle - quiet_from);
+    settle();
+  endtask
+
+  // Sweep the lookups against the updates that take every fill
+  task automatic test_any_install_wake();
+    any_install_quiet_max = 0;
+    for (int gap = 0; gap < ANY_INSTALL_GAPS; gap++)
+      any_install_round(gap, gap);
+    note($sformatf("lookups waiting on any install answered at most %0d cycles after the last fill beat, gaps 0 to %0d, bound %0d",
+                   any_install_quiet_max, ANY_INSTALL_GAPS - 1, ANY_INSTALL_QUIET_BOUND));
   endtask
