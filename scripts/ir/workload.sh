@@ -17,8 +17,9 @@ sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' "$netlist" > "$build/netlist.v"
 # optimized build had compiled 9 of its 99 objects after 6.
 echo "ir: building the workload run on $netlist"
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("'"$root"'/design.json"))["bench"]["files"]))')
+bench_inc=$(python3 -c 'import json; print(" ".join("-I" + d for d in json.load(open("'"$root"'/design.json"))["bench"]["inc"]))')
 (cd "$root" && verilator --binary --timing --trace -j 8 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-  --timescale 1ns/1ps --top-module workload_dump -Mdir "$build/obj" "$root/scripts/ir/workload_dump.sv" $bench \
+  --timescale 1ns/1ps --top-module workload_dump -Mdir "$build/obj" $bench_inc "$root/scripts/ir/workload_dump.sv" $bench \
   "$build/netlist.v" "$root/scripts/scan/sequential_cells.v" "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
   "$cells/asap7sc7p5t_OA_RVT_TT_201020.v" "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
   "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" "$root/tb/macro/fakeram_256x128.v" \
