@@ -181,6 +181,14 @@ Findings and decisions
 
 The message model found no fault in the host-port rules.
 
+The pipeline model did not reach the lookup that the RTL of commit 1685913
+left waiting on any install with no fill open, after the replay chosen at the
+last install hit or joined an open fill of its QPN; a scratch simulation of the
+block found it, and the bench's miss run now drives it. The model holds two
+fills and two lookups, which is too few for the case. The rule that mends it,
+choosing again when a claim ends with a tracker entry free (commit ba7c6f5), is
+not in the model.
+
 The pipeline model found two faults in the update retry path. Both fixes are in
 the model, the specification and the RTL.
 
@@ -303,13 +311,11 @@ it:
 * A hot context of column 1 updated in both halves beside updates of other
   contexts of that column, with lookups of it. Every response must be a prefix
   of its updates (``test=ordering``).
-
-These two are not yet in the testbench:
-
 * A replay of X held in stage 2 until new updates are held, then a lookup and
-  an update of X in one cycle. The response must contain the update.
+  an update of X in one cycle. The response must contain the update
+  (``test=reserved``).
 * Two lookups of X waiting on any install, the older replay missing again, then
-  X's install. The responses must return in order.
+  X's install. The responses must return in order (``test=reserved``).
 
 Surviving mutants
 -----------------

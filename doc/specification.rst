@@ -587,6 +587,12 @@ same install wakes reaches stage 2 earlier than the replay and would otherwise
 take the entry. In stage 2 the replay allocates first as usual, and an update
 beside it can take a second free entry. The claim ends when the replay leaves
 stage 2, or after the 8 cycles, and its end wakes the update retry queue again.
+When a claim ends while a tracker entry is still free and no install takes
+place, the miss queue chooses again in the next cycle, as an install would, and
+claims the entry for the oldest entry that waits on any install. A chosen
+replay that hits, or joins an open fill of its own QPN, leaves the freed entry
+unused, and the entries that wait on any install have no other wake, so without
+this they could wait with no fill open.
 
 An update that misses joins the open fill for its QPN, or opens one, and merges
 into the newest log entry of its QPN and field or takes a free entry. An update
