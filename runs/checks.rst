@@ -24,6 +24,7 @@ Check                       Bad input                                        Wha
 ``check_floorplan.tcl``     ``tag_b1``'s VDD pin disconnected in a           ``tag_b1.u_macro/VDD`` not on VDD, 1 of
                             global-placement database                        16,310 supply pins open, FAIL
                             (``CHECK_STAGE=global``)
+``check_floorplan.tcl``     Outline with 12,000 um2 of synthesized cells     start utilization 55.9%, 1 miss, FAIL
 ``scripts/scan``            Global-route netlist with 30 scan ports          each shorted port named, FAIL
                             shorted across their buffers
 ``scripts/bist``            The same netlist                                 STATUS unknown, polling stopped, FAIL

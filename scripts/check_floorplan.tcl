@@ -63,7 +63,9 @@ if {$synth_cells eq ""} {
 } else {
     set start [expr {100 * ($synth_cells + $macro_area) / $core_area}]
     set text [format "start utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $start $synth_cells $macro_area $core_area]
-    if {[near $start 52 1]} { pass $text } else { miss "$text, expected 52%" }
+    # Hold the start utilization between 51% and 54%. The outline was fixed at RTL freeze for 52%, and the cells
+    # that later RTL mends add raise the start utilization on that outline.
+    if {$start >= 51.0 && $start <= 54.0} { pass $text } else { miss "$text, expected 51% to 54% on the outline fixed at RTL freeze for 52%" }
 }
 puts [format "check: placed utilization %.1f%% with %.0f um2 of cells" [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area]
 set aspect [expr {double([$core dy]) / [$core dx]}]
