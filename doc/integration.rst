@@ -7,15 +7,18 @@ the 544-bit bus of the packet path crosses it from west to east. The two copies
 are identical and differ only in their position on the register ring. The ports
 and registers are specified in the Rampion-CTX interface.
 
-The block is signed off. Release 1.2 is run Q, built by one flow from an
-empty build folder with the files of commit 085ca31 on the RTL of commit
-85bdf3c; its detailed routing ended with no violation, and its sign-off run
-under the release bars read SIGNOFF PASS in both modes (README, section
-Release 1.2). The pins, the clock arrivals, the scan and BIST results and the
-IR drop figures in these notes are run Q's. The other layout figures come from
-run M, release 1.0, the same RTL through the flow of commit 7ced200, whose
-pins equal run Q's (section Outline and pins). Each figure names the run and
-the command that gave it.
+The block is not signed off. Its layout is run R, built by one flow from an
+empty build folder on the RTL of commit 1685913, and its detailed routing ended
+with no violation. Run R's sign-off, with the files of commit 08fdcc2 in the
+recording mode, read SIGNOFF OPEN. Of its checks, 27 passed and six had nothing
+to judge, and the goals are open on the sustained fill and spill rates of the
+host port (24.4 bits per cycle each way against 256), which
+``signoff/pending`` lists (README, section Status). The RTL of commit ba7c6f5
+changes the miss queue and is not laid out. The pins, the clock arrivals, the
+scan and BIST results, the checks of the timing model and the IR drop figures
+in these notes are run R's. The other layout figures come from run M, release
+1.0, whose pins equal run R's (section Outline and pins). Each figure names the
+run and the command that gave it.
 
 Outline and pins
 ----------------
@@ -28,7 +31,7 @@ edges are on M5 and M7, and pins on the west and east edges are on M4 and M6, th
 two layers alternating from pin to pin. A pin is 0.024 um wide on M4 and M5 and
 0.032 um wide on M6 and M7, and four times as long as it is wide.
 
-The table lists the pins of run Q's final database (``6_final.odb``) by edge,
+The table lists the pins of the final database (``6_final.odb``) by edge,
 with neighbouring bits of one bus joined into a row. The bits run from the first
 centre to the second, so bit 0 of ``ptb_in_data`` is at the bottom of the west
 edge. x counts from the west edge of the die and y from its south edge.
@@ -38,8 +41,8 @@ database in the same way::
     REPORT_ODB=build/flow/results/asap7/rampion_ctx/base/6_final.odb \
     PINS_TABLE=pins.rst openroad -no_init -exit scripts/report/pins.tcl
 
-The table of run Q's final database equals those of runs N and M line for
-line, and run M's pins lie at exactly the positions of run F's.
+Run R's pins equal this table line for line, as do those of run M's final
+database.
 
 =======================  =====  ====  ======  ====================
 Port                     Edge   Pins  Layers  Centre (um)
@@ -101,7 +104,7 @@ bit leaves on the east edge at the height at which it enters on the west edge.
 The supply pins are the M9 straps of the power mesh, 18 for each rail. Each
 strap runs the height of the core, from y = 1.07 to 249.49 um, and the two rails
 alternate every 5 um. The straps over the store columns are wider, because the
-SRAMs draw most of the current. The table gives the straps of run M's final
+SRAMs draw most of the current. The table gives the straps of run R's final
 database.
 
 ====  =====  ======  ===========  =========================
@@ -151,19 +154,19 @@ Inside the block, each scan group has a clock mux at the root of its own tree,
 and the ring node has a fifth mux and tree. Each group covers one region of the
 floorplan. In shift mode the ring flops belong to group 0 and are clocked by
 ``shift_clk0``. The table gives the earliest and latest clock arrival at the
-registers of each tree, counted from the clock pin, in run Q's final database
+registers of each tree, counted from the clock pin, in run R's final database
 with its final SPEF. ``scripts/report/run.sh`` measured them, in the reports
-step of run Q's ``make signoff``, with
+step of run R's ``make signoff`` with the files of commit 08fdcc2, with
 ``REPORT_SPEF`` set to ``6_final.spef`` and ``6_final.odb`` as its argument.
 
 =========  =====  ================  ================  ================  ================
 Tree       Flops  ``func``, SS      ``func``, FF      ``shift``, SS     ``shift``, FF
 =========  =====  ================  ================  ================  ================
-Group 0    3,724  603.1 to 665.9    349.6 to 422.2    577.0 to 640.6    324.6 to 397.2
-Group 1    3,852  608.5 to 624.7    356.8 to 370.2    601.8 to 618.0    339.7 to 353.1
-Group 2    3,852  606.0 to 640.0    359.2 to 393.4    592.9 to 627.0    349.4 to 383.5
-Group 3    3,852  598.8 to 627.8    354.3 to 385.7    594.9 to 623.9    347.0 to 378.4
-Ring       128    514.4 to 528.8    293.6 to 308.0    in group 0        in group 0
+Group 0    3,729  645.8 to 681.2    379.4 to 414.0    585.7 to 622.8    342.0 to 376.7
+Group 1    3,858  648.2 to 664.8    372.4 to 388.1    620.6 to 637.1    348.3 to 363.9
+Group 2    3,858  643.0 to 665.5    373.2 to 401.1    583.2 to 605.7    342.0 to 370.0
+Group 3    3,857  643.0 to 669.8    377.3 to 399.7    602.5 to 629.3    353.3 to 375.7
+Ring       128    524.7 to 533.5    305.2 to 311.7    in group 0        in group 0
 =========  =====  ================  ================  ================  ================
 
 The figures are in ps. The ``shift`` columns of group 0 include its 128 ring
@@ -178,8 +181,8 @@ buffers only.
 ============  =========  ========  ========  ==========================
 Clock         Registers  Mean, SS  Mean, FF  Farthest from the mean
 ============  =========  ========  ========  ==========================
-``core_clk``  867        615.6 ps  369.6 ps  14.6 ps (SS), 14.1 ps (FF)
-``ring_clk``  8          521.6 ps  300.7 ps  1.6 ps (SS), 0.9 ps (FF)
+``core_clk``  867        658.1 ps  387.4 ps  19.0 ps (SS), 20.1 ps (FF)
+``ring_clk``  8          531.9 ps  309.7 ps  0.3 ps (SS), 0.2 ps (FF)
 ============  =========  ========  ========  ==========================
 
 The tester drives the four shift clocks through the chip's test pins. The
@@ -257,7 +260,8 @@ into the lookup and update ports. A stalled ``host_wr`` delays the installs of
 dirty victims, and with them the fills that replace them, but does not stop
 lookups to cached contexts.
 
-The bench's workload run measured these rates on the RTL of commit 1685913, with
+The bench's workload run in run R's sign-off (commit 08fdcc2) measured these
+rates on the RTL of commit 1685913, with
 a DMA model that answers in 8 cycles and a stream of misses that evict dirty
 contexts.
 
@@ -339,11 +343,12 @@ clock mux at each group root is a plain AND-OR gate, not a glitch-free mux, so
 change ``test_mode`` only while ``core_clk``, ``ring_clk`` and the shift clocks
 are stopped, and change ``scan_en`` only while the shift clocks are stopped.
 
-Group 0 also holds every ring-domain flop. The 16 chains have equal length, 963
-flops each in run Q's final netlist. Every flop has only an inverted output, so
+Group 0 also holds every ring-domain flop. The 16 chains differ in length by
+one flop at most. In run R's final netlist chains 3, 5, 7, 9, 11 and 15 have 965
+flops and the other ten have 964. Every flop has only an inverted output, so
 a chain of odd length returns its input inverted. ``make scan-sim`` traced and
-shifted every chain of run Q's final netlist and compared 15,920 bits with no
-mismatch.
+shifted every chain of run R's final netlist, in run R's ``make signoff`` with
+the files of commit 08fdcc2, and compared 15,962 bits with no mismatch.
 
 The block is timed in two modes, ``func`` and ``shift``. Capture with
 ``test_mode`` high and ``scan_en`` low is not a timed mode of this block, so
@@ -351,8 +356,9 @@ agree the capture clocking with the test engineer before you use it.
 
 Memory BIST is started over the ring with ``BIST_START`` after a completed flush.
 It leaves every context invalid, and the ports stay closed until ``FLUSH`` is
-cleared. ``make bist-sim`` ran it on run Q's final netlist. Flush and BIST
-completed, and ``BIST_FAILS`` read 0 over the twelve SRAMs.
+cleared. ``make bist-sim`` ran it on run R's final netlist, in the same
+``make signoff``. Flush and BIST completed, and ``BIST_FAILS`` read 0 over the
+twelve SRAMs.
 
 Power and IR drop
 -----------------
@@ -402,15 +408,17 @@ Each pad feeds its rail only, at three points 6 um apart along every M9 strap of
 that rail under the pad. That is one strap for most pads and two for the VSS pads
 at x = 125 um, so 30 VDD and 36 VSS feed points in all. ``flow/bumps.tcl`` finds
 them on the floorplan database. ``signoff/bump_sources.toml`` holds the points
-that it wrote for run C. Run M's floorplan gave the same points (20 pads, 30 VDD
+that it wrote for run C. Run R's floorplan gave the same points (20 pads, 30 VDD
 and 36 VSS feed points in the log of its power grid step).
 
 The block's static IR drop is checked in the two cases of the Rampion-CTX
 specification, section Power and IR drop, and by the sign-off command at the
-workload's average power. Every figure in the table is run Q's, from its final
-database, in its ``make signoff`` with the files of commit 085ca31. ``make ir``
-ran the bench's workload on run Q's final netlist for its activity, and the sign-off figure
-uses the sign-off command's own run of the workload.
+workload's average power. Every figure in the table is run R's, from its final
+database. The sign-off figure comes from run R's sign-off with the files of
+commit 08fdcc2, which runs the workload itself. ``make ir`` ran on the same
+database with the files of commit 08fdcc2 and the ``scripts/ir/workload.sh`` of
+commit c5d8686, and took its activity from the bench's workload on run R's final
+netlist.
 
 .. list-table::
    :header-rows: 1
@@ -422,20 +430,20 @@ uses the sign-off command's own run of the workload.
      - VSS drop
      - Source
    * - Functional, 1.25 times the highest 300 ns window of the workload
-     - 112.0 mW
-     - 2.81% (19.70 mV)
-     - 2.66% (18.60 mV)
-     - ``make ir``, run Q
+     - 113.4 mW
+     - 2.83% (19.80 mV)
+     - 2.76% (19.30 mV)
+     - ``make ir``, run R
    * - Shift at 200 MHz with random fill
-     - 23.0 mW
-     - 0.52% (3.62 mV)
-     - 0.48% (3.33 mV)
-     - ``make ir``, run Q
+     - 23.4 mW
+     - 0.49% (3.44 mV)
+     - 0.50% (3.53 mV)
+     - ``make ir``, run R
    * - Workload average
-     - 90.6 mW
-     - 2.26% (15.8 mV)
-     - 2.08% (14.6 mV)
-     - Sign-off, run Q
+     - 91.1 mW
+     - 2.25% (15.7 mV)
+     - 2.14% (15.0 mV)
+     - Sign-off, run R
 
 The drops are static, at the typical corner, from the feed points to the cell
 and macro pins, and taken against 0.7 V. They are estimates, because the SRAM
@@ -444,27 +452,25 @@ specification's budgets of 3.0 mW per 256x128 and 1.0 mW per 256x32 macro
 (0.1 mW each in shift) rather than on a memory model. Both ``make ir`` and the
 sign-off command add each macro's budget to the power of its Liberty view. In
 the functional case ``make ir`` also scales all Liberty power by 1.25, the
-SRAMs' included. The worst VDD point, in the functional case and in
-sign-off's, is at the tag macro ``u_directory.tag_b0`` (140.85, 200.45 um), and
-the worst VSS point at the SRAM clock buffer ``clkbuf_sram_65954`` (124.69,
-220.86 um), in run Q as in run N. The maps of both ``make ir`` cases on run
-Q's database are in ``runs/ir/``.
+SRAMs' included. The record *IR cases against sign-off* compares the two
+models.
 
-Run F's own ``make ir``, with the script of commit 9dafb0a, read 1.69% on VDD
-and 1.67% on VSS in the functional case (63.6 mW) and 0.38% and 0.36% in shift
-(17.1 mW). That script put each SRAM's budget in place of its Liberty power,
-which made its functional case lighter than sign-off's. The record *IR cases
-against sign-off* compares the two models.
+In the functional case the worst VDD point is at the clock buffer
+``clkbuf_1_1_0_g_clock[2].u_core_mux.clk`` (124.69, 188.73 um). Sign-off's
+worst VDD point is at the tag macro ``u_directory.tag_b0`` (140.85, 200.45 um),
+where the functional case drops 0.18 mV less. The worst VSS point of both is at
+the SRAM clock buffer ``clkbuf_sram_66155`` (124.69, 220.86 um). The maps in
+``runs/ir/`` are those that ``make ir`` wrote into ``build/scripts/ir`` for
+both cases on run R's database (``ir_func_vdd.png``, ``ir_func_vss.png``,
+``ir_shift_vdd.png`` and ``ir_shift_vss.png``).
 
 The drops of the block and of the levels above it add. The specification gives
 the block 3% of the supply on each rail (21 mV at 0.7 V), from its pads to its
 cell and macro pins, and sets no smaller share, so the block assumes the whole
-of a 3% budget. The largest drop measured in run Q, 2.81% on VDD in the
-functional case of ``make ir``, takes 94% of it, and sign-off's 2.26% takes
-75%. Against a chip limit of 3%, the functional case leaves 1.3 mV (0.19%) for
-the package, the bumps and the chip's grid above the pads. Run F's functional
-case read 2.66% at 100.0 mW; run Q's reads more at 112.0 mW, the power of its
-peak window on the current RTL and tree.
+of a 3% budget. The largest drop measured in run R, 2.83% on VDD in the
+functional case of ``make ir``, takes 94% of it, and sign-off's 2.25% takes
+75%. Against a chip limit of 3%, the functional case leaves 1.2 mV (0.17%) for
+the package, the bumps and the chip's grid above the pads.
 
 SRAM layout
 -----------
@@ -581,7 +587,7 @@ the timer adds it to the load of the net.
 
 The model carries no derate and no clock uncertainty, so you apply the chip's
 own, as for any cell. The setup and hold figures include the clock insertion
-delay inside the block (hold figures of 203 to 458 ps in run M's SS model), so time
+delay inside the block (hold figures of 245 to 470 ps in run R's SS model), so time
 the model with propagated clocks. An analysis with ideal clocks subtracts the
 insertion delay from every arc.
 
@@ -592,7 +598,7 @@ path, and ``VDD`` and ``VSS`` appear as plain pins. ``core_rst_n`` and
 ``ring_rst_n`` have a setup arc only. The block bounds them at one core period
 from the pin to their synchronizers, without a hold check, and you should
 constrain them at chip level in the same way rather than by the setup arc.
-In run M every scan input enters a register on ``core_clk`` and has its arcs
+In run R every scan input enters a register on ``core_clk`` and has its arcs
 on that clock. The scan inputs carry no data in ``func`` mode. There is no model
 of ``shift`` mode. To time the chip
 in shift mode, use the netlist, the SPEF and ``rampion_ctx_shift.sdc``.
@@ -611,9 +617,10 @@ insertion delays.
 
 The tolerance covers the one approximation of the model. The wire between an
 output buffer and its pin is reduced to a capacitance, so your load is not
-charged through the wire's resistance, and the model reads low by up to 7.3 ps
+charged through the wire's resistance, and the model reads low by up to 5.5 ps
 where a buffer stands far from its pin. ``make views`` gave these figures on run
-M's final database:
+R's final database, in run R's ``make signoff`` with the files of commit
+08fdcc2:
 
 .. list-table::
    :header-rows: 1
@@ -625,14 +632,14 @@ M's final database:
      - Where
    * - SS
      - 6,358
-     - -5.5 ps
-     - ``ring_out_data[2]``, falling, buffer 68 um from the pin
+     - -4.8 ps
+     - ``host_rq_desc[24]``, falling, buffer 60 um from the pin
    * - FF
      - 6,358
-     - -7.3 ps
-     - ``ring_out_data[2]``, falling
+     - -5.5 ps
+     - ``host_rq_desc[24]``, falling
 
-Setup and hold agreed within 0.006 ps at both corners, and every arc of every
+Setup and hold agreed within 0.002 ps at both corners, and every arc of every
 input was compared.
 
 Hand-off views
@@ -659,9 +666,9 @@ Hand-off views
    * - ``rampion_ctx_func.sdc``, ``rampion_ctx_shift.sdc``
      - Constraints of both modes
 
-The IR maps in ``runs/ir/`` are run Q's. ``make scan-sim`` and ``make bist-sim``
-run the scan shift and memory BIST simulations on the final netlist. The views of
-release 1.2 come from ``make views`` in run Q's ``make signoff`` with the files
-of commit 085ca31, on a layout whose detailed routing ended with no violation
-and whose sign-off read SIGNOFF PASS under the release bars (README, section
-Release 1.2). No chip-level run has read its views.
+The IR maps in ``runs/ir/`` are run R's, from ``make ir``. ``make scan-sim``
+and ``make bist-sim`` run the scan shift and memory BIST simulations on the
+final netlist. The views come from ``make views`` in run R's ``make signoff``
+with the files of commit 08fdcc2, on the layout of the RTL of commit 1685913,
+whose detailed routing ended with no violation and whose sign-off read SIGNOFF
+OPEN, so the block is not signed off. No chip-level run has read its views.
