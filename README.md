@@ -5,65 +5,72 @@ an RDMA NIC. It caches 1,024 contexts of 256 bits in a 4-way directory and
 store of twelve SRAMs, merges acknowledgment updates into contexts that are
 being filled, prefetches on doorbells, compresses dirty contexts on eviction and
 unpacks fills, and carries a 544-bit bus of the packet path through two flop
-stages. It is one flat level, `rampion_ctx`, in ASAP7 at 850 MHz, about 80,000
+stages. It is one flat level, `rampion_ctx`, in ASAP7 at 850 MHz, about 81,000
 cells (77,000 planned), with full scan in 16 chains on four staggered shift clocks.
 
-![Run Q's final layout](runs/run_q_final_layout.png)
+![Run R's final layout](runs/run_r_final_layout.png)
 
-The picture shows run Q, release 1.2: the store macros in two rows on the
-west side, the tag macros at the top of the east region, the placed cells in
-grey, the flops coloured by scan group (west green, south yellow, north cyan,
-east magenta, ring red) and the clock nets in white.
+The picture shows run R: the store macros in two rows on the west side, the
+tag macros at the top of the east region, the placed cells in grey, the flops
+coloured by scan group (west green, south yellow, north cyan, east magenta,
+ring red) and the clock nets in white.
 
 ## Status
 
-Release 1.2 is **signed off**: run Q, the flow from an empty build folder
-with the files of commit 085ca31 (tag `v1.2`), read SIGNOFF PASS under the
-release bars, 29 checks passed in both modes, and SIGNOFF PASS in its
-recording run, which wrote `runs/signoff.csv` (`runs/run_q.rst`, and the
-section Release 1.2 below). The project's own scripts passed on its final netlist and
-layout in the same `make signoff`. One target of the project's own clock
-report is missed: group 0's skew, 62.8 ps against 58.8 ps (section What is
-open).
+The block is **not signed off**. Run R, the flow from an empty build folder
+with the RTL of commit 1685913, read SIGNOFF OPEN in its recording run (commit
+08fdcc2, which wrote `runs/signoff.csv`): every check passed except the two
+goals on the sustained host-port rate, which stand in `signoff/pending` at
+24.4 bits per cycle each way against the requirement's 256. The project's own
+scripts passed on its final netlist and layout in the same `make signoff`
+(`runs/run_r.rst`), except `make ir`, whose own build of the workload did
+not find the bench's include folder; commit c5d8686 mends that script, and
+`make ir` then passed on run R's database.
+
+The RTL on main is newer than run R's layout. Commit ba7c6f5 changes the miss
+queue so that lookups waiting on any install are never left waiting once a
+freed tracker entry goes unused (section What is open). Its bench, coverage and
+mutant checks pass in CI, but it has not been laid out; `make signoff` on main
+builds it.
 
 Each figure in the table names the run and commit that gave it. Runs are
 recorded in `runs/`, with a table of all runs in `runs/index.rst`.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Lookup rate on hits | 100% | 100% | bench `test=workload` in run Q's release sign-off run, commit 085ca31 | met |
+| Lookup rate on hits | 100% | 100% | bench `test=workload` in run R's sign-off, commit 08fdcc2 | met |
 | Update rate beside the lookups | 100% | 100% | the same | met |
 | Host port rate each way, sustained over a stream of misses | 256 bits/cycle | 24.4 fill and 24.4 spill bits/cycle | the same | missed (pending) |
 | Host port rate each way, bursts of up to four fills and four spills | 256 bits/cycle | 256 and 256 | the same | met for bursts |
-| Sustained installs | 7.1 per 100 cycles | 9.5 | the same | met |
+| Sustained installs | 7.1 per 100 cycles (specification) | 9.5 | the same | met |
 | Hit latency | 8 cycles at most | 6 | the same | met |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run Q's release sign-off run, commit 085ca31 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | the same | met |
 | Coverage | 90% lines and branches | 99.6% lines, 99.7% branches | the same | met |
 | Gate-level runs | all pass | 24 of 24, synthesized and final netlists | the same | met |
-| Setup at SS, routed | 0 | +3.31 ps in `func`, from `host_wr_ready` to `u_spill` FIFO entries; +85.2 ps in `shift`; -66.47 ps before the post-route ECO | the same | met |
-| Hold at FF, routed | 0 | +2.42 ps in `func` (a store macro's write data), +2.49 ps in `shift`; -8.22 ps before the ECO | the same | met |
-| Skew within a group and between groups, SS | 58.8 ps | 62.8, 16.2, 34.0 and 29.0 ps in groups 0 to 3, ring 14.3 ps, in `func`; group 0 63.7 ps in `shift` | `make signoff` reports on run Q's final SPEF, commit 085ca31 | group 0 over by 4.0 ps |
-| Port registers from their mean, SS | 58.8 ps | 14.6 ps for `core_clk`, 1.6 ps for `ring_clk`, in `func`; 42.3 ps for `core_clk` in the sign-off check (46.2 ps at FF) | `make signoff` reports on run Q's final SPEF and its release sign-off run, commit 085ca31 | met |
-| Insertion, SS | as short as the structure allows | 665.9 ps to group 0, 528.8 ps to the ring | `make signoff` reports on run Q's final SPEF, commit 085ca31 | stated |
-| Clock pin slew at TT | 60 ps | 38.1 ps, no pin over, worst `u_spill.u_compressor.capture_ctx[154]` | run Q's release sign-off run, commit 085ca31 | met |
-| Slew, capacitance and fanout | Liberty's | no pin over at any corner; worst slew 270.4 ps against 320 ps at SS | the same | met |
-| Global-route overflow | none | 0 on every layer, 35.71% of resources used | run Q, commit 085ca31 | met |
-| Detailed-route violations | none | 0 after iteration 6 (25,751 after iteration 0), 1 h 4 min on 12 threads at 38.2 GB | run Q, commit 085ca31 | met |
-| DRC and LVS | clean | DRC 3 of 3 items passed (the deck on 94 of 468 windows; 66,082 markers in 17 rules that stock blocks also break, not judged), LVS 7 of 7, routing check 5 of 5 | run Q's release sign-off run, commit 085ca31 | met |
+| Setup at SS, routed | 0 | +3.00 ps in `func`, from `host_wr_ready` to `u_spill` FIFO entries; +81.7 ps in `shift`; -7.64 ps before the post-route ECO | the same | met |
+| Hold at FF, routed | 0 | +2.85 ps in `func` (`host_rq_ready` to the fill tracker), +4.51 ps in `shift`; +0.87 ps before the ECO | the same | met |
+| Skew within a group, SS | 58.8 ps | 35.4, 16.5, 22.4 and 26.8 ps in groups 0 to 3, ring 8.9 ps, in `func`; group 0 37.1 ps in `shift` | `make signoff` reports on run R's final SPEF | met |
+| Port registers from their mean, SS | 58.8 ps | 19.0 ps for `core_clk`, 0.3 ps for `ring_clk`, in `func`; 17.3 ps for `core_clk` (20.5 ps at FF) in the sign-off check | `make signoff` reports and run R's sign-off | met |
+| Insertion, SS | as short as the structure allows | 681.2 ps to group 0, 533.5 ps to the ring | `make signoff` reports on run R's final SPEF | stated |
+| Clock pin slew at TT | 60 ps | 33.0 ps, no pin over, worst `u_log.pred[8][3]` | run R's sign-off, commit 08fdcc2 | met |
+| Slew, capacitance and fanout | Liberty's | no pin over at any corner; worst slew 268.9 ps against 320 ps at SS | the same | met |
+| Global-route overflow | none | 0 on every layer, 36.29% of resources used | run R, commit 1685913 | met |
+| Detailed-route violations | none | 0 after iteration 6 (25,975 after iteration 0), 1 h 13 min on 12 threads at 38.6 GB | run R, commit 1685913 | met |
+| DRC and LVS | clean | DRC 3 of 3 items passed (the deck on 94 of 468 windows; 66,641 markers in 17 rules that stock blocks also break, not judged), LVS 7 of 7, routing check 5 of 5 | run R's sign-off, commit 08fdcc2 | met |
 | Crossings and structure | all listed | 5 of 5, 7 of 7 | the same | met |
-| Power on the workload | none set | 90.6 mW | the same | estimate |
-| Static IR drop, sign-off | 3% | VDD 2.26% (15.8 mV), VSS 2.08% | the same | met, estimate |
-| Static IR drop per rail, both cases | 3% | functional 2.81% VDD (19.7 mV), 2.66% VSS at 112.0 mW; shift 0.52% and 0.48% at 23.0 mW | `make ir` in run Q's `make signoff`, commit 085ca31 | met, estimate |
-| No unknown control output after reset | none | none on the RTL and the final netlist | `make xprop` on the RTL (CI) and `make xprop-final` in run Q's `make signoff`, commit 085ca31 | met |
-| Scan shift through every chain | all 16 | 16 chains of 963 flops, 15,920 bits compared, no mismatch | `make scan-sim` in run Q's `make signoff`, commit 085ca31 | met |
-| Memory BIST on the final netlist | no failing macro | `BIST_FAILS` 0 | `make bist-sim` in run Q's `make signoff`, commit 085ca31 | met |
-| Timing model against the block | 10 ps | 6,358 arcs at each corner, worst -5.4 ps at SS and -7.3 ps at FF | `make views` in run Q's `make signoff`, commit 085ca31 | met |
-| SLVT share | 35% at most | 7.52% of 91,956 logic cells | `make signoff` reports on run Q, commit 085ca31 | met |
-| Start utilization, die area | 52%, 44,980 to 44,995 um2 | 52.9%, 44,988 um2 | run Q, commit 085ca31 (the outline of commit fa77334) | met |
-| Scan chains | 16, balanced | 16 of 963 flops | run Q, commit 085ca31 | met |
-| Cells | about 77,000 (planned size) | 80,321 synthesized, 4% over with one update merge for each store macro | run Q's synthesis, commit 085ca31 | over the plan, within the size check |
-| Flow time, empty build to sign-off | 5 hours (aim) | run Q: 3 h 18 min from an empty build folder to the end of IR drop (2 h 12 min to GDS, then 43 min of sign-off runs, views, scan, BIST and reports side by side, then 22 min of IR drop) | run Q, commit 085ca31 | met |
-| CI time | 20 minutes (aim) | 628 s (10 min 28 s) on a clean clone of commit 4a00da6, beside a 4-thread scratch run of the post-route ECO; 573 s on commit 9d5f913 beside run Q's synthesis and placement | `.ci/run` | met |
+| Power on the workload | none set | 91.1 mW | the same | estimate |
+| Static IR drop, sign-off | 3% | VDD 2.25% (15.7 mV), VSS 2.14% | the same | met, estimate |
+| Static IR drop per rail, both cases | 3% | functional 2.83% VDD (19.8 mV), 2.76% VSS at 113.4 mW; shift 0.49% and 0.50% at 23.4 mW | `make ir` on run R's database, with the workload script of commit c5d8686 | met, estimate |
+| No unknown control output after reset | none | none on the RTL and the final netlist | `make xprop` (CI) and `make xprop-final` in run R's `make signoff` | met |
+| Scan shift through every chain | all 16 | 16 chains of 964 or 965 flops, 15,962 bits compared, no mismatch | `make scan-sim` in run R's `make signoff` | met |
+| Memory BIST on the final netlist | no failing macro | `BIST_FAILS` 0 | `make bist-sim` in run R's `make signoff` | met |
+| Timing model against the block | 10 ps | 6,358 arcs at each corner, worst -4.8 ps at SS and -5.5 ps at FF | `make views` in run R's `make signoff` | met |
+| SLVT share | 35% at most | 8.78% of 92,294 logic cells | `make signoff` reports on run R | met |
+| Scan chains | 16, balanced | 16 of 964 or 965 flops | run R | met |
+| Start utilization, die area | 52% at RTL freeze, 44,980 to 44,995 um2 | 53.0% on the outline fixed at RTL freeze, 44,988 um2 | CI's floorplan check on commit c133b87; run R's sign-off | die met; 1.0 point over 52% after the RTL mends |
+| Cells | about 77,000 (planned size) | 80,556, 5% over with one update merge for each store macro synthesized | run R's synthesis, commit 1685913 | over the plan, within the size check |
+| Flow time, empty build to sign-off | 5 hours (aim) | run R: 2 h 38 min from an empty build folder to GDS, 3 h 11 min to the end of the sign-off steps, then 23 min of `make ir` | run R | met |
+| CI time | 20 minutes (aim) | 604 s (10 min 4 s) on a clean clone of commit c133b87 with an empty home | `.ci/run` | met |
 
 SRAM timing and power rest on the kit's typical-only Liberty view and the
 specification's power budgets, so every figure that involves the macros is an
@@ -71,98 +78,106 @@ estimate.
 
 ### What is open
 
-Nothing is on the pending list (`signoff/pending` is empty). Open against the
-project's own targets and records:
+On the pending list (`signoff/pending`):
 
-- Group 0's skew in the project's clock report: 62.8 ps at SS in `func` and
-  63.7 ps in `shift`, against the 5% target of 58.8 ps (run P2: 60.1 ps;
-  release 1.1: 38.1 ps). The sign-off command's clock checks pass. On run P2's
-  final database the spread lies between branches, each leaf within 2 ps: the
-  gated write-buffer branches of `u_store.g_buffer[5]` and `[7]` arrive at 654
-  to 664 ps, the pass-through leaves at 604 to 611 ps and the gated branch of
-  `g_buffer[2]` at 612 ps. Why those two gated branches arrive 50 ps after
-  their sibling was not found (`runs/run_q.rst`, section Clocks in the
-  project's report).
-- Global routing's hold mend checks setup only before it inserts a delay cell.
-  In run Q each of its eight cells cost its store macro pin 71 to 110 ps of
-  setup by the end of the stage, against the 60 ps it asks for, and none went
-  under 0 ps; a pin with less room could.
-- The hold repair of global routing stops short on store macro address and
-  write-enable pins (RSZ-0064; 8 pins in run Q, worst -24.31 ps); the delay
-  cells mend them, and why the repair gives up there was not found.
+- The sustained host-port rate, 24.4 fill and 24.4 spill bits per cycle
+  against 256 each way (`bench_host_rd_sustained_bits_per_cycle`,
+  `bench_host_wr_sustained_bits_per_cycle`). Installs run one at a time, each
+  moves one 256-bit context, and the workload installs 9.5 contexts per 100
+  cycles (Rampion-CTX specification, section Host port rates). Meeting 256
+  needs installs that overlap, a change of the install architecture that has
+  not been reviewed. The 256 bits per cycle hold only for bursts of up to four
+  fills and four spills.
+
+Open against the project's own targets and records:
+
+- The RTL of commit ba7c6f5 (the miss queue chooses again when a claim on a
+  freed tracker entry ends unused) is not laid out. Run R's RTL, commit
+  1685913, leaves a lookup that waits on any install unanswered when the replay
+  chosen at the last install hits or joins an open fill of its own QPN, and
+  `FLUSH` then never reaches `FLUSH_DONE`: five lookups of one uncached QPN and
+  one of another behind four updates that miss reach it with the bench's 8-cycle
+  DMA model. The bench's miss run fails on that RTL (`test_any_install_wake`)
+  and passes on ba7c6f5.
+- The wait of a lookup to a cached context is derived at 110 cycles, but at
+  125 + n cycles when the lookup ahead of it in the port is of a QPN being
+  installed whose fill merges n log entries, so the interface's 128 cycles are
+  derived only for n of 3 or less (scratch runs measured at most 99 cycles at
+  n = 48). The share of the update retry queue, which the hold on new updates
+  does not stop, is not derived (Rampion-CTX specification, section Stalls and
+  conflicts).
+- `make formal` fails on the mended RTL. The order layer gives no result in
+  900 s, and the line layer fails induction on a case where the claim lapses
+  between two new lookups of one QPN, so the waiter-match mutant is no longer
+  equivalent at the ports (see Known gaps in the bench). The wake, tags, wait,
+  hit, older and set layers prove, assuming the order layer, and the merge
+  proof beside each store macro passes.
+- The start utilization on the outline fixed at RTL freeze is 53.0%, 1.0
+  point over the 52% of the requirements, because the RTL mends since the
+  freeze added cells. The floorplan check in CI now holds it to 51% to 54%.
+- The hold repair of global routing stops short of its margin (RSZ-0064). In
+  run R it left no endpoint under 0 ps, so the delay-cell mend inserted none;
+  why the repair gives up was not found, and the mend checks setup only before
+  it inserts a cell.
 - The post-route ECO and the sign-off command read setup on the
-  `host_wr_ready` input paths about 0.4 ps apart (run P2: +0.03 against
-  -0.35 ps); the ECO's 3 ps aim covers the gap, whose cause was not examined.
+  `host_wr_ready` input paths about 0.4 ps apart (run P2); the ECO's 3 ps aim
+  covers the gap, whose cause was not examined.
 
 ### Known gaps in the bench
 
-The mutant check leaves three survivors:
+The mutant check leaves two survivors:
 
-- `ctx_miss_queue.sv:90`, the waiter match with `s2_qpn == s1_qpn` stuck at
-  0, is proved equivalent at the ports by induction (`make formal`, sby with
-  Yices, in functional mode with the other units cut to free values).
-- `ctx_lookup_pipe.sv:332`, `older_waiter` stuck at 0, answers one lookup a
-  cycle later on a sequence that the Rampion-CTX models document, section
-  Freeze mutant. That lookup was a miss, so no specified latency applies, and
-  the bench has no check that could tell the two apart. The same sequence
-  exposed a fault of the RTL, which commit dd1e013 mended, and `test=reserved`
-  now drives it.
-- `ctx_allocator.sv:86`, one tap of the victim LFSR. The interface leaves the
+- `ctx_miss_queue.sv:108`, the waiter match with `s2_qpn == s1_qpn` stuck at
+  0, in the entry-1 copy that the sign-off command's draw mutates. A lookup
+  behind a new lookup of its QPN then opens its own fill when the claim on a
+  freed entry lapses between the two. `test_claim_lapse` reaches that case and
+  fails the form that breaks every entry's copy, but its first lookup always
+  takes entry 2, so the drawn mutant survives.
+- `ctx_allocator.sv:87`, one tap of the victim LFSR. The interface leaves the
   victim order free, so no check at the ports applies.
 
 No mutant has yet been drawn in the merge beside each store macro, so the
 bench has not been seen to catch a fault there. The equivalence proof of that
 merge assumes two rules that it does not prove: at most one way hits in stage
-2, and an install writes a column only with its write select set. The older
-miss-queue proof gives a deselected tag macro a free read word in every cycle,
-but takes values that the RTL itself leaves undefined, such as a read past the
-end of an array, as 0.
+2, and an install writes a column only with its write select set.
+
+The fill tracker drops a beat that `host_rd` accepts on the edge at which
+`host_rq` takes its request; no test drives a beat on that edge, and the
+interface counts a request as sent only once it has been taken.
 
 The bench runs in two-state Verilator, so its unknown-value checks cannot fire.
 Four-state coverage comes from `make xprop` (Icarus), which fails when a control
 output is unknown after reset and was seen to fail on RTL with `host_wr_valid`
 tied to X.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 085ca31, tagged `v1.2`. Its database is run Q's
-(`runs/run_q.rst`), built from an empty build folder with
+Release 1.3 is commit 08fdcc2, tagged `v1.3`, and is not signed off. Its
+database is run R's (`runs/run_r.rst`), built from an empty build folder with
 
 ```
 make globalroute FLOW_THREADS=4 FLOW_ROUTE_END_ITER=15
-make signoff SIGNOFF_RELEASE=1 FLOW_ROUTE_END_ITER=15 FLOW_THREADS=12
+make final FLOW_THREADS=12 FLOW_ROUTE_END_ITER=15
+make signoff FLOW_ROUTE_END_ITER=15 FLOW_THREADS=12
 ```
 
-The run started at commit 9d5f913; commit 085ca31, made before the sign-off
-steps started, emptied the pending list and changed only documents, which no
-flow stage reads, so every file the run read is 085ca31's. The router left no
-violation after iteration 6, so the cap of 15 iterations did not bind.
+The run started at commit 1685913. Before its sign-off steps started, its
+checkout moved to commit 08fdcc2, which adds bench tests, protocol models and
+documents and copies the locked limits; no flow stage reads those files, so the
+database is 1685913's and the sign-off read 08fdcc2. The sign-off ran in the
+recording mode only, since the release bars fail every open item. The router
+left no violation after iteration 6, so the cap of 15 did not bind.
 
-| Stage | Time | Threads |
-|---|---|---|
-| Synthesis to global routing | 56 minutes | 4 |
-| Detailed routing | 1 h 4 min | 12 |
-| Post-route ECO and final | 7 and 5 minutes | 12 |
-| Both sign-off runs side by side, with the views, scan, BIST and reports | 43 minutes | 8 jobs for each run |
-| `make ir`, both cases | 22 minutes | 3 |
+Against release 1.2 (run Q, commit 085ca31) the RTL mends five faults seen at
+the ports: a lookup waiting in stage 2 read the two halves of its context from
+different points of the update stream; lookups that missed lost every freed
+fill to retried updates; replays woken at every install held a cached lookup
+back for thousands of cycles; a core reset cleared a register answer that the
+ring was about to sample; and a fill beat for a request that `host_rq` had not
+taken was installed. The flow scripts are release 1.2's.
 
-Against release 1.1 (run N) it changes the following, each judged at global
-routing or on a routed database before the run (`runs/run_o.rst`,
-`runs/run_p.rst`, `runs/run_q.rst`):
-
-- The tree stage cuts a leaf of flops whose sinks span more than 80 um into
-  parts with copies of its driver; this closed the clock-pin slew misses.
-- Global routing repairs slew 35% under each limit, before and after its hold
-  repair, repairs hold to a 15 ps margin, and gives each endpoint that the
-  hold repair leaves under 0 ps a delay cell.
-- The flow's constraints time `scan_in` against `core_clk` as well, as the
-  functional constraints do.
-- The post-route ECO reads its figures after a full timing update, may swap
-  a path's launching flop, aims 3 ps over setup and 2 ps over hold, and speeds
-  up the drivers of nets over the slew limit.
-
-The sign-off run under the release bars (`signoff run
-signoff/rampion_ctx.toml --release`) gave:
+The recording run of the sign-off command (`signoff run
+signoff/rampion_ctx.toml --record`) read
 
 ```
 PASS  slack        36 of 36 items passed
@@ -171,172 +186,31 @@ PASS  clocks       22 of 22 items passed
 PASS  routing      5 of 5 items passed
 PASS  drc          3 of 3 items passed
 PASS  lvs          7 of 7 items passed
-SIGNOFF PASS rampion_ctx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+OPEN  goals        8 of 10 items passed
+        fail bench_host_rd_sustained_bits_per_cycle: 24.4 (at least 256)
+        fail bench_host_wr_sustained_bits_per_cycle: 24.4 (at least 256)
+SIGNOFF OPEN rampion_ctx (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-The checks that passed are lock, design, bench, coverage, mutants, gate-level
-runs, size, equivalence, RTL match, structure, crossings, placement, macros,
-grid, routing, DRC, LVS, corners, parasitics, power, IR drop, slack, clocks,
-electrical, sdc, constrained, exceptions, goals and record; antenna, frozen,
-rebuilt, levels and faults had nothing to judge. The recording run beside it
-read
-
-```
-SIGNOFF PASS rampion_ctx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-```
-
-and wrote its figures to `runs/signoff.csv`. The project's own scripts
-passed on the final netlist and layout in the same `make signoff`: the views
-and the timing model check, scan shift through all 16 chains, memory BIST, the
-four-state reset check and the reports.
-
-The hand-off views are in `build/views` after `make views`: GDS with the
-fakeram cells as named empty cells, LEF abstract, Liberty timing models of
-`func` at SS and FF, the netlist, SPEF at both corners and the SDC of both
-modes. The Rampion-CTX integration notes say how to use them, with run Q's pins,
-clock arrivals, scan, BIST and IR drop figures.
-
-## Runs P and P2
-
-Run P is the flow from an empty build folder at commit 671ac95:
-
-```
-make globalroute FLOW_THREADS=4 FLOW_ROUTE_END_ITER=15
-make signoff SIGNOFF_RELEASE=1 FLOW_ROUTE_END_ITER=15 FLOW_THREADS=12
-```
-
-Against release 1.1 it changes three things, first judged at global routing
-in run O (`runs/run_o.rst`): the tree stage cuts a leaf of flops whose sinks
-span more than 80 um into parts with copies of its driver (one leaf, the one
-that carried every clock-pin slew miss of release 1.1), global routing's
-`repair_design` aims 20% under each slew limit, and its hold repair takes a
-15 ps margin in place of 5 ps. The post-route ECO now reads its figures after
-a full timing update. Its detailed routing left no violation after iteration 6.
-
-Run P2 takes run P's routed database on from the post-route ECO at commit
-6f17d60, whose ECO may also swap the threshold of a path's launching flop, in
-a copy of run P's build folder, with
-
-```
-make signoff SIGNOFF_RELEASE=1 FLOW_ROUTE_END_ITER=15 FLOW_THREADS=8
-make signoff-run SIGNOFF_RELEASE=1 FLOW_ROUTE_END_ITER=15 FLOW_THREADS=8
-make ir
-make signoff-record FLOW_ROUTE_END_ITER=15
-```
-
-the second command because the out-of-memory killer stopped the first
-command's release run, and the third because the first command was stopped
-before it reached IR drop. The last ran at commit 0329535, which changes only
-the pending rows. The ECO moved setup from -79.99 to +0.03 ps and hold from
--21.43 to -4.88 ps on its own timing (run P's ECO, with combinational cells
-only: -5.18 and -13.27 ps). The release run read
-
-```
-FAIL  electrical   9 of 13 items passed
-        fail slew/func/SS: 4 pins over; worst _092432_/B2 0.3298 ns (at most 0.32), _093707_/B 0.3296 ns (at most 0.32)
-        fail slew/func/FF: 4 pins over; worst wire15672/A 0.3275 ns (at most 0.32), u_lookup.channel1[155]$_DFF_P_/SE 0.3259 ns (at most 0.32)
-FAIL  slack        34 of 36 items passed
-        fail setup/func/SS: -0.000352 ns (at least 0), host_wr_ready to u_spill.fifo_data[2][115]$_DFFE_PP_/D; 6 of 32461 endpoints miss, by 0.001309 ns in all
-        fail hold/func/FF: -0.004879 ns (at least 0), u_install.state[9]$_DFF_P_/QN to u_store.store_c2_h1.u_macro/we_in; 3 of 32438 endpoints miss, by 0.006513 ns in all
-FAIL  clocks       22 of 23 items passed
-        fail pending/*: nothing fails under the pending row rampion_ctx:clocks: remove the row
-SIGNOFF FAIL rampion_ctx (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
-```
-
-(the electrical check lists the same items for `shift`). The recording run
-with the pending rows of commit 0329535 read
-
-```
-SIGNOFF OPEN rampion_ctx (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
-```
-
-and wrote `runs/signoff.csv`, which run Q's recording run has since
-replaced. The project's own scripts passed on run P2's
-final netlist and layout: the views and the timing model check, scan shift
-through all 16 chains, memory BIST, the four-state reset check and the
-reports.
-
-## Release 1.1
-
-Release 1.1 is commit 2231896, tagged `v1.1`. The commits after it on main
-first changed only the records, the documents and the pending rows' text and
-added the study script `flow/eco_route.tcl`, which no make rule calls; from
-commit 329e3c4 on they change the flow (section Runs P and P2). Its
-database is run N's (`runs/run_n.rst`), built from an empty build folder at
-that commit with
-
-```
-make globalroute FLOW_THREADS=4 FLOW_ROUTE_END_ITER=15
-make signoff SIGNOFF_RELEASE=1 FLOW_ROUTE_END_ITER=15 FLOW_THREADS=12
-```
-
-the second command taking every stage from detailed routing on, the views,
-both sign-off runs, scan, BIST, the four-state check, the reports and IR drop.
-The router left no violation after iteration 4, so the cap of 15 iterations
-did not bind.
-
-| Stage | Time | Threads |
-|---|---|---|
-| Synthesis to global routing | 40 minutes | 4 |
-| Detailed routing | 1 h 8 min | 12 |
-| Post-route ECO and final | 5 and 5 minutes | 12 |
-| Both sign-off runs side by side, with the views, scan, BIST and reports | 38 minutes | 8 jobs for each run |
-| `make ir`, both cases | 21 minutes | 3 |
-
-Against release 1.0 (run M, commit 7ced200), release 1.1 changes two things.
-The post-route ECO extracts in a session of its own and writes the database
-from a session that did not extract, since `extract_parasitics` drops the
-router's patch shapes: release 1.0's ECO had written its database without
-them (170,743 patches before the extraction and none after), which gave its
-DRC, LVS and routing-check misses. And the clock tree trims each leaf toward
-its tree's mean latency by threshold voltage, which brought the sign-off clock
-skew from 52.9 to 34.5 ps.
-
-The sign-off run under the release bars (`signoff run
-signoff/rampion_ctx.toml --release`) gave:
-
-```
-FAIL  slack        34 of 36 items passed
-        fail hold/func/FF: -0.005754 ns (at least 0), u_lookup.channel0[49]$_DFF_P_/QN to u_response.g_entry[3].entry[49]$_DFF_P_/D; 36 of 32438 endpoints miss
-        fail hold/shift/FF: -0.005014 ns (at least 0), u_store.g_buffer[7].entry[45]$_DFF_P_/QN to u_store.store_c3_h1.u_macro/wd_in[45]; 12 of 32447 endpoints miss
-FAIL  electrical   7 of 13 items passed
-        fail slew/func/SS: 29 pins over; worst place13017/A 0.3775 ns (at most 0.32)
-FAIL  clocks       20 of 22 items passed
-        fail slew/func/TT: 69.419 ps (at most 60), u_spill.fifo_data[2][70]$_DFFE_PP_/CLK; 4 of 15408 pins over
-PASS  routing      5 of 5 items passed
-PASS  drc          3 of 3 items passed
-PASS  lvs          7 of 7 items passed
-SIGNOFF FAIL rampion_ctx (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
-```
-
-(the electrical and clocks checks list the same items for `shift` and the
-other corners). The checks that passed are lock, design, bench, coverage,
-mutants, gate-level runs, size, equivalence, RTL match, structure, crossings,
-placement, macros, grid, routing, DRC, LVS, corners, parasitics, power, IR
-drop, sdc, constrained, exceptions, goals and record; antenna, frozen,
-rebuilt, levels and faults had nothing to judge. The recording run beside it,
-under the normal bars, read
-
-```
-SIGNOFF OPEN rampion_ctx (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
-```
-
-with every miss on the pending list (`signoff/pending`), and wrote its figures
-to `runs/signoff.csv` (since replaced by run Q's). The pending rows' text was brought to these figures
-after the run, in a later commit; the run itself read the rows of commit 2231896,
-written before it with run M's figures, which name the same three items. The project's own scripts
-passed on the final netlist and layout in the same `make signoff`: the views
-and the timing model check, scan shift through all 16 chains, memory BIST, the
-four-state reset check and the reports.
+and wrote its figures to `runs/signoff.csv`. The checks that passed are lock,
+design, bench, coverage, mutants, gate-level runs, size, equivalence, RTL
+match, structure, crossings, placement, macros, grid, routing, DRC, LVS,
+corners, parasitics, power, IR drop, slack, clocks, electrical, sdc,
+constrained and exceptions. The project's own scripts passed on the final
+netlist and layout in the same `make signoff`: the views and the timing model
+check, scan shift through all 16 chains, memory BIST, the four-state reset
+check, the reports and IR drop in both cases.
 
 The hand-off views are in `build/views` after `make views`: GDS with the
 fakeram cells as named empty cells, LEF abstract, Liberty timing models of
 `func` at SS and FF, the netlist, SPEF at both corners and the SDC of both
 modes. The Rampion-CTX integration notes say how to use them.
 
-Release 1.0 (commit 7ced200, tag `v1.0`, run M) read SIGNOFF FAIL with slack,
-clocks, electrical, routing, DRC, LVS and record failed; its record is
-`runs/run_m.rst`.
+Earlier releases: 1.2 (commit 085ca31, tag `v1.2`, run Q, SIGNOFF PASS),
+1.1 (commit 2231896, tag `v1.1`, run N, SIGNOFF FAIL on slack, clocks and
+electrical) and 1.0 (commit 7ced200, tag `v1.0`, run M). Their records are
+`runs/run_q.rst`, `runs/run_n.rst` and `runs/run_m.rst`, and runs P and P2
+are in `runs/run_p.rst`.
 
 ## Building
 
@@ -361,7 +235,7 @@ package `rumur`.
 | `make unit-cells` | Cell count by unit, from the flow's synthesis run again with the hierarchy kept |
 | `make picture` | The routed layout and the router's markers into `runs/final_layout.png` and `runs/final_markers.png` |
 | `make model` | The Murphi models (outside CI) |
-| `make formal` | The equivalence proofs of the miss-queue waiter match and of the update merge beside each store macro (outside CI) |
+| `make formal` | The invariant and equivalence proofs of the miss queue and the equivalence proof of the update merge beside each store macro (outside CI); the miss-queue proofs do not pass on the current RTL (section What is open) |
 
 The post-route ECO works on the routed database as a stage of its own and
 keeps every wire. It extracts the routed wires with OpenRCX in a session that
@@ -401,14 +275,12 @@ Two settings are for runs that have to end by a set time or be released:
 | `FLOW_ROUTE_END_ITER=N` | Stops the router after its iteration N (0 is the first). The default routes to zero violations. The stages hash it, so a capped database is never taken for an uncapped one. |
 | `SIGNOFF_RELEASE=1` | Makes `make signoff` run the sign-off command under the release bars, under which an open item fails, and record the figures in a second run in `build/signoff/record`, since the command takes the two in separate runs. |
 
-Stage times of run Q, on 4 threads up to global routing and 12 from there:
-synthesis 2 minutes, floorplan 1, global placement 5, detailed placement 2,
-the tree 10, repair after it 6, global routing with its repair 29, detailed
-routing 1 h 4 min (38.2 GB at its peak), the post-route ECO 7 and the final
-stage 5. Run Q's sign-off: the two sign-off runs side by side, with the views, scan and BIST
-beside them, took 43 minutes (the release run 35), most of it in the timing audit of each mode. Run
-M's stages took about twice as long in its session, at the same thread counts
-and with the same placement result (`runs/run_m.rst`).
+Stage times of run R, on 4 threads up to global routing and 12 from there:
+synthesis 2 minutes, floorplan 1, global placement 5, detailed placement 3,
+the tree 12, repair after it 12, global routing with its repair 36, detailed
+routing 1 h 13 min (38.6 GB at its peak), and the post-route ECO and final
+stage together 12. Bench runs and protocol models ran beside it, so these
+times are longer than run Q's on the same scripts.
 
 ## Layout
 
@@ -426,12 +298,14 @@ and with the same placement result (`runs/run_m.rst`).
 | `runs/` | The table of runs and a record of each run that decided something |
 
 The RTL was frozen at commit de98c8f, with `LOG_ENTRIES` = 16, and has changed
-twice since, each time for a measured reason. Commit dd1e013 wakes at once a
+four times since, each time for a measured reason. Commit dd1e013 wakes at once a
 lookup that rejoins the miss queue behind an older lookup in flight, a fault
 that a failing bench sequence showed (`test=reserved` drives it). Commit
 85bdf3c gives each store macro its own update merge beside its write buffer, in
 place of one merge for all eight, whose wires took about 545 ps of the worst
 setup paths of run K (`runs/write_buffer_study.rst`); the new merge is proved
 equivalent to the old at the outputs and buffer contents by 6-induction (`make
-formal`). Its size by unit and the derivation of the outline are in the
-Rampion-CTX specification, sections Size and Floorplan.
+formal`). Commit 1685913 mends five faults seen at the ports (section Release
+1.3), and commit ba7c6f5 lets the miss queue choose again when a claim on a
+freed tracker entry ends unused. Its size by unit and the derivation of the
+outline are in the Rampion-CTX specification, sections Size and Floorplan.
