@@ -220,7 +220,9 @@ write to the same slot.
 holds one beat for every fill in flight. A beat is dropped and counted in
 ``FILL_ERRORS`` when its fill number is not open, when ``host_rq`` has not yet
 taken its fill's request, when its QPN differs from the open fill's, or when it
-is the second beat for its fill.
+is the second beat for its fill. A beat taken on ``host_rd`` at the edge at
+which ``host_rq`` takes its fill's request is dropped as one whose request has
+not yet been taken, while one taken at the next edge or later can be installed.
 
 A victim that is dirty is spilled on ``host_wr`` as one beat. A clean victim is
 not spilled. The spill buffer holds ``SPILL_BEATS`` beats and sends one per cycle

@@ -1426,7 +1426,8 @@ with coverage and mutants.
        after an install, three and 32 updates to one field during a fill, a
        full log, an update and a lookup of one QPN together while the update
        cannot be logged, two and three updates to one QPN of a set whose ways
-       are all reserved
+       are all reserved, fill beats before, at and one edge after the edge at
+       which ``host_rq`` takes the request
    * - ``test=reserved``
      - Five QPNs of one set with fills held 1,000 cycles, a full response queue
        with ``rsp_ready`` low, then two lookups of a QPN that wait on a fully

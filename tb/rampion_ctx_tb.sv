@@ -2992,6 +2992,7 @@ module rampion_ctx_tb;
 
   `include "lookup_tests.svh"
   `include "error_tests.svh"
+  `include "edge_tests.svh"
   `include "model_tests.svh"
 
   // Select the run
@@ -3018,6 +3019,7 @@ module rampion_ctx_tb;
       "install": begin
         test_install();
         test_unsent_request_beat();
+        test_take_edge_beat();
       end
       "reserved": begin
         test_reserved();
