@@ -2994,6 +2994,7 @@ module rampion_ctx_tb;
   `include "error_tests.svh"
   `include "edge_tests.svh"
   `include "model_tests.svh"
+  `include "mutant_tests.svh"
 
   // Select the run
   initial begin
@@ -3010,6 +3011,7 @@ module rampion_ctx_tb;
       "ordering": begin
         test_ordering();
         test_torn_lookup();
+        test_lapse_pair();
       end
       "miss": begin
         test_miss();
