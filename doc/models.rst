@@ -36,8 +36,9 @@ Pipeline model
 parameters are the inputs of the cycle: a new lookup, a new update with the half
 that it writes (one that can merge with the newest log entry of its QPN, which
 then writes the same half, or one that needs its own entry), a returned fill,
-``host_wr_ready``, store traffic of another set and the lapse of a claim. It
-contains the following, at the sizes in the table.
+``host_wr_ready``, store traffic of another set, the lapse of a claim and,
+where a lookup finds more than one older miss-queue entry of its QPN, the entry
+whose wait it takes. It contains the following, at the sizes in the table.
 
 * Lookup side: port register, stage 1 tag read, stage 2 compare, allocator and
   stalls, stage 3 read of both halves of the hit way from the macros, and the
@@ -57,18 +58,30 @@ contains the following, at the sizes in the table.
 * The count of cycles that the lookup side loses to updates, which holds new
   updates at issue after 4.
 
-=====================  =====  ========================================
-Table                  Size   Reason
-=====================  =====  ========================================
-QPNs                   3      All in one set, one more than the ways
-Ways                   2      One tag word, so partner tags matter
-Halves                 2      A response can be torn between them
-Fills                  2      Both ways can be reserved at once
-Log entries            2      The log fills with two separate updates
-Miss queue, credits    2      A replay and a new lookup can meet
-Update retry queue     2      See the findings below
-Updates, lookups       3, 2   Bound of the run
-=====================  =====  ========================================
+=====================  =====  =====  ========================================
+Table                  Size   Wake   Reason
+=====================  =====  =====  ========================================
+QPNs                   3      3      All in one set, one more than the ways
+Ways                   2      2      One tag word, so partner tags matter
+Halves                 2      2      A response can be torn between them
+Fills                  2      1      Both ways can be reserved at once
+Log entries            2      2      The log fills with two separate updates
+Miss queue, credits    2      3      A replay and a new lookup can meet
+Update retry queue     2      2      See the findings below
+Updates, lookups       3, 2   2, 3   Bound of the run
+=====================  =====  =====  ========================================
+
+The model is run at both sizes. The second run, ``ctx_pipeline_wake``, is
+written by the Makefile from ``ctx_pipeline.m`` with the four constants of the
+Wake column changed. It is sized for the case in which the replay chosen at the
+last install leaves another lookup waiting on any install with no fill open.
+That case needs one update to take the only fill and three lookups that wait
+on any install, two of them of one QPN, and the second update lets the log and
+the retry queue take part. Each fill added needs one more lookup of that QPN,
+because every install chooses one entry, so at two fills the case needs four
+lookups and four credits. Neither that size nor the first size with three
+credits and three lookups finishes within the limit (the second ran for more
+than 15 minutes on three threads), so the case has its own size.
 
 Each half holds the number of the newest update of its QPN that wrote it, so a
 context is a prefix of its QPN's updates when both halves agree with the first k
@@ -109,9 +122,12 @@ An install wakes the entries that wait on its fill and the oldest entry that
 waits on any install. That entry holds a claim on the freed fill, so no lookup
 or update opens a fill while its replay is not in stage 2. The claim ends when
 the replay leaves stage 2, hit or miss, or when it lapses, and its end wakes the
-retry queue. A later install replaces the claim. The retry queue is also woken
-by an install, a freed log entry, the success of its head and the first update
-that enters it, and its head re-issues once per wake.
+retry queue. A later install replaces the claim. When a claim ends with a fill
+still free and no install in that cycle, the miss queue chooses again in the
+next cycle. The oldest entry that then waits on any install is woken and takes
+a new claim, as after an install. The retry queue is also woken by an install,
+a freed log entry, the success of its head and the first update that enters
+it, and its head re-issues once per wake.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -133,9 +149,14 @@ update of another set forces on a buffer of this set, the doorbell prefetcher,
 lookup stages 4 to 6, flush and memory BIST. The bench must cover flush with an
 update still in the update pipeline, and BIST clearing every valid bit, because
 no model does. A new lookup that finds an older entry of its QPN joins the miss
-queue at issue, after the same issue checks, instead of in stage 2. The LFSR of
-the victim choice advances at each allocation instead of every cycle, so that a
-waiting state repeats and the deadlock check can see it.
+queue at issue, after the same issue checks, instead of in stage 2. It does so
+only while stage 2 holds no new lookup, so that the queue keeps the order in
+which the RTL enters lookups in stage 2, and otherwise it issues and takes the
+older entry's wait in stage 2. The RTL copies the wait of the lowest-numbered
+matching entry, and its entry numbers do not follow age, so the model lets a
+lookup that finds two older entries of its QPN with different waits take
+either. The LFSR of the victim choice advances at each allocation instead of
+every cycle, so that a waiting state repeats and the deadlock check can see it.
 
 Properties
 ----------
@@ -159,35 +180,50 @@ Every request completes                         yes       yes
 "Every request completes" is a ``liveness`` property in the message model. In
 the pipeline model the liveness proof takes longer than the limit, so that
 model uses stuttering deadlock detection instead. It reports a state in which
-no input changes anything while a request is still open. In the pipeline model
-a response is a prefix when its two halves come from one point of its QPN's
-update stream, and a spilled context is checked the same way.
+no input changes anything while a request is still open. The inputs are bounded,
+so this is the state at which a lookup that nothing can wake is left once every
+update and lookup of the run has been sent, and the stranded waiter below fails
+this way. The check does not find a lookup that is passed over for ever while
+the state keeps changing, and a lookup that only later traffic would wake is
+found only where the run can reach the same wait with its inputs spent. At the
+wake size a ``liveness`` property that every state can reach an idle one also
+passes, but it takes 466 s on three threads, so ``make model`` leaves it out.
+
+In the pipeline model a response is a prefix when its two halves come from one
+point of its QPN's update stream, and a spilled context is checked the same
+way.
 
 Results
 -------
 
-================  =========  ==========  ========
-Model             States     Rules       Run time
-================  =========  ==========  ========
-``ctx_messages``  244,215    1,008,332   4 s
-``ctx_pipeline``  1,736,145  13,712,608  177 s
-================  =========  ==========  ========
+=====================  =========  ==========  ========
+Model                  States     Rules       Run time
+=====================  =========  ==========  ========
+``ctx_messages``       244,215    1,008,332   5 s
+``ctx_pipeline``       1,760,866  13,909,570  202 s
+``ctx_pipeline_wake``  592,970    5,047,195   117 s
+=====================  =========  ==========  ========
 
 Run times are from one run on two threads and include no compile time. Both
-models pass with the decisions below.
+models pass at every size with the decisions below.
 
 Findings and decisions
 ----------------------
 
 The message model found no fault in the host-port rules.
 
-The pipeline model did not reach the lookup that the RTL of commit 1685913
-left waiting on any install with no fill open, after the replay chosen at the
-last install hit or joined an open fill of its QPN; a scratch simulation of the
-block found it, and the bench's miss run now drives it. The model holds two
-fills and two lookups, which is too few for the case. The rule that mends it,
-choosing again when a claim ends with a tracker entry free (commit ba7c6f5), is
-not in the model.
+Without the second choice after a claim, the pipeline model at the wake size
+finds a lookup left waiting on any install with no fill open, as in the RTL of
+commit 1685913. A replay chosen at the last install that hits, or joins an open
+fill of its QPN, leaves the freed fill unused, and the entries that wait on any
+install have no other wake. In the trace an update of X takes the only fill,
+and lookups Y1 and Y2 of Y and then Z wait on any install, Y2 with the wait
+that it took from Y1. X's install chooses Y1, whose replay opens Y's fill. Y's
+install wakes Y1 and chooses Y2, which is older than Z. Y2's replay finds Y1
+woken and is woken again, both then hit, and Z is left waiting with no fill
+open and no input left (27 cycles). With the rule (commit ba7c6f5), the end of
+Y2's claim with the fill free chooses Z in the next cycle, and the run passes.
+The first size does not reach the case with or without the rule.
 
 The pipeline model found two faults in the update retry path. Both fixes are in
 the model, the specification and the RTL.
@@ -251,17 +287,18 @@ Planted faults
 
 Each model was run with a fault put into a copy, to show that its checks fail.
 
-================  ================================================  ======  ==========================================
-Model             Fault                                             Cycles  Property that failed
-================  ================================================  ======  ==========================================
-``ctx_messages``  Fill request does not wait for a spill            17      Fill request passes a spill of its QPN
-``ctx_messages``  The same, without that check                      18      Fill returns a stale context
-``ctx_messages``  DMA lets a read pass a write                      28      Fill returns a stale context
-``ctx_pipeline``  No stage 1 hold of the installing QPN             11      Every log entry has its fill
-``ctx_pipeline``  Partner tag from the allocating read              17      Every valid way has a tag
-``ctx_pipeline``  No stage 2 wait on a write buffer of the way       19      Response is a prefix
-``ctx_pipeline``  The end of a claim does not wake the retry queue  21      Every request completes (deadlock)
-================  ================================================  ======  ==========================================
+=====================  ================================================  ======  ==========================================
+Model                  Fault                                             Cycles  Property that failed
+=====================  ================================================  ======  ==========================================
+``ctx_messages``       Fill request does not wait for a spill            17      Fill request passes a spill of its QPN
+``ctx_messages``       The same, without that check                      18      Fill returns a stale context
+``ctx_messages``       DMA lets a read pass a write                      28      Fill returns a stale context
+``ctx_pipeline``       No stage 1 hold of the installing QPN             11      Every log entry has its fill
+``ctx_pipeline``       Partner tag from the allocating read              17      Every valid way has a tag
+``ctx_pipeline``       No stage 2 wait on a write buffer of the way       19      Response is a prefix
+``ctx_pipeline``       The end of a claim does not wake the retry queue  21      Every request completes (deadlock)
+``ctx_pipeline_wake``  No second choice when a claim ends                27      Every request completes (deadlock)
+=====================  ================================================  ======  ==========================================
 
 The message model counts rule firings instead of cycles. In its first trace QPN
 0 is updated and installed, QPN 1 evicts it into the spill buffer, a second
@@ -271,8 +308,8 @@ issued in the cycle in which MERGE begins, is logged after the last merge, and
 is left in the log when WRITE releases the fill. In the second, the fill that
 installs second writes the tag word it read when it allocated, so the way
 installed first loses its tag. The first five rows were run on the model before
-its halves, claim and replay register were added, and the last two on the
-current model.
+its halves, claim and replay register were added, the next two on the model
+before the second choice after a claim, and the last on the current model.
 
 In the sixth trace a replay of X waits in stage 2 while an update of another
 set reads the half 0 macro of X's way. Updates of X to half 0, half 1 and half 0
@@ -289,6 +326,8 @@ the younger lookup and wakes the retry queue, and the update fails again. When
 the claim lapses nothing wakes the retry queue, so the update and both replays
 wait for ever. The trace also shows why the claim must lapse at all: a claimed
 replay can wait for an update of its own QPN that waits for the kept fill.
+
+The eighth trace is the stranded waiter given in Findings and decisions.
 
 Testbench cases
 ---------------
@@ -316,6 +355,9 @@ it:
   (``test=reserved``).
 * Two lookups of X waiting on any install, the older replay missing again, then
   X's install. The responses must return in order (``test=reserved``).
+* Updates that open every fill, then lookups of one new QPN, one more than
+  there are fills, and one of another, offered 0 to 15 cycles later. Every
+  lookup must be answered soon after the last fill beat (``test=miss``).
 
 Surviving mutants
 -----------------

@@ -1580,6 +1580,12 @@ follows those decisions. Its HOLD and DRAIN conditions include stage 1, its
 4-cycle gap is counted before DRAIN, and its conflict rule includes the older
 updates of the lookup's QPN in the update port.
 
+Run at a second size, with one fill and three lookups, the pipeline model also
+finds a lookup left waiting on any install with no fill open when the miss
+queue chooses only at installs. The second choice after a claim (Miss queue,
+update retry and responses) is in the model and the RTL, and ``test=miss``
+drives the case.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 66

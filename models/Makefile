@@ -8,12 +8,13 @@ RUMUR ?= rumur
 CC := gcc
 CFLAGS ?= -O2 -mcx16
 
-MODELS := ctx_messages ctx_pipeline
+MODELS := ctx_messages ctx_pipeline ctx_pipeline_wake
 
 # The pipeline model steps every clock with an idle cycle, so it uses
 # stuttering detection; the message model has no idle rule.
 DEADLOCK_ctx_messages := stuck
 DEADLOCK_ctx_pipeline := stuttering
+DEADLOCK_ctx_pipeline_wake := stuttering
 
 .PHONY: model clean
 .DELETE_ON_ERROR:
@@ -24,6 +25,21 @@ $(BUILD)/%.c: %.m | $(BUILD)
 	@echo "rumur $<"
 	$(RUMUR) --threads $(THREADS) --deadlock-detection $(DEADLOCK_$*) \
 	  --counterexample-trace diff --output $@ $<
+
+$(BUILD)/%.c: $(BUILD)/%.m
+	@echo "rumur $<"
+	$(RUMUR) --threads $(THREADS) --deadlock-detection $(DEADLOCK_$*) \
+	  --counterexample-trace diff --output $@ $<
+
+# Size the pipeline model for the wake rules: one fill, three credits and
+# lookups, two updates. Stop if any of the four constants is not found.
+$(BUILD)/ctx_pipeline_wake.m: ctx_pipeline.m | $(BUILD)
+	@echo "sizes $@"
+	sed -e 's/^  FILLS: .*;/  FILLS: 1;/' \
+	  -e 's/^  CREDITS: .*;/  CREDITS: 3;/' \
+	  -e 's/^  LOOKUP_BUDGET: .*;/  LOOKUP_BUDGET: 3;/' \
+	  -e 's/^  UPDATE_BUDGET: .*;/  UPDATE_BUDGET: 2;/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 4
 
 $(BUILD)/%: $(BUILD)/%.c
 	@echo "gcc $*"
@@ -48,5 +64,5 @@ $(BUILD):
 	mkdir -p $@
 
 clean:
-	rm -f $(MODELS:%=$(BUILD)/%) $(MODELS:%=$(BUILD)/%.c) \
+	rm -f $(MODELS:%=$(BUILD)/%) $(MODELS:%=$(BUILD)/%.c) $(BUILD)/ctx_pipeline_wake.m \
 	  $(MODELS:%=$(BUILD)/%.log) $(MODELS:%=$(BUILD)/%.result)

@@ -12,6 +12,7 @@ const
   RESUME_CYCLES: 4;
   LOST_LIMIT: 4;
   NO_FOREIGN: 4;
+  MATCHES: CREDITS - 1;
 
 type
   Qpn: scalarset(QPN_COUNT);
@@ -21,6 +22,7 @@ type
   FillNumber: 0..FILLS - 1;
   Count: 0..UPDATE_BUDGET;
   Order: 0..LOOKUP_BUDGET;
+  Match: 0..MATCHES - 1;
   TagWord: array[Way] of Qpn;
   Context: array[Half] of Count;
 
@@ -107,6 +109,7 @@ var
   lookup2: LookupStage;
   lookup3: LookupStage;
   waiters: array[0..CREDITS - 1] of Waiter;
+  claimOver: boolean;
   preferHead: boolean;
   lost: 0..LOST_LIMIT;
 
@@ -242,6 +245,14 @@ begin
   return false;
 end;
 
+function newLookupIn(s: LookupStage): boolean;
+begin
+  if s.busy then
+    return !s.replay;
+  end;
+  return false;
+end;
+
 function updateFor(s: UpdateStage; q: Qpn): boolean;
 begin
   if s.busy then
@@ -348,6 +359,36 @@ begin
     & waiters[i].qpn = s.qpn & waiters[i].order = s.order;
 end;
 
+-- Take the wait of the older entry j. An entry that is woken or in flight has
+-- had its wake, so the taker is woken at once.
+procedure takeWait(i: 0..CREDITS - 1; j: 0..CREDITS - 1);
+begin
+  if waiters[j].wait = WAIT_FILL then
+    waiters[i].wait := WAIT_FILL;
+    waiters[i].fill := waiters[j].fill;
+  elsif waiters[j].wait = WAIT_ANY then
+    waiters[i].wait := WAIT_ANY;
+    undefine waiters[i].fill;
+  else
+    waiters[i].wait := WOKEN;
+    undefine waiters[i].fill;
+  end;
+end;
+
+-- Enter a new lookup into the first free entry, behind every entry held
+procedure newWaiter(s: LookupStage; var i: 0..CREDITS);
+begin
+  i := 0;
+  while waiters[i].busy do
+    i := i + 1;
+  end;
+  waiters[i].busy := true;
+  waiters[i].qpn := s.qpn;
+  waiters[i].since := s.since;
+  waiters[i].order := s.order;
+  waiters[i].claimed := false;
+end;
+
 -- The freed fill is kept for the claimed entry until its replay is in stage 2.
 function withheld(): boolean;
 begin
@@ -371,19 +412,52 @@ begin
   return hits(update2.tags, update2.qpn) = w;
 end;
 
-function waiterAhead(q: Qpn): 0..CREDITS;
+-- Entry of q before entry limit whose wait a lookup takes: the youngest, or
+-- with skip n the n-th older one, the oldest when there are fewer. The RTL
+-- takes the lowest-numbered match, and its entry numbers do not follow age.
+function waiterAhead(q: Qpn; limit: 0..CREDITS; skip: Match): 0..CREDITS;
 var
   found: 0..CREDITS;
+  passed: 0..CREDITS;
 begin
   found := CREDITS;
-  for i: 0..CREDITS - 1 do
-    if waiters[i].busy then
-      if waiters[i].qpn = q then
+  passed := 0;
+  for i := CREDITS - 1 to 0 by -1 do
+    if i < limit & waiters[i].busy then
+      if waiters[i].qpn = q & passed <= skip then
         found := i;
+        passed := passed + 1;
       end;
     end;
   end;
   return found;
+end;
+
+function sameWait(a: Waiter; b: Waiter): boolean;
+begin
+  if a.wait = WAIT_FILL & b.wait = WAIT_FILL then
+    return a.fill = b.fill;
+  end;
+  if a.wait = WAIT_FILL | b.wait = WAIT_FILL then
+    return false;
+  end;
+  return (a.wait = WAIT_ANY) = (b.wait = WAIT_ANY);
+end;
+
+-- Two entries of one QPN with different waits, so a lookup that takes the wait
+-- of an older entry has a choice
+function waitChoice(): boolean;
+begin
+  for i: 0..CREDITS - 1 do
+    for j: 0..CREDITS - 1 do
+      if i < j & waiters[i].busy & waiters[j].busy then
+        if waiters[i].qpn = waiters[j].qpn & !sameWait(waiters[i], waiters[j]) then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 function pipelineEmpty(): boolean;
@@ -578,7 +652,7 @@ end;
 -- Stage 2 of the lookup side: hit, or wait in the miss queue. A claimed replay
 -- ends its claim when it leaves, hit or miss.
 procedure lookupStage2(pick: Way; withhold: boolean; foreign: 0..NO_FOREIGN;
-                       var claimEnd: boolean);
+                       skip: Match; var claimEnd: boolean);
 var
   w: 0..WAYS;
   f: 0..FILLS;
@@ -595,27 +669,22 @@ begin
     assert i != CREDITS "replay without its miss-queue entry";
 
     -- a replay that finds an older entry of its QPN takes that entry's wait
-    j := CREDITS;
-    for k: 0..CREDITS - 1 do
-      if k < i & waiters[k].busy & waiters[k].qpn = lookup2.qpn then
-        j := k;
-      end;
-    end;
+    j := waiterAhead(lookup2.qpn, i, skip);
     if j != CREDITS then
       if waiters[i].claimed then
         waiters[i].claimed := false;
         claimEnd := true;
       end;
-      if waiters[j].wait = WAIT_FILL then
-        waiters[i].wait := WAIT_FILL;
-        waiters[i].fill := waiters[j].fill;
-      elsif waiters[j].wait = WAIT_ANY then
-        waiters[i].wait := WAIT_ANY;
-        undefine waiters[i].fill;
-      else
-        waiters[i].wait := WOKEN;
-        undefine waiters[i].fill;
-      end;
+      takeWait(i, j);
+      clearLookup(lookup2);
+      return;
+    end;
+  else
+    -- a new lookup that finds an entry of its QPN, which is older, takes its wait
+    j := waiterAhead(lookup2.qpn, CREDITS, skip);
+    if j != CREDITS then
+      newWaiter(lookup2, i);
+      takeWait(i, j);
       clearLookup(lookup2);
       return;
     end;
@@ -645,15 +714,7 @@ begin
       claimEnd := true;
     end;
   else
-    i := 0;
-    while waiters[i].busy do
-      i := i + 1;
-    end;
-    waiters[i].busy := true;
-    waiters[i].qpn := lookup2.qpn;
-    waiters[i].since := lookup2.since;
-    waiters[i].order := lookup2.order;
-    waiters[i].claimed := false;
+    newWaiter(lookup2, i);
   end;
 
   f := fillOf(lookup2.qpn);
@@ -832,6 +893,7 @@ begin
   retryCount := 0;
   retryInFlight := false;
   retryWoken := false;
+  claimOver := false;
   preferHead := false;
   lost := 0;
   updatesLeft := UPDATE_BUDGET;
@@ -879,7 +941,8 @@ end;
 -- the lapse of a claim.
 procedure clockCycle(wantLookup: boolean; lookupQpn: Qpn; updateKind: UpdateInput;
                      updateQpn: Qpn; updateHalf: Half; fillBack: 0..FILLS;
-                     spillReady: boolean; foreign: 0..NO_FOREIGN; lapse: boolean);
+                     spillReady: boolean; foreign: 0..NO_FOREIGN; lapse: boolean;
+                     skip: Match);
 var
   mergeReady: boolean;
   drained: boolean;
@@ -903,8 +966,13 @@ var
   cand: LookupStage;
   r: 0..CREDITS;
   j: 0..CREDITS;
+  k: 0..CREDITS;
   q: Qpn;
   pick: Way;
+  rechoose: boolean;
+  choice: 0..CREDITS;
+  choiceQpn: Qpn;
+  choiceOrder: Order;
 begin
   pick := lfsr;
   claimEnd := false;
@@ -914,6 +982,15 @@ begin
   portWait := false;
 
   -- sample conditions before the edge
+  rechoose := claimOver & freeFill() != FILLS & !claimHeld();
+  choice := CREDITS;
+  for i: 0..CREDITS - 1 do
+    if choice = CREDITS & waiters[i].busy & waiters[i].wait = WAIT_ANY then
+      choice := i;
+      choiceQpn := waiters[i].qpn;
+      choiceOrder := waiters[i].order;
+    end;
+  end;
   mergeReady := true;
   retryWaiting := retryCount > 0 & !retryInFlight;
   drained := pipelineEmpty();
@@ -986,7 +1063,7 @@ begin
     if hitWay != WAYS then
       blocked := frozen(hitWay, foreign);
     end;
-    lookupStage2(pick, withhold, foreign, claimEnd);
+    lookupStage2(pick, withhold, foreign, skip, claimEnd);
   end;
   if update2.busy then
     updateStage2(pick, withhold);
@@ -1055,6 +1132,19 @@ begin
     retryWoken := true;
   end;
 
+  -- choose again in the cycle after a claim ends with a fill still free
+  if rechoose & !woke & choice != CREDITS then
+    for i: 0..CREDITS - 1 do
+      if waiters[i].busy & waiters[i].wait = WAIT_ANY then
+        if waiters[i].qpn = choiceQpn & waiters[i].order = choiceOrder then
+          waiters[i].wait := WOKEN;
+          waiters[i].claimed := true;
+        end;
+      end;
+    end;
+  end;
+  claimOver := claimEnd & !woke;
+
   -- issue into stage 1, update side
   if phase = INSTALL_IDLE | phase = INSTALL_MERGE then
     if resume < RESUME_CYCLES then
@@ -1097,33 +1187,19 @@ begin
       end;
     end;
   elsif lookupPort.busy then
-    j := waiterAhead(lookupPort.qpn);
+    j := waiterAhead(lookupPort.qpn, CREDITS, skip);
     held := held | holdsInstalling(lookupPort.qpn);
     portWait := portConflict(lookupPort);
     if !gate | held | portWait then
       -- a woken entry is not yet in the replay register, or the head is held
     elsif updateConflict(lookupPort.qpn) then
       blocked := true;
-    elsif !issued & j != CREDITS then
-      -- join the queue behind the older waiter without a tag read
-      for i: 0..CREDITS - 1 do
-        if !issued & !waiters[i].busy then
-          issued := true;
-          waiters[i].busy := true;
-          waiters[i].qpn := lookupPort.qpn;
-          waiters[i].since := lookupPort.since;
-          waiters[i].order := lookupPort.order;
-          waiters[i].claimed := false;
-          if waiters[j].wait = REPLAYING | waiters[j].wait = LOADED then
-            waiters[i].wait := WOKEN;
-          else
-            waiters[i].wait := waiters[j].wait;
-          end;
-          if waiters[i].wait = WAIT_FILL then
-            waiters[i].fill := waiters[j].fill;
-          end;
-        end;
-      end;
+    elsif !issued & j != CREDITS & !newLookupIn(lookup2) then
+      -- join the queue behind the older waiter without a tag read, unless a
+      -- new lookup in stage 2 would then enter the queue behind it
+      issued := true;
+      newWaiter(lookupPort, k);
+      takeWait(k, j);
       clearLookup(lookupPort);
       headPop := true;
     elsif !issued then
@@ -1201,8 +1277,11 @@ end;
 
 -- Skip input choices that cannot change the outcome of a cycle.
 function inputsUseful(fillBack: 0..FILLS; spillReady: boolean; foreign: 0..NO_FOREIGN;
-                      lapse: boolean): boolean;
+                      lapse: boolean; skip: Match): boolean;
 begin
+  if skip != 0 & !waitChoice() then
+    return false;
+  end;
   if spillReady & !spillBusy then
     return false;
   end;
@@ -1240,34 +1319,36 @@ begin
   return true;
 end;
 
-ruleset l: Qpn; u: Qpn; merge: boolean; half: Half; fillBack: 0..FILLS; spillReady: boolean do
+ruleset l: Qpn; u: Qpn; merge: boolean; half: Half; fillBack: 0..FILLS; spillReady: boolean;
+        skip: Match do
   rule "lookup and update"
     lookupsLeft > 0 & updatesLeft > 0 & updateUseful(u, merge, half)
-    & inputsUseful(fillBack, spillReady, NO_FOREIGN, false)
+    & inputsUseful(fillBack, spillReady, NO_FOREIGN, false, skip)
   ==>
   begin
     clockCycle(true, l, merge ? UPDATE_MERGEABLE : UPDATE_SEPARATE, u, half, fillBack,
-               spillReady, NO_FOREIGN, false);
+               spillReady, NO_FOREIGN, false, skip);
   end;
 end;
 
-ruleset l: Qpn; fillBack: 0..FILLS; spillReady: boolean do
+ruleset l: Qpn; fillBack: 0..FILLS; spillReady: boolean; skip: Match do
   rule "lookup"
-    lookupsLeft > 0 & inputsUseful(fillBack, spillReady, NO_FOREIGN, false)
+    lookupsLeft > 0 & inputsUseful(fillBack, spillReady, NO_FOREIGN, false, skip)
   ==>
   begin
-    clockCycle(true, l, NO_UPDATE, l, 0, fillBack, spillReady, NO_FOREIGN, false);
+    clockCycle(true, l, NO_UPDATE, l, 0, fillBack, spillReady, NO_FOREIGN, false, skip);
   end;
 end;
 
-ruleset u: Qpn; merge: boolean; half: Half; fillBack: 0..FILLS; spillReady: boolean do
+ruleset u: Qpn; merge: boolean; half: Half; fillBack: 0..FILLS; spillReady: boolean;
+        skip: Match do
   rule "update"
     updatesLeft > 0 & updateUseful(u, merge, half)
-    & inputsUseful(fillBack, spillReady, NO_FOREIGN, false)
+    & inputsUseful(fillBack, spillReady, NO_FOREIGN, false, skip)
   ==>
   begin
     clockCycle(false, u, merge ? UPDATE_MERGEABLE : UPDATE_SEPARATE, u, half, fillBack,
-               spillReady, NO_FOREIGN, false);
+               spillReady, NO_FOREIGN, false, skip);
   end;
 end;
 
@@ -1275,13 +1356,13 @@ end;
 -- without a new request. The QPN of such a cycle is never read. It is a rule
 -- parameter only because a scalarset has no constant to pass.
 ruleset q: Qpn; fillBack: 0..FILLS; spillReady: boolean; foreign: 0..NO_FOREIGN;
-        lapse: boolean do
+        lapse: boolean; skip: Match do
   rule "no request"
-    inputsUseful(fillBack, spillReady, foreign, lapse)
+    inputsUseful(fillBack, spillReady, foreign, lapse, skip)
     & !(idle() & lookupsLeft = 0 & updatesLeft = 0)
   ==>
   begin
-    clockCycle(false, q, NO_UPDATE, q, 0, fillBack, spillReady, foreign, lapse);
+    clockCycle(false, q, NO_UPDATE, q, 0, fillBack, spillReady, foreign, lapse, skip);
   end;
 end;
 
