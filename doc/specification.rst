@@ -487,11 +487,40 @@ prefetcher. In one cycle it matches the fill tracker, opens fills and chooses
 victims. The lookup side allocates first. It takes the lowest free tracker
 entry and the lowest-numbered way that is invalid and not reserved by a fill.
 When every unreserved way is valid, it takes an unreserved way chosen by a
-16-bit LFSR (x^16 + x^14 + x^13 + x^11, reset to 0x0001, advancing every
-cycle). The update side then excludes that way when its set is the same and
+16-bit LFSR. The update side then excludes that way when its set is the same and
 takes the second free tracker entry, or joins the new fill when its QPN is the
 same. One QPN therefore gets at most one fill, and two misses in one set get
 different ways.
+
+The LFSR (x^16 + x^14 + x^13 + x^11) shifts toward bit 15 at every edge of
+``core_clk``, and bit 0 takes lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]. It holds
+0x0001 while the core is in reset. The reset synchronizer releases it at the
+second edge at which ``core_rst_n`` is sampled high, and it advances at every
+edge after that one. When every eligible way of a side is valid, that side
+starts at the way given by its LFSR bits below and takes the first eligible way
+counting upward modulo 4 (from way 3 with way 3 reserved, way 0 comes next).
+Otherwise it takes its lowest-numbered invalid eligible way without the LFSR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Side
+     - Start way
+     - Eligible ways
+   * - Lookup side: lookups and replays
+     - lfsr[1:0]
+     - Every way that no fill reserves
+   * - Update side: updates, update retries and prefetch checks
+     - lfsr[3:2]
+     - Every way that no fill reserves, except the way on which the lookup
+       side opens a fill in the same cycle and set
+
+Both sides read the LFSR in the cycle in which their request is in stage 2. For
+a lookup or update accepted at edge t that does not wait at issue, that is the
+cycle after edge t + 2. If r is the first edge at which ``core_rst_n`` is
+sampled high after a core reset, the state is then the one reached from 0x0001
+in t - r + 1 advances.
 
 After an install, the freed tracker entry can be kept for the replay of one
 miss-queue entry (see Miss queue, update retry and responses). While it is kept,
@@ -1427,7 +1456,9 @@ with coverage and mutants.
        full log, an update and a lookup of one QPN together while the update
        cannot be logged, two and three updates to one QPN of a set whose ways
        are all reserved, fill beats before, at and one edge after the edge at
-       which ``host_rq`` takes the request
+       which ``host_rq`` takes the request, then the victims of lookups,
+       updates, a lookup and an update in one cycle, and requests beside held
+       fills, each seen as a spill and checked against the LFSR
    * - ``test=reserved``
      - Five QPNs of one set with fills held 1,000 cycles, a full response queue
        with ``rsp_ready`` low, then two lookups of a QPN that wait on a fully

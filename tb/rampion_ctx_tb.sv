@@ -2995,6 +2995,7 @@ module rampion_ctx_tb;
   `include "edge_tests.svh"
   `include "model_tests.svh"
   `include "mutant_tests.svh"
+  `include "victim_tests.svh"
 
   // Select the run
   initial begin
@@ -3022,6 +3023,7 @@ module rampion_ctx_tb;
         test_install();
         test_unsent_request_beat();
         test_take_edge_beat();
+        test_victim_order();
       end
       "reserved": begin
         test_reserved();
