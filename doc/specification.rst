@@ -423,15 +423,36 @@ the one that you measure.
 When the lookup ahead is of a QPN that is being installed, it is also held at
 issue from HOLD to the end of WRITE, which lasts at most n + 15 cycles for a
 fill that merges n log entries (HOLD 1, MERGE n + 2, ROOM 1 and at most 11 from
-DRAIN to WRITE). The bound is then 125 + n cycles. Nothing limits the log
-entries of one fill below ``LOG_ENTRIES``, so this derivation reaches 128 cycles
-only for n of 3 or less. Scratch runs that queued a cached lookup behind a lookup
-of the installing QPN measured at most 67, 81 and 99 cycles with n = 16, 32 and
-48.
+DRAIN to WRITE). The update retry queue is not held after 4 lost turns, and its
+at most 3 entries can still take the lookup's column after each install. The
+table above does not cover these two cases, and no bound of 128 cycles is
+derived for them. Adding the hold to the table gives 125 + n cycles, and n can
+reach ``LOG_ENTRIES``.
 
-The hold on new updates after 4 lost turns does not stop the update retry
-queue. Its at most 3 entries can still take the lookup's column, which adds
-cycles to both bounds that are not derived here.
+The testbench measures both cases instead. In the run ``test=miss``,
+``test_cached_wait_bounds`` queues a lookup of a cached context behind a lookup
+of a QPN whose fill merges ``LOG_ENTRIES`` - 2 log entries, at 12 offsets from
+the first returned fill, once alone and once with a retry burst (an update that
+cannot open a fill and two hits behind it), and fails any wait over 128 cycles.
+Scratch searches on the RTL of commit ba7c6f5, which are not kept in the
+repository, varied n, the offset, the fills installed before and after, the
+replays each install wakes, the update mix, retry bursts and a DMA latency of 8
+to 40 cycles, and measured the waits below. The test does not yet reach the
+worst traffic that they found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - ``LOG_ENTRIES`` = 16
+     - ``LOG_ENTRIES`` = 48
+   * - Longest wait found
+     - 82 cycles (n = 14)
+     - 109 cycles (n = 44)
+   * - ``test_cached_wait_bounds``
+     - 40 cycles
+     - not run
 
 The last condition above cannot be dropped. An update that waits in the retry
 queue for a fill, a way or a log entry is released only by an install, and every

@@ -2996,6 +2996,7 @@ module rampion_ctx_tb;
   `include "model_tests.svh"
   `include "mutant_tests.svh"
   `include "victim_tests.svh"
+  `include "wait_tests.svh"
 
   // Select the run
   initial begin
@@ -3018,6 +3019,7 @@ module rampion_ctx_tb;
         test_miss();
         test_lookup_fill_share();
         test_cached_lookup_wait();
+        test_cached_wait_bounds();
       end
       "install": begin
         test_install();
