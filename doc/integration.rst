@@ -7,18 +7,19 @@ the 544-bit bus of the packet path crosses it from west to east. The two copies
 are identical and differ only in their position on the register ring. The ports
 and registers are specified in the Rampion-CTX interface.
 
-The block is not signed off. Its layout is run R, built by one flow from an
-empty build folder on the RTL of commit 1685913, and its detailed routing ended
-with no violation. Run R's sign-off, with the files of commit 08fdcc2 in the
-recording mode, read SIGNOFF OPEN. Of its checks, 27 passed and six had nothing
-to judge, and the goals are open on the sustained fill and spill rates of the
-host port (24.4 bits per cycle each way against 256), which
-``signoff/pending`` lists (README, section Status). The RTL of commit ba7c6f5
-changes the miss queue and is not laid out. The pins, the clock arrivals, the
-scan and BIST results, the checks of the timing model and the IR drop figures
-in these notes are run R's. The other layout figures come from run M, release
-1.0, whose pins equal run R's (section Outline and pins). Each figure names the
-run and the command that gave it.
+The block is not signed off. Its layout is run S, built by one flow from an
+empty build folder on main's RTL (commit ba7c6f5's), whose detailed routing
+ended with no violation. Run S's sign-off, with the files of commit aef0c66 in
+the recording mode, read SIGNOFF FAIL: hold at FF in ``func`` is 2.4 ps short
+on 10 endpoints, input registers of the update port and one store macro pin
+(README, section Status), and the goals are open on the sustained fill and
+spill rates of the host port (24.4 bits per cycle each way against 256), which
+``signoff/pending`` lists. The clock arrivals below are run S's. The scan and
+BIST results, the checks of the timing model and the IR drop figures in these
+notes are run R's, the layout of release 1.3 (RTL of commit 1685913), whose
+pins, outline and grid equal run S's. The other layout figures come from run
+M, release 1.0, whose pins equal run R's (section Outline and pins). Each
+figure names the run and the command that gave it.
 
 Outline and pins
 ----------------
@@ -154,19 +155,19 @@ Inside the block, each scan group has a clock mux at the root of its own tree,
 and the ring node has a fifth mux and tree. Each group covers one region of the
 floorplan. In shift mode the ring flops belong to group 0 and are clocked by
 ``shift_clk0``. The table gives the earliest and latest clock arrival at the
-registers of each tree, counted from the clock pin, in run R's final database
+registers of each tree, counted from the clock pin, in run S's final database
 with its final SPEF. ``scripts/report/run.sh`` measured them, in the reports
-step of run R's ``make signoff`` with the files of commit 08fdcc2, with
+step of run S's ``make signoff`` with the files of commit aef0c66, with
 ``REPORT_SPEF`` set to ``6_final.spef`` and ``6_final.odb`` as its argument.
 
 =========  =====  ================  ================  ================  ================
 Tree       Flops  ``func``, SS      ``func``, FF      ``shift``, SS     ``shift``, FF
 =========  =====  ================  ================  ================  ================
-Group 0    3,729  645.8 to 681.2    379.4 to 414.0    585.7 to 622.8    342.0 to 376.7
-Group 1    3,858  648.2 to 664.8    372.4 to 388.1    620.6 to 637.1    348.3 to 363.9
-Group 2    3,858  643.0 to 665.5    373.2 to 401.1    583.2 to 605.7    342.0 to 370.0
-Group 3    3,857  643.0 to 669.8    377.3 to 399.7    602.5 to 629.3    353.3 to 375.7
-Ring       128    524.7 to 533.5    305.2 to 311.7    in group 0        in group 0
+Group 0    3,730  621.1 to 668.0    362.4 to 409.5    578.5 to 625.4    335.0 to 385.0
+Group 1    3,858  622.7 to 646.3    357.4 to 384.4    589.2 to 612.7    334.4 to 361.4
+Group 2    3,858  626.9 to 663.6    365.9 to 391.2    587.7 to 624.4    351.3 to 376.5
+Group 3    3,857  592.1 to 627.4    338.9 to 359.0    560.2 to 595.5    328.5 to 348.6
+Ring       128    519.8 to 540.6    292.0 to 312.1    in group 0        in group 0
 =========  =====  ================  ================  ================  ================
 
 The figures are in ps. The ``shift`` columns of group 0 include its 128 ring
@@ -181,8 +182,8 @@ buffers only.
 ============  =========  ========  ========  ==========================
 Clock         Registers  Mean, SS  Mean, FF  Farthest from the mean
 ============  =========  ========  ========  ==========================
-``core_clk``  867        658.1 ps  387.4 ps  19.0 ps (SS), 20.1 ps (FF)
-``ring_clk``  8          531.9 ps  309.7 ps  0.3 ps (SS), 0.2 ps (FF)
+``core_clk``  867        634.9 ps  372.1 ps  27.9 ps (SS), 24.5 ps (FF)
+``ring_clk``  8          532.2 ps  303.6 ps  0.1 ps (SS), 0.1 ps (FF)
 ============  =========  ========  ========  ==========================
 
 The tester drives the four shift clocks through the chip's test pins. The

@@ -1448,8 +1448,8 @@ each response against the ordering rules of the interface. A DMA-engine model
 holds host memory. Every run also checks the pass-through, that no port is
 ready in reset, that an output holds until it is taken, and the lookup wait
 bound. The twelve runs below must take under 40 seconds together, and the
-sign-off command measured 4.2 seconds on the RTL. ``make function`` runs them
-with coverage and mutants.
+sign-off command measured 4.3 seconds on the RTL in run S's sign-off. ``make
+function`` runs them with coverage and mutants.
 
 .. list-table::
    :header-rows: 1

@@ -84,6 +84,13 @@ R    1685913     detailed route  n/a       n/a       n/a       0         0      
 R    1685913     routed, extr.   -7.64     -0.038    +0.87 ps  0         0       before the ECO
 R    1685913     post-route ECO  +3.01     0         +2.91 ps  0         0       48 VT swaps
 R    08fdcc2     sign-off        +3.00     0         +2.85 ps  0         0       14,185
+S    7913776     global route    -61.37    -8.27     -12.0 ps  0         n/a     before repair
+S    7913776     global route    -61.52    -8.03     +11.0 ps  0         n/a     193 hold buffers
+S    7913776     detailed route  n/a       n/a       n/a       0         25,711  iteration 0
+S    7913776     detailed route  n/a       n/a       n/a       0         0       iteration 6
+S    7913776     routed, extr.   -31.90    -0.173    -14.6 ps  0         0       before the ECO
+S    7913776     post-route ECO  +3.76     0         -1.21 ps  0         0       163 VT swaps
+S    aef0c66     sign-off        +3.76     0         -2.42 ps  0         0       14,002
 ===  ==========  ==============  ========  ========  ========  ========  ======  ==============
 
 After the clock tree, slack is with propagated clocks and placement
@@ -92,18 +99,18 @@ row is the sign-off command's, with extracted parasitics: WNS is the worst of
 both modes at SS, TNS the functional mode's at SS, and the DRC column the
 router's count. Ft is the split-tree trial beside run F, from run E's
 placement through repair and global route. From run H on, the RTL column gives
-the commit of the flow; the RTL is de98c8f's up to run J, dd1e013's in runs K and L, 85bdf3c's in runs M to Q, and 1685913's in run R. Run N's post-route ECO row is from the
+the commit of the flow; the RTL is de98c8f's up to run J, dd1e013's in runs K and L, 85bdf3c's in runs M to Q, 1685913's in run R and ba7c6f5's in run S. Run N's post-route ECO row is from the
 stage's path report, since its printed summary read a setup slack that no path
 has (``run_n.rst``). Run Q's hold cells at global route are the repair's 383
 buffers and the 8 delay cells of the hold mend; its sign-off row is under the
-release bars, at commit 085ca31, whose flow files are 9d5f913's. Run R's sign-off row is from its recording run at commit 08fdcc2, whose RTL and flow files are 1685913's. Global-route rows are
+release bars, at commit 085ca31, whose flow files are 9d5f913's. Run R's sign-off row is from its recording run at commit 08fdcc2, whose RTL and flow files are 1685913's, and run S's from its recording run at commit aef0c66, whose RTL and flow files are 7913776's. Global-route rows are
 on the stage's own calibrated global-route parasitics; run H's row is from
 before its repair, which was stopped.
 
 Records: `run A <run_a.rst>`_, `run B <run_b.rst>`_, `run C <run_c.rst>`_,
 `run C clock tree <run_c_cts.rst>`_, `run D <run_d.rst>`_, `run E <run_e.rst>`_,
 `run F <run_f.rst>`_, `run G <run_g.rst>`_, `run H and run I <run_h.rst>`_, `run J <run_j.rst>`_, `run K <run_k.rst>`_,
-`run L <run_l.rst>`_, `run M <run_m.rst>`_, `run N <run_n.rst>`_, `run O <run_o.rst>`_, `runs P and P2 <run_p.rst>`_, `run Q <run_q.rst>`_, `run R <run_r.rst>`_,
+`run L <run_l.rst>`_, `run M <run_m.rst>`_, `run N <run_n.rst>`_, `run O <run_o.rst>`_, `runs P and P2 <run_p.rst>`_, `run Q <run_q.rst>`_, `run R <run_r.rst>`_, `run S <run_s.rst>`_,
 `post-route buffer ECO on run N <eco_route_study.rst>`_,
 `group 0 clock skew at the tree stage <cts_group0.rst>`_,
 `run M markers at placement <markers_m.rst>`_,
