@@ -11,8 +11,8 @@ The block is not signed off. Its layout is run S, built by one flow from an
 empty build folder on main's RTL (commit ba7c6f5's), whose detailed routing
 ended with no violation. Run S's sign-off, with the files of commit aef0c66 in
 the recording mode, read SIGNOFF FAIL: hold at FF in ``func`` is 2.4 ps short
-on 10 endpoints, input registers of the update port and one store macro pin
-(README, section Status), and the goals are open on the sustained fill and
+on 10 endpoints, among them input registers of the update port and a store
+macro pin (README, section Status), and the goals are open on the sustained fill and
 spill rates of the host port (24.4 bits per cycle each way against 256), which
 ``signoff/pending`` lists. The clock arrivals below are run S's. The scan and
 BIST results, the checks of the timing model and the IR drop figures in these

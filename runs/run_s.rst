@@ -22,7 +22,7 @@ in ``func``, -2.4 ps on 10 endpoints. It wrote ``runs/signoff.csv``.
 Stage times
 -----------
 
-Run S ran from 03:17 to 07:00 on 24 December 2026, with bench, mutant and
+Run S ran from 03:17 to 07:20 on 24 December 2026, with bench, mutant and
 model-checking jobs of up to about 10 threads beside it until detailed routing.
 
 ===========================  ===========  =======  ===========
@@ -103,9 +103,10 @@ Post-route ECO
 
 The threshold swaps met setup but left hold short. Before the ECO the routed
 database read hold 15.4 ps worse than run R's (+0.87 ps), although global
-routing had ended 1.8 ps better. The endpoints left are input registers of the
-update port (``u_update.u_port.spare[36]``, ``[43]``, ``[44]`` and ``[46]``)
-and a store macro pin. Each input path is ``upd_data`` through a hold buffer
+routing had ended 1.8 ps better. The worst endpoints left are input registers
+of the update port (``u_update.u_port.spare[36]``, ``[43]``, ``[44]`` and
+``[46]``), and the sign-off's report also names a write-data pin of
+``u_store.store_c1_h1`` at -0.6 ps. Each input path is ``upd_data`` through a hold buffer
 of the global-route repair (``HB4xp67``), the port's input buffer and one
 gate, all RVT already, so no threshold swap remains. A scratch session on the
 global route's own parasitics read three of those four registers at +7.2 to
@@ -164,7 +165,9 @@ against 320 ps) and the port skew passed with far less room than in run R.
 
 The project's own scripts in the same ``make signoff`` passed: the views and
 the timing model check, scan shift through all 16 chains, memory BIST, the
-four-state reset check and the reports. ``make ir`` is in the next section.
+four-state reset check and the reports. ``make ir`` passed after them:
+functional case 2.84% on VDD (19.9 mV) and 2.41% on VSS at 111.0 mW, shift case
+0.54% and 0.46% at 22.9 mW.
 
 Run T: the hold mend at the margin, stopped after global routing
 ----------------------------------------------------------------

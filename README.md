@@ -8,69 +8,62 @@ unpacks fills, and carries a 544-bit bus of the packet path through two flop
 stages. It is one flat level, `rampion_ctx`, in ASAP7 at 850 MHz, about 81,000
 cells (77,000 planned), with full scan in 16 chains on four staggered shift clocks.
 
-![Run R's final layout](runs/run_r_final_layout.png)
+![Run S's final layout](runs/run_s_final_layout.png)
 
-The picture shows run R: the store macros in two rows on the west side, the
+The picture shows run S: the store macros in two rows on the west side, the
 tag macros at the top of the east region, the placed cells in grey, the flops
 coloured by scan group (west green, south yellow, north cyan, east magenta,
 ring red) and the clock nets in white.
 
 ## Status
 
-The block is **not signed off**. Run R, the flow from an empty build folder
-with the RTL of commit 1685913, read SIGNOFF OPEN in its recording run (commit
-08fdcc2, which wrote `runs/signoff.csv`): every check passed except the two
-goals on the sustained host-port rate, which stand in `signoff/pending` at
-24.4 bits per cycle each way against the requirement's 256. The project's own
-scripts passed on its final netlist and layout in the same `make signoff`
-(`runs/run_r.rst`), except `make ir`, whose own build of the workload did
-not find the bench's include folder; commit c5d8686 mends that script, and
-`make ir` then passed on run R's database.
-
-The RTL on main is newer than run R's layout. Commit ba7c6f5 changes the miss
-queue so that lookups waiting on any install are never left waiting once a
-freed tracker entry goes unused (section What is open). Its bench, coverage and
-mutant checks pass in CI, but it has not been laid out; `make signoff` on main
-builds it.
+The block is **not signed off**. Run S, the flow from an empty build folder
+with main's RTL (commit ba7c6f5's), read SIGNOFF FAIL in its recording run
+(commit aef0c66, which wrote `runs/signoff.csv`): hold at FF in `func` is
+-2.4 ps on 10 endpoints, among them input registers of the update port and
+a store macro pin, and the two goals on the sustained host-port rate stay open in
+`signoff/pending` at 24.4 bits per cycle each way against the requirement's
+256. Every other check passed, and so did the project's own scripts on the
+final netlist and layout in the same `make signoff` (`runs/run_s.rst`).
 
 Each figure in the table names the run and commit that gave it. Runs are
 recorded in `runs/`, with a table of all runs in `runs/index.rst`.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Lookup rate on hits | 100% | 100% | bench `test=workload` in run R's sign-off, commit 08fdcc2 | met |
+| Lookup rate on hits | 100% | 100% | bench `test=workload` in run S's sign-off, commit aef0c66 | met |
 | Update rate beside the lookups | 100% | 100% | the same | met |
 | Host port rate each way, sustained over a stream of misses | 256 bits/cycle | 24.4 fill and 24.4 spill bits/cycle | the same | missed (pending) |
 | Host port rate each way, bursts of up to four fills and four spills | 256 bits/cycle | 256 and 256 | the same | met for bursts |
 | Sustained installs | 7.1 per 100 cycles (specification) | 9.5 | the same | met |
 | Hit latency | 8 cycles at most | 6 | the same | met |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | the same | met |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | the same | met |
 | Coverage | 90% lines and branches | 99.6% lines, 99.7% branches | the same | met |
 | Gate-level runs | all pass | 24 of 24, synthesized and final netlists | the same | met |
-| Setup at SS, routed | 0 | +3.00 ps in `func`, from `host_wr_ready` to `u_spill` FIFO entries; +81.7 ps in `shift`; -7.64 ps before the post-route ECO | the same | met |
-| Hold at FF, routed | 0 | +2.85 ps in `func` (`host_rq_ready` to the fill tracker), +4.51 ps in `shift`; +0.87 ps before the ECO | the same | met |
-| Skew within a group, SS | 58.8 ps | 35.4, 16.5, 22.4 and 26.8 ps in groups 0 to 3, ring 8.9 ps, in `func`; group 0 37.1 ps in `shift` | `make signoff` reports on run R's final SPEF | met |
-| Port registers from their mean, SS | 58.8 ps | 19.0 ps for `core_clk`, 0.3 ps for `ring_clk`, in `func`; 17.3 ps for `core_clk` (20.5 ps at FF) in the sign-off check | `make signoff` reports and run R's sign-off | met |
-| Insertion, SS | as short as the structure allows | 681.2 ps to group 0, 533.5 ps to the ring | `make signoff` reports on run R's final SPEF | stated |
-| Clock pin slew at TT | 60 ps | 33.0 ps, no pin over, worst `u_log.pred[8][3]` | run R's sign-off, commit 08fdcc2 | met |
-| Slew, capacitance and fanout | Liberty's | no pin over at any corner; worst slew 268.9 ps against 320 ps at SS | the same | met |
-| Global-route overflow | none | 0 on every layer, 36.29% of resources used | run R, commit 1685913 | met |
-| Detailed-route violations | none | 0 after iteration 6 (25,975 after iteration 0), 1 h 13 min on 12 threads at 38.6 GB | run R, commit 1685913 | met |
-| DRC and LVS | clean | DRC 3 of 3 items passed (the deck on 94 of 468 windows; 66,641 markers in 17 rules that stock blocks also break, not judged), LVS 7 of 7, routing check 5 of 5 | run R's sign-off, commit 08fdcc2 | met |
+| Setup at SS, routed | 0 | +3.76 ps in `func`, from `u_miss.valid[10]` to a log entry's clock-gate enable; +71.9 ps in `shift`; -31.90 ps before the post-route ECO | the same | met |
+| Hold at FF, routed | 0 | -2.42 ps in `func` (`upd_data[36]` to `u_update.u_port.spare[36]`, 10 endpoints, -10.2 ps in all), +3.17 ps in `shift`; -14.56 ps before the ECO | the same | **missed** |
+| Skew within a group, SS | 58.8 ps | 47.0, 23.6, 36.7 and 35.3 ps in groups 0 to 3, ring 20.8 ps, in `func`; group 0 47.0 ps in `shift` | `make signoff` reports on run S's final SPEF | met |
+| Port registers from their mean, SS | 58.8 ps | 27.9 ps for `core_clk`, 0.1 ps for `ring_clk`, in `func`; 32.9 ps for `core_clk` (41.1 ps at FF) in the sign-off check | `make signoff` reports and run S's sign-off | met |
+| Insertion, SS | as short as the structure allows | 668.0 ps to group 0, 540.6 ps to the ring | `make signoff` reports on run S's final SPEF | stated |
+| Clock pin slew at TT | 60 ps | 59.8 ps, no pin over, worst `u_spill.u_compressor.capture_ctx[230]` | run S's sign-off, commit aef0c66 | met, 0.2 ps to spare |
+| Slew, capacitance and fanout | Liberty's | no pin over at any corner; worst slew 310.8 ps against 320 ps at SS | the same | met |
+| Global-route overflow | none | 0 on every layer, 36.21% of resources used | run S, commit 7913776 | met |
+| Detailed-route violations | none | 0 after iteration 6 (25,711 after iteration 0), 1 h 20 min on 12 threads at 39.1 GB | run S, commit 7913776 | met |
+| DRC and LVS | clean | DRC 3 of 3 items passed (the deck on 94 of 468 windows; 66,115 markers in 17 rules that stock blocks also break, not judged), LVS 7 of 7, routing check 5 of 5 | run S's sign-off, commit aef0c66 | met |
 | Crossings and structure | all listed | 5 of 5, 7 of 7 | the same | met |
-| Power on the workload | none set | 91.1 mW | the same | estimate |
-| Static IR drop, sign-off | 3% | VDD 2.25% (15.7 mV), VSS 2.14% | the same | met, estimate |
-| Static IR drop per rail, both cases | 3% | functional 2.83% VDD (19.8 mV), 2.76% VSS at 113.4 mW; shift 0.49% and 0.50% at 23.4 mW | `make ir` on run R's database, with the workload script of commit c5d8686 | met, estimate |
-| No unknown control output after reset | none | none on the RTL and the final netlist | `make xprop` (CI) and `make xprop-final` in run R's `make signoff` | met |
-| Scan shift through every chain | all 16 | 16 chains of 964 or 965 flops, 15,962 bits compared, no mismatch | `make scan-sim` in run R's `make signoff` | met |
-| Memory BIST on the final netlist | no failing macro | `BIST_FAILS` 0 | `make bist-sim` in run R's `make signoff` | met |
-| Timing model against the block | 10 ps | 6,358 arcs at each corner, worst -4.8 ps at SS and -5.5 ps at FF | `make views` in run R's `make signoff` | met |
-| SLVT share | 35% at most | 8.78% of 92,294 logic cells | `make signoff` reports on run R | met |
-| Scan chains | 16, balanced | 16 of 964 or 965 flops | run R | met |
-| Start utilization, die area | 52% at RTL freeze, 44,980 to 44,995 um2 | 53.0% on the outline fixed at RTL freeze, 44,988 um2 | CI's floorplan check on commit c133b87; run R's sign-off | die met; 1.0 point over 52% after the RTL mends |
-| Cells | about 77,000 (planned size) | 80,556, 5% over with one update merge for each store macro synthesized | run R's synthesis, commit 1685913 | over the plan, within the size check |
-| Flow time, empty build to sign-off | 5 hours (aim) | run R: 2 h 38 min from an empty build folder to GDS, 3 h 11 min to the end of the sign-off steps, then 23 min of `make ir` | run R | met |
-| CI time | 20 minutes (aim) | 604 s (10 min 4 s) on a clean clone of commit c133b87 with an empty home | `.ci/run` | met |
+| Power on the workload | none set | 90.0 mW | the same | estimate |
+| Static IR drop, sign-off | 3% | VDD 2.25% (15.7 mV), VSS 1.89% | the same | met, estimate |
+| Static IR drop per rail, both cases | 3% | functional 2.84% VDD (19.9 mV), 2.41% VSS at 111.0 mW; shift 0.54% and 0.46% at 22.9 mW | `make ir` in run S's `make signoff` | met, estimate |
+| No unknown control output after reset | none | none on the RTL and the final netlist | `make xprop` (CI) and `make xprop-final` in run S's `make signoff` | met |
+| Scan shift through every chain | all 16 | 16 chains of 964 or 965 flops, 15,961 bits compared, no mismatch | `make scan-sim` in run S's `make signoff` | met |
+| Memory BIST on the final netlist | no failing macro | `BIST_FAILS` 0 | `make bist-sim` in run S's `make signoff` | met |
+| Timing model against the block | 10 ps | 6,358 arcs at each corner, worst -7.5 ps at SS and -8.3 ps at FF | `make views` in run S's `make signoff` | met |
+| SLVT share | 35% at most | 7.89% of 91,489 logic cells | `make signoff` reports on run S | met |
+| Scan chains | 16, balanced | 16 of 964 or 965 flops | run S | met |
+| Start utilization, die area | 52% at RTL freeze, 44,980 to 44,995 um2 | 53.0% on the outline fixed at RTL freeze, 44,988 um2 | CI's floorplan check on commit c133b87; run S's sign-off | die met; 1.0 point over 52% after the RTL mends |
+| Cells | about 77,000 (planned size) | 80,764, 5% over with one update merge for each store macro synthesized | run S's synthesis, commit 7913776 | over the plan, within the size check |
+| Flow time, empty build to sign-off | 5 hours (aim) | run S: 2 h 41 min from an empty build folder to GDS, then 1 h 8 min of sign-off steps and `make ir` after a 14 min wait | run S | met |
+| CI time | 20 minutes (aim) | 692 s (11 min 32 s) on a clean clone of commit aef0c66 with an empty home, beside run S's `make ir` and run T | `.ci/run` | met |
 
 SRAM timing and power rest on the kit's typical-only Liberty view and the
 specification's power budgets, so every figure that involves the macros is an
@@ -89,61 +82,70 @@ On the pending list (`signoff/pending`):
   not been reviewed. The 256 bits per cycle hold only for bursts of up to four
   fills and four spills.
 
+Failed in sign-off:
+
+- Hold at FF in `func`, -2.42 ps on 10 endpoints (-10.2 ps in all), in run S.
+  The worst are the update port's input registers `u_update.u_port.spare[36]`,
+  `[43]`, `[44]` and `[46]`, each fed from `upd_data` through a hold buffer,
+  the input buffer and one gate, all RVT already, so the post-route ECO's
+  threshold swaps could not mend them. The repair of global routing left three
+  of them at +7 to +9 ps in a scratch session, short of its 15 ps margin
+  (RSZ-0064), but a run from global routing with the stage's delay-cell mend
+  acting on every endpoint under that margin (run T, stopped before detailed
+  routing) found none of them under it in the stage's own session, while the
+  extraction reads them at -1.2 to -2.4 ps even after the ECO's swaps. That
+  mend therefore does not reach them (`runs/run_s.rst`). No mend is on main.
+
 Open against the project's own targets and records:
 
-- The RTL of commit ba7c6f5 (the miss queue chooses again when a claim on a
-  freed tracker entry ends unused) is not laid out. Run R's RTL, commit
-  1685913, leaves a lookup that waits on any install unanswered when the replay
-  chosen at the last install hits or joins an open fill of its own QPN, and
-  `FLUSH` then never reaches `FLUSH_DONE`: five lookups of one uncached QPN and
-  one of another behind four updates that miss reach it with the bench's 8-cycle
-  DMA model. The bench's miss run fails on that RTL (`test_any_install_wake`)
-  and passes on ba7c6f5.
-- The wait of a lookup to a cached context is derived at 110 cycles, but at
-  125 + n cycles when the lookup ahead of it in the port is of a QPN being
-  installed whose fill merges n log entries, so the interface's 128 cycles are
-  derived only for n of 3 or less (scratch runs measured at most 99 cycles at
-  n = 48). The share of the update retry queue, which the hold on new updates
-  does not stop, is not derived (Rampion-CTX specification, section Stalls and
-  conflicts).
+- Run S's tree has far less room than run R's on the same scripts: clock-pin
+  slew 59.8 ps against 60 ps, worst data slew 310.8 ps against 320 ps, port
+  skew 41.1 ps at FF against 58.8 ps. On the global route's parasitics the
+  group 3 clock mux drove about 50 um of wire unbuffered, since its group got
+  no balancing stage, and setup read -61.5 ps there; on the extraction group 3
+  is the earliest group. The cause of the gap between the two was not
+  examined.
+- The wait of a lookup to a cached context is derived at 110 cycles, but no
+  bound is derived when the lookup ahead of it in the port is of a QPN being
+  installed whose fill merges n log entries (the derivation gives 125 + n), or
+  for the share of the update retry queue, which the hold on new updates does
+  not stop. `test_cached_wait_bounds` drives both cases and measured at most
+  40 cycles; scratch searches outside the repository found at most 82 cycles
+  with `LOG_ENTRIES` = 16 and 109 with 48, and no wait over the interface's
+  128 (Rampion-CTX specification, section Stalls and conflicts).
 - `make formal` fails on the mended RTL. The order layer gives no result in
   900 s, and the line layer fails induction on a case where the claim lapses
-  between two new lookups of one QPN, so the waiter-match mutant is no longer
-  equivalent at the ports (see Known gaps in the bench). The wake, tags, wait,
-  hit, older and set layers prove, assuming the order layer, and the merge
-  proof beside each store macro passes.
+  between two new lookups of one QPN: the waiter-match mutant that the miter
+  was written for is not equivalent at the ports, and the bench now kills it
+  (`test_lapse_pair`). The wake, tags, wait, hit, older and set layers prove,
+  assuming the order layer, and the merge proof beside each store macro
+  passes.
 - The start utilization on the outline fixed at RTL freeze is 53.0%, 1.0
   point over the 52% of the requirements, because the RTL mends since the
   freeze added cells. The floorplan check in CI now holds it to 51% to 54%.
-- The hold repair of global routing stops short of its margin (RSZ-0064). In
-  run R it left no endpoint under 0 ps, so the delay-cell mend inserted none;
-  why the repair gives up was not found, and the mend checks setup only before
-  it inserts a cell.
-- The post-route ECO and the sign-off command read setup on the
-  `host_wr_ready` input paths about 0.4 ps apart (run P2); the ECO's 3 ps aim
-  covers the gap, whose cause was not examined.
+- The post-route ECO and the sign-off command read hold on the update port's
+  input paths 1.2 ps apart in run S (-1.21 and -2.42 ps), and setup on the
+  `host_wr_ready` paths about 0.4 ps apart in run P2; the causes were not
+  examined.
 
 ### Known gaps in the bench
 
-The mutant check leaves two survivors:
-
-- `ctx_miss_queue.sv:108`, the waiter match with `s2_qpn == s1_qpn` stuck at
-  0, in the entry-1 copy that the sign-off command's draw mutates. A lookup
-  behind a new lookup of its QPN then opens its own fill when the claim on a
-  freed entry lapses between the two. `test_claim_lapse` reaches that case and
-  fails the form that breaks every entry's copy, but its first lookup always
-  takes entry 2, so the drawn mutant survives.
-- `ctx_allocator.sv:87`, one tap of the victim LFSR. The interface leaves the
-  victim order free, so no check at the ports applies.
+The mutant check caught all 30 mutants of its draw and all 20 control mutants
+in run S's sign-off. `test_lapse_pair` (ordering run) kills the waiter-match
+mutant of `ctx_miss_queue.sv:108` in miss-queue entries 1 to 4 only, since its
+stall uses six response credits, and it depends on the exact cycle in which the
+claim ends. `test_victim_order` (install run) checks each victim against the
+LFSR rule of the specification, section Allocation and victims, for lookups
+and updates, but not for prefetch checks, update retries or replays.
 
 No mutant has yet been drawn in the merge beside each store macro, so the
 bench has not been seen to catch a fault there. The equivalence proof of that
 merge assumes two rules that it does not prove: at most one way hits in stage
 2, and an install writes a column only with its write select set.
 
-The fill tracker drops a beat that `host_rd` accepts on the edge at which
-`host_rq` takes its request; no test drives a beat on that edge, and the
-interface counts a request as sent only once it has been taken.
+`test_take_edge_beat` drives a fill beat at the edge at which `host_rq` takes
+its request and at the next edge with no other fill open; a take edge beside
+other open fills is not driven.
 
 The bench runs in two-state Verilator, so its unknown-value checks cannot fire.
 Four-state coverage comes from `make xprop` (Icarus), which fails when a control
@@ -151,6 +153,9 @@ output is unknown after reset and was seen to fail on RTL with `host_wr_valid`
 tied to X.
 
 ## Release 1.3
+
+Main is newer than release 1.3: its RTL adds commit ba7c6f5, which run S lays
+out (section Status), and its bench adds the tests named above.
 
 Release 1.3 is commit 08fdcc2, tagged `v1.3`, and is not signed off. Its
 database is run R's (`runs/run_r.rst`), built from an empty build folder with
@@ -275,12 +280,12 @@ Two settings are for runs that have to end by a set time or be released:
 | `FLOW_ROUTE_END_ITER=N` | Stops the router after its iteration N (0 is the first). The default routes to zero violations. The stages hash it, so a capped database is never taken for an uncapped one. |
 | `SIGNOFF_RELEASE=1` | Makes `make signoff` run the sign-off command under the release bars, under which an open item fails, and record the figures in a second run in `build/signoff/record`, since the command takes the two in separate runs. |
 
-Stage times of run R, on 4 threads up to global routing and 12 from there:
-synthesis 2 minutes, floorplan 1, global placement 5, detailed placement 3,
-the tree 12, repair after it 12, global routing with its repair 36, detailed
-routing 1 h 13 min (38.6 GB at its peak), and the post-route ECO and final
-stage together 12. Bench runs and protocol models ran beside it, so these
-times are longer than run Q's on the same scripts.
+Stage times of run S, on 4 threads up to global routing and 12 from there:
+synthesis 2 minutes, floorplan 1, global placement 6, detailed placement 3,
+the tree 11, repair after it 8, global routing with its repair 36, detailed
+routing 1 h 20 min (39.1 GB at its peak), and the post-route ECO and final
+stage together 14. Bench, mutant and model runs ran beside it up to detailed
+routing.
 
 ## Layout
 
