@@ -186,9 +186,18 @@ setup -61.52 ps and hold +14.00 ps. None of the update port's input registers
 was under the margin in the stage's own session, although a scratch session
 that read the same stage's guides back read three of them at +7 to +9 ps, so
 the mend would not have reached them. The run was stopped before detailed
-routing, and the change was not kept. What the two sessions differ in, and why
-the extraction reads those paths at least 15 ps worse than the stage did, was
-not found.
+routing, and the change was not kept. What the stage's session and the scratch
+session differ in was not found.
+
+Most of the loss is in the clock. Timed through ``u_update.u_port.spare[36]``
+at FF (scratch sessions, one on the global route's parasitics, one on the
+ECO's extraction), the data path from the port takes 60.8 ps and 62.6 ps, but
+the capture flop's clock arrives 48.1 ps after the port's reference pin on the
+global route's parasitics and 60.4 ps after it on the extraction. On the
+extraction the leaf delay buffer in front of that flop's leaf
+(``clkbuf_leaf_963_delay_0``) takes 32.8 ps, against 14.7 ps on the global
+route's parasitics, so its input wire from the group 2 tree is far slower once
+routed. The tree stage places such delay buffers on placement parasitics.
 
 What this run did not close
 ---------------------------
