@@ -30,6 +30,7 @@ module ctx_allocator #(
   input  logic              log_can_merge,
   input  logic              log_has_free,
   input  logic              withhold,
+  input  logic              update_claim,
 
   output logic              l_open,
   output logic [FILL_W-1:0] l_fill,
@@ -91,8 +92,8 @@ module ctx_allocator #(
   // Lookup side
   assign l_avail = ~l_reserved;
   assign l_way   = pick_way(l_avail, l_valid4, lfsr[1:0]);
-  // Open no fill while the miss queue keeps a freed one for a replay elsewhere
-  assign l_open  = l_req && !l_tmatch && l_avail != 4'd0 && free0_valid && !withhold;
+  // Open no fill while a freed one is kept for a replay elsewhere or for the retried update
+  assign l_open  = l_req && !l_tmatch && l_avail != 4'd0 && free0_valid && !withhold && !update_claim;
   assign l_fill  = l_tmatch ? l_tidx : free0_idx;
 
   always_comb begin
@@ -130,6 +131,6 @@ module ctx_allocator #(
 
   assign u_ok   = u_req_upd && (u_has_fill || u_can_open) && log_ok;
   assign u_fail = u_req_upd && !u_ok;
-  assign u_open = !u_has_fill && u_can_open && ((u_req_upd && log_ok) || u_req_pf);
+  assign u_open = !u_has_fill && u_can_open && ((u_req_upd && log_ok) || (u_req_pf && !update_claim));
 
 endmodule

@@ -41,8 +41,13 @@ module ctx_miss_queue #(
   output logic              rp_pending,
   input  logic              rp_issue,
 
-  // Freed fill kept for the chosen entry
+  // Update retry queue
+  input  logic              retry_waiting,
+  input  logic              retry_done,
+
+  // Freed fill kept for the chosen entry or for the retried update
   output logic              withhold,
+  output logic              update_claim,
   output logic              claim_end,
 
   output logic              empty
@@ -91,6 +96,9 @@ module ctx_miss_queue #(
   logic               claim_over;
   logic               rechoose;
   logic               choose;
+  logic               update_turn;
+  logic               update_first;
+  logic               update_end;
 
   // Find the older entries of the stage-1 lookup with its QPN, a cycle ahead. Every entry is older
   // than a new lookup. An entry that stage 2 writes in the same cycle is older than a new lookup
@@ -166,43 +174,66 @@ module ctx_miss_queue #(
     end
   end
 
-  // Keep the freed fill for the chosen entry until its replay leaves stage 2, because the
-  // retried update that the same install wakes reaches stage 2 a cycle earlier and would
-  // otherwise take it. The claim lapses after 8 cycles, so a replay that cannot issue never
-  // holds fills back for long.
+  // Give the freed fill of each install to the lookup side and the update side in turn while
+  // both wait for one. On a lookup turn the fill is kept for the chosen entry until its replay
+  // leaves stage 2, because the retried update that the same install wakes reaches stage 2 a
+  // cycle earlier and would otherwise take it. On an update turn it is kept from the lookup
+  // side and the prefetcher until the retried update leaves stage 2. Either claim lapses after
+  // 8 cycles, so a request that cannot issue never holds fills back for long.
+  assign update_first = wake && retry_waiting && update_turn;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_turn <= 1'b0;
+    end else if (wake && retry_waiting && (update_turn || chosen != '0)) begin
+      update_turn <= !update_turn;
+    end
+  end
+
   assign claim_pass = s2_go && s2_replay && s2_idx == claim_idx;
   assign claim_end  = claim_valid && !wake && (claim_pass || claim_left == 3'd0);
+  assign update_end = update_claim && !wake && (retry_done || !retry_waiting || claim_left == 3'd0);
   assign withhold   = claim_valid && !(s2_valid && s2_replay && s2_idx == claim_idx);
 
   // Choose again in the cycle after a claim ends while a tracker entry is still free, because
-  // a chosen replay that hits or joins an open fill leaves the freed fill unused, and entries
-  // that wait on any install have no other wake
+  // a chosen replay that hits or joins an open fill, or a retried update that fails for another
+  // reason, leaves the freed fill unused, and entries that wait on any install have no other wake
   always_ff @(posedge clk) begin
     if (rst) begin
       claim_over <= 1'b0;
     end else begin
-      claim_over <= claim_end;
+      claim_over <= claim_end || update_end;
     end
   end
 
-  assign rechoose = claim_over && fill_free && !claim_valid && !wake;
-  assign choose   = wake || rechoose;
+  assign rechoose = claim_over && fill_free && !claim_valid && !update_claim && !wake;
+  assign choose   = (wake && !update_first) || rechoose;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       claim_valid <= 1'b0;
-    end else if (choose) begin
-      claim_valid <= chosen != '0;
-    end else if (claim_end) begin
-      claim_valid <= 1'b0;
+      update_claim <= 1'b0;
+    end else begin
+      if (choose) begin
+        claim_valid <= chosen != '0;
+      end else if (wake || claim_end) begin
+        claim_valid <= 1'b0;
+      end
+      if (wake) begin
+        update_claim <= update_first;
+      end else if (update_end) begin
+        update_claim <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (choose) begin
       claim_idx <= chosen_idx;
+    end
+    if (wake || choose) begin
       claim_left <= 3'd7;
-    end else if (claim_valid) begin
+    end else if (claim_valid || update_claim) begin
       claim_left <= claim_left - 3'd1;
     end
   end
@@ -273,22 +304,20 @@ module ctx_miss_queue #(
         woken[target] <= new_woken;
         inflight[target] <= 1'b0;
       end
-      if (choose) begin
-        for (int i = 0; i < ENTRIES; i++) begin
-          if ((wake && valid[i] && kind[i] == WAIT_FILL && fill[i] == wake_fill) || chosen[i]) begin
-            woken[i] <= 1'b1;
-          end
+      for (int i = 0; i < ENTRIES; i++) begin
+        if ((wake && valid[i] && kind[i] == WAIT_FILL && fill[i] == wake_fill) || (choose && chosen[i])) begin
+          woken[i] <= 1'b1;
         end
       end
     end
   end
 
-  // Let the entries of the installed set that were not chosen wait on any install, since
+  // Let the entries of the installed set that were not woken wait on any install, since
   // their set now has a way that no fill reserves
   always_ff @(posedge clk) begin
     if (wake) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (eligible[i] && !chosen[i] && kind[i] == WAIT_SET) begin
+        if (eligible[i] && !(choose && chosen[i]) && kind[i] == WAIT_SET) begin
           kind[i] <= WAIT_ANY;
         end
       end

@@ -70,6 +70,7 @@ module ctx_update_pipe #(
 
   input  logic                  retry_wake,
   output logic                  retry_empty,
+  output logic                  retry_done,
   output logic                  busy,
   output logic                  front_busy,
   output logic                  s1_valid_out,
@@ -499,6 +500,7 @@ module ctx_update_pipe #(
   end
 
   assign retry_empty  = retry_count == 2'd0;
+  assign retry_done   = retry_resolve;
   assign busy         = head_valid || s1_valid || s2_valid || s3_valid || s4_valid || retry_count != 2'd0;
   assign front_busy   = s1_valid || s2_valid || s3_valid || s4_valid;
   assign s1_valid_out = s1_valid;

@@ -143,6 +143,7 @@ module rampion_ctx #(
   logic                  rp_pending;
   logic                  rp_issue;
   logic                  withhold;
+  logic                  update_claim;
   logic                  claim_end;
   logic                  mq_empty;
 
@@ -184,6 +185,7 @@ module rampion_ctx #(
   logic [HAZARDS*24-1:0] upd_hz_qpn;
   logic                  retry_wake;
   logic                  retry_empty;
+  logic                  retry_done;
   logic                  u_busy;
   logic                  u_front_busy;
   logic                  u_s1_valid;
@@ -431,7 +433,10 @@ module rampion_ctx #(
     .rp_opcode    (rp_opcode),
     .rp_pending   (rp_pending),
     .rp_issue     (rp_issue),
+    .retry_waiting (!retry_empty),
+    .retry_done   (retry_done),
     .withhold     (withhold),
+    .update_claim (update_claim),
     .claim_end    (claim_end),
     .empty        (mq_empty)
   );
@@ -493,6 +498,7 @@ module rampion_ctx #(
     .hz_qpn         (upd_hz_qpn),
     .retry_wake     (retry_wake),
     .retry_empty    (retry_empty),
+    .retry_done     (retry_done),
     .busy           (u_busy),
     .front_busy     (u_front_busy),
     .s1_valid_out   (u_s1_valid),
@@ -594,6 +600,7 @@ module rampion_ctx #(
     .log_can_merge (log_can_merge),
     .log_has_free  (log_has_free),
     .withhold      (withhold),
+    .update_claim  (update_claim),
     .l_open        (l_open),
     .l_fill        (l_fill),
     .l_way         (l_way),

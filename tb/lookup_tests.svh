@@ -1,11 +1,13 @@
 // Lookup ordering and wait tests
 
-  // Install time under traffic and the DMA model's 8 cycles give the bound on a lookup that misses.
-  // The lookup side allocates first, so each install frees an entry for the oldest lookup waiting on
-  // any install. At most RSP_CREDITS - 1 lookups are ahead of it, and its own fill is installed after
-  // at most FILLS installs, each within INSTALL_CYCLES_BOUND cycles. The 32 cycles cover the request,
-  // the DMA engine, the unpacker and the replay through the pipeline.
-  localparam int MISS_WAIT_BOUND = (RSP_CREDITS + FILLS) * INSTALL_CYCLES_BOUND + 32;
+  // Install time under traffic and the DMA model's 8 cycles give the bound on a miss.
+  // While both sides wait, installs give their freed entries to the lookup side and the update side in
+  // turn, so at least every second install frees an entry for the oldest lookup waiting on any install.
+  // At most RSP_CREDITS - 1 lookups are ahead of it, and its own fill is installed after at most FILLS
+  // installs, each within INSTALL_CYCLES_BOUND cycles. The 32 cycles cover the request, the DMA engine,
+  // the unpacker and the replay through the pipeline. An update at the head of the retry queue has
+  // fewer requests ahead of it, so the same bound holds for it.
+  localparam int MISS_WAIT_BOUND = (2 * RSP_CREDITS + FILLS) * INSTALL_CYCLES_BOUND + 32;
   localparam int TORN_STREAM = 5000;
   localparam int SHARE_STREAM = 3000;
   localparam int CACHED_STREAM = 3000;

@@ -81,6 +81,7 @@ module miss_queue_miter (
   logic                  m_rp_pending;
   logic                  m_rp_issue;
   logic                  m_withhold;
+  logic                  m_update_claim;
   logic                  m_claim_end;
   logic                  m_mq_empty;
   logic                  m_l_open;
@@ -194,7 +195,10 @@ module miss_queue_miter (
     .rp_opcode    (m_rp_opcode),
     .rp_pending   (m_rp_pending),
     .rp_issue     (m_rp_issue),
+    .retry_waiting (!original.retry_empty),
+    .retry_done   (original.retry_done),
     .withhold     (m_withhold),
+    .update_claim (m_update_claim),
     .claim_end    (m_claim_end),
     .empty        (m_mq_empty)
   );
@@ -224,6 +228,7 @@ module miss_queue_miter (
     .log_can_merge (original.log_can_merge),
     .log_has_free  (original.log_has_free),
     .withhold      (m_withhold),
+    .update_claim  (m_update_claim),
     .l_open        (m_l_open),
     .l_fill        (m_l_fill),
     .l_way         (m_l_way),

@@ -21,7 +21,9 @@ module same_matches (
   input  logic [1:0]  wake_fill,
   input  logic [7:0]  wake_set,
   input  logic        fill_free,
-  input  logic        rp_issue
+  input  logic        rp_issue,
+  input  logic        retry_waiting,
+  input  logic        retry_done
 );
 
   ctx_miss_queue #(
@@ -32,8 +34,8 @@ module same_matches (
     .clk, .rst, .scan_en (1'b0), .s1_qpn, .s1_replay, .s1_idx, .s2_load, .s2_valid, .s2_go, .s2_hit,
     .s2_replay,
     .s2_idx, .s2_qpn, .s2_opcode, .older_waiter (), .l_kind, .l_fill, .wake, .wake_fill, .wake_set, .fill_free,
-    .rp_valid (), .rp_idx (), .rp_qpn (), .rp_opcode (), .rp_pending (), .rp_issue, .withhold (),
-    .claim_end (), .empty ()
+    .rp_valid (), .rp_idx (), .rp_qpn (), .rp_opcode (), .rp_pending (), .rp_issue, .retry_waiting,
+    .retry_done, .withhold (), .update_claim (), .claim_end (), .empty ()
   );
 
   // Take the waiter matches of stage 2 as the block invariant states them, in any state

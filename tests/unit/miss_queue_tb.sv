@@ -35,6 +35,7 @@ module miss_queue_tb;
   logic        rp_pending;
   logic        rp_issue;
   logic        withhold;
+  logic        update_claim;
   logic        claim_end;
   logic        empty;
 
@@ -72,7 +73,10 @@ module miss_queue_tb;
     .rp_opcode    (rp_opcode),
     .rp_pending   (rp_pending),
     .rp_issue     (rp_issue),
+    .retry_waiting (1'b0),
+    .retry_done   (1'b0),
     .withhold     (withhold),
+    .update_claim (update_claim),
     .claim_end    (claim_end),
     .empty        (empty)
   );
