@@ -175,17 +175,19 @@ module ctx_miss_queue #(
   end
 
   // Give the freed fill of each install to the lookup side and the update side in turn while
-  // both wait for one. On a lookup turn the fill is kept for the chosen entry until its replay
-  // leaves stage 2, because the retried update that the same install wakes reaches stage 2 a
-  // cycle earlier and would otherwise take it. On an update turn it is kept from the lookup
-  // side and the prefetcher until the retried update leaves stage 2. Either claim lapses after
-  // 8 cycles, so a request that cannot issue never holds fills back for long.
-  assign update_first = wake && retry_waiting && update_turn;
+  // both wait for one, and to the update side while no entry is chosen. On a lookup turn the
+  // fill is kept for the chosen entry until its replay leaves stage 2, because the retried
+  // update that the same install wakes reaches stage 2 a cycle earlier and would otherwise
+  // take it. On an update turn it is kept from the lookup side and the prefetcher until the
+  // retried update leaves stage 2, since a new lookup that misses could otherwise take it
+  // first at every install. Either claim lapses after 8 cycles, so a request that cannot
+  // issue never holds fills back for long.
+  assign update_first = wake && retry_waiting && (update_turn || chosen == '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       update_turn <= 1'b0;
-    end else if (wake && retry_waiting && (update_turn || chosen != '0)) begin
+    end else if (wake && retry_waiting && chosen != '0) begin
       update_turn <= !update_turn;
     end
   end
