@@ -160,6 +160,93 @@
     wait_watch = 1'b0;
   endtask
 
+  localparam string UPDATE_SHARE_RULE = "Rampion-CTX interface, section Updates, an update to a context that is not cached starts a fill and is held in the pending-update log until the fill returns; specification, section Allocation and victims, successive installs give a freed tracker entry to lookups and updates that miss in turn";
+
+  longint share_offered_at;
+  longint share_accepted_at[bit [23:0]];
+  int share_port_wait_max = 0;
+  int share_request_wait_max = 0;
+
+  // Fail an update held at the port, or one accepted without a fill request, once it is over the bound
+  function automatic void check_update_share_waits();
+    longint waited;
+    bit [23:0] requested[$];
+    if (update_taken_now) begin
+      share_accepted_at[update_taken_qpn] = cycle;
+      if (cycle - share_offered_at > share_port_wait_max)
+        share_port_wait_max = int'(cycle - share_offered_at);
+    end
+    if (update_queue.size() != 0 && cycle - share_offered_at > MISS_WAIT_BOUND)
+      fail($sformatf("update of QPN %06h offered at cycle %0d not accepted within %0d cycles, %0d updates accepted ahead of it still without a fill request (%s)",
+                     update_queue[0].word[23:0], share_offered_at, MISS_WAIT_BOUND, share_accepted_at.size(),
+                     UPDATE_SHARE_RULE));
+    foreach (share_accepted_at[qpn]) begin
+      waited = cycle - share_accepted_at[qpn];
+      if (fill_requests_of(qpn) != 0) begin
+        waited = fill_request_cycle[qpn] - share_accepted_at[qpn];
+        if (waited > share_request_wait_max)
+          share_request_wait_max = int'(waited);
+        requested.push_back(qpn);
+      end
+      else if (waited > MISS_WAIT_BOUND)
+        fail($sformatf("update of uncached QPN %06h accepted at cycle %0d has no fill request on host_rq within %0d cycles (%s)",
+                       qpn, share_accepted_at[qpn], MISS_WAIT_BOUND, UPDATE_SHARE_RULE));
+    end
+    foreach (requested[i])
+      share_accepted_at.delete(requested[i]);
+  endfunction
+
+  // Update new contexts while lookups that miss hold every response credit and fill
+  task automatic test_update_fill_share();
+    longint start;
+    longint lookups_before;
+    longint updates_before;
+    longint full_cycles;
+    int lookup_wait_max;
+    bit [23:0] qpn;
+    share_accepted_at.delete();
+    share_port_wait_max = 0;
+    share_request_wait_max = 0;
+    lookup_wait_max = 0;
+    full_cycles = 0;
+    lookups_before = lookup_transfers;
+    updates_before = update_transfers;
+    start = cycle;
+    note($sformatf("update misses in sets 0 to 63 beside back-to-back lookup misses in sets 64 to 255, bound %0d cycles",
+                   MISS_WAIT_BOUND));
+
+    // Offer a lookup whenever the port is free and an update in 5% of the free cycles
+    while (cycle < start + SHARE_STREAM || share_accepted_at.size() != 0 || update_queue.size() != 0) begin
+      if (cycle < start + SHARE_STREAM) begin
+        if (lookup_queue.size() == 0 && !lookup_busy)
+          lookup(new_lookup_qpn(64, 255));
+        if (update_queue.size() == 0 && !update_busy && chance(5)) begin
+          qpn = new_lookup_qpn(0, 63);
+          if (chance(50))
+            add_field(qpn, random_range(0, 15), 16'(random_range(1, 16'hffff)));
+          else
+            write_field(qpn, random_range(0, 15), 16'(random_range(1, 16'hffff)));
+          share_offered_at = cycle + 1;
+        end
+      end
+      step();
+      check_update_share_waits();
+      if (cycle < start + SHARE_STREAM && model.outstanding == RSP_CREDITS)
+        full_cycles++;
+      if (in_flight.size() != 0 && cycle - in_flight[0].accept_cycle > lookup_wait_max)
+        lookup_wait_max = int'(cycle - in_flight[0].accept_cycle);
+    end
+    settle();
+
+    // Make sure that the lookups kept the fills taken, or the updates never had to share
+    if (full_cycles < SHARE_STREAM / 2)
+      fail($sformatf("lookups held every response credit in only %0d of %0d cycles, so the stream did not keep the fill tracker full",
+                     full_cycles, SHARE_STREAM));
+    note($sformatf("%0d updates and %0d lookups that miss, every credit held in %0d cycles, longest update wait %0d cycles at the port and %0d to its fill request, longest lookup wait %0d cycles",
+                   update_transfers - updates_before, lookup_transfers - lookups_before, full_cycles,
+                   share_port_wait_max, share_request_wait_max, lookup_wait_max));
+  endtask
+
   // Look up cached contexts while updates and lookups that miss keep the installs busy
   task automatic test_cached_lookup_wait();
     bit [23:0] cached[$];

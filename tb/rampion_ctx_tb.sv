@@ -3018,6 +3018,7 @@ module rampion_ctx_tb;
       "miss": begin
         test_miss();
         test_lookup_fill_share();
+        test_update_fill_share();
         test_cached_lookup_wait();
         test_cached_wait_bounds();
       end
