@@ -40,7 +40,9 @@ module ctx_allocator #(
   output logic [FILL_W-1:0] u_fill,
   output logic [1:0]        u_way,
   output logic              u_ok,
-  output logic              u_fail
+  output logic              u_fail,
+  output logic              u_need_way,
+  output logic              u_need_fill
 );
 
   localparam logic [1:0] WAIT_FILL = 2'd0;
@@ -131,6 +133,10 @@ module ctx_allocator #(
 
   assign u_ok   = u_req_upd && (u_has_fill || u_can_open) && log_ok;
   assign u_fail = u_req_upd && !u_ok;
+
+  // Tell the retry queue what a failed update lacks besides a log entry
+  assign u_need_way  = u_req_upd && !u_has_fill && u_avail == 4'd0;
+  assign u_need_fill = u_req_upd && !u_has_fill && u_avail != 4'd0 && !u_can_open;
   assign u_open = !u_has_fill && u_can_open && ((u_req_upd && log_ok) || (u_req_pf && !update_claim));
 
 endmodule

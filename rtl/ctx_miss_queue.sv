@@ -43,6 +43,9 @@ module ctx_miss_queue #(
 
   // Update retry queue
   input  logic              retry_waiting,
+  input  logic              retry_wait_any,
+  input  logic              retry_wait_set,
+  input  logic [7:0]        retry_set,
   input  logic              retry_done,
 
   // Freed fill kept for the chosen entry or for the retried update
@@ -98,6 +101,7 @@ module ctx_miss_queue #(
   logic               choose;
   logic               update_turn;
   logic               update_first;
+  logic               update_wants;
   logic               update_end;
 
   // Find the older entries of the stage-1 lookup with its QPN, a cycle ahead. Every entry is older
@@ -175,19 +179,22 @@ module ctx_miss_queue #(
   end
 
   // Give the freed fill of each install to the lookup side and the update side in turn while
-  // both wait for one, and to the update side while no entry is chosen. On a lookup turn the
-  // fill is kept for the chosen entry until its replay leaves stage 2, because the retried
-  // update that the same install wakes reaches stage 2 a cycle earlier and would otherwise
-  // take it. On an update turn it is kept from the lookup side and the prefetcher until the
-  // retried update leaves stage 2, since a new lookup that misses could otherwise take it
-  // first at every install. Either claim lapses after 8 cycles, so a request that cannot
-  // issue never holds fills back for long.
-  assign update_first = wake && retry_waiting && (update_turn || chosen == '0);
+  // both can use it, and to the update side while no entry is chosen. The retry head can use
+  // an install when it waits on any install, or on the installed set, so that the turns of a
+  // head that waits for a way of one set are not spent on installs of other sets. On a lookup
+  // turn the fill is kept for the chosen entry until its replay leaves stage 2, because the
+  // retried update that the same install wakes reaches stage 2 a cycle earlier and would
+  // otherwise take it. On an update turn it is kept from the lookup side and the prefetcher
+  // until the retried update leaves stage 2, since a new lookup that misses could otherwise
+  // take it first at every install. Either claim lapses after 8 cycles, so a request that
+  // cannot issue never holds fills back for long.
+  assign update_wants = retry_waiting && (retry_wait_any || (retry_wait_set && retry_set == wake_set));
+  assign update_first = wake && update_wants && (update_turn || chosen == '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       update_turn <= 1'b0;
-    end else if (wake && retry_waiting && chosen != '0) begin
+    end else if (wake && update_wants && chosen != '0) begin
       update_turn <= !update_turn;
     end
   end

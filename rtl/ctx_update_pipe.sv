@@ -45,6 +45,8 @@ module ctx_update_pipe #(
   output logic [15:0]           s2_value,
   input  logic                  u_ok,
   input  logic                  u_fail,
+  input  logic                  u_need_way,
+  input  logic                  u_need_fill,
 
   // Store
   input  logic [7:0]            drain_next,
@@ -71,6 +73,9 @@ module ctx_update_pipe #(
   input  logic                  retry_wake,
   output logic                  retry_empty,
   output logic                  retry_done,
+  output logic                  retry_wait_any,
+  output logic                  retry_wait_set,
+  output logic [7:0]            retry_set,
   output logic                  busy,
   output logic                  front_busy,
   output logic                  s1_valid_out,
@@ -103,6 +108,7 @@ module ctx_update_pipe #(
   logic              retry_pop;
   logic              retry_resolve;
   logic              retry_issue;
+  logic              retry_failed;
 
   // Issue
   logic              sel_retry;
@@ -344,6 +350,27 @@ module ctx_update_pipe #(
       end else if (retry_resolve) begin
         retry_inflight <= 1'b0;
       end
+    end
+  end
+
+  // Record what the head waits for: any install when it lacked a tracker entry or has not
+  // been tried since it became the head, an install in its set when every way was reserved,
+  // and no install when it lacked only a log entry
+  assign retry_failed = (retry_resolve && !retry_pop) || (retry_push && retry_count == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst || retry_pop) begin
+      retry_wait_any <= 1'b1;
+      retry_wait_set <= 1'b0;
+    end else if (retry_failed) begin
+      retry_wait_any <= u_need_fill;
+      retry_wait_set <= u_need_way;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retry_failed) begin
+      retry_set <= s2_qpn[7:0];
     end
   end
 

@@ -186,6 +186,11 @@ module rampion_ctx #(
   logic                  retry_wake;
   logic                  retry_empty;
   logic                  retry_done;
+  logic                  retry_wait_any;
+  logic                  retry_wait_set;
+  logic [7:0]            retry_set;
+  logic                  u_need_way;
+  logic                  u_need_fill;
   logic                  u_busy;
   logic                  u_front_busy;
   logic                  u_s1_valid;
@@ -434,6 +439,9 @@ module rampion_ctx #(
     .rp_pending   (rp_pending),
     .rp_issue     (rp_issue),
     .retry_waiting (!retry_empty),
+    .retry_wait_any (retry_wait_any),
+    .retry_wait_set (retry_wait_set),
+    .retry_set    (retry_set),
     .retry_done   (retry_done),
     .withhold     (withhold),
     .update_claim (update_claim),
@@ -478,6 +486,8 @@ module rampion_ctx #(
     .s2_value       (u_s2_value),
     .u_ok           (u_ok),
     .u_fail         (u_fail),
+    .u_need_way     (u_need_way),
+    .u_need_fill    (u_need_fill),
     .drain_next     (drain_next),
     .upd_s2_needs   (upd_s2_needs),
     .rd_valid       (u_rd_valid),
@@ -499,6 +509,9 @@ module rampion_ctx #(
     .retry_wake     (retry_wake),
     .retry_empty    (retry_empty),
     .retry_done     (retry_done),
+    .retry_wait_any (retry_wait_any),
+    .retry_wait_set (retry_wait_set),
+    .retry_set      (retry_set),
     .busy           (u_busy),
     .front_busy     (u_front_busy),
     .s1_valid_out   (u_s1_valid),
@@ -609,7 +622,9 @@ module rampion_ctx #(
     .u_fill        (u_fill),
     .u_way         (u_way),
     .u_ok          (u_ok),
-    .u_fail        (u_fail)
+    .u_fail        (u_fail),
+    .u_need_way    (u_need_way),
+    .u_need_fill   (u_need_fill)
   );
 
   ctx_fill_tracker #(

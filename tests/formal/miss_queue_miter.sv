@@ -196,6 +196,9 @@ module miss_queue_miter (
     .rp_pending   (m_rp_pending),
     .rp_issue     (m_rp_issue),
     .retry_waiting (!original.retry_empty),
+    .retry_wait_any (original.retry_wait_any),
+    .retry_wait_set (original.retry_wait_set),
+    .retry_set    (original.retry_set),
     .retry_done   (original.retry_done),
     .withhold     (m_withhold),
     .update_claim (m_update_claim),
@@ -237,7 +240,9 @@ module miss_queue_miter (
     .u_fill        (m_u_fill),
     .u_way         (m_u_way),
     .u_ok          (m_u_ok),
-    .u_fail        (m_u_fail)
+    .u_fail        (m_u_fail),
+    .u_need_way    (),
+    .u_need_fill   ()
   );
 
   // Compare everything that leaves the lookup side

@@ -23,6 +23,9 @@ module same_matches (
   input  logic        fill_free,
   input  logic        rp_issue,
   input  logic        retry_waiting,
+  input  logic        retry_wait_any,
+  input  logic        retry_wait_set,
+  input  logic [7:0]  retry_set,
   input  logic        retry_done
 );
 
@@ -35,7 +38,7 @@ module same_matches (
     .s2_replay,
     .s2_idx, .s2_qpn, .s2_opcode, .older_waiter (), .l_kind, .l_fill, .wake, .wake_fill, .wake_set, .fill_free,
     .rp_valid (), .rp_idx (), .rp_qpn (), .rp_opcode (), .rp_pending (), .rp_issue, .retry_waiting,
-    .retry_done, .withhold (), .update_claim (), .claim_end (), .empty ()
+    .retry_wait_any, .retry_wait_set, .retry_set, .retry_done, .withhold (), .update_claim (), .claim_end (), .empty ()
   );
 
   // Take the waiter matches of stage 2 as the block invariant states them, in any state
