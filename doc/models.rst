@@ -49,8 +49,8 @@ whose wait it takes. It contains the following, at the sizes in the table.
 * Directory and store: one set of two ways sharing one tag word, valid and dirty
   bits, two halves per way, and a one-entry write buffer per half that writes
   back in a cycle in which its macro is not read.
-* Fill tracker, log, miss queue with the replay register and the claim on a
-  freed fill, spill buffer and host memory.
+* Fill tracker, log, miss queue with the replay register, the two claims on a
+  freed fill and the turn bit, spill buffer and host memory.
 * The install order MERGE, DRAIN, VICTIM and WRITE, with the stage 1 hold of the
   installing QPN, one log entry merged per cycle, four cycles of normal issue
   before the next DRAIN, and the partner tag taken from the VICTIM read.
@@ -118,16 +118,33 @@ through install stops and replay turns, and is cleared when the head of the
 lookup port issues, when the head waits for an older update in the update port,
 or when the port is empty and nothing is lost.
 
-An install wakes the entries that wait on its fill and the oldest entry that
-waits on any install. That entry holds a claim on the freed fill, so no lookup
-or update opens a fill while its replay is not in stage 2. The claim ends when
-the replay leaves stage 2, hit or miss, or when it lapses, and its end wakes the
-retry queue. A later install replaces the claim. When a claim ends with a fill
-still free and no install in that cycle, the miss queue chooses again in the
-next cycle. The oldest entry that then waits on any install is woken and takes
-a new claim, as after an install. The retry queue is also woken by an install,
-a freed log entry, the success of its head and the first update that enters
-it, and its head re-issues once per wake.
+An install wakes the entries that wait on its fill. The freed fill goes to the
+lookup side or the update side, as chosen by the turn bit (``update_turn``,
+cleared by reset) and the retry queue, which waits while it holds an update,
+the retried one in flight included. An install is an update turn when the
+retry queue waits and the turn bit is set, and a lookup turn otherwise.
+
+On a lookup turn the install also wakes the oldest entry that waits on any
+install. That entry holds a lookup claim on the freed fill, so no lookup or
+update opens a fill while its replay is not in stage 2. The claim ends when the
+replay leaves stage 2, hit or miss, or when it lapses, and its end wakes the
+retry queue.
+
+On an update turn no entry is chosen. The install starts an update claim, and
+until it ends no lookup, new or replayed, opens a fill, while the update side
+can. The claim ends when the retried update leaves stage 2, whether it succeeds
+or fails, when the retry queue is empty, or when it lapses. Its end does not
+wake the retry queue, because the install has already woken it.
+
+The turn bit flips at an install while the retry queue waits, if the install is
+an update turn or chooses an entry. While both sides wait, installs therefore
+give their freed fills to the two sides in turn. A later install replaces
+either claim. When either claim ends with a fill still free and no install in
+that cycle, the miss queue chooses again in the next cycle. The oldest entry
+that then waits on any install is woken and takes a lookup claim, as after an
+install. The retry queue is also woken by an install, a freed log entry, the
+success of its head and the first update that enters it, and its head re-issues
+once per wake.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -139,9 +156,9 @@ stage 2 hits, which stalls that hit and keeps that macro's buffer from writing
 back in that cycle. This allows more than the RTL does in those cycles. To stay
 within the time limit, the model has no such traffic in cycles with a new
 request or without a hit in stage 2, so it does not show other sets delaying a
-write-back on the update side alone. The RTL lets a claim lapse after 8 cycles. The model lets it lapse in any cycle
-without a new request, which covers every lapse time and also an install
-without a claim.
+write-back on the update side alone. The RTL lets either claim lapse after 8
+cycles. The model lets it lapse in any cycle without a new request, which
+covers every lapse time and also an install without a claim.
 
 The model also leaves out the response queue and its stall (``rsp_ready``
 stays high), the skid buffers (each port holds one request), the drain that an
@@ -175,6 +192,7 @@ Responses in order per QPN                                yes
 Cache and host memory hold every update         yes       yes
 Host memory current after flush                 yes
 Every request completes                         yes       yes
+No two installs in a row pass over an update              yes
 ==============================================  ========  ========
 
 "Every request completes" is a ``liveness`` property in the message model. In
@@ -193,6 +211,13 @@ In the pipeline model a response is a prefix when its two halves come from one
 point of its QPN's update stream, and a spilled context is checked the same
 way.
 
+An install passes over a waiting update when the retry queue waits and the
+install chooses a miss-queue entry. The pipeline model counts such installs in
+a row, starts the count again at any other install and whenever the retry queue
+is empty, and fails when the count reaches 2. This is the bounded form of an
+update that waits for retry for ever while lookups take every freed fill, which
+the deadlock check cannot see while the state keeps changing.
+
 Results
 -------
 
@@ -200,12 +225,14 @@ Results
 Model                  States     Rules       Run time
 =====================  =========  ==========  ========
 ``ctx_messages``       244,215    1,008,332   5 s
-``ctx_pipeline``       1,760,866  13,909,570  202 s
-``ctx_pipeline_wake``  592,970    5,047,195   117 s
+``ctx_pipeline``       1,834,475  14,570,646  225 s
+``ctx_pipeline_wake``  690,070    5,941,338   133 s
 =====================  =========  ==========  ========
 
-Run times are from one run on two threads and include no compile time. Both
-models pass at every size with the decisions below.
+The figures are from one run of ``make -C models model THREADS=2``, and the run
+times include no compile time. Both models pass at every size with the
+decisions below. The turn rule and its count added about 4% to the states of
+the first size and 16% to those of the wake size.
 
 Findings and decisions
 ----------------------
@@ -224,6 +251,32 @@ woken and is woken again, both then hit, and Z is left waiting with no fill
 open and no input left (27 cycles). With the rule (commit ba7c6f5), the end of
 Y2's claim with the fill free chooses Z in the next cycle, and the run passes.
 The first size does not reach the case with or without the rule.
+
+Without turns, both sizes find an update passed over at two installs in a row,
+as in the RTL before commit 7b82643, in which every install kept its freed fill
+for a lookup while one waited on any install. In the trace at the wake size a
+lookup of A takes the only fill, an update of C finds no fill and waits for
+retry with an update of A behind it, and two lookups of B wait on any install,
+the second with the wait that it took from the first. A's install chooses the
+first lookup of B. The retried update of C reaches stage 2 a cycle ahead of
+that replay and fails because the fill is kept, and the replay then opens B's
+fill. B's install chooses the second lookup of B, so C's update has been passed
+over twice (19 cycles). At the first size, updates of A and B take both fills,
+two lookups of C wait on any install and an update of C waits for retry. A's
+install chooses the first lookup of C, whose replay waits at issue for C's
+update, and the update fails twice because the fill is kept. B's install then
+moves the claim to the second lookup of C (19 cycles). With more lookups
+waiting, every install can go the same way, so the update waits for ever and
+the update port stops behind it. With the turn rule, B's install is an update
+turn in both traces, and both sizes pass.
+
+The models do not show that the rest of the turn rule is needed. Without the
+second choice after an update claim, both sizes still pass. Without the update
+claim's hold on lookups, both sizes pass with the same state counts, so at
+neither size does a lookup that could open a fill meet an update claim with a
+fill free. The count above sees only which side an install chooses, not which side
+opens the freed fill, so it does not cover the hold either. Both parts are
+modelled as the RTL has them.
 
 The pipeline model found two faults in the update retry path. Both fixes are in
 the model, the specification and the RTL.
@@ -276,20 +329,24 @@ The model fixes these points of the design:
 * A hit waits in stage 2 while a write buffer of its way is busy, because
   stage 3 reads only the macros.
 * The head of the retry queue re-issues once per wake. It is woken by an
-  install, a freed log entry, the end of a claim, the success of the previous
-  head and the first update that enters the empty queue. A retried update that
-  fails again returns to the head.
-* The end of a claim wakes the retry queue, because an update that failed while
-  the fill was kept waits for a wake.
+  install, a freed log entry, the end of a lookup claim, the success of the
+  previous head and the first update that enters the empty queue. A retried
+  update that fails again returns to the head.
+* The end of a lookup claim wakes the retry queue, because an update that
+  failed while the fill was kept waits for a wake.
+* The turn and the end of an update claim take the retry queue as it stood
+  before the clock edge, the retried update in flight included, as the RTL's
+  registered count does. An update that enters the queue in the install cycle
+  therefore does not make it an update turn.
 
 Planted faults
 --------------
 
 Each model was run with a fault put into a copy, to show that its checks fail.
 
-=====================  ================================================  ======  ==========================================
+=====================  ================================================  ======  ============================================
 Model                  Fault                                             Cycles  Property that failed
-=====================  ================================================  ======  ==========================================
+=====================  ================================================  ======  ============================================
 ``ctx_messages``       Fill request does not wait for a spill            17      Fill request passes a spill of its QPN
 ``ctx_messages``       The same, without that check                      18      Fill returns a stale context
 ``ctx_messages``       DMA lets a read pass a write                      28      Fill returns a stale context
@@ -298,7 +355,9 @@ Model                  Fault                                             Cycles 
 ``ctx_pipeline``       No stage 2 wait on a write buffer of the way       19      Response is a prefix
 ``ctx_pipeline``       The end of a claim does not wake the retry queue  21      Every request completes (deadlock)
 ``ctx_pipeline_wake``  No second choice when a claim ends                27      Every request completes (deadlock)
-=====================  ================================================  ======  ==========================================
+``ctx_pipeline``       Every install chooses an entry, without turns     19      No two installs in a row pass over an update
+``ctx_pipeline_wake``  Every install chooses an entry, without turns     19      No two installs in a row pass over an update
+=====================  ================================================  ======  ============================================
 
 The message model counts rule firings instead of cycles. In its first trace QPN
 0 is updated and installed, QPN 1 evicts it into the spill buffer, a second
@@ -309,7 +368,10 @@ is left in the log when WRITE releases the fill. In the second, the fill that
 installs second writes the tag word it read when it allocated, so the way
 installed first loses its tag. The first five rows were run on the model before
 its halves, claim and replay register were added, the next two on the model
-before the second choice after a claim, and the last on the current model.
+before the second choice after a claim, and the eighth on the model before the
+turn rule. The last two were run on that model, which keeps the claim rule of
+the RTL before commit 7b82643, with the count and its check added. Their traces
+are given in Findings and decisions.
 
 In the sixth trace a replay of X waits in stage 2 while an update of another
 set reads the half 0 macro of X's way. Updates of X to half 0, half 1 and half 0
@@ -358,6 +420,8 @@ it:
 * Updates that open every fill, then lookups of one new QPN, one more than
   there are fills, and one of another, offered 0 to 15 cycles later. Every
   lookup must be answered soon after the last fill beat (``test=miss``).
+
+The two traces of the turn rule are not yet cases of the testbench.
 
 Surviving mutants
 -----------------

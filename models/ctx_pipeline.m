@@ -110,6 +110,9 @@ var
   lookup3: LookupStage;
   waiters: array[0..CREDITS - 1] of Waiter;
   claimOver: boolean;
+  updateTurn: boolean;
+  updateClaim: boolean;
+  passedOver: 0..2;
   preferHead: boolean;
   lost: 0..LOST_LIMIT;
 
@@ -805,11 +808,14 @@ end;
 -- The install wakes the entries that wait on its fill and the oldest entry that
 -- waits on any install, which claims the freed fill. A new claim replaces an
 -- old one. With one set, waiting on the set and on any install are one wait.
-procedure writeInstall();
+-- While the retry queue holds an update, installs give the freed fill to the
+-- update side and the lookup side in turn. An update turn chooses no entry.
+procedure writeInstall(updateWaits: boolean);
 var
   f: FillNumber;
   w: Way;
   chosen: boolean;
+  updateFirst: boolean;
 begin
   f := installing;
   w := fills[f].way;
@@ -818,11 +824,12 @@ begin
   valid[w] := true;
   dirty[w] := fills[f].merged;
   store[w] := contextAfter(fills[f].qpn, fills[f].value);
+  updateFirst := updateWaits & updateTurn;
   chosen := false;
   for i: 0..CREDITS - 1 do
     if waiters[i].busy then
       waiters[i].claimed := false;
-      if waiters[i].wait = WAIT_ANY & !chosen then
+      if waiters[i].wait = WAIT_ANY & !chosen & !updateFirst then
         chosen := true;
         waiters[i].wait := WOKEN;
         waiters[i].claimed := true;
@@ -837,6 +844,17 @@ begin
   undefine fills[f];
   fills[f].state := FILL_FREE;
   retryWoken := true;
+  if updateWaits & (updateTurn | chosen) then
+    updateTurn := !updateTurn;
+  end;
+  updateClaim := updateFirst;
+
+  -- count installs in a row that pass over a waiting update
+  if updateWaits & chosen then
+    passedOver := passedOver + 1;
+  else
+    passedOver := 0;
+  end;
   undefine installing;
   undefine victimTags;
   resume := 0;
@@ -894,6 +912,9 @@ begin
   retryInFlight := false;
   retryWoken := false;
   claimOver := false;
+  updateTurn := false;
+  updateClaim := false;
+  passedOver := 0;
   preferHead := false;
   lost := 0;
   updatesLeft := UPDATE_BUDGET;
@@ -953,8 +974,11 @@ var
   h: Half;
   issued: boolean;
   retryWaiting: boolean;
+  updateWaits: boolean;
+  retryDone: boolean;
   withhold: boolean;
   claimEnd: boolean;
+  updateEnd: boolean;
   woke: boolean;
   blocked: boolean;
   waitReset: boolean;
@@ -982,7 +1006,7 @@ begin
   portWait := false;
 
   -- sample conditions before the edge
-  rechoose := claimOver & freeFill() != FILLS & !claimHeld();
+  rechoose := claimOver & freeFill() != FILLS & !claimHeld() & !updateClaim;
   choice := CREDITS;
   for i: 0..CREDITS - 1 do
     if choice = CREDITS & waiters[i].busy & waiters[i].wait = WAIT_ANY then
@@ -993,6 +1017,8 @@ begin
   end;
   mergeReady := true;
   retryWaiting := retryCount > 0 & !retryInFlight;
+  updateWaits := retryCount > 0 | retryInFlight;
+  retryDone := update2.busy & update2.retried;
   drained := pipelineEmpty();
   withhold := withheld();
   if phase = INSTALL_MERGE then
@@ -1057,13 +1083,14 @@ begin
   update4 := update3;
   clearUpdate(update3);
 
-  -- stage 2 and the allocator, lookup side first
+  -- stage 2 and the allocator, lookup side first, where an update claim keeps
+  -- the freed fill from every lookup
   if lookup2.busy then
     hitWay := hits(lookup2.tags, lookup2.qpn);
     if hitWay != WAYS then
       blocked := frozen(hitWay, foreign);
     end;
-    lookupStage2(pick, withhold, foreign, skip, claimEnd);
+    lookupStage2(pick, withhold | updateClaim, foreign, skip, claimEnd);
   end;
   if update2.busy then
     updateStage2(pick, withhold);
@@ -1116,12 +1143,12 @@ begin
       phase := INSTALL_WRITE;
     end;
   case INSTALL_WRITE:
-    writeInstall();
+    writeInstall(updateWaits);
     woke := true;
     phase := INSTALL_IDLE;
   end;
 
-  -- end of a claim, which wakes the retry queue
+  -- end of a claim, of which only a lookup claim wakes the retry queue
   if lapse & !woke & claimHeld() then
     for i: 0..CREDITS - 1 do
       waiters[i].claimed := false;
@@ -1130,6 +1157,10 @@ begin
   end;
   if claimEnd & !woke then
     retryWoken := true;
+  end;
+  updateEnd := updateClaim & !woke & (retryDone | !updateWaits | lapse);
+  if updateEnd then
+    updateClaim := false;
   end;
 
   -- choose again in the cycle after a claim ends with a fill still free
@@ -1143,7 +1174,7 @@ begin
       end;
     end;
   end;
-  claimOver := claimEnd & !woke;
+  claimOver := (claimEnd | updateEnd) & !woke;
 
   -- issue into stage 1, update side
   if phase = INSTALL_IDLE | phase = INSTALL_MERGE then
@@ -1271,6 +1302,11 @@ begin
     lookupPort.order := nextOrder[lookupQpn];
     nextOrder[lookupQpn] := nextOrder[lookupQpn] + 1;
   end;
+
+  -- start the count again once the retry queue is empty
+  if retryCount = 0 & !retryInFlight then
+    passedOver := 0;
+  end;
 end;
 
 -- Inputs of a cycle
@@ -1285,7 +1321,7 @@ begin
   if spillReady & !spillBusy then
     return false;
   end;
-  if lapse & !claimHeld() then
+  if lapse & !claimHeld() & !updateClaim then
     return false;
   end;
   if foreign != NO_FOREIGN then
@@ -1412,6 +1448,11 @@ invariant "every waiter has its fill"
     !waiters[i].busy | waiters[i].wait != WAIT_FILL
     | (fills[waiters[i].fill].state != FILL_FREE & fills[waiters[i].fill].qpn = waiters[i].qpn)
   end;
+
+-- Fairness
+
+invariant "no two installs in a row pass over a waiting update"
+  passedOver <= 1;
 
 -- Data
 
