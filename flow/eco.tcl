@@ -196,14 +196,15 @@ proc swap_on_paths {label path_delay scene order keep_property margin aim} {
 # take up the whole block again on run M, and repair_timing's own threshold swaps removed the wires of 90 nets there.
 # A cell with a faster twin takes it where 15 ps of hold slack at FF stays (RVT, LVT, SLVT).
 # Run P2's ECO ended at +0.03 ps at SS, and sign-off read -0.35 ps on the same six paths from the input host_wr_ready,
-# so the swaps aim 3 ps over each setup check and 2 ps over each hold check.
+# so the swaps aim 3 ps over each setup check.
 set setup_swaps [swap_on_paths setup max slow {_R _L _L _SL} slack_min 15 3]
 step_done "setup repair"
 
 # Slow down cells on hold paths by threshold voltage
 # repair_timing mends hold only with new buffers, which need new wires. A cell with a slower twin takes it where 25
-# ps of setup slack at SS stays (SLVT, LVT, RVT).
-set hold_swaps [swap_on_paths hold min fast {_SL _L _L _R} slack_max 25 2]
+# ps of setup slack at SS stays (SLVT, LVT, RVT). The swaps aim 4 ps over each hold check, because flat timing at
+# a top can read hold inside a block 4 to 6 ps worse than the block alone.
+set hold_swaps [swap_on_paths hold min fast {_SL _L _L _R} slack_max 25 4]
 step_done "hold repair"
 
 # Drive the nets over the slew limit harder by threshold voltage

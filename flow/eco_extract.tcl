@@ -11,6 +11,7 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 # The platform leaves M8 and M9 without resistance, so they get the values that the final report gives them.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+source $::env(FLOW_REPO)/flow/cut_rc.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $results/5_4_eco.spef

@@ -86,7 +86,7 @@ $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/globalroute.hash FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.hash FORCE
-	@{ cat $<; echo '$(FLOW_DONT_USE_LATE)'; sha256sum flow/eco_extract.tcl flow/eco.tcl flow/corners.tcl flow/rampion_ctx.sdc; } | sha256sum > $@.new
+	@{ cat $<; echo '$(FLOW_DONT_USE_LATE)'; sha256sum flow/eco_extract.tcl flow/cut_rc.tcl flow/eco.tcl flow/corners.tcl flow/rampion_ctx.sdc; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/eco.hash FORCE

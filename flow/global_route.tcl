@@ -87,50 +87,86 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3 
 # Runs O and P ended the repair at -8.09 ps on one endpoint, the write enable of u_store.store_c2_h1.u_macro, with
 # RSZ-0064, and that path reached sign-off at -4.88 ps; a trial on run P's tree with the margins of this stage left
 # 8 store macro address and write-enable pins under 0 ps, the worst at -24.31 ps, and one delay cell each brought the
-# worst hold slack of the stage to +0.44 ps. Each endpoint still under 0 ps at FF takes a delay cell in
-# front of its pin, one a round, until it reaches the margin, as long as its setup slack at SS keeps 60 ps; the cell
-# grows with the miss (HB1 for less than 25 ps short of the margin, up to HB4). Every cell inserted is listed.
-proc mend_hold {margin setup_keep} {
+# worst hold slack of the stage to +0.44 ps. Each endpoint under the margin at FF takes a delay cell, one a round,
+# until it reaches the margin; the cell grows with the miss (HB1 for less than 25 ps short of the margin, up to HB4).
+# Every cell inserted is listed.
+# The cell goes in front of the load pin of the worst hold path nearest the endpoint that keeps 60 ps of setup at SS
+# after paying 2.5 times the missing hold, the cells' delay ratio of SS to FF. On run S's global route the update
+# port's input registers kept only 8 to 20 ps of setup at their D pins, through the port's enable, while the data
+# pin of the gate in front of them kept over 500 ps.
+proc mend_hold {label ends margin setup_keep} {
     set cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
     set targets {}
-    foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 \
-            -slack_max 0] {
+    foreach end $ends {
         lappend targets [get_full_name [$end pin]]
     }
-    puts "grt: hold mend: [llength $targets] endpoints under 0 ps at FF after the repair"
+    puts "grt: $label: [llength $targets] endpoints under $margin ps at FF"
     set mended $targets
     set inserted 0
     for {set round 1} {$round <= 6 && [llength $targets]} {incr round} {
         set next {}
         foreach name $targets {
-            set pin [get_pins $name]
-            set hold [get_property $pin slack_min]
-            set setup [get_property $pin slack_max]
+            set hold [get_property [get_pins $name] slack_min]
             if {$hold >= $margin} continue
-            if {$setup ne "INF" && $setup < $setup_keep} {
-                puts [format "grt: hold mend: %s at %.2f ps keeps only %.2f ps of setup, left as it is" $name $hold $setup]
+
+            # Find the load pin nearest the endpoint with room for the delay
+            set need [expr {$setup_keep + 2.5 * ($margin - $hold)}]
+            set path [lindex [find_timing_paths -to [get_pins $name] -path_delay min -scenes fast] 0]
+            set load ""
+            foreach pin [lreverse [[$path path] pins]] {
+                if {[get_property $pin direction] ne "input" || [sta::is_clock $pin] \
+                        || [string first / [get_full_name $pin]] < 0} continue
+                set setup [get_property $pin slack_max]
+                if {$setup eq "INF" || $setup >= $need} {
+                    set load [get_full_name $pin]
+                    break
+                }
+            }
+            if {$load eq ""} {
+                puts [format "grt: %s: %s at %.2f ps has no load pin with %.0f ps of setup on its path, left as it is" \
+                    $label $name $hold $need]
                 continue
             }
+
             # A larger cell for a larger miss
             set cell [lindex $cells [expr {min(3, int(($margin - $hold) / 25.0))}]]
+            incr ::hold_mend_cells
+            insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects [get_pins $load]]] \
+                -load_pins [get_pins $load] -buffer_name hold_mend_$::hold_mend_cells -net_name hold_mend_net
             incr inserted
-            insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
-                -buffer_name hold_mend_$inserted -net_name hold_mend_net
-            puts [format "grt: hold mend: %s at %.2f ps hold, %.2f ps setup: %s hold_mend_%d inserted" $name $hold \
-                $setup $cell $inserted]
+            puts [format "grt: %s: %s at %.2f ps hold: %s hold_mend_%d inserted before %s" $label $name $hold $cell \
+                $::hold_mend_cells $load]
             lappend next $name
         }
         estimate_parasitics -global_routing
         set targets $next
     }
+    set short 0
     foreach name $mended {
         set pin [get_pins $name]
-        puts [format "grt: hold mend: %s now at %.2f ps hold, %.2f ps setup" $name [get_property $pin slack_min] \
-            [get_property $pin slack_max]]
+        set hold [get_property $pin slack_min]
+        if {$hold < $margin} {
+            incr short
+        }
+        puts [format "grt: %s: %s now at %.2f ps hold, %.2f ps setup" $label $name $hold [get_property $pin slack_max]]
     }
-    puts "grt: hold mend: $inserted delay cells inserted"
+    puts "grt: $label: $inserted delay cells inserted, $short endpoints still under $margin ps"
 }
-mend_hold $hold_margin 60
+set ::hold_mend_cells 0
+mend_hold "hold mend" [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_margin] $hold_margin 60
+
+# Mend the paths from the input ports to a wider margin
+# The port budgets are timed from a reference flop near the mean arrival of the port registers (flow/rampion_ctx.sdc),
+# so a port path's hold depends on its capture flop's clock against that flop. Run S's global route read the update
+# port's input registers at +5.4 to +7.3 ps and sign-off read them at -2.4 to -1.2 ps, with the capture clocks up to
+# 12 ps later once routed. Over the 730 port endpoints within 30 ps at sign-off, sign-off read hold 8.0 ps worse than
+# a global route of the same database in the median, 18.3 ps worse at the 1st percentile and 27.9 ps at the worst,
+# against 1.0 ps in the median for the other endpoints. Paths from the inputs are therefore mended to 30 ps.
+set port_hold_margin 30
+mend_hold "port hold mend" [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -scenes fast \
+    -group_path_count 5000 -endpoint_path_count 1 -slack_max $port_hold_margin] $port_hold_margin 60
+puts "grt: hold mend: $::hold_mend_cells delay cells inserted in all"
 
 # Repair slew again, since the hold buffers load their drivers' nets
 repair_design -slew_margin $slew_margin -verbose

@@ -17,6 +17,7 @@ source [file join [file dirname [info script]] port_nets.tcl]
 
 # Extract the parasitics and read them back
 # extract_parasitics leaves the timer without wires, so every figure below needs the SPEF read in again.
+source [file join [file dirname [info script]] cut_rc.tcl]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef $out/${top}_$corner.spef
 file delete -force $spef
