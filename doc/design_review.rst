@@ -4,7 +4,9 @@ Rampion-CTX design review
 The plan was reviewed twice by working concrete cases through it. Findings R1
 to R15 come from the first review and S1 to S6 from the second. Rows A1 and A2
 record the two architecture changes that followed, and A3 what they cost in
-install rate. P1 and P2 are the faults that the pipeline model found. The fix
+install rate. A4 is the later change that shares freed tracker entries between
+lookups and updates, and T1 to T3 come from its review in two passes. P1 and P2
+are the faults that the pipeline model found. The fix
 column describes the design as the Rampion-CTX specification gives it, and the
 last two columns name what covers each row on the current RTL.
 
@@ -250,6 +252,54 @@ edge, the routing tracks for the pass-through and the store data, the packing of
        per 100 cycles and 24.4 fill bits per cycle against bounds of 7.1 and
        18.3.
      - Accepted
+   * - A4
+     - Every freed tracker entry was kept for the miss queue's chosen replay.
+       With lookups that miss arriving whenever the port is free and every
+       fill in use, the retried update reached stage 2 under each claim and
+       failed, so an update that missed got no fill for the 5,000 cycles of
+       the stream and the update port stopped behind it.
+     - High
+     - Installs give their freed entries to lookups and updates in turn, and
+       to the retried update when no lookup is chosen. On an update turn the
+       entry is kept from lookups and prefetches until the retried update
+       leaves stage 2 (specification, section Miss queue, update retry and
+       responses).
+     - ``miss`` (``test_update_fill_share``, ``test_lookup_fill_share``),
+       ``ctx_pipeline`` and ``ctx_pipeline_wake``
+     - Closed (bench, models)
+   * - T1
+     - With the turn bit of A4 changing at every install, and five fills or
+       more (``LOG_ENTRIES`` of 20 and up), a retry head that lacks a way of
+       a full set S gets its update turns at installs of other sets, where it
+       cannot use the entry, while a lookup that waits on S takes the way of
+       every install of S. The update waited 4,780 cycles across 80 installs.
+     - High
+     - The retry queue records what its head lacks, and only installs that
+       the head can use count as contested or change the turn.
+     - Directed bench cases at ``LOG_ENTRIES`` of 20 and 32, served within
+       three installs. They are not kept, because the bench builds only at
+       16.
+     - Closed (scratch cases), no kept test
+   * - T2
+     - The converse of T1. A lookup that waits on S loses each install of S
+       to an update turn and spends its lookup turns on other sets (6,792
+       cycles across 80 installs).
+     - High
+     - As T1.
+     - As T1
+     - Closed (scratch cases), no kept test
+   * - T3
+     - The head's record can lag by one install. If the chosen replay that
+       takes the last way of S leaves stage 2 one cycle late, the head that
+       failed under its claim still reads as lacking any tracker entry at the
+       next install, of another set, and that install's update turn is
+       wasted.
+     - Low
+     - None needed. The head re-records at its next failure, and an
+       unbounded wait would need the lag in every round, which was not
+       shown.
+     - None
+     - Open, no test reaches it
    * - P1
      - Two updates to one uncached QPN in consecutive cycles while fills
        reserve every way of the set. The first goes to the one-entry retry

@@ -173,7 +173,10 @@ returns. The port stops accepting when the log is full, and when its two-entry
 buffer fills while an earlier update waits to retry its tag read for a free log
 entry, fill or way. Every later update waits behind that one, whatever its
 context, so an update to a cached context can wait for the fills of the misses
-ahead of it.
+ahead of it. While lookups that miss also wait for fills, installs give their
+freed fills to lookups and updates in turn, so an update that waits for a fill
+gets one from the first or second install that frees what it lacks (any fill,
+or a way of its set when all four are reserved).
 
 Conflict rule. A lookup and an update conflict when they need one store macro in
 the same cycle, when an update finds its macro's write buffer full, when an
@@ -202,7 +205,7 @@ against the last 16 QPNs that it checked and drops repeats. Otherwise it reads
 the tags. If the context is not cached and no fill is open for it, it opens a
 fill, which installs the context clean. A prefetch that finds no free fill or
 way is dropped, and so is one that comes while a fill freed by an install is
-kept for a lookup that missed. Doorbells never change a context. While
+kept for a lookup or an update that missed. Doorbells never change a context. While
 ``PREFETCH_EN`` is clear, new doorbells are accepted and discarded, and those
 already queued are still served. Setting ``FLUSH`` discards the queued
 doorbells and clears the recent-fetch filter. Doorbells discarded for either

@@ -120,9 +120,12 @@ or when the port is empty and nothing is lost.
 
 An install wakes the entries that wait on its fill. The freed fill goes to the
 lookup side or the update side, as chosen by the turn bit (``update_turn``,
-cleared by reset) and the retry queue, which waits while it holds an update,
-the retried one in flight included. An install is an update turn when the
-retry queue waits and the turn bit is set, and a lookup turn otherwise.
+cleared by reset) and the retry queue. The queue can use an install while it
+holds an update, the retried one in flight included, unless its head lacked
+only a log entry at its last failure in stage 2. The model has one set, so an
+install always frees the way that a head lacks. An install is an update turn
+when the queue can use it and either the turn bit is set or no entry waits on
+any install, and a lookup turn otherwise.
 
 On a lookup turn the install also wakes the oldest entry that waits on any
 install. That entry holds a lookup claim on the freed fill, so no lookup or
@@ -136,9 +139,9 @@ can. The claim ends when the retried update leaves stage 2, whether it succeeds
 or fails, when the retry queue is empty, or when it lapses. Its end does not
 wake the retry queue, because the install has already woken it.
 
-The turn bit flips at an install while the retry queue waits, if the install is
-an update turn or chooses an entry. While both sides wait, installs therefore
-give their freed fills to the two sides in turn. A later install replaces
+The turn bit flips at an install that the retry queue can use and that chooses
+an entry. While both sides wait, installs therefore give their freed fills to
+the two sides in turn. A later install replaces
 either claim. When either claim ends with a fill still free and no install in
 that cycle, the miss queue chooses again in the next cycle. The oldest entry
 that then waits on any install is woken and takes a lookup claim, as after an
@@ -225,14 +228,14 @@ Results
 Model                  States     Rules       Run time
 =====================  =========  ==========  ========
 ``ctx_messages``       244,215    1,008,332   5 s
-``ctx_pipeline``       1,834,475  14,570,646  225 s
-``ctx_pipeline_wake``  690,070    5,941,338   133 s
+``ctx_pipeline``       1,815,136  14,421,733  215 s
+``ctx_pipeline_wake``  717,406    6,178,161   147 s
 =====================  =========  ==========  ========
 
 The figures are from one run of ``make -C models model THREADS=2``, and the run
 times include no compile time. Both models pass at every size with the
-decisions below. The turn rule and its count added about 4% to the states of
-the first size and 16% to those of the wake size.
+decisions below. The turn rule and its count added about 3% to the states of
+the first size and 21% to those of the wake size.
 
 Findings and decisions
 ----------------------
@@ -270,13 +273,22 @@ waiting, every install can go the same way, so the update waits for ever and
 the update port stops behind it. With the turn rule, B's install is an update
 turn in both traces, and both sizes pass.
 
-The models do not show that the rest of the turn rule is needed. Without the
-second choice after an update claim, both sizes still pass. Without the update
+The models do not show that the rest of the turn rule is needed. On the model of
+the rule of commit 7b82643, in which every install with an update in the retry
+queue counted as contested, without the second choice after an update claim,
+both sizes still pass. Without the update
 claim's hold on lookups, both sizes pass with the same state counts, so at
 neither size does a lookup that could open a fill meet an update claim with a
 fill free. The count above sees only which side an install chooses, not which side
 opens the freed fill, so it does not cover the hold either. Both parts are
-modelled as the RTL has them.
+modelled as the RTL has them. With one set, the model cannot show why the turns
+count only installs that the head can use. Directed bench cases at
+``LOG_ENTRIES`` of 20 and 32, which are not kept in the repository, showed it
+on the RTL of commit 7b82643: a head that lacked a way of one full set failed
+at every update turn given by an install of another set, and an update waited
+4,780 cycles across 80 installs, and a lookup that waited on a set lost its
+set's installs the same way (6,792 cycles). On the RTL of commit 5799f97 both
+were served within three installs.
 
 The pipeline model found two faults in the update retry path. Both fixes are in
 the model, the specification and the RTL.

@@ -543,10 +543,12 @@ cycle after edge t + 2. If r is the first edge at which ``core_rst_n`` is
 sampled high after a core reset, the state is then the one reached from 0x0001
 in t - r + 1 advances.
 
-After an install, the freed tracker entry can be kept for the replay of one
-miss-queue entry (see Miss queue, update retry and responses). While it is kept,
-no other lookup, update or prefetch check opens a fill, and each fares as when
-no tracker entry is free. A request can still join a fill that is already open.
+After an install, the freed tracker entry can be kept for one side (see Miss
+queue, update retry and responses). While it is kept for the replay of a
+miss-queue entry, no other lookup, update or prefetch check opens a fill. While
+it is kept for the retried update, no lookup or prefetch check opens one, and
+the update side allocates as usual. A request that is kept from a fill fares as
+when no tracker entry is free, and can still join a fill that is already open.
 
 The fill tracker reserves the chosen set and way until the install. Until then
 the victim stays valid and can still hit.
@@ -619,30 +621,58 @@ own hit or miss. If that entry is already woken or being replayed, the lookup
 is woken at once and replays behind it, because the entry's wait has already
 been met.
 
-An install wakes every entry that waits on its fill, and at most one more,
-called the chosen entry. This is the oldest entry that waits on any install or
-on the installed set. The other entries that waited on the installed set then
-wait on any install, because the set now has a way that no fill reserves. Each
-install therefore wakes at most one replay that can miss again. Woken entries
+An install wakes every entry that waits on its fill, and on a lookup turn
+(below) at most one more, called the chosen entry. This is the oldest entry
+that waits on any install or on the installed set. The other entries that
+waited on the installed set then wait on any install, because the set now has
+a way that no fill reserves. Each install therefore wakes at most one replay
+that can miss again. Woken entries
 are loaded into the replay register one at a time, the chosen entry first and
 then the others oldest first, and replay through stage 1 in the order given in
 Pipelines. A replay that misses again starts a new fill and keeps its place.
 Responses for one QPN therefore return in order, while responses for different
 QPNs can overtake each other.
 
-The freed tracker entry is kept for the chosen entry from the install until its
-replay reaches stage 2, or for at most 8 cycles, so that lookups that miss get
-freed entries while updates that miss keep coming. The retried update that the
-same install wakes reaches stage 2 earlier than the replay and would otherwise
-take the entry. In stage 2 the replay allocates first as usual, and an update
-beside it can take a second free entry. The claim ends when the replay leaves
-stage 2, or after the 8 cycles, and its end wakes the update retry queue again.
-When a claim ends while a tracker entry is still free and no install takes
-place, the miss queue chooses again in the next cycle, as an install would, and
-claims the entry for the oldest entry that waits on any install. A chosen
-replay that hits, or joins an open fill of its own QPN, leaves the freed entry
-unused, and the entries that wait on any install have no other wake, so without
-this they could wait with no fill open.
+Each install gives its freed tracker entry to one side. The retry queue
+records what its head lacks, from the head's last failure in stage 2: a tracker
+entry, a way of its set when all four are reserved, or only a log entry. A
+head that has not been tried since it became the head counts as lacking a
+tracker entry. The head can use an install when it lacks a tracker entry, or a
+way of the installed set. A turn bit, cleared by reset, decides between the
+sides. An install is an update turn when the head can use it and either the
+turn bit is set or no miss-queue entry is chosen. Any other install is a lookup
+turn. The turn bit changes at every install that the head can use and at which
+an entry is chosen. While lookups and updates that miss both wait, the installs
+that both can use therefore go to the two sides in turn. The head gets an
+update turn at the first or second install that it can use after it fails, and
+a lookup that waits on any install, or on a set, gets at least every second
+install that it can use. Turns are counted only at installs that the head can
+use because a head that lacks a way of one set could otherwise spend its turns
+on installs of other sets while lookups refill its set at theirs, and a lookup
+that waits on a set could lose every install of its set the same way. This
+needs five or more fills (``LOG_ENTRIES`` of 20 or more).
+
+On an update turn no entry is chosen, and the freed entry is kept from the
+lookup side and the prefetcher until the retried update leaves stage 2, the
+retry queue empties or 8 cycles pass. A new lookup that misses would otherwise
+take it, since the retried update reaches stage 2 three cycles after the
+install.
+
+On a lookup turn the freed entry is kept for the chosen entry from the install
+until its replay reaches stage 2, or for at most 8 cycles. The retried update
+that the same install wakes reaches stage 2 earlier than the replay and would
+otherwise take the entry. In stage 2 the replay allocates first as usual, and
+an update beside it can take a second free entry. The claim ends when the
+replay leaves stage 2, or after the 8 cycles, and its end wakes the update
+retry queue again.
+
+When either claim ends while a tracker entry is still free and no install takes
+place, the miss queue chooses again in the next cycle and claims the entry for
+the oldest entry that waits on any install, as on a lookup turn. A chosen
+replay that hits, or joins an open fill of its own QPN, and a retried update
+that fails for want of a log entry or a way, leave the freed entry unused, and
+the entries that wait on any install have no other wake, so without this they
+could wait with no fill open.
 
 An update that misses joins the open fill for its QPN, or opens one, and merges
 into the newest log entry of its QPN and field or takes a free entry. An update

@@ -112,6 +112,7 @@ var
   claimOver: boolean;
   updateTurn: boolean;
   updateClaim: boolean;
+  retryLogOnly: boolean;
   passedOver: 0..2;
   preferHead: boolean;
   lost: 0..LOST_LIMIT;
@@ -591,6 +592,7 @@ var
   f: 0..FILLS;
   e: 0..LOG_ENTRIES;
   logged: boolean;
+  logOnly: boolean;
 begin
   if update2.retried then
     retryInFlight := false;
@@ -606,11 +608,13 @@ begin
     undefine update3.tags;
     if update2.retried then
       retryWoken := true;
+      retryLogOnly := false;
     end;
     return;
   end;
 
   logged := false;
+  logOnly := false;
   f := fillOf(update2.qpn);
   if f != FILLS then
     e := newestEntry(update2.qpn);
@@ -621,21 +625,32 @@ begin
     elsif logCount() < LOG_ENTRIES then
       appendEntry(update2);
       logged := true;
+    else
+      logOnly := true;
     end;
   elsif !withhold then
     f := freeFill();
     w := victim(pick);
-    if f != FILLS & w != WAYS & logCount() < LOG_ENTRIES then
-      openFill(f, update2.qpn, w);
-      appendEntry(update2);
-      logged := true;
+    if f != FILLS & w != WAYS then
+      if logCount() < LOG_ENTRIES then
+        openFill(f, update2.qpn, w);
+        appendEntry(update2);
+        logged := true;
+      else
+        logOnly := true;
+      end;
     end;
   end;
 
+  -- the retry head records whether it lacks only a log entry
   if !logged then
+    if update2.retried | (retryCount = 0 & !retryInFlight) then
+      retryLogOnly := logOnly;
+    end;
     pushRetry(update2, update2.retried);
   elsif update2.retried then
     retryWoken := true;
+    retryLogOnly := false;
   end;
 end;
 
@@ -808,13 +823,15 @@ end;
 -- The install wakes the entries that wait on its fill and the oldest entry that
 -- waits on any install, which claims the freed fill. A new claim replaces an
 -- old one. With one set, waiting on the set and on any install are one wait.
--- While the retry queue holds an update, installs give the freed fill to the
--- update side and the lookup side in turn. An update turn chooses no entry.
-procedure writeInstall(updateWaits: boolean);
+-- While the retry head can use an install, installs give the freed fill to the
+-- update side and the lookup side in turn, and to the update side when no entry
+-- waits on any install. An update turn chooses no entry.
+procedure writeInstall(updateWants: boolean);
 var
   f: FillNumber;
   w: Way;
   chosen: boolean;
+  anyWaiter: boolean;
   updateFirst: boolean;
 begin
   f := installing;
@@ -824,7 +841,13 @@ begin
   valid[w] := true;
   dirty[w] := fills[f].merged;
   store[w] := contextAfter(fills[f].qpn, fills[f].value);
-  updateFirst := updateWaits & updateTurn;
+  anyWaiter := false;
+  for i: 0..CREDITS - 1 do
+    if waiters[i].busy & waiters[i].wait = WAIT_ANY then
+      anyWaiter := true;
+    end;
+  end;
+  updateFirst := updateWants & (updateTurn | !anyWaiter);
   chosen := false;
   for i: 0..CREDITS - 1 do
     if waiters[i].busy then
@@ -844,13 +867,13 @@ begin
   undefine fills[f];
   fills[f].state := FILL_FREE;
   retryWoken := true;
-  if updateWaits & (updateTurn | chosen) then
+  if updateWants & chosen then
     updateTurn := !updateTurn;
   end;
   updateClaim := updateFirst;
 
-  -- count installs in a row that pass over a waiting update
-  if updateWaits & chosen then
+  -- count installs in a row that pass over an update that can use them
+  if updateWants & chosen then
     passedOver := passedOver + 1;
   else
     passedOver := 0;
@@ -914,6 +937,7 @@ begin
   claimOver := false;
   updateTurn := false;
   updateClaim := false;
+  retryLogOnly := false;
   passedOver := 0;
   preferHead := false;
   lost := 0;
@@ -975,6 +999,7 @@ var
   issued: boolean;
   retryWaiting: boolean;
   updateWaits: boolean;
+  updateWants: boolean;
   retryDone: boolean;
   withhold: boolean;
   claimEnd: boolean;
@@ -1018,6 +1043,7 @@ begin
   mergeReady := true;
   retryWaiting := retryCount > 0 & !retryInFlight;
   updateWaits := retryCount > 0 | retryInFlight;
+  updateWants := updateWaits & !retryLogOnly;
   retryDone := update2.busy & update2.retried;
   drained := pipelineEmpty();
   withhold := withheld();
@@ -1143,7 +1169,7 @@ begin
       phase := INSTALL_WRITE;
     end;
   case INSTALL_WRITE:
-    writeInstall(updateWaits);
+    writeInstall(updateWants);
     woke := true;
     phase := INSTALL_IDLE;
   end;
