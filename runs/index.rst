@@ -91,6 +91,8 @@ S    7913776     detailed route  n/a       n/a       n/a       0         0      
 S    7913776     routed, extr.   -31.90    -0.173    -14.6 ps  0         0       before the ECO
 S    7913776     post-route ECO  +3.76     0         -1.21 ps  0         0       163 VT swaps
 S    aef0c66     sign-off        +3.76     0         -2.42 ps  0         0       14,002
+U    fbe0d6b     global route    -70.07    n/a       -25.0 ps  0         n/a     before repair
+U    fbe0d6b     global route    -93.83    -20.03    +13.9 ps  0         n/a     1,021 + 59 cells
 ===  ==========  ==============  ========  ========  ========  ========  ======  ==============
 
 After the clock tree, slack is with propagated clocks and placement
@@ -110,7 +112,7 @@ before its repair, which was stopped.
 Records: `run A <run_a.rst>`_, `run B <run_b.rst>`_, `run C <run_c.rst>`_,
 `run C clock tree <run_c_cts.rst>`_, `run D <run_d.rst>`_, `run E <run_e.rst>`_,
 `run F <run_f.rst>`_, `run G <run_g.rst>`_, `run H and run I <run_h.rst>`_, `run J <run_j.rst>`_, `run K <run_k.rst>`_,
-`run L <run_l.rst>`_, `run M <run_m.rst>`_, `run N <run_n.rst>`_, `run O <run_o.rst>`_, `runs P and P2 <run_p.rst>`_, `run Q <run_q.rst>`_, `run R <run_r.rst>`_, `run S <run_s.rst>`_,
+`run L <run_l.rst>`_, `run M <run_m.rst>`_, `run N <run_n.rst>`_, `run O <run_o.rst>`_, `runs P and P2 <run_p.rst>`_, `run Q <run_q.rst>`_, `run R <run_r.rst>`_, `run S <run_s.rst>`_, `run U <run_u.rst>`_,
 `post-route buffer ECO on run N <eco_route_study.rst>`_,
 `group 0 clock skew at the tree stage <cts_group0.rst>`_,
 `run M markers at placement <markers_m.rst>`_,

@@ -26,6 +26,16 @@ a store macro pin, and the two goals on the sustained host-port rate stay open i
 256. Every other check passed, and so did the project's own scripts on the
 final netlist and layout in the same `make signoff` (`runs/run_s.rst`).
 
+Main's RTL is newer than run S's. It adds the turn rule for freed tracker
+entries (commits 7b82643 to 5799f97), under which installs give their freed
+fills to lookups and updates that miss in turn, so that neither port waits for
+good behind the other's misses (Rampion-CTX specification, section Miss queue,
+update retry and responses). That RTL has been laid out only to global routing
+(run U, `runs/run_u.rst`), with the new hold mend of global routing, and has no
+sign-off. Every layout figure below is run S's, on the RTL of commit ba7c6f5.
+The bench figures are from run S's sign-off too; on main's RTL the bench passes
+20 of 20 items and the mutant check both items (commit 236e228).
+
 Each figure in the table names the run and commit that gave it. Runs are
 recorded in `runs/`, with a table of all runs in `runs/index.rst`.
 
@@ -94,9 +104,34 @@ Failed in sign-off:
   acting on every endpoint under that margin (run T, stopped before detailed
   routing) found none of them under it in the stage's own session, while the
   extraction reads them at -1.2 to -2.4 ps even after the ECO's swaps. That
-  mend therefore does not reach them (`runs/run_s.rst`). No mend is on main.
+  mend therefore does not reach them (`runs/run_s.rst`). Main's global
+  routing now mends every endpoint under the margin and every path from an
+  input to 30 ps, in front of a data pin that keeps its setup, and the ECO's
+  extraction counts the vias as sign-off does. Run U reached +13.9 ps of hold
+  at global routing with it, but was not routed, so the mend is not measured
+  at sign-off.
+
+On the pending list since the turn rule:
+
+- The coverage build's run `test=miss` fails in `test_cached_wait_bounds`: a
+  context cached for the test is evicted (cycle 96,221). The bench's own build
+  of the same run passes. The two builds' streams part in
+  `test_update_fill_share` (138 and 125 updates), and the cause of the
+  eviction was not examined, so coverage has no figure on main's RTL.
 
 Open against the project's own targets and records:
+
+- The turn rule counts an update's turns only at installs that the retry head
+  can use, which matters with five fills or more (`LOG_ENTRIES` of 20 and up).
+  That part was shown only by directed cases at 20 and 32 outside the
+  repository, since the bench builds at 16. The second review pass found a
+  one-install lag in the head's record that can waste an update turn, not
+  shown to make any wait unbounded (design review, T3). The mutant check's
+  control draw left one survivor in that record (`ctx_update_pipe.sv:362`,
+  `retry_wait_any` recorded at every failure check).
+- Run U's global route read setup 32 ps worse than run S's (-93.83 ps, TNS
+  -20.0 ns) after a hold repair that inserted 1,021 buffers against 193.
+  Whether it closes after routing and the ECO is not known.
 
 - Run S's tree has far less room than run R's on the same scripts: clock-pin
   slew 59.8 ps against 60 ps, worst data slew 310.8 ps against 320 ps, port
@@ -132,7 +167,7 @@ Open against the project's own targets and records:
 
 The mutant check caught all 30 mutants of its draw and all 20 control mutants
 in run S's sign-off. `test_lapse_pair` (ordering run) kills the waiter-match
-mutant of `ctx_miss_queue.sv:108` in miss-queue entries 1 to 4 only, since its
+mutant of `ctx_miss_queue.sv:120` in miss-queue entries 1 to 4 only, since its
 stall uses six response credits, and it depends on the exact cycle in which the
 claim ends. `test_victim_order` (install run) checks each victim against the
 LFSR rule of the specification, section Allocation and victims, for lookups
@@ -142,6 +177,12 @@ No mutant has yet been drawn in the merge beside each store macro, so the
 bench has not been seen to catch a fault there. The equivalence proof of that
 merge assumes two rules that it does not prove: at most one way hits in stage
 2, and an install writes a column only with its write select set.
+
+`test_update_fill_share` (miss run) offers updates that miss beside lookups
+that miss whenever the lookup port is free, and fails when an update waits
+over the miss bound for the port or for its fill request. With `LOG_ENTRIES` =
+48, in a scratch build, it passed on the RTL before the turn rule too, so it
+catches the fault only at 16.
 
 `test_take_edge_beat` drives a fill beat at the edge at which `host_rq` takes
 its request and at the next edge with no other fill open; a take edge beside
@@ -155,7 +196,8 @@ tied to X.
 ## Release 1.3
 
 Main is newer than release 1.3: its RTL adds commit ba7c6f5, which run S lays
-out (section Status), and its bench adds the tests named above.
+out (section Status), and the turn rule for freed tracker entries, laid out
+only to global routing in run U, and its bench adds the tests named above.
 
 Release 1.3 is commit 08fdcc2, tagged `v1.3`, and is not signed off. Its
 database is run R's (`runs/run_r.rst`), built from an empty build folder with
