@@ -73,7 +73,7 @@ recorded in `runs/`, with a table of all runs in `runs/index.rst`.
 | Start utilization, die area | 52% at RTL freeze, 44,980 to 44,995 um2 | 53.0% on the outline fixed at RTL freeze, 44,988 um2 | CI's floorplan check on commit c133b87; run S's sign-off | die met; 1.0 point over 52% after the RTL mends |
 | Cells | about 77,000 (planned size) | 80,764, 5% over with one update merge for each store macro synthesized | run S's synthesis, commit 7913776 | over the plan, within the size check |
 | Flow time, empty build to sign-off | 5 hours (aim) | run S: 2 h 41 min from an empty build folder to GDS, then 1 h 8 min of sign-off steps and `make ir` after a 14 min wait | run S | met |
-| CI time | 20 minutes (aim) | 692 s (11 min 32 s) on a clean clone of commit aef0c66 with an empty home, beside run S's `make ir` and run T | `.ci/run` | met |
+| CI time | 20 minutes (aim) | 731 s (12 min 11 s) on a clean clone of commit 42a589e with an empty home | `.ci/run` | met |
 
 SRAM timing and power rest on the kit's typical-only Liberty view and the
 specification's power budgets, so every figure that involves the macros is an
