@@ -110,6 +110,9 @@ module ctx_lookup_pipe #(
   logic                prefer_head;
   logic                replay_gate;
   logic                port_hazard;
+  logic                port_hazard_head;
+  logic                hazard_replay;
+  logic                hazard_head;
   logic                wait_reset;
   logic                hazard;
   logic                held;
@@ -226,25 +229,35 @@ module ctx_lookup_pipe #(
   assign cand_opcode = take_replay ? rp_opcode : head_data[31:24];
   assign replay_gate = take_replay || prefer_head || !rp_pending;
 
-  // Compare a new lookup with the older updates still in the update port
-  assign port_hazard = !take_replay && ((age[0] != 2'd0 && upd_port_qpn[23:0] == cand_qpn) || (age[0] == 2'd2 && upd_port_qpn[47:24] == cand_qpn));
+  // Compare both candidates, the replay and the new lookup, and then choose the result, so that the choice
+  // of candidate is not in front of the compares. Only a new lookup compares with the update port.
+  assign port_hazard_head = (age[0] != 2'd0 && upd_port_qpn[23:0] == head_data[23:0]) || (age[0] == 2'd2 && upd_port_qpn[47:24] == head_data[23:0]);
+  assign port_hazard      = !take_replay && port_hazard_head;
 
   // Wait behind older updates to the same context
   always_comb begin
-    hazard = port_hazard || (upd_issue_valid && upd_issue_qpn == cand_qpn);
+    hazard_replay = upd_issue_valid && upd_issue_qpn == rp_qpn;
+    hazard_head   = port_hazard_head || (upd_issue_valid && upd_issue_qpn == head_data[23:0]);
     for (int i = 0; i < HAZARDS; i++) begin
-      if (upd_hz_valid[i] && upd_hz_qpn[24*i +: 24] == cand_qpn) begin
-        hazard = 1'b1;
+      if (upd_hz_valid[i] && upd_hz_qpn[24*i +: 24] == rp_qpn) begin
+        hazard_replay = 1'b1;
+      end
+      if (upd_hz_valid[i] && upd_hz_qpn[24*i +: 24] == head_data[23:0]) begin
+        hazard_head = 1'b1;
       end
     end
     for (int m = 0; m < 8; m++) begin
-      if (buf_valid[m] && buf_set[8*m +: 8] == cand_qpn[7:0]) begin
-        hazard = 1'b1;
+      if (buf_valid[m] && buf_set[8*m +: 8] == rp_qpn[7:0]) begin
+        hazard_replay = 1'b1;
+      end
+      if (buf_valid[m] && buf_set[8*m +: 8] == head_data[7:0]) begin
+        hazard_head = 1'b1;
       end
     end
   end
 
-  assign held     = hold_all || (hold_qpn_valid && hold_qpn == cand_qpn);
+  assign hazard   = take_replay ? hazard_replay : hazard_head;
+  assign held     = hold_all || (hold_qpn_valid && (take_replay ? hold_qpn == rp_qpn : hold_qpn == head_data[23:0]));
   assign issue    = cand_valid && replay_gate && !hazard && !held && (!s1_valid || !freeze);
   assign rp_issue = issue && take_replay;
   assign head_pop = issue && !take_replay;
