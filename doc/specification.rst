@@ -1494,7 +1494,8 @@ function`` runs them with coverage and mutants.
    * - ``test=ordering``
      - Lookup and update to one QPN at offsets of -3 to 3 cycles, merges of
        back-to-back updates to one field, responses in order per QPN around a
-       miss
+       miss, and the turns of freed tracker entries after a core reset when
+       the retry head lacks only a log entry at an install
    * - ``test=miss``
      - Fills, evictions and spills with 0, 8, 9 and 16 nonzero fields, request
        pairs to one uncached QPN, two misses in one set, partner ways 0 and 1

@@ -2997,6 +2997,7 @@ module rampion_ctx_tb;
   `include "mutant_tests.svh"
   `include "victim_tests.svh"
   `include "wait_tests.svh"
+  `include "turn_tests.svh"
 
   // Select the run
   initial begin
@@ -3014,6 +3015,7 @@ module rampion_ctx_tb;
         test_ordering();
         test_torn_lookup();
         test_lapse_pair();
+        test_turn_log_wait();
       end
       "miss": begin
         test_miss();
