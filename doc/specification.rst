@@ -434,6 +434,10 @@ The testbench measures both cases instead. In the run ``test=miss``,
 of a QPN whose fill merges ``LOG_ENTRIES`` - 2 log entries, at 12 offsets from
 the first returned fill, once alone and once with a retry burst (an update that
 cannot open a fill and two hits behind it), and fails any wait over 128 cycles.
+It also fails if any of its three cached contexts is evicted. Earlier tests in
+the run can leave every way of their sets valid, and one of them can then take
+another's way as a random victim, so the test looks them up again until one
+pass hits all three.
 Scratch searches on the RTL of commit ba7c6f5, which are not kept in the
 repository, varied n, the offset, the fills installed before and after, the
 replays each install wakes, the update mix, retry bursts and a DMA latency of 8

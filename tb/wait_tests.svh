@@ -2,6 +2,7 @@
 
   localparam int BOUND_OFFSETS = 12;
   localparam int BOUND_SETTLE = 400;
+  localparam int BOUND_CACHE_PASSES = 8;
   localparam string BOUND_RULE = "Rampion-CTX interface, section Lookups, a lookup to a cached context is answered within 128 cycles while rsp_ready is high";
 
   bit bound_stream = 1'b0;
@@ -94,6 +95,26 @@
       bound_max = wait_watch_max;
   endtask
 
+  // Look up the contexts again until one pass hits every one of them
+  task automatic cache_together(bit [23:0] qpns[$]);
+    int previous;
+    int current;
+    for (int pass = 1; pass <= BOUND_CACHE_PASSES; pass++) begin
+      previous = 0;
+      foreach (qpns[i])
+        previous += fill_requests_of(qpns[i]);
+      fill_set(qpns);
+      current = 0;
+      foreach (qpns[i])
+        current += fill_requests_of(qpns[i]);
+      if (current == previous) begin
+        note($sformatf("%0d contexts cached together after %0d passes", qpns.size(), pass));
+        return;
+      end
+    end
+    fail($sformatf("%0d contexts not cached together within %0d passes", qpns.size(), BOUND_CACHE_PASSES));
+  endtask
+
   // Sweep the pair across the installs, with and without a parked retry burst
   task automatic test_cached_wait_bounds();
     bit [23:0] measured;
@@ -102,11 +123,13 @@
     int requests;
     longint start;
 
-    // Cache the measured context, a neighbour in its set and a context of another set
+    // Cache the measured context, a neighbour in its set and a context of another set. Earlier tests
+    // can leave all four ways of these sets valid, and the neighbour's install can then take the
+    // measured context's way, so the lookups are repeated until every one of them hits.
     measured = qpn_of(16'hc101, 8'h3c);
     neighbour = qpn_of(16'hc102, 8'h3c);
     other = qpn_of(16'hc103, 8'h40);
-    fill_set('{measured, neighbour, other});
+    cache_together('{measured, neighbour, other});
     requests = fill_requests_of(measured) + fill_requests_of(neighbour) + fill_requests_of(other);
     start = cycle;
     watch_waits(WAIT_BOUND);

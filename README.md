@@ -111,14 +111,6 @@ Failed in sign-off:
   at global routing with it, but was not routed, so the mend is not measured
   at sign-off.
 
-On the pending list since the turn rule:
-
-- The coverage build's run `test=miss` fails in `test_cached_wait_bounds`: a
-  context cached for the test is evicted (cycle 96,221). The bench's own build
-  of the same run passes. The two builds' streams part in
-  `test_update_fill_share` (138 and 125 updates), and the cause of the
-  eviction was not examined, so coverage has no figure on main's RTL.
-
 Open against the project's own targets and records:
 
 - The turn rule counts an update's turns only at installs that the retry head
