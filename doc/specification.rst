@@ -1514,7 +1514,9 @@ function`` runs them with coverage and mutants.
        are all reserved, fill beats before, at and one edge after the edge at
        which ``host_rq`` takes the request, then the victims of lookups,
        updates, a lookup and an update in one cycle, and requests beside held
-       fills, each seen as a spill and checked against the LFSR
+       fills, each seen as a spill and checked against the LFSR, and last an
+       update of a missed QPN offered 0 to 7 cycles after its fill beat, which
+       the replayed lookup must return
    * - ``test=reserved``
      - Five QPNs of one set with fills held 1,000 cycles, a full response queue
        with ``rsp_ready`` low, then two lookups of a QPN that wait on a fully

@@ -2998,6 +2998,7 @@ module rampion_ctx_tb;
   `include "victim_tests.svh"
   `include "wait_tests.svh"
   `include "turn_tests.svh"
+  `include "replay_tests.svh"
 
   // Select the run
   initial begin
@@ -3029,6 +3030,7 @@ module rampion_ctx_tb;
         test_unsent_request_beat();
         test_take_edge_beat();
         test_victim_order();
+        test_held_update_replay();
       end
       "reserved": begin
         test_reserved();
