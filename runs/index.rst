@@ -93,6 +93,13 @@ S    7913776     post-route ECO  +3.76     0         -1.21 ps  0         0      
 S    aef0c66     sign-off        +3.76     0         -2.42 ps  0         0       14,002
 U    fbe0d6b     global route    -70.07    n/a       -25.0 ps  0         n/a     before repair
 U    fbe0d6b     global route    -93.83    -20.03    +13.9 ps  0         n/a     1,021 + 59 cells
+V    546bbd3     global route    -45.82    -2.21     -6.3 ps   0         n/a     before repair
+V    546bbd3     global route    -45.82    -1.68     +14.3 ps  0         n/a     267 + 341 cells
+V    546bbd3     detailed route  n/a       n/a       n/a       0         26,506  iteration 0
+V    546bbd3     detailed route  n/a       n/a       n/a       0         0       iteration 6
+V    546bbd3     routed, extr.   -38.61    -0.065    -6.15 ps  0         0       before the ECO
+V    546bbd3     post-route ECO  +3.30     0         +4.03 ps  0         0       143 VT swaps
+V    33c77e6     sign-off        +3.31     0         +4.03 ps  0         0       14,162
 ===  ==========  ==============  ========  ========  ========  ========  ======  ==============
 
 After the clock tree, slack is with propagated clocks and placement
@@ -101,18 +108,18 @@ row is the sign-off command's, with extracted parasitics: WNS is the worst of
 both modes at SS, TNS the functional mode's at SS, and the DRC column the
 router's count. Ft is the split-tree trial beside run F, from run E's
 placement through repair and global route. From run H on, the RTL column gives
-the commit of the flow; the RTL is de98c8f's up to run J, dd1e013's in runs K and L, 85bdf3c's in runs M to Q, 1685913's in run R and ba7c6f5's in run S. Run N's post-route ECO row is from the
+the commit of the flow; the RTL is de98c8f's up to run J, dd1e013's in runs K and L, 85bdf3c's in runs M to Q, 1685913's in run R, ba7c6f5's in run S, 5799f97's in run U and 546bbd3's in run V. Run N's post-route ECO row is from the
 stage's path report, since its printed summary read a setup slack that no path
 has (``run_n.rst``). Run Q's hold cells at global route are the repair's 383
 buffers and the 8 delay cells of the hold mend; its sign-off row is under the
-release bars, at commit 085ca31, whose flow files are 9d5f913's. Run R's sign-off row is from its recording run at commit 08fdcc2, whose RTL and flow files are 1685913's, and run S's from its recording run at commit aef0c66, whose RTL and flow files are 7913776's. Global-route rows are
+release bars, at commit 085ca31, whose flow files are 9d5f913's. Run R's sign-off row is from its recording run at commit 08fdcc2, whose RTL and flow files are 1685913's, run S's from its recording run at commit aef0c66, whose RTL and flow files are 7913776's, and run V's from its recording run at commit 33c77e6, whose RTL and flow files are 546bbd3's. Global-route rows are
 on the stage's own calibrated global-route parasitics; run H's row is from
 before its repair, which was stopped.
 
 Records: `run A <run_a.rst>`_, `run B <run_b.rst>`_, `run C <run_c.rst>`_,
 `run C clock tree <run_c_cts.rst>`_, `run D <run_d.rst>`_, `run E <run_e.rst>`_,
 `run F <run_f.rst>`_, `run G <run_g.rst>`_, `run H and run I <run_h.rst>`_, `run J <run_j.rst>`_, `run K <run_k.rst>`_,
-`run L <run_l.rst>`_, `run M <run_m.rst>`_, `run N <run_n.rst>`_, `run O <run_o.rst>`_, `runs P and P2 <run_p.rst>`_, `run Q <run_q.rst>`_, `run R <run_r.rst>`_, `run S <run_s.rst>`_, `run U <run_u.rst>`_,
+`run L <run_l.rst>`_, `run M <run_m.rst>`_, `run N <run_n.rst>`_, `run O <run_o.rst>`_, `runs P and P2 <run_p.rst>`_, `run Q <run_q.rst>`_, `run R <run_r.rst>`_, `run S <run_s.rst>`_, `run U <run_u.rst>`_, `run V <run_v.rst>`_,
 `post-route buffer ECO on run N <eco_route_study.rst>`_,
 `group 0 clock skew at the tree stage <cts_group0.rst>`_,
 `run M markers at placement <markers_m.rst>`_,

@@ -6,19 +6,19 @@ rampion_ctx,bench_host_wr_bits_per_cycle,256
 rampion_ctx,bench_host_wr_sustained_bits_per_cycle,24.4
 rampion_ctx,bench_installs_per_100_cycles,9.5
 rampion_ctx,bench_lookup_rate_pct,100
-rampion_ctx,bench_lookup_rate_random_pct,53
+rampion_ctx,bench_lookup_rate_random_pct,50
 rampion_ctx,bench_update_rate_pct,100
-rampion_ctx,bench_update_rate_random_pct,86
-rampion_ctx,cell_area_um2,13764.3
+rampion_ctx,bench_update_rate_random_pct,82
+rampion_ctx,cell_area_um2,13924.4
 rampion_ctx,core_area_um2,44063.7
 rampion_ctx,die_area_um2,44988
-rampion_ctx,excepted_endpoints,244
+rampion_ctx,excepted_endpoints,248
 rampion_ctx,exceptions,12
-rampion_ctx,hold_slack_ns,-0.002415
+rampion_ctx,hold_slack_ns,0.004026
 rampion_ctx,max_delays_ns,1.176
 rampion_ctx,period_ns,1.176
-rampion_ctx,power_mw,89.9558
-rampion_ctx,setup_slack_ns,0.00376
-rampion_ctx,synth_cells,80764
-rampion_ctx,timed_endpoints,67332
-rampion_ctx,wire_length_um,1.00153e+06
+rampion_ctx,power_mw,89.7647
+rampion_ctx,setup_slack_ns,0.003305
+rampion_ctx,synth_cells,81251
+rampion_ctx,timed_endpoints,67472
+rampion_ctx,wire_length_um,1.00666e+06

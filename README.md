@@ -8,40 +8,39 @@ unpacks fills, and carries a 544-bit bus of the packet path through two flop
 stages. It is one flat level, `rampion_ctx`, in ASAP7 at 850 MHz, about 81,000
 cells (77,000 planned), with full scan in 16 chains on four staggered shift clocks.
 
-![Run S's final layout](runs/run_s_final_layout.png)
+![Run V's final layout](runs/run_v_final_layout.png)
 
-The picture shows run S: the store macros in two rows on the west side, the
+The picture shows run V: the store macros in two rows on the west side, the
 tag macros at the top of the east region, the placed cells in grey, the flops
 coloured by scan group (west green, south yellow, north cyan, east magenta,
 ring red) and the clock nets in white.
 
 ## Status
 
-The block is **not signed off**. Run S, the flow from an empty build folder
-with main's RTL (commit ba7c6f5's), read SIGNOFF FAIL in its recording run
-(commit aef0c66, which wrote `runs/signoff.csv`): hold at FF in `func` is
--2.4 ps on 10 endpoints, among them input registers of the update port and
-a store macro pin, and the two goals on the sustained host-port rate stay open in
-`signoff/pending` at 24.4 bits per cycle each way against the requirement's
-256. Every other check passed, and so did the project's own scripts on the
-final netlist and layout in the same `make signoff` (`runs/run_s.rst`).
+The block is **not signed off**, because two goals stay open. Run V, the flow
+from an empty build folder with main's RTL (commit 546bbd3's), read SIGNOFF
+OPEN in its recording run (commit 33c77e6, which wrote `runs/signoff.csv`):
+every check passed, setup and hold among them in `func` and `shift` at every
+corner, and only the two goals on the sustained host-port rate are open in
+`signoff/pending`, at 24.4 bits per cycle each way against the requirement's
+256. The project's own scripts passed on the final netlist and layout in the
+same `make signoff` (`runs/run_v.rst`). Release 1.4 is that state.
 
-Main's RTL is newer than run S's. It adds the turn rule for freed tracker
-entries (commits 7b82643 to 5799f97), under which installs give their freed
-fills to lookups and updates that miss in turn, so that neither port waits for
-good behind the other's misses (Rampion-CTX specification, section Miss queue,
-update retry and responses). That RTL has been laid out only to global routing
-(run U, `runs/run_u.rst`), with the new hold mend of global routing, and has no
-sign-off. Every layout figure below is run S's, on the RTL of commit ba7c6f5.
-The bench figures are from run S's sign-off too; on main's RTL the bench passes
-20 of 20 items and the mutant check both items (commit 236e228).
+Run V's RTL carries the turn rule for freed tracker entries (commits 7b82643 to
+5799f97), under which installs give their freed fills to lookups and updates
+that miss in turn, so that neither port waits for good behind the other's
+misses (Rampion-CTX specification, section Miss queue, update retry and
+responses), and a lookup issue stage that compares the replay and the port's
+new lookup side by side before it chooses one (commit 546bbd3), which took the
+worst setup path at global routing from -93.83 ps in run U to -45.82 ps. Main
+is newer than run V only in bench tests and documents.
 
 Each figure in the table names the run and commit that gave it. Runs are
 recorded in `runs/`, with a table of all runs in `runs/index.rst`.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Lookup rate on hits | 100% | 100% | bench `test=workload` in run S's sign-off, commit aef0c66 | met |
+| Lookup rate on hits | 100% | 100% | bench `test=workload` in run V's sign-off, commit 33c77e6 | met |
 | Update rate beside the lookups | 100% | 100% | the same | met |
 | Host port rate each way, sustained over a stream of misses | 256 bits/cycle | 24.4 fill and 24.4 spill bits/cycle | the same | missed (pending) |
 | Host port rate each way, bursts of up to four fills and four spills | 256 bits/cycle | 256 and 256 | the same | met for bursts |
@@ -50,29 +49,29 @@ recorded in `runs/`, with a table of all runs in `runs/index.rst`.
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | the same | met |
 | Coverage | 90% lines and branches | 99.6% lines, 99.7% branches | the same | met |
 | Gate-level runs | all pass | 24 of 24, synthesized and final netlists | the same | met |
-| Setup at SS, routed | 0 | +3.76 ps in `func`, from `u_miss.valid[10]` to a log entry's clock-gate enable; +71.9 ps in `shift`; -31.90 ps before the post-route ECO | the same | met |
-| Hold at FF, routed | 0 | -2.42 ps in `func` (`upd_data[36]` to `u_update.u_port.spare[36]`, 10 endpoints, -10.2 ps in all), +3.17 ps in `shift`; -14.56 ps before the ECO | the same | **missed** |
-| Skew within a group, SS | 58.8 ps | 47.0, 23.6, 36.7 and 35.3 ps in groups 0 to 3, ring 20.8 ps, in `func`; group 0 47.0 ps in `shift` | `make signoff` reports on run S's final SPEF | met |
-| Port registers from their mean, SS | 58.8 ps | 27.9 ps for `core_clk`, 0.1 ps for `ring_clk`, in `func`; 32.9 ps for `core_clk` (41.1 ps at FF) in the sign-off check | `make signoff` reports and run S's sign-off | met |
-| Insertion, SS | as short as the structure allows | 668.0 ps to group 0, 540.6 ps to the ring | `make signoff` reports on run S's final SPEF | stated |
-| Clock pin slew at TT | 60 ps | 59.8 ps, no pin over, worst `u_spill.u_compressor.capture_ctx[230]` | run S's sign-off, commit aef0c66 | met, 0.2 ps to spare |
-| Slew, capacitance and fanout | Liberty's | no pin over at any corner; worst slew 310.8 ps against 320 ps at SS | the same | met |
-| Global-route overflow | none | 0 on every layer, 36.21% of resources used | run S, commit 7913776 | met |
-| Detailed-route violations | none | 0 after iteration 6 (25,711 after iteration 0), 1 h 20 min on 12 threads at 39.1 GB | run S, commit 7913776 | met |
-| DRC and LVS | clean | DRC 3 of 3 items passed (the deck on 94 of 468 windows; 66,115 markers in 17 rules that stock blocks also break, not judged), LVS 7 of 7, routing check 5 of 5 | run S's sign-off, commit aef0c66 | met |
+| Setup at SS, routed | 0 | +3.31 ps in `func`, from `u_update.retry_count[0]` to `u_lookup.u_port.head[1]`; +73.7 ps in `shift`; -38.61 ps before the post-route ECO | the same | met |
+| Hold at FF, routed | 0 | +4.03 ps in `func` (`u_install.work[128]` to a write-data pin of `u_store.store_c1_h1`), +4.90 ps in `shift`; -6.15 ps before the ECO | the same | met |
+| Skew within a group, SS | 58.8 ps | 49.0, 21.5, 25.2 and 33.9 ps in groups 0 to 3, ring 25.0 ps, in `func`; group 0 49.0 ps in `shift` | `make signoff` reports on run V's final SPEF | met |
+| Port registers from their mean, SS | 58.8 ps | 39.3 ps for `core_clk`, 0.1 ps for `ring_clk`, in `func` (reports); 25.0 ps for `core_clk` (25.3 ps at FF) in the sign-off check | `make signoff` reports and run V's sign-off | met |
+| Insertion, SS | as short as the structure allows | 655.6 ps to group 0, 541.9 ps to the ring | `make signoff` reports on run V's final SPEF | stated |
+| Clock pin slew at TT | 60 ps | 57.7 ps, no pin over, worst `u_spill.u_compressor.capture_ctx[235]` | run V's sign-off, commit 33c77e6 | met |
+| Slew, capacitance and fanout | Liberty's | no pin over at any corner; worst slew 282.0 ps against 320 ps at SS | the same | met |
+| Global-route overflow | none | 0 on every layer, 36.34% of resources used | run V, commit 546bbd3 | met |
+| Detailed-route violations | none | 0 after iteration 6 (26,506 after iteration 0), 1 h 21 min on 12 threads at 38.4 GB | run V, commit 546bbd3 | met |
+| DRC and LVS | clean | DRC 3 of 3 items passed (65,764 markers in rules that stock blocks also break, not judged), LVS 7 of 7, routing check 5 of 5 | run V's sign-off, commit 33c77e6 | met |
 | Crossings and structure | all listed | 5 of 5, 7 of 7 | the same | met |
-| Power on the workload | none set | 90.0 mW | the same | estimate |
-| Static IR drop, sign-off | 3% | VDD 2.25% (15.7 mV), VSS 1.89% | the same | met, estimate |
-| Static IR drop per rail, both cases | 3% | functional 2.84% VDD (19.9 mV), 2.41% VSS at 111.0 mW; shift 0.54% and 0.46% at 22.9 mW | `make ir` in run S's `make signoff` | met, estimate |
-| No unknown control output after reset | none | none on the RTL and the final netlist | `make xprop` (CI) and `make xprop-final` in run S's `make signoff` | met |
-| Scan shift through every chain | all 16 | 16 chains of 964 or 965 flops, 15,961 bits compared, no mismatch | `make scan-sim` in run S's `make signoff` | met |
-| Memory BIST on the final netlist | no failing macro | `BIST_FAILS` 0 | `make bist-sim` in run S's `make signoff` | met |
-| Timing model against the block | 10 ps | 6,358 arcs at each corner, worst -7.5 ps at SS and -8.3 ps at FF | `make views` in run S's `make signoff` | met |
-| SLVT share | 35% at most | 7.89% of 91,489 logic cells | `make signoff` reports on run S | met |
-| Scan chains | 16, balanced | 16 of 964 or 965 flops | run S | met |
-| Start utilization, die area | 52% at RTL freeze, 44,980 to 44,995 um2 | 53.0% on the outline fixed at RTL freeze, 44,988 um2 | CI's floorplan check on commit c133b87; run S's sign-off | die met; 1.0 point over 52% after the RTL mends |
-| Cells | about 77,000 (planned size) | 80,764, 5% over with one update merge for each store macro synthesized | run S's synthesis, commit 7913776 | over the plan, within the size check |
-| Flow time, empty build to sign-off | 5 hours (aim) | run S: 2 h 41 min from an empty build folder to GDS, then 1 h 8 min of sign-off steps and `make ir` after a 14 min wait | run S | met |
+| Power on the workload | none set | 89.8 mW | the same | estimate |
+| Static IR drop, sign-off | 3% | VDD 2.27% (15.9 mV), VSS 1.86% | the same | met, estimate |
+| Static IR drop per rail, both cases | 3% | functional 2.83% VDD (19.8 mV), 2.36% VSS; shift 0.49% and 0.48% | `make ir` in run V's `make signoff` | met, estimate |
+| No unknown control output after reset | none | none on the RTL and the final netlist | `make xprop` (CI) and `make xprop-final` in run V's `make signoff` | met |
+| Scan shift through every chain | all 16 | 16 chains of 965 or 966 flops, 15,981 bits compared, no mismatch | `make scan-sim` in run V's `make signoff` | met |
+| Memory BIST on the final netlist | no failing macro | `BIST_FAILS` 0 | `make bist-sim` in run V's `make signoff` | met |
+| Timing model against the block | 10 ps | 6,358 arcs at each corner, worst -4.0 ps at SS and -5.3 ps at FF | `make views` in run V's `make signoff` | met |
+| SLVT share | 35% at most | 7.61% of 92,600 cells | `make signoff` reports on run V | met |
+| Scan chains | 16, balanced | 16 of 965 or 966 flops | run V | met |
+| Start utilization, die area | 52% at RTL freeze, 44,980 to 44,995 um2 | 53.0% on the outline fixed at RTL freeze, 44,988 um2 | CI's floorplan check on commit c133b87; run V's sign-off | die met; 1.0 point over 52% after the RTL mends |
+| Cells | about 77,000 (planned size) | 81,263, 6% over with one update merge for each store macro synthesized | run V's synthesis, commit 546bbd3 | over the plan, within the size check |
+| Flow time, empty build to sign-off | 5 hours (aim) | run V: 2 h 35 min from an empty build folder to GDS, then 54 min of sign-off steps and `make ir` | run V | met |
 | CI time | 20 minutes (aim) | 731 s (12 min 11 s) on a clean clone of commit 42a589e with an empty home | `.ci/run` | met |
 
 SRAM timing and power rest on the kit's typical-only Liberty view and the
@@ -92,24 +91,7 @@ On the pending list (`signoff/pending`):
   not been reviewed. The 256 bits per cycle hold only for bursts of up to four
   fills and four spills.
 
-Failed in sign-off:
-
-- Hold at FF in `func`, -2.42 ps on 10 endpoints (-10.2 ps in all), in run S.
-  The worst are the update port's input registers `u_update.u_port.spare[36]`,
-  `[43]`, `[44]` and `[46]`, each fed from `upd_data` through a hold buffer,
-  the input buffer and one gate, all RVT already, so the post-route ECO's
-  threshold swaps could not mend them. The repair of global routing left three
-  of them at +7 to +9 ps in a scratch session, short of its 15 ps margin
-  (RSZ-0064), but a run from global routing with the stage's delay-cell mend
-  acting on every endpoint under that margin (run T, stopped before detailed
-  routing) found none of them under it in the stage's own session, while the
-  extraction reads them at -1.2 to -2.4 ps even after the ECO's swaps. That
-  mend therefore does not reach them (`runs/run_s.rst`). Main's global
-  routing now mends every endpoint under the margin and every path from an
-  input to 30 ps, in front of a data pin that keeps its setup, and the ECO's
-  extraction counts the vias as sign-off does. Run U reached +13.9 ps of hold
-  at global routing with it, but was not routed, so the mend is not measured
-  at sign-off.
+Nothing failed in run V's sign-off.
 
 Open against the project's own targets and records:
 
@@ -118,20 +100,13 @@ Open against the project's own targets and records:
   That part was shown only by directed cases at 20 and 32 outside the
   repository, since the bench builds at 16. The second review pass found a
   one-install lag in the head's record that can waste an update turn, not
-  shown to make any wait unbounded (design review, T3). The mutant check's
-  control draw left one survivor in that record (`ctx_update_pipe.sv:362`,
-  `retry_wait_any` recorded at every failure check).
-- Run U's global route read setup 32 ps worse than run S's (-93.83 ps, TNS
-  -20.0 ns) after a hold repair that inserted 1,021 buffers against 193.
-  Whether it closes after routing and the ECO is not known.
-
-- Run S's tree has far less room than run R's on the same scripts: clock-pin
-  slew 59.8 ps against 60 ps, worst data slew 310.8 ps against 320 ps, port
-  skew 41.1 ps at FF against 58.8 ps. On the global route's parasitics the
-  group 3 clock mux drove about 50 um of wire unbuffered, since its group got
-  no balancing stage, and setup read -61.5 ps there; on the extraction group 3
-  is the earliest group. The cause of the gap between the two was not
-  examined.
+  shown to make any wait unbounded (design review, T3).
+- Run V's hold work at global routing differs widely from run U's on the same
+  scripts (267 repair buffers and 341 delay cells against 1,021 and 59), and
+  the cause was not examined.
+- Run S's tree had far less room than run R's on the same scripts (clock-pin
+  slew 59.8 ps, port skew 41.1 ps at FF). Run V's tree has more (57.7 ps and
+  25.3 ps), and the cause of the spread between runs was not examined.
 - The wait of a lookup to a cached context is derived at 110 cycles, but no
   bound is derived when the lookup ahead of it in the port is of a QPN being
   installed whose fill merges n log entries (the derivation gives 125 + n), or
@@ -150,15 +125,15 @@ Open against the project's own targets and records:
 - The start utilization on the outline fixed at RTL freeze is 53.0%, 1.0
   point over the 52% of the requirements, because the RTL mends since the
   freeze added cells. The floorplan check in CI now holds it to 51% to 54%.
-- The post-route ECO and the sign-off command read hold on the update port's
-  input paths 1.2 ps apart in run S (-1.21 and -2.42 ps), and setup on the
-  `host_wr_ready` paths about 0.4 ps apart in run P2; the causes were not
-  examined.
+- The post-route ECO and the sign-off command read setup on the
+  `host_wr_ready` paths about 0.4 ps apart in run P2; the cause was not
+  examined. In run V, whose ECO extraction gives vias the platform's
+  resistances, both read +3.30 ps of setup and +4.03 ps of hold.
 
 ### Known gaps in the bench
 
 The mutant check caught all 30 mutants of its draw and all 20 control mutants
-in run S's sign-off. `test_lapse_pair` (ordering run) kills the waiter-match
+in run V's sign-off. `test_lapse_pair` (ordering run) kills the waiter-match
 mutant of `ctx_miss_queue.sv:120` in miss-queue entries 1 to 4 only, since its
 stall uses six response credits, and it depends on the exact cycle in which the
 claim ends. `test_victim_order` (install run) checks each victim against the
@@ -185,35 +160,35 @@ Four-state coverage comes from `make xprop` (Icarus), which fails when a control
 output is unknown after reset and was seen to fail on RTL with `host_wr_valid`
 tied to X.
 
-## Release 1.3
+## Release 1.4
 
-Main is newer than release 1.3: its RTL adds commit ba7c6f5, which run S lays
-out (section Status), and the turn rule for freed tracker entries, laid out
-only to global routing in run U, and its bench adds the tests named above.
-
-Release 1.3 is commit 08fdcc2, tagged `v1.3`, and is not signed off. Its
-database is run R's (`runs/run_r.rst`), built from an empty build folder with
+Release 1.4 is the commit that records run V, tagged `v1.4`, and is not signed
+off, since the two sustained host-port goals are open. Its database is run V's
+(`runs/run_v.rst`), built from an empty build folder with
 
 ```
-make globalroute FLOW_THREADS=4 FLOW_ROUTE_END_ITER=15
+make ctsrepair FLOW_THREADS=12 FLOW_ROUTE_END_ITER=15
+make globalroute FLOW_THREADS=12 FLOW_ROUTE_END_ITER=15
 make final FLOW_THREADS=12 FLOW_ROUTE_END_ITER=15
 make signoff FLOW_ROUTE_END_ITER=15 FLOW_THREADS=12
 ```
 
-The run started at commit 1685913. Before its sign-off steps started, its
-checkout moved to commit 08fdcc2, which adds bench tests, protocol models and
-documents and copies the locked limits; no flow stage reads those files, so the
-database is 1685913's and the sign-off read 08fdcc2. The sign-off ran in the
-recording mode only, since the release bars fail every open item. The router
-left no violation after iteration 6, so the cap of 15 did not bind.
+The run started at commit 546bbd3. Before its sign-off steps started, its
+checkout moved to commit 33c77e6, which adds bench tests and documents; no flow
+stage reads those files, so the database is 546bbd3's and the sign-off read
+33c77e6. The sign-off ran in the recording mode only, since the release bars
+fail every open item. The router left no violation after iteration 6, so the
+cap of 15 did not bind.
 
-Against release 1.2 (run Q, commit 085ca31) the RTL mends five faults seen at
-the ports: a lookup waiting in stage 2 read the two halves of its context from
-different points of the update stream; lookups that missed lost every freed
-fill to retried updates; replays woken at every install held a cached lookup
-back for thousands of cycles; a core reset cleared a register answer that the
-ring was about to sample; and a fill beat for a request that `host_rq` had not
-taken was installed. The flow scripts are release 1.2's.
+Against release 1.3 (run R, commit 08fdcc2) the RTL lets the miss queue choose
+again when a claim on a freed tracker entry ends unused (commit ba7c6f5),
+shares freed tracker entries between lookups and updates that miss by turns
+(commits 7b82643 to 5799f97), and compares both lookup candidates before it
+chooses one (commit 546bbd3). The flow's global routing mends hold to its margin
+on every endpoint and to 30 ps on every path from an input, and the post-route
+ECO's extraction and the hand-off views give vias the platform's resistances
+(commit fbe0d6b). No script or patch of an ECO on an earlier database is in
+the tree, so none is left for this layout to replace.
 
 The recording run of the sign-off command (`signoff run
 signoff/rampion_ctx.toml --record`) read
@@ -225,7 +200,7 @@ PASS  clocks       22 of 22 items passed
 PASS  routing      5 of 5 items passed
 PASS  drc          3 of 3 items passed
 PASS  lvs          7 of 7 items passed
-OPEN  goals        8 of 10 items passed
+OPEN  goals        7 of 9 items passed
         fail bench_host_rd_sustained_bits_per_cycle: 24.4 (at least 256)
         fail bench_host_wr_sustained_bits_per_cycle: 24.4 (at least 256)
 SIGNOFF OPEN rampion_ctx (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -245,10 +220,11 @@ fakeram cells as named empty cells, LEF abstract, Liberty timing models of
 `func` at SS and FF, the netlist, SPEF at both corners and the SDC of both
 modes. The Rampion-CTX integration notes say how to use them.
 
-Earlier releases: 1.2 (commit 085ca31, tag `v1.2`, run Q, SIGNOFF PASS),
+Earlier releases: 1.3 (commit 08fdcc2, tag `v1.3`, run R, SIGNOFF OPEN on
+the same two goals), 1.2 (commit 085ca31, tag `v1.2`, run Q, SIGNOFF PASS),
 1.1 (commit 2231896, tag `v1.1`, run N, SIGNOFF FAIL on slack, clocks and
 electrical) and 1.0 (commit 7ced200, tag `v1.0`, run M). Their records are
-`runs/run_q.rst`, `runs/run_n.rst` and `runs/run_m.rst`, and runs P and P2
+`runs/run_r.rst`, `runs/run_q.rst`, `runs/run_n.rst` and `runs/run_m.rst`, and runs P and P2
 are in `runs/run_p.rst`.
 
 ## Building
@@ -314,12 +290,11 @@ Two settings are for runs that have to end by a set time or be released:
 | `FLOW_ROUTE_END_ITER=N` | Stops the router after its iteration N (0 is the first). The default routes to zero violations. The stages hash it, so a capped database is never taken for an uncapped one. |
 | `SIGNOFF_RELEASE=1` | Makes `make signoff` run the sign-off command under the release bars, under which an open item fails, and record the figures in a second run in `build/signoff/record`, since the command takes the two in separate runs. |
 
-Stage times of run S, on 4 threads up to global routing and 12 from there:
-synthesis 2 minutes, floorplan 1, global placement 6, detailed placement 3,
-the tree 11, repair after it 8, global routing with its repair 36, detailed
-routing 1 h 20 min (39.1 GB at its peak), and the post-route ECO and final
-stage together 14. Bench, mutant and model runs ran beside it up to detailed
-routing.
+Stage times of run V, on 12 threads: synthesis 2 minutes, floorplan 1, global
+placement 7, detailed placement 3, the tree 9, repair after it 7, global routing
+with its repair 29, detailed routing 1 h 21 min (38.4 GB at its peak), and the
+post-route ECO and final stage together 15. Bench, mutant and coverage runs of
+up to 3 threads ran beside it.
 
 ## Layout
 
@@ -337,14 +312,17 @@ routing.
 | `runs/` | The table of runs and a record of each run that decided something |
 
 The RTL was frozen at commit de98c8f, with `LOG_ENTRIES` = 16, and has changed
-four times since, each time for a measured reason. Commit dd1e013 wakes at once a
+six times since, each time for a measured reason. Commit dd1e013 wakes at once a
 lookup that rejoins the miss queue behind an older lookup in flight, a fault
 that a failing bench sequence showed (`test=reserved` drives it). Commit
 85bdf3c gives each store macro its own update merge beside its write buffer, in
 place of one merge for all eight, whose wires took about 545 ps of the worst
 setup paths of run K (`runs/write_buffer_study.rst`); the new merge is proved
 equivalent to the old at the outputs and buffer contents by 6-induction (`make
-formal`). Commit 1685913 mends five faults seen at the ports (section Release
-1.3), and commit ba7c6f5 lets the miss queue choose again when a claim on a
-freed tracker entry ends unused. Its size by unit and the derivation of the
-outline are in the Rampion-CTX specification, sections Size and Floorplan.
+formal`). Commit 1685913 mends five faults seen at the ports (torn lookups, starved
+lookups, replays that held a cached lookup back, ring answers across a core
+reset and early fill beats), commit ba7c6f5 lets the miss queue choose again when a claim on a
+freed tracker entry ends unused, commits 7b82643 to 5799f97 share freed tracker
+entries between lookups and updates that miss by turns, and commit 546bbd3
+compares both lookup candidates before choosing one, for timing. Its size by
+unit and the derivation of the outline are in the Rampion-CTX specification, sections Size and Floorplan.
