@@ -441,7 +441,7 @@ Surviving mutants
 The mutant check of the sign-off command leaves no survivor on the current RTL.
 Two mutants of the lookup side survived its earlier draws, and the formal check
 and the case below were written for them. The waiter match of the miss queue
-stuck at 0 (``ctx_miss_queue.sv`` line 120, ``s2_qpn == s1_qpn``) is compared
+stuck at 0 (``ctx_miss_queue.sv`` line 129, ``s2_qpn == s1_qpn``) is compared
 with the original at the block's ports by the formal check in ``tests/formal/``.
 The freeze mutant of the lookup pipeline (``older_waiter`` stuck at 0 in the
 ``freeze`` term of ``ctx_lookup_pipe.sv``) is not equivalent, and the case below
@@ -549,7 +549,7 @@ layers have not been restated for this order, so the check is not a proof for
 the current RTL.
 
 With ``FORMAL_MUTATION=control`` the script instead replaces ``has_free`` in
-line 159 of the miss queue by 0, so that a lookup that misses never marks its
+line 168 of the miss queue by 0, so that a lookup that misses never marks its
 entry valid. The bounded check then fails in cycle 9, in which the first lookup
 after the reset misses in stage 2 and the copy's miss queue loads a different
 valid vector. The proof of the miter fails in its induction step.

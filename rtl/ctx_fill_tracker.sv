@@ -16,6 +16,8 @@ module ctx_fill_tracker #(
   output logic [FILL_W-1:0] u_idx,
   output logic [3:0]        l_reserved,
   output logic [3:0]        u_reserved,
+  input  logic [7:0]        h_set,
+  output logic              h_full,
   output logic              free0_valid,
   output logic [FILL_W-1:0] free0_idx,
   output logic              free1_valid,
@@ -76,6 +78,7 @@ module ctx_fill_tracker #(
   logic [FILL_W-1:0] order_head;
   logic [FILL_W-1:0] order_tail;
   logic [FILL_W:0]   order_count;
+  logic [3:0]        h_reserved;
 
   // Match the stage 2 QPNs and sets
   always_comb begin
@@ -103,6 +106,23 @@ module ctx_fill_tracker #(
         end
       end
     end
+  end
+
+  // Register whether every way of the retry head's set is reserved. Opens happen in stage 2, which an
+  // install drains three cycles before its wake, so the flag is current at every wake.
+  always_comb begin
+    h_reserved = '0;
+    for (int i = 0; i < FILLS; i++) begin
+      for (int w = 0; w < 4; w++) begin
+        if (valid[i] && way[i] == 2'(w) && qpn[i][7:0] == h_set) begin
+          h_reserved[w] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    h_full <= h_reserved == 4'hf;
   end
 
   // Find the two lowest free entries

@@ -33,6 +33,11 @@ module ctx_miss_queue #(
   input  logic [7:0]        wake_set,
   input  logic              fill_free,
 
+  // Fills opened in stage 2
+  input  logic              l_open,
+  input  logic              u_open,
+  input  logic [7:0]        u_set,
+
   // Replay, oldest first
   output logic              rp_valid,
   output logic [IDX_W-1:0]  rp_idx,
@@ -43,8 +48,8 @@ module ctx_miss_queue #(
 
   // Update retry queue
   input  logic              retry_waiting,
-  input  logic              retry_wait_any,
-  input  logic              retry_wait_set,
+  input  logic              retry_wait_fill,
+  input  logic              retry_full,
   input  logic [7:0]        retry_set,
   input  logic              retry_done,
 
@@ -103,6 +108,10 @@ module ctx_miss_queue #(
   logic               update_first;
   logic               update_wants;
   logic               update_end;
+  logic               defer_valid;
+  logic [7:0]         defer_set;
+  logic               defer_taken;
+  logic               defer_release;
 
   // Find the older entries of the stage-1 lookup with its QPN, a cycle ahead. Every entry is older
   // than a new lookup. An entry that stage 2 writes in the same cycle is older than a new lookup
@@ -167,7 +176,7 @@ module ctx_miss_queue #(
   // costs at most one replay that can miss again.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      eligible[i] = valid[i] && !woken[i] && !inflight[i] && (kind[i] == WAIT_ANY || (wake && kind[i] == WAIT_SET && word[i][7:0] == wake_set));
+      eligible[i] = valid[i] && !woken[i] && !inflight[i] && (kind[i] == WAIT_ANY || (kind[i] == WAIT_SET && ((wake && word[i][7:0] == wake_set) || (defer_valid && word[i][7:0] == defer_set))));
     end
     chosen_idx = '0;
     for (int i = 0; i < ENTRIES; i++) begin
@@ -180,15 +189,15 @@ module ctx_miss_queue #(
 
   // Give the freed fill of each install to the lookup side and the update side in turn while
   // both can use it, and to the update side while no entry is chosen. The retry head can use
-  // an install when it waits on any install, or on the installed set, so that the turns of a
-  // head that waits for a way of one set are not spent on installs of other sets. On a lookup
-  // turn the fill is kept for the chosen entry until its replay leaves stage 2, because the
-  // retried update that the same install wakes reaches stage 2 a cycle earlier and would
-  // otherwise take it. On an update turn it is kept from the lookup side and the prefetcher
-  // until the retried update leaves stage 2, since a new lookup that misses could otherwise
-  // take it first at every install. Either claim lapses after 8 cycles, so a request that
-  // cannot issue never holds fills back for long.
-  assign update_wants = retry_waiting && (retry_wait_any || (retry_wait_set && retry_set == wake_set));
+  // an install when it waits for a fill and either its set has a way that no fill reserves or
+  // the install is in its set, so that the turns of a head that needs a way of one set are not
+  // spent on installs of other sets. On a lookup turn the fill is kept for the chosen entry
+  // until its replay leaves stage 2, because the retried update that the same install wakes
+  // reaches stage 2 a cycle earlier and would otherwise take it. On an update turn it is kept
+  // from the lookup side and the prefetcher until the retried update leaves stage 2, since a
+  // new lookup that misses could otherwise take it first at every install. Either claim lapses
+  // after 8 cycles, so a request that cannot issue never holds fills back for long.
+  assign update_wants = retry_waiting && retry_wait_fill && (!retry_full || retry_set == wake_set);
   assign update_first = wake && update_wants && (update_turn || chosen == '0);
 
   always_ff @(posedge clk) begin
@@ -216,6 +225,29 @@ module ctx_miss_queue #(
   end
 
   assign rechoose = claim_over && fill_free && !claim_valid && !update_claim && !wake;
+
+  // Keep the other entries that wait on the installed set waiting on it until the install's claim
+  // ends, and let them wait on any install then if no fill has taken the freed way. Converting them
+  // at the install would send them to replay in vain after the claimant takes the way, and the
+  // oldest could then still be in flight at each later install of its set.
+  assign defer_taken   = (l_open && s2_qpn[7:0] == defer_set) || (u_open && u_set == defer_set);
+  assign defer_release = defer_valid && !defer_taken && (wake || (!claim_valid && !update_claim));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      defer_valid <= 1'b0;
+    end else if (wake) begin
+      defer_valid <= 1'b1;
+    end else if (defer_taken || defer_release) begin
+      defer_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wake) begin
+      defer_set <= wake_set;
+    end
+  end
   assign choose   = (wake && !update_first) || rechoose;
 
   always_ff @(posedge clk) begin
@@ -321,12 +353,11 @@ module ctx_miss_queue #(
     end
   end
 
-  // Let the entries of the installed set that were not woken wait on any install, since
-  // their set now has a way that no fill reserves
+  // Let the entries of a set whose freed way is still untaken wait on any install
   always_ff @(posedge clk) begin
-    if (wake) begin
+    if (defer_release) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (eligible[i] && !(choose && chosen[i]) && kind[i] == WAIT_SET) begin
+        if (eligible[i] && !(choose && chosen[i]) && kind[i] == WAIT_SET && word[i][7:0] == defer_set) begin
           kind[i] <= WAIT_ANY;
         end
       end

@@ -73,8 +73,7 @@ module ctx_update_pipe #(
   input  logic                  retry_wake,
   output logic                  retry_empty,
   output logic                  retry_done,
-  output logic                  retry_wait_any,
-  output logic                  retry_wait_set,
+  output logic                  retry_wait_fill,
   output logic [7:0]            retry_set,
   output logic                  busy,
   output logic                  front_busy,
@@ -353,24 +352,17 @@ module ctx_update_pipe #(
     end
   end
 
-  // Record what the head waits for: any install when it lacked a tracker entry or has not
-  // been tried since it became the head, an install in its set when every way was reserved,
-  // and no install when it lacked only a log entry
+  // Record whether the head waits for installs: it does when it lacked a tracker entry or a way, or has
+  // not been tried since it became the head, and not when it lacked only a log entry. Whether it needs a
+  // way of its own set or any freed entry is read from the tracker at each install, because a failure
+  // under a lookup's claim would show the claimed way as free.
   assign retry_failed = (retry_resolve && !retry_pop) || (retry_push && retry_count == 2'd0);
 
   always_ff @(posedge clk) begin
     if (rst || retry_pop) begin
-      retry_wait_any <= 1'b1;
-      retry_wait_set <= 1'b0;
+      retry_wait_fill <= 1'b1;
     end else if (retry_failed) begin
-      retry_wait_any <= u_need_fill;
-      retry_wait_set <= u_need_way;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (retry_failed) begin
-      retry_set <= s2_qpn[7:0];
+      retry_wait_fill <= u_need_fill || u_need_way;
     end
   end
 
@@ -409,6 +401,7 @@ module ctx_update_pipe #(
   end
 
   assign retry_head_data = retry_data[retry_head];
+  assign retry_set       = retry_head_data[7:0];
 
   // Stage 3 reads one half
   always_ff @(posedge clk) begin

@@ -186,8 +186,8 @@ module rampion_ctx #(
   logic                  retry_wake;
   logic                  retry_empty;
   logic                  retry_done;
-  logic                  retry_wait_any;
-  logic                  retry_wait_set;
+  logic                  retry_wait_fill;
+  logic                  retry_full;
   logic [7:0]            retry_set;
   logic                  u_need_way;
   logic                  u_need_fill;
@@ -432,6 +432,9 @@ module rampion_ctx #(
     .wake_fill    (wake_fill),
     .wake_set     (wake_set),
     .fill_free    (free0_valid),
+    .l_open       (l_open),
+    .u_open       (u_open),
+    .u_set        (u_s2_qpn[7:0]),
     .rp_valid     (rp_valid),
     .rp_idx       (rp_idx),
     .rp_qpn       (rp_qpn),
@@ -439,8 +442,8 @@ module rampion_ctx #(
     .rp_pending   (rp_pending),
     .rp_issue     (rp_issue),
     .retry_waiting (!retry_empty),
-    .retry_wait_any (retry_wait_any),
-    .retry_wait_set (retry_wait_set),
+    .retry_wait_fill (retry_wait_fill),
+    .retry_full   (retry_full),
     .retry_set    (retry_set),
     .retry_done   (retry_done),
     .withhold     (withhold),
@@ -509,8 +512,7 @@ module rampion_ctx #(
     .retry_wake     (retry_wake),
     .retry_empty    (retry_empty),
     .retry_done     (retry_done),
-    .retry_wait_any (retry_wait_any),
-    .retry_wait_set (retry_wait_set),
+    .retry_wait_fill (retry_wait_fill),
     .retry_set      (retry_set),
     .busy           (u_busy),
     .front_busy     (u_front_busy),
@@ -641,6 +643,8 @@ module rampion_ctx #(
     .u_idx         (u_tidx),
     .l_reserved    (l_reserved),
     .u_reserved    (u_reserved),
+    .h_set         (retry_set),
+    .h_full        (retry_full),
     .free0_valid   (free0_valid),
     .free0_idx     (free0_idx),
     .free1_valid   (free1_valid),

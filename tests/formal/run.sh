@@ -14,8 +14,8 @@ export TMPDIR=/tmp
 # entry in the miss queue, which changes the lookup side after the first miss, so its
 # check must fail. Its registers are reset first, so nothing differs in the reset cycles.
 case $mutation in
-  waiter)  line=120; from="s2_qpn == s1_qpn"; to="1'b0"; mutant="-D DROPS_MATCH" ;;
-  control) line=159; from="has_free";         to="1'b0"; mutant="" ;;
+  waiter)  line=129; from="s2_qpn == s1_qpn"; to="1'b0"; mutant="-D DROPS_MATCH" ;;
+  control) line=168; from="has_free";         to="1'b0"; mutant="" ;;
   *) echo "formal: unknown mutation $mutation"; exit 2 ;;
 esac
 echo "formal: mutation $mutation, ctx_miss_queue.sv line $line, '$from' stuck at $to"

@@ -23,8 +23,11 @@ module same_matches (
   input  logic        fill_free,
   input  logic        rp_issue,
   input  logic        retry_waiting,
-  input  logic        retry_wait_any,
-  input  logic        retry_wait_set,
+  input  logic        l_open,
+  input  logic        u_open,
+  input  logic [7:0]  u_set,
+  input  logic        retry_wait_fill,
+  input  logic        retry_full,
   input  logic [7:0]  retry_set,
   input  logic        retry_done
 );
@@ -37,8 +40,9 @@ module same_matches (
     .clk, .rst, .scan_en (1'b0), .s1_qpn, .s1_replay, .s1_idx, .s2_load, .s2_valid, .s2_go, .s2_hit,
     .s2_replay,
     .s2_idx, .s2_qpn, .s2_opcode, .older_waiter (), .l_kind, .l_fill, .wake, .wake_fill, .wake_set, .fill_free,
+    .l_open, .u_open, .u_set,
     .rp_valid (), .rp_idx (), .rp_qpn (), .rp_opcode (), .rp_pending (), .rp_issue, .retry_waiting,
-    .retry_wait_any, .retry_wait_set, .retry_set, .retry_done, .withhold (), .update_claim (), .claim_end (), .empty ()
+    .retry_wait_fill, .retry_full, .retry_set, .retry_done, .withhold (), .update_claim (), .claim_end (), .empty ()
   );
 
   // Take the waiter matches of stage 2 as the block invariant states them, in any state

@@ -38,6 +38,8 @@ module miss_queue_tb;
   logic        update_claim;
   logic        claim_end;
   logic        empty;
+  logic        take_x = 1'b0;
+  logic        l_open;
 
   always #1 clk = !clk;
 
@@ -67,6 +69,9 @@ module miss_queue_tb;
     .wake_fill    (wake_fill),
     .wake_set     (wake_set),
     .fill_free    (1'b0),
+    .l_open       (l_open),
+    .u_open       (1'b0),
+    .u_set        (8'd0),
     .rp_valid     (rp_valid),
     .rp_idx       (rp_idx),
     .rp_qpn       (rp_qpn),
@@ -74,8 +79,8 @@ module miss_queue_tb;
     .rp_pending   (rp_pending),
     .rp_issue     (rp_issue),
     .retry_waiting (1'b0),
-    .retry_wait_any (1'b0),
-    .retry_wait_set (1'b0),
+    .retry_wait_fill (1'b0),
+    .retry_full   (1'b0),
     .retry_set    (8'd0),
     .retry_done   (1'b0),
     .withhold     (withhold),
@@ -100,6 +105,9 @@ module miss_queue_tb;
   assign fill_open = (s2_qpn == X && open_x) || (s2_qpn == Y && open_y);
   assign l_kind    = fill_open ? WAIT_FILL : WAIT_SET;
   assign l_fill    = s2_qpn == X ? fill_x : fill_y;
+
+  // Open X's fill in stage 2 when the case says the replay takes the freed way
+  assign l_open = s2_valid && s2_qpn == X && take_x && !cached_x;
 
   // Issue a replay first, then a new lookup, both stopped by the install hold
   logic        hold = 1'b0;
@@ -214,8 +222,9 @@ module miss_queue_tb;
     $display("  %0d replays", replays);
 
     // Two lookups of X wait on its set. An install in the set wakes only the older one, which
-    // keeps the freed fill until it leaves stage 2, and the younger one then waits on any
-    // install. The older one opens X's fill, and the next install wakes the younger one, which
+    // keeps the freed fill until it leaves stage 2, and the younger one keeps waiting on the set
+    // until then. The older one joins X's fill without taking the freed way, so the younger one
+    // then waits on any install, and the next install wakes it. It
     // sits in the replay register through X's install, goes first and finds the older one in
     // flight, so it must replay behind it without another wake. A new lookup of Y issues in
     // that cycle and is answered between them.
@@ -228,7 +237,7 @@ module miss_queue_tb;
     hold = 1'b1;
     pulse_wake(2'd3, 8'h05);
     if (!dut.woken[0] || dut.woken[1]) fail("a set wake did not wake the older lookup alone");
-    if (dut.kind[1] != WAIT_ANY) fail("younger lookup of the set does not wait on any install");
+    if (dut.kind[1] != WAIT_SET) fail("younger lookup of the set stops waiting on it during the claim");
     if (!withhold) fail("freed fill not kept for the woken lookup");
     open_x = 1'b1;
     fill_x = 2'd0;
@@ -241,6 +250,8 @@ module miss_queue_tb;
     @(negedge clk);
     if (withhold) fail("freed fill kept after its lookup left stage 2");
     if (dut.kind[0] != WAIT_FILL || dut.fill[0] != 2'd0) fail("older lookup does not wait on X's fill");
+    @(negedge clk);
+    if (dut.kind[1] != WAIT_ANY) fail("younger lookup of the set does not wait on any install with the freed way untaken");
     pulse_wake(2'd2, 8'h07);
     repeat (2) @(negedge clk);
     if (!rp_valid || rp_opcode != 8'hA2) fail("younger lookup not held in the replay register");
@@ -253,6 +264,33 @@ module miss_queue_tb;
     $display("  %0d replays, and %0d new lookup issued beside the rejoining replay", replays, beside);
     if (beside != 1) fail("no new lookup issued in the cycle of the rejoin");
     expect_answers("replay behind an entry in flight", 3, 24'ha2b3a1);
+
+    // Two lookups of X wait on its set again. The older one takes the freed way this time, so the
+    // younger one keeps waiting on the set, and an install of another set leaves it alone.
+    $display("miss_queue_tb: a replay that takes the freed way leaves the set's waiters on the set");
+    replays = 0;
+    cached_x = 1'b0;
+    add_lookup({8'hC1, X});
+    add_lookup({8'hC2, X});
+    drain(20);
+    if (dut.kind[0] != WAIT_SET || dut.kind[1] != WAIT_SET) fail("lookups of X do not wait on the set");
+    take_x = 1'b1;
+    open_x = 1'b1;
+    fill_x = 2'd1;
+    pulse_wake(2'd3, 8'h05);
+    drain(20);
+    take_x = 1'b0;
+    if (dut.kind[0] != WAIT_FILL || dut.fill[0] != 2'd1) fail("older lookup does not wait on X's new fill");
+    if (dut.kind[1] != WAIT_SET) fail("younger lookup of the set waits on any install after the freed way was taken");
+    pulse_wake(2'd2, 8'h07);
+    drain(20);
+    if (replays != 1) fail($sformatf("an install of another set replayed a lookup of the full set (%0d replays)", replays));
+    cached_x = 1'b1;
+    open_x = 1'b0;
+    pulse_wake(2'd1, 8'h05);
+    drain(40);
+    $display("  %0d replays", replays);
+    expect_answers("claimant takes the way", 2, 24'h00c2c1);
 
     if (errors == 0)
       $display("PASS miss_queue_tb");
