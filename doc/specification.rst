@@ -627,10 +627,12 @@ been met.
 
 An install wakes every entry that waits on its fill, and on a lookup turn
 (below) at most one more, called the chosen entry. This is the oldest entry
-that waits on any install or on the installed set. The other entries that
-waited on the installed set then wait on any install, because the set now has
-a way that no fill reserves. Each install therefore wakes at most one replay
-that can miss again. Woken entries
+that waits on any install or on the installed set. The other entries that wait
+on the installed set keep waiting on it until the install's claim (below) ends.
+If no fill has taken the freed way by then, they wait on any install from that
+cycle on, because the set has a way that no fill reserves. If the chosen replay
+or the retried update took the way, the set is full again and they keep waiting
+on it. Each install therefore wakes at most one replay that can miss again. Woken entries
 are loaded into the replay register one at a time, the chosen entry first and
 then the others oldest first, and replay through stage 1 in the order given in
 Pipelines. A replay that misses again starts a new fill and keeps its place.
@@ -638,11 +640,16 @@ Responses for one QPN therefore return in order, while responses for different
 QPNs can overtake each other.
 
 Each install gives its freed tracker entry to one side. The retry queue
-records what its head lacks, from the head's last failure in stage 2: a tracker
-entry, a way of its set when all four are reserved, or only a log entry. A
-head that has not been tried since it became the head counts as lacking a
-tracker entry. The head can use an install when it lacks a tracker entry, or a
-way of the installed set. A turn bit, cleared by reset, decides between the
+records whether its head waits for a fill, from the head's last failure in
+stage 2. It does when the head lacked a tracker entry or a way, and not when it
+lacked only a log entry. A head that has not been tried since it became the
+head waits for a fill. The head can use an install when it waits for a fill and
+either the install is in its set or its set has a way that no fill reserves.
+The fill tracker gives the second condition for the head's set, one cycle
+late, which is current at every install because an install empties stage 2
+three cycles before it writes. A head that fails under a lookup claim sees the
+claimed way as free, so the condition is read at the install and not taken from
+that failure. A turn bit, cleared by reset, decides between the
 sides. An install is an update turn when the head can use it and either the
 turn bit is set or no miss-queue entry is chosen. Any other install is a lookup
 turn. The turn bit changes at every install that the head can use and at which
@@ -672,7 +679,8 @@ retry queue again.
 
 When either claim ends while a tracker entry is still free and no install takes
 place, the miss queue chooses again in the next cycle and claims the entry for
-the oldest entry that waits on any install, as on a lookup turn. A chosen
+the oldest entry that waits on any install, or on the last installed set while
+its freed way is untaken, as on a lookup turn. A chosen
 replay that hits, or joins an open fill of its own QPN, and a retried update
 that fails for want of a log entry or a way, leave the freed entry unused, and
 the entries that wait on any install have no other wake, so without this they
