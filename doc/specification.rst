@@ -1557,6 +1557,15 @@ function`` runs them with coverage and mutants.
      - Random traffic on all ports against the model, ending with a flush and a
        compare of host memory
 
+A second bench (``tb/rampion_ctx_deep_tb.sv``) shares the ports, drivers and
+models of the first and builds the block at ``LOG_ENTRIES`` = 48, at which one
+set can hold more fills than it has ways. Its runs ``test=crowded_set seed=1``
+and ``test=crowded_sweep seed=2`` offer lookups to new QPNs of set 0x18 and of
+sets 64 to 255 and updates to new QPNs of set 0x18, with the DMA engine at 6 to
+20 cycles, and check how the installs of that set are shared between the
+waiting updates and lookups (section Miss queue, update retry and responses).
+The sign-off command counts this bench for coverage and mutants.
+
 All twelve runs pass on the RTL, and the workload run gives these figures.
 
 .. list-table::

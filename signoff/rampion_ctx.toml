@@ -24,6 +24,14 @@ model = ["tb/macro/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["tb/macro/fakeram7_256x32.v"]
 
+# Bench at the deepest log, for the turns of freed fills in one crowded set
+[[extra_bench]]
+top = "rampion_ctx_deep_tb"
+files = ["tb/ctx_model.sv", "tb/rampion_ctx_deep_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=crowded_set +seed=1", "+test=crowded_sweep +seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

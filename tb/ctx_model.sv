@@ -4,10 +4,8 @@
 
 package ctx_model_pkg;
 
-  localparam int FILLS = 4;
   localparam int RSP_CREDITS = 12;
   localparam int SPILL_BEATS = 4;
-  localparam int LOG_ENTRIES = 16;
   localparam int HIT_LATENCY = 6;
   localparam int WAIT_BOUND = 128;
   localparam int BIST_CYCLES = 2562;

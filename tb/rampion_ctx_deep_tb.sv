@@ -1,0 +1,39 @@
+// Rampion-CTX testbench at the deepest log
+
+`timescale 1ns/1ps
+
+module rampion_ctx_deep_tb;
+
+  import ctx_model_pkg::*;
+
+  localparam int LOG_ENTRIES = 48;
+  localparam int FILLS = LOG_ENTRIES / 4;
+
+  `include "ctx_bench.svh"
+
+  rampion_ctx #(.LOG_ENTRIES(LOG_ENTRIES)) dut (.*);
+
+  `include "share_tests.svh"
+
+  // Select the run
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "crowded_set";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    verbose = $test$plusargs("verbose");
+    start_run();
+    note("reset done");
+    case (test_name)
+      "crowded_set": test_crowded_set();
+      "crowded_sweep": test_crowded_sweep();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+    finished = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
