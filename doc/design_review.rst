@@ -5,7 +5,8 @@ The plan was reviewed twice by working concrete cases through it. Findings R1
 to R15 come from the first review and S1 to S6 from the second. Rows A1 and A2
 record the two architecture changes that followed, and A3 what they cost in
 install rate. A4 is the later change that shares freed tracker entries between
-lookups and updates, and T1 to T3 come from its review in two passes. P1 and P2
+lookups and updates, and T1 to T3 come from its review in two passes. A5
+mends T3 and changes the turn rule again, and T4 to T7 come from its review. P1 and P2
 are the faults that the pipeline model found. The fix
 column describes the design as the Rampion-CTX specification gives it, and the
 last two columns name what covers each row on the current RTL.
@@ -277,9 +278,11 @@ edge, the routing tracks for the pass-through and the store data, the packing of
      - The retry queue records what its head lacks, and only installs that
        the head can use count as contested or change the turn.
      - Directed bench cases at ``LOG_ENTRIES`` of 20 and 32, served within
-       three installs. They are not kept, because the bench builds only at
-       16.
-     - Closed (scratch cases), no kept test
+       three installs, which were not kept. The second bench's runs
+       ``crowded_set`` and ``crowded_sweep`` (``LOG_ENTRIES`` of 48) check
+       both sides' shares in traffic of this kind, but were not run on the
+       RTL before this fix.
+     - Closed (scratch cases)
    * - T2
      - The converse of T1. A lookup that waits on S loses each install of S
        to an update turn and spends its lookup turns on other sets (6,792
@@ -287,19 +290,83 @@ edge, the routing tracks for the pass-through and the store data, the packing of
      - High
      - As T1.
      - As T1
-     - Closed (scratch cases), no kept test
+     - Closed (scratch cases)
    * - T3
-     - The head's record can lag by one install. If the chosen replay that
-       takes the last way of S leaves stage 2 one cycle late, the head that
-       failed under its claim still reads as lacking any tracker entry at the
-       next install, of another set, and that install's update turn is
-       wasted.
-     - Low
-     - None needed. The head re-records at its next failure, and an
-       unbounded wait would need the lag in every round, which was not
-       shown.
+     - With five fills or more, the head's record lagged by one install. An
+       update that lacked a way of a full set S, retried under the claim of
+       the lookup chosen at an install of S, saw the claimed way as free and
+       was recorded as lacking any tracker entry. The next install, of
+       another set, was then an update turn that the head could not use, and
+       the next install of S a lookup turn again. At ``LOG_ENTRIES`` of 48,
+       with half the lookups to S, one update lost four installs of S in a
+       row, and about one in five lost three to seven.
+     - Medium
+     - A5.
+     - As A5
+     - Closed (bench)
+   * - A5
+     - The first mend of T3 kept the head's earlier record when it failed
+       under a lookup claim. In the traffic of T3 with lookups alternating
+       between S and other sets, the other waiters of S, which waited on any
+       install from the install on, were chosen again after each update
+       claim that took the way. The oldest replayed in vain, was still in
+       flight at the next install of S, and waited 4,763 cycles while younger
+       lookups of S took the ways.
+     - High
+     - The head records only whether it waits for a fill, and the fill
+       tracker gives at each install whether the head's set has a way that
+       no fill reserves. The other waiters of an installed set keep waiting
+       on it until the install's claim ends, and wait on any install then
+       only if no fill took the freed way (specification, section Miss
+       queue, update retry and responses).
+     - Second bench, runs ``crowded_set`` and ``crowded_sweep``
+       (``LOG_ENTRIES`` of 48), which fail before A5 and with its first
+       mend; miss-queue unit bench (``make unit``)
+     - Closed (bench)
+   * - T4
+     - A replay that waits at issue for a write buffer loses only in its own
+       alternate cycles, and the count of cycles lost to updates is cleared
+       in each cycle in which the port head issues. With one update per
+       cycle to a cached context of set 6 and three lookups of an uncached
+       QPN of set 6 woken by its install, the third replay finds the buffer
+       of set 6 busy at every offer, and new updates are never held. A
+       cached lookup of that QPN accepted after the install then replays
+       behind it, past the 128-cycle bound. Worked on the documents, not
+       shown on the RTL.
+     - High
+     - Not made. The count would have to stay while the replay register
+       holds an entry that has lost a cycle, or be kept for each candidate.
+       A5 does not touch this path.
      - None
      - Open, no test reaches it
+   * - T5
+     - The turn rule made an install an update turn when no entry is chosen,
+       and said that on an update turn no entry is chosen, which read as
+       circular.
+     - Low
+     - The rule names the entries that wait on any install or on the
+       installed set.
+     - None needed (wording)
+     - Closed
+   * - T6
+     - An update that lacks a way and a log entry is given the update turn
+       at an install of its set, fails for the log entry, and is then
+       recorded as lacking only that. It is passed over at the installs of
+       its set until an install frees a log entry.
+     - Low
+     - None. The install did not free everything that the update lacked,
+       which is the interface's condition, and the update port is stopped
+       by the full log in any case.
+     - None
+     - Accepted
+   * - T7
+     - The list of retry wakes left out the success of the update ahead of
+       the head, and did not say that only a lookup claim's end wakes it.
+     - Low
+     - The list is complete in the specification and agrees with the
+       protocol models document.
+     - None needed (wording)
+     - Closed
    * - P1
      - Two updates to one uncached QPN in consecutive cycles while fills
        reserve every way of the set. The first goes to the one-entry retry

@@ -139,8 +139,8 @@ can. The claim ends when the retried update leaves stage 2, whether it succeeds
 or fails, when the retry queue is empty, or when it lapses. Its end does not
 wake the retry queue, because the install has already woken it.
 
-The turn bit flips at an install that the retry queue can use and that chooses
-an entry. While both sides wait, installs therefore give their freed fills to
+The turn bit flips at an install that the retry queue can use and at which an
+entry waits on any install. While both sides wait, installs therefore give their freed fills to
 the two sides in turn. A later install replaces
 either claim. When either claim ends with a fill still free and no install in
 that cycle, the miss queue chooses again in the next cycle. The oldest entry
@@ -153,7 +153,9 @@ What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The model has one set, so waiting on the set and waiting on any install are one
-wait. Other sets enter only as store traffic: in a cycle without a new request,
+wait. The rule that keeps the other waiters of an installed set waiting on it
+until the install's claim ends, and the tracker's view of the retry head's set,
+are therefore not modelled. Other sets enter only as store traffic: in a cycle without a new request,
 an update of another set can claim either macro of the way that the lookup in
 stage 2 hits, which stalls that hit and keeps that macro's buffer from writing
 back in that cycle. This allows more than the RTL does in those cycles. To stay

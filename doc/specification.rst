@@ -651,9 +651,9 @@ three cycles before it writes. A head that fails under a lookup claim sees the
 claimed way as free, so the condition is read at the install and not taken from
 that failure. A turn bit, cleared by reset, decides between the
 sides. An install is an update turn when the head can use it and either the
-turn bit is set or no miss-queue entry is chosen. Any other install is a lookup
-turn. The turn bit changes at every install that the head can use and at which
-an entry is chosen. While lookups and updates that miss both wait, the installs
+turn bit is set or no miss-queue entry waits on any install or on the installed
+set. Any other install is a lookup turn. The turn bit changes at every install
+that the head can use and at which such an entry waits. While lookups and updates that miss both wait, the installs
 that both can use therefore go to the two sides in turn. The head gets an
 update turn at the first or second install that it can use after it fails, and
 a lookup that waits on any install, or on a set, gets at least every second
@@ -695,8 +695,9 @@ stage 2 while the queue is not empty joins it without a tag compare, and a new
 update issues only while the queue is empty. Three entries are needed because
 the port decides issue on the registered state of the queue, so two more
 updates can be in flight when the first one fails. The head re-issues after an
-install, a freed log entry or the end of a claim on a freed tracker entry, and
-stays in the queue until its stage 2 succeeds. Updates do not use the miss
+install, a freed log entry or the end of a lookup claim. A new head issues as
+soon as the update before it succeeds, or when it enters an empty queue. The
+head stays in the queue until its stage 2 succeeds. Updates do not use the miss
 queue, which is reserved for lookups that hold a response credit.
 
 Protocol models, section Findings and decisions, gives the two cases that need
