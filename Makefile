@@ -8,7 +8,7 @@ VIEWS := $(BUILD)/views
 SIGNOFF_JOBS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci ci-rtl ci-layout function unit macro-test model formal signoff signoff-run signoff-record xprop-final unit-cells views clean
+.PHONY: all ci ci-rtl ci-layout function unit deep-bench macro-test model formal signoff signoff-run signoff-record xprop-final unit-cells views clean
 
 all: place
 
@@ -22,7 +22,7 @@ ci:
 	@echo "ci: all checks passed"
 
 ci-rtl:
-	@for goal in function unit macro-test xprop; do $(MAKE) --no-print-directory $$goal || exit 1; done
+	@for goal in function unit deep-bench macro-test xprop; do $(MAKE) --no-print-directory $$goal || exit 1; done
 
 ci-layout:
 	@$(MAKE) --no-print-directory globalplace
@@ -35,6 +35,10 @@ function:
 # Run the unit tests and the macro test
 unit:
 	tests/unit/run.sh
+
+# Run the bench at LOG_ENTRIES = 48
+deep-bench:
+	tests/deep/run.sh
 
 macro-test:
 	tests/macro/run.sh

@@ -1565,7 +1565,10 @@ and ``test=crowded_sweep seed=2`` offer lookups to new QPNs of set 0x18 and of
 sets 64 to 255 and updates to new QPNs of set 0x18, with the DMA engine at 6 to
 20 cycles, and check how the installs of that set are shared between the
 waiting updates and lookups (section Miss queue, update retry and responses).
-The sign-off command counts this bench for coverage and mutants.
+It runs as ``make deep-bench`` (``tests/deep/run.sh``), and the sign-off
+command's fault check plants the turn rule before its mend, and the same rule
+with the head's earlier record kept under a lookup claim, and expects this
+bench to fail on each.
 
 All twelve runs pass on the RTL, and the workload run gives these figures.
 

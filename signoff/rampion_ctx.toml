@@ -24,13 +24,20 @@ model = ["tb/macro/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["tb/macro/fakeram7_256x32.v"]
 
-# Bench at the deepest log, for the turns of freed fills in one crowded set
-[[extra_bench]]
-top = "rampion_ctx_deep_tb"
-files = ["tb/ctx_model.sv", "tb/rampion_ctx_deep_tb.sv"]
-inc = ["tb"]
-timescale = "1ns/1ps"
-plusargs = ["+test=crowded_set +seed=1", "+test=crowded_sweep +seed=2"]
+# Faults that the bench at LOG_ENTRIES = 48 must catch
+# The main bench builds the block at its default log of 16 entries, and the mutant check elaborates the RTL at
+# its default parameters, so this bench cannot be an extra bench there. It runs as the project's own test.
+[[fault]]
+name = "turn_record"
+patch = "tests/faults/turn_record.patch"
+command = "make deep-bench"
+says = "deep bench: FAIL"
+
+[[fault]]
+name = "claim_record"
+patch = "tests/faults/claim_record.patch"
+command = "make deep-bench"
+says = "deep bench: FAIL"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
