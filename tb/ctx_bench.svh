@@ -1002,6 +1002,26 @@
     end
   endtask
 
+  // Read the run's plusargs and bring the block out of reset
+  task automatic open_run(string default_test);
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = default_test;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    verbose = $test$plusargs("verbose");
+    start_run();
+    note("reset done");
+  endtask
+
+  // Check that the block ends idle and report the run passed
+  task automatic close_run();
+    finish_run();
+    finished = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
   task automatic start_run();
     core_reset_request = 1'b1;
     ring_reset_request = 1'b1;

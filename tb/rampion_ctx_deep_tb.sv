@@ -17,23 +17,13 @@ module rampion_ctx_deep_tb;
 
   // Select the run
   initial begin
-    int seed;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "crowded_set";
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
-    verbose = $test$plusargs("verbose");
-    start_run();
-    note("reset done");
+    open_run("crowded_set");
     case (test_name)
       "crowded_set": test_crowded_set();
       "crowded_sweep": test_crowded_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    finish_run();
-    finished = 1'b1;
-    $display("BENCH PASS");
-    $finish;
+    close_run();
   end
 
 endmodule

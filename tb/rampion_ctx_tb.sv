@@ -1919,14 +1919,7 @@ module rampion_ctx_tb;
 
   // Select the run
   initial begin
-    int seed;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
-    verbose = $test$plusargs("verbose");
-    start_run();
-    note("reset done");
+    open_run("workload");
     case (test_name)
       "workload": test_workload();
       "ordering": begin
@@ -1966,10 +1959,7 @@ module rampion_ctx_tb;
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    finish_run();
-    finished = 1'b1;
-    $display("BENCH PASS");
-    $finish;
+    close_run();
   end
 
 endmodule
