@@ -39,6 +39,12 @@ patch = "tests/faults/claim_record.patch"
 command = "make deep-bench"
 says = "deep bench: FAIL"
 
+[[fault]]
+name = "early_release"
+patch = "tests/faults/early_release.patch"
+command = "make deep-bench"
+says = "deep bench: FAIL"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
