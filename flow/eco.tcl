@@ -200,6 +200,56 @@ proc swap_on_paths {label path_delay scene order keep_property margin aim} {
 set setup_swaps [swap_on_paths setup max slow {_R _L _L _SL} slack_min 15 3]
 step_done "setup repair"
 
+# Swap the clock gates whose enable checks still fail for their SLVT twins
+# Run W's ECO left the enable checks of two clock gates at -3.56 and -1.71 ps, on paths from rsp_ready and
+# host_wr_ready whose gates were all SLVT already. An SLVT clock gate needs about 20 ps less enable setup at SS than
+# the RVT one. Its gated clock also comes a few ps earlier, which moves every flop behind it, so each swap is judged
+# by a full timing update and undone if the block's worst setup at SS does not improve or its worst hold at FF falls
+# below both its value before the swap and the hold aim of 4 ps. The dont-use list keeps clock gates out of every
+# other repair, and their cells are otherwise left as the tree was built.
+proc swap_gates_on_enables {aim hold_aim} {
+    set swaps 0
+    sta::find_timing_cmd 1
+    set gates {}
+    foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $aim] {
+        foreach pin [[$end path] pins] {
+            set name [get_full_name $pin]
+            if {![string match */ENA $name]} continue
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            if {[string match ICG*_ASAP7_75t_R [[$inst getMaster] getName]] && [lsearch $gates $inst] < 0} {
+                lappend gates $inst
+            }
+        }
+    }
+    foreach inst $gates {
+        set old [$inst getMaster]
+        regsub {_R$} [$old getName] _SL target_name
+        set target [[ord::get_db] findMaster $target_name]
+        if {$target eq "NULL"} continue
+        sta::find_timing_cmd 1
+        set setup [expr {[sta::worst_slack_scene slow max] * 1e12}]
+        set hold [expr {[sta::worst_slack_scene fast min] * 1e12}]
+        $inst swapMaster $target
+        sta::find_timing_cmd 1
+        set setup_swapped [expr {[sta::worst_slack_scene slow max] * 1e12}]
+        set hold_swapped [expr {[sta::worst_slack_scene fast min] * 1e12}]
+        if {$setup_swapped <= $setup || $hold_swapped < min($hold, $hold_aim)} {
+            $inst swapMaster $old
+            puts [format "eco: gate %s kept, since the swap gave setup %.2f ps and hold %.2f ps against %.2f and %.2f" \
+                [$inst getName] $setup_swapped $hold_swapped $setup $hold]
+            continue
+        }
+        puts [format "eco: gate %s swapped to %s, setup %.2f to %.2f ps, hold %.2f to %.2f ps" [$inst getName] \
+            $target_name $setup $setup_swapped $hold $hold_swapped]
+        incr swaps
+    }
+    puts "eco: [llength [nets_without_wires]] nets without wires after the gate swaps"
+    return $swaps
+}
+set gate_swaps [swap_gates_on_enables 3 4]
+step_done "gate repair"
+
 # Slow down cells on hold paths by threshold voltage
 # repair_timing mends hold only with new buffers, which need new wires. A cell with a slower twin takes it where 25
 # ps of setup slack at SS stays (SLVT, LVT, RVT). The swaps aim 4 ps over each hold check, because flat timing at
@@ -290,7 +340,7 @@ foreach inst [$block getInsts] {
     }
     incr swapped
 }
-puts "eco: $swapped cells changed threshold, $hold_swaps of them for hold and $slew_swaps for slew"
+puts "eco: $swapped cells changed threshold, $hold_swaps of them for hold, $slew_swaps for slew and $gate_swaps clock gates"
 
 # Check that every net with two or more pins still has its wires
 set unrouted [nets_without_wires]
