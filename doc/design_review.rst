@@ -108,10 +108,11 @@ edge, the routing tracks for the pass-through and the store data, the packing of
      - Each 16 um pad feeds every M9 strap of its rail under it. M8 and M9 are
        widest over the store rows.
      - IR script, both cases, each rail
-     - Closed as an estimate (``make ir`` at commit b872ce9 on run F's
-       database reads 2.66% on VDD and 2.29% on VSS in the functional case,
-       0.49% and 0.43% in shift). Before the east bump column was fed, a
-       placement read 3.19% on VSS in the functional case.
+     - Open. ``make ir`` on run W's database reads 3.34% on VDD in the
+       functional case, at the tag macros, where run V read 2.83% and run F
+       2.66%. The sign-off command's own IR check reads 2.52% on run W. Before
+       the east bump column was fed, a placement read 3.19% on VSS in the
+       functional case.
    * - R10
      - Flush reports done with a fill and its logged updates in flight, and
        the next core reset drops them. The shared reset also drops host

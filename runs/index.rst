@@ -100,6 +100,15 @@ V    546bbd3     detailed route  n/a       n/a       n/a       0         0      
 V    546bbd3     routed, extr.   -38.61    -0.065    -6.15 ps  0         0       before the ECO
 V    546bbd3     post-route ECO  +3.30     0         +4.03 ps  0         0       143 VT swaps
 V    33c77e6     sign-off        +3.31     0         +4.03 ps  0         0       14,162
+W    eacc8e3     tree, repair    -23.00    -0.048    +2.9 ps   n/a       n/a     2,676 hold buffers
+W    eacc8e3     global route    -57.91    -5.18     -20.4 ps  0         n/a     before repair
+W    eacc8e3     global route    -48.49    -6.18     +6.4 ps   0         n/a     203 + 165 cells
+W    eacc8e3     detailed route  n/a       n/a       n/a       0         26,279  iteration 0
+W    eacc8e3     detailed route  n/a       n/a       n/a       0         0       iteration 6
+W    eacc8e3     routed, extr.   -35.64    -1.41     -2.59 ps  0         0       before the ECO
+W    eacc8e3     post-route ECO  -3.56     -0.005    +4.22 ps  0         0       run V's ECO
+W    f36955f     post-route ECO  +3.16     0         +4.22 ps  0         0       123 swaps, 3 gates
+W    f36955f     sign-off        +3.16     0         +4.22 ps  0         0       14,293
 ===  ==========  ==============  ========  ========  ========  ========  ======  ==============
 
 After the clock tree, slack is with propagated clocks and placement
@@ -119,7 +128,7 @@ before its repair, which was stopped.
 Records: `run A <run_a.rst>`_, `run B <run_b.rst>`_, `run C <run_c.rst>`_,
 `run C clock tree <run_c_cts.rst>`_, `run D <run_d.rst>`_, `run E <run_e.rst>`_,
 `run F <run_f.rst>`_, `run G <run_g.rst>`_, `run H and run I <run_h.rst>`_, `run J <run_j.rst>`_, `run K <run_k.rst>`_,
-`run L <run_l.rst>`_, `run M <run_m.rst>`_, `run N <run_n.rst>`_, `run O <run_o.rst>`_, `runs P and P2 <run_p.rst>`_, `run Q <run_q.rst>`_, `run R <run_r.rst>`_, `run S <run_s.rst>`_, `run U <run_u.rst>`_, `run V <run_v.rst>`_,
+`run L <run_l.rst>`_, `run M <run_m.rst>`_, `run N <run_n.rst>`_, `run O <run_o.rst>`_, `runs P and P2 <run_p.rst>`_, `run Q <run_q.rst>`_, `run R <run_r.rst>`_, `run S <run_s.rst>`_, `run U <run_u.rst>`_, `run V <run_v.rst>`_, `run W <run_w.rst>`_,
 `post-route buffer ECO on run N <eco_route_study.rst>`_,
 `group 0 clock skew at the tree stage <cts_group0.rst>`_,
 `run M markers at placement <markers_m.rst>`_,

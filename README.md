@@ -8,70 +8,78 @@ unpacks fills, and carries a 544-bit bus of the packet path through two flop
 stages. It is one flat level, `rampion_ctx`, in ASAP7 at 850 MHz, about 81,000
 cells (77,000 planned), with full scan in 16 chains on four staggered shift clocks.
 
-![Run V's final layout](runs/run_v_final_layout.png)
+![Run W's final layout](runs/run_w_final_layout.png)
 
-The picture shows run V: the store macros in two rows on the west side, the
+The picture shows run W: the store macros in two rows on the west side, the
 tag macros at the top of the east region, the placed cells in grey, the flops
 coloured by scan group (west green, south yellow, north cyan, east magenta,
 ring red) and the clock nets in white.
 
 ## Status
 
-The block is **not signed off**, because two goals stay open. Run V, the flow
-from an empty build folder with main's RTL (commit 546bbd3's), read SIGNOFF
-OPEN in its recording run (commit 33c77e6, which wrote `runs/signoff.csv`):
+The block is **not signed off**, because two goals stay open. Run W, the flow
+from an empty build folder with main's RTL (commit eacc8e3's), read SIGNOFF
+OPEN in its recording run (commit f36955f, which wrote `runs/signoff.csv`):
 every check passed, setup and hold among them in `func` and `shift` at every
 corner, and only the two goals on the sustained host-port rate are open in
 `signoff/pending`, at 24.4 bits per cycle each way against the requirement's
-256. The project's own scripts passed on the final netlist and layout in the
-same `make signoff` (`runs/run_v.rst`). Release 1.4 is that state.
+256. In the same `make signoff` (`runs/run_w.rst`) the project's own scripts
+passed on the final netlist and layout, except the functional case of the IR
+script, which reads 3.34% on VDD against 3% (section What is open). Release
+1.5 is that state.
 
-Run V's RTL carries the turn rule for freed tracker entries (commits 7b82643 to
-5799f97), under which installs give their freed fills to lookups and updates
-that miss in turn, so that neither port waits for good behind the other's
-misses (Rampion-CTX specification, section Miss queue, update retry and
-responses), and a lookup issue stage that compares the replay and the port's
-new lookup side by side before it chooses one (commit 546bbd3), which took the
-worst setup path at global routing from -93.83 ps in run U to -45.82 ps. Main
-is newer than run V only in bench tests and documents.
+Run W's RTL carries the turn rule for freed tracker entries, under which
+installs give their freed fills to lookups and updates that miss in turn
+(Rampion-CTX specification, section Miss queue, update retry and responses).
+Since commit eacc8e3 the rule reads from the fill tracker at each install
+whether the retry head needs a way of its own set, where it had taken that from
+the head's last failure, which a failure under a lookup's claim made wrong, and
+it keeps an installed set's other waiters on that set until the install's
+claim ends. With `LOG_ENTRIES` = 48 an update waiting for a way of a crowded
+set had lost up to seven installs of it, and the first form of the mend had let
+the oldest lookup of the set be overtaken again and again (design review, T3
+and A5). The second bench at 48 entries (`make deep-bench`) fails on both and
+passes on the mended RTL. Run W's post-route ECO also swaps clock gates whose
+enable checks stay under its aim (commit f36955f). Main is newer than run W
+only in documents.
 
 Each figure in the table names the run and commit that gave it. Runs are
 recorded in `runs/`, with a table of all runs in `runs/index.rst`.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Lookup rate on hits | 100% | 100% | bench `test=workload` in run V's sign-off, commit 33c77e6 | met |
+| Lookup rate on hits | 100% | 100% | bench `test=workload` in run W's sign-off, commit f36955f | met |
 | Update rate beside the lookups | 100% | 100% | the same | met |
 | Host port rate each way, sustained over a stream of misses | 256 bits/cycle | 24.4 fill and 24.4 spill bits/cycle | the same | missed (pending) |
 | Host port rate each way, bursts of up to four fills and four spills | 256 bits/cycle | 256 and 256 | the same | met for bursts |
 | Sustained installs | 7.1 per 100 cycles (specification) | 9.5 | the same | met |
 | Hit latency | 8 cycles at most | 6 | the same | met |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | the same | met |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the survivor is caught by the second bench, which the fault check shows) | the same | met |
 | Coverage | 90% lines and branches | 99.6% lines, 99.7% branches | the same | met |
 | Gate-level runs | all pass | 24 of 24, synthesized and final netlists | the same | met |
-| Setup at SS, routed | 0 | +3.31 ps in `func`, from `u_update.retry_count[0]` to `u_lookup.u_port.head[1]`; +73.7 ps in `shift`; -38.61 ps before the post-route ECO | the same | met |
-| Hold at FF, routed | 0 | +4.03 ps in `func` (`u_install.work[128]` to a write-data pin of `u_store.store_c1_h1`), +4.90 ps in `shift`; -6.15 ps before the ECO | the same | met |
-| Skew within a group, SS | 58.8 ps | 49.0, 21.5, 25.2 and 33.9 ps in groups 0 to 3, ring 25.0 ps, in `func`; group 0 49.0 ps in `shift` | `make signoff` reports on run V's final SPEF | met |
-| Port registers from their mean, SS | 58.8 ps | 39.3 ps for `core_clk`, 0.1 ps for `ring_clk`, in `func` (reports); 25.0 ps for `core_clk` (25.3 ps at FF) in the sign-off check | `make signoff` reports and run V's sign-off | met |
-| Insertion, SS | as short as the structure allows | 655.6 ps to group 0, 541.9 ps to the ring | `make signoff` reports on run V's final SPEF | stated |
-| Clock pin slew at TT | 60 ps | 57.7 ps, no pin over, worst `u_spill.u_compressor.capture_ctx[235]` | run V's sign-off, commit 33c77e6 | met |
-| Slew, capacitance and fanout | Liberty's | no pin over at any corner; worst slew 282.0 ps against 320 ps at SS | the same | met |
-| Global-route overflow | none | 0 on every layer, 36.34% of resources used | run V, commit 546bbd3 | met |
-| Detailed-route violations | none | 0 after iteration 6 (26,506 after iteration 0), 1 h 21 min on 12 threads at 38.4 GB | run V, commit 546bbd3 | met |
-| DRC and LVS | clean | DRC 3 of 3 items passed (65,764 markers in rules that stock blocks also break, not judged), LVS 7 of 7, routing check 5 of 5 | run V's sign-off, commit 33c77e6 | met |
+| Setup at SS, routed | 0 | +3.16 ps in `func`, from `u_update.u_port.count[0]` to `u_update.s1_data[42]`; +67.3 ps in `shift`; -35.64 ps before the post-route ECO | the same | met |
+| Hold at FF, routed | 0 | +4.22 ps in `func` and `shift` (`u_passthrough.stage1_data[429]` to `stage2_data[429]`); -2.59 ps before the ECO | the same | met |
+| Skew within a group, SS | 58.8 ps | 49.9, 24.0, 33.0 and 39.4 ps in groups 0 to 3, ring 16.2 ps, in `func`; group 0 54.4 ps in `shift` | `make signoff` reports on run W's final SPEF | met |
+| Port registers from their mean, SS | 58.8 ps | 23.7 ps for `core_clk` (39.5 ps spread), 0.1 ps for `ring_clk`, in `func` (reports); 29.7 ps for `core_clk` (27.4 ps at FF) in the sign-off check | `make signoff` reports and run W's sign-off | met |
+| Insertion, SS | as short as the structure allows | 711.4 ps to group 0, 575.2 ps to the ring | `make signoff` reports on run W's final SPEF | stated |
+| Clock pin slew at TT | 60 ps | 57.4 ps, no pin over, worst `u_spill.u_compressor.capture_ctx[224]` | run W's sign-off, commit f36955f | met |
+| Slew, capacitance and fanout | Liberty's | no pin over at any corner; worst slew 290.8 ps against 320 ps at SS | the same | met |
+| Global-route overflow | none | 0 on every layer, 36.88% of resources used | run W, commit eacc8e3 | met |
+| Detailed-route violations | none | 0 after iteration 6 (26,279 after iteration 0), 1 h 23 min on 12 threads at 39.4 GB | run W, commit eacc8e3 | met |
+| DRC and LVS | clean | DRC 3 of 3 items passed (66,881 markers in rules that stock blocks also break, not judged), LVS 7 of 7, routing check 5 of 5 | run W's sign-off, commit f36955f | met |
 | Crossings and structure | all listed | 5 of 5, 7 of 7 | the same | met |
-| Power on the workload | none set | 89.8 mW | the same | estimate |
-| Static IR drop, sign-off | 3% | VDD 2.27% (15.9 mV), VSS 1.86% | the same | met, estimate |
-| Static IR drop per rail, both cases | 3% | functional 2.83% VDD (19.8 mV), 2.36% VSS; shift 0.49% and 0.48% | `make ir` in run V's `make signoff` | met, estimate |
-| No unknown control output after reset | none | none on the RTL and the final netlist | `make xprop` (CI) and `make xprop-final` in run V's `make signoff` | met |
-| Scan shift through every chain | all 16 | 16 chains of 965 or 966 flops, 15,981 bits compared, no mismatch | `make scan-sim` in run V's `make signoff` | met |
-| Memory BIST on the final netlist | no failing macro | `BIST_FAILS` 0 | `make bist-sim` in run V's `make signoff` | met |
-| Timing model against the block | 10 ps | 6,358 arcs at each corner, worst -4.0 ps at SS and -5.3 ps at FF | `make views` in run V's `make signoff` | met |
-| SLVT share | 35% at most | 7.61% of 92,600 cells | `make signoff` reports on run V | met |
-| Scan chains | 16, balanced | 16 of 965 or 966 flops | run V | met |
-| Start utilization, die area | 52% at RTL freeze, 44,980 to 44,995 um2 | 53.0% on the outline fixed at RTL freeze, 44,988 um2 | CI's floorplan check on commit c133b87; run V's sign-off | die met; 1.0 point over 52% after the RTL mends |
-| Cells | about 77,000 (planned size) | 81,263, 6% over with one update merge for each store macro synthesized | run V's synthesis, commit 546bbd3 | over the plan, within the size check |
-| Flow time, empty build to sign-off | 5 hours (aim) | run V: 2 h 35 min from an empty build folder to GDS, then 54 min of sign-off steps and `make ir` | run V | met |
+| Power on the workload | none set | 92.6 mW | the same | estimate |
+| Static IR drop, sign-off | 3% | VDD 2.52% (17.6 mV), VSS 1.80% | the same | met, estimate |
+| Static IR drop per rail, both cases | 3% | functional 3.34% VDD (23.4 mV), 2.31% VSS; shift 0.53% and 0.49% | `make ir` in run W's `make signoff` | missed on VDD in the functional case, estimate |
+| No unknown control output after reset | none | none on the RTL and the final netlist | `make xprop` (CI) and `make xprop-final` in run W's `make signoff` | met |
+| Scan shift through every chain | all 16 | 16 chains of 965 or 966 flops, 15,980 bits compared, no mismatch | `make scan-sim` in run W's `make signoff` | met |
+| Memory BIST on the final netlist | no failing macro | `BIST_FAILS` 0 | `make bist-sim` in run W's `make signoff` | met |
+| Timing model against the block | 10 ps | 6,358 arcs at each corner, worst -5.0 ps at SS and -5.8 ps at FF | `make views` in run W's `make signoff` | met |
+| SLVT share | 35% at most | 8.42% of 94,125 cells | `make signoff` reports on run W | met |
+| Scan chains | 16, balanced | 16 of 965 or 966 flops | run W | met |
+| Start utilization, die area | 52% at RTL freeze, 44,980 to 44,995 um2 | 53.0% on the outline fixed at RTL freeze, 44,988 um2 | CI's floorplan check on commit c133b87; run W's sign-off | die met; 1.0 point over 52% after the RTL mends |
+| Cells | about 77,000 (planned size) | 81,474, 6% over with one update merge for each store macro synthesized | run W's synthesis, commit eacc8e3 | over the plan, within the size check |
+| Flow time, empty build to sign-off | 5 hours (aim) | run W: 3 h 7 min from an empty build folder to GDS with the ECO stage run twice, then 1 h 14 min of sign-off steps and `make ir` | run W | met |
 | CI time | 20 minutes (aim) | 697 s (11 min 37 s) on a clean clone of commit c21a452 with an empty home | `.ci/run` | met |
 
 SRAM timing and power rest on the kit's typical-only Liberty view and the
@@ -91,22 +99,43 @@ On the pending list (`signoff/pending`):
   not been reviewed. The 256 bits per cycle hold only for bursts of up to four
   fills and four spills.
 
-Nothing failed in run V's sign-off.
+Nothing failed in run W's sign-off run. In the same `make signoff`, the
+project's IR script failed (below), so the target exited with an error.
 
 Open against the project's own targets and records:
 
-- The turn rule counts an update's turns only at installs that the retry head
-  can use, which matters with five fills or more (`LOG_ENTRIES` of 20 and up).
-  That part was shown only by directed cases at 20 and 32 outside the
-  repository, since the bench builds at 16. The second review pass found a
-  one-install lag in the head's record that can waste an update turn, not
-  shown to make any wait unbounded (design review, T3).
-- Run V's hold work at global routing differs widely from run U's on the same
-  scripts (267 repair buffers and 341 delay cells against 1,021 and 59), and
-  the cause was not examined.
+- Static IR drop in the functional case reads 3.34% on VDD (23.4 mV) against
+  the requirement's 3% in `make ir` on run W's database, where run V read
+  2.83% on the same grid. The worst tile lies between the tag macros, which
+  was also run V's worst place. The case draws 114.9 mW (1.25 times the
+  workload's peak window in Liberty, with the SRAM budgets), against 110.5 mW
+  in run V. VSS reads 2.31% and the shift case 0.53% and 0.49%. The sign-off
+  command's own IR check reads 2.52% on VDD and passes. A stronger grid at the
+  tag macros needs the flow again from the floorplan, which was not run
+  (design review, R9).
+- The turn rule's parts that matter only with five fills or more
+  (`LOG_ENTRIES` of 20 and up) are checked by the second bench at 48 entries
+  (`make deep-bench`, runs `crowded_set` and `crowded_sweep`), which CI runs.
+  The sign-off command's bench, coverage and mutant checks build the block at
+  its default of 16 entries only, so they do not see those parts. The mutant
+  check's survivor in the miss queue's release of an installed set's waiters
+  (`ctx_miss_queue.sv:234`, `claim_valid` stuck at 0) is caught by the second
+  bench, which the command's fault check shows by planting it.
+- The review of the last turn-rule change found, on the documents, that a
+  replay held at issue by a write buffer loses only in its own alternate
+  cycles, so the count that holds new updates after four lost cycles can be
+  cleared forever, and a cached lookup that replays behind it could pass the
+  interface's 128 cycles (design review, T4). It was not shown on the RTL, and
+  no mend was made.
+- The hold work of the flow's repairs differs widely between runs on the same
+  scripts. After the tree, run W's repair inserted 2,676 hold buffers against
+  run V's 233 and left setup at -23.00 ps where run V's reached +2.91 ps; at
+  global routing run V used 267 buffers and 341 delay cells against run U's
+  1,021 and 59. The cause was not examined.
 - Run S's tree had far less room than run R's on the same scripts (clock-pin
-  slew 59.8 ps, port skew 41.1 ps at FF). Run V's tree has more (57.7 ps and
-  25.3 ps), and the cause of the spread between runs was not examined.
+  slew 59.8 ps, port skew 41.1 ps at FF). Runs V and W have more (57.7 and
+  57.4 ps, 25.3 and 27.4 ps), and the cause of the spread between runs was not
+  examined.
 - The wait of a lookup to a cached context is derived at 110 cycles, but no
   bound is derived when the lookup ahead of it in the port is of a QPN being
   installed whose fill merges n log entries (the derivation gives 125 + n), or
@@ -115,9 +144,9 @@ Open against the project's own targets and records:
   40 cycles; scratch searches outside the repository found at most 82 cycles
   with `LOG_ENTRIES` = 16 and 109 with 48, and no wait over the interface's
   128 (Rampion-CTX specification, section Stalls and conflicts).
-- `make formal` fails on the mended RTL. The order layer gives no result in
-  900 s, and the line layer fails induction on a case where the claim lapses
-  between two new lookups of one QPN: the waiter-match mutant that the miter
+- `make formal` fails, last run at commit f36955f (RTL of eacc8e3). The
+  order layer gives no result in 600 s, and the line layer fails induction on
+  a case where the claim lapses between two new lookups of one QPN: the waiter-match mutant that the miter
   was written for is not equivalent at the ports, and the bench now kills it
   (`test_lapse_pair`). The wake, tags, wait, hit, older and set layers prove,
   assuming the order layer, and the merge proof beside each store macro
@@ -127,14 +156,20 @@ Open against the project's own targets and records:
   freeze added cells. The floorplan check in CI now holds it to 51% to 54%.
 - The post-route ECO and the sign-off command read setup on the
   `host_wr_ready` paths about 0.4 ps apart in run P2; the cause was not
-  examined. In run V, whose ECO extraction gives vias the platform's
-  resistances, both read +3.30 ps of setup and +4.03 ps of hold.
+  examined. In runs V and W, whose ECO extraction gives vias the platform's
+  resistances, both read the same slack (run W +3.16 ps of setup and +4.22 ps
+  of hold).
 
 ### Known gaps in the bench
 
-The mutant check caught all 30 mutants of its draw and all 20 control mutants
-in run V's sign-off. `test_lapse_pair` (ordering run) kills the waiter-match
-mutant of `ctx_miss_queue.sv:120` in miss-queue entries 1 to 4 only, since its
+The mutant check caught all 30 mutants of its draw and 19 of its 20 control
+mutants in run W's sign-off. The survivor, `claim_valid` stuck at 0 in the miss
+queue's release of an installed set's waiters, changes nothing that the main
+bench can see, since with 16 log entries a full set holds every fill. The
+second bench fails on it, and the sign-off command's fault check plants it
+(`tests/faults/early_release.patch`), but the mutant check counts only benches
+of the block at its default parameters. `test_lapse_pair` (ordering run) kills the waiter-match
+mutant of `ctx_miss_queue.sv:129` in miss-queue entries 1 to 4 only, since its
 stall uses six response credits, and it depends on the exact cycle in which the
 claim ends. `test_victim_order` (install run) checks each victim against the
 LFSR rule of the specification, section Allocation and victims, for lookups
@@ -151,6 +186,15 @@ over the miss bound for the port or for its fill request. With `LOG_ENTRIES` =
 48, in a scratch build, it passed on the RTL before the turn rule too, so it
 catches the fault only at 16.
 
+The second bench counts the installs of its crowded set by the set's fill
+requests on `host_rq`. It lets an update see up to 3 fills of that set opened
+by lookups before its own request, where the rule gives 1, to allow for a way
+freed before its first failure and for one install lost while it first lacked
+any tracker entry, and its lookup bound has 3 fills of slack. Its worst update
+saw 2 and its closest lookup came within 2 of the bound in `make deep-bench`
+at commit a93d40c, and within 1 in the coverage build of commit 258ebfe,
+which seeds differently. It runs on the RTL only, not on the netlists.
+
 `test_take_edge_beat` drives a fill beat at the edge at which `host_rq` takes
 its request and at the next edge with no other fill open; a take edge beside
 other open fills is not driven.
@@ -160,35 +204,37 @@ Four-state coverage comes from `make xprop` (Icarus), which fails when a control
 output is unknown after reset and was seen to fail on RTL with `host_wr_valid`
 tied to X.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is the commit that records run V, tagged `v1.4`, and is not signed
-off, since the two sustained host-port goals are open. Its database is run V's
-(`runs/run_v.rst`), built from an empty build folder with
+Release 1.5 is the commit that records run W, tagged `v1.5`, and is not signed
+off, since the two sustained host-port goals are open. Its database is run W's
+(`runs/run_w.rst`), built from an empty build folder with
 
 ```
 make ctsrepair FLOW_THREADS=12 FLOW_ROUTE_END_ITER=15
 make globalroute FLOW_THREADS=12 FLOW_ROUTE_END_ITER=15
 make final FLOW_THREADS=12 FLOW_ROUTE_END_ITER=15
+make eco FLOW_THREADS=12 FLOW_ROUTE_END_ITER=15
+make final FLOW_THREADS=12 FLOW_ROUTE_END_ITER=15
 make signoff FLOW_ROUTE_END_ITER=15 FLOW_THREADS=12
 ```
 
-The run started at commit 546bbd3. Before its sign-off steps started, its
-checkout moved to commit 33c77e6, which adds bench tests and documents; no flow
-stage reads those files, so the database is 546bbd3's and the sign-off read
-33c77e6. The sign-off ran in the recording mode only, since the release bars
-fail every open item. The router left no violation after iteration 6, so the
-cap of 15 did not bind.
+The run started at commit eacc8e3. Its first ECO, with the scripts of run V,
+left two enable checks of clock gates at -3.56 and -1.71 ps, so the ECO stage
+ran again on the same routed database with the script of commit f36955f, which
+swaps such a gate for its SLVT twin. The checkout moved to commit f36955f
+before the sign-off steps; the commits after eacc8e3 change bench files,
+documents, the sign-off configuration's faults and the ECO script, and no stage
+before the ECO reads them. The sign-off ran in the recording mode only, since
+the release bars fail every open item. The router left no violation after
+iteration 6, so the cap of 15 did not bind.
 
-Against release 1.3 (run R, commit 08fdcc2) the RTL lets the miss queue choose
-again when a claim on a freed tracker entry ends unused (commit ba7c6f5),
-shares freed tracker entries between lookups and updates that miss by turns
-(commits 7b82643 to 5799f97), and compares both lookup candidates before it
-chooses one (commit 546bbd3). The flow's global routing mends hold to its margin
-on every endpoint and to 30 ps on every path from an input, and the post-route
-ECO's extraction and the hand-off views give vias the platform's resistances
-(commit fbe0d6b). No script or patch of an ECO on an earlier database is in
-the tree, so none is left for this layout to replace.
+Against release 1.4 (run V, commit c21a452) the RTL reads the retry head's
+need for a way of its set from the fill tracker at each install and keeps an
+installed set's other waiters on it until the install's claim ends (commit
+eacc8e3), and the ECO swaps clock gates on failing enable checks (commit
+f36955f). No script or patch of an ECO on an earlier database is in the tree,
+so none is left for this layout to replace.
 
 The recording run of the sign-off command (`signoff run
 signoff/rampion_ctx.toml --record`) read
@@ -200,32 +246,35 @@ PASS  clocks       22 of 22 items passed
 PASS  routing      5 of 5 items passed
 PASS  drc          3 of 3 items passed
 PASS  lvs          7 of 7 items passed
+PASS  faults       3 of 3 items passed
 OPEN  goals        7 of 9 items passed
         fail bench_host_rd_sustained_bits_per_cycle: 24.4 (at least 256)
         fail bench_host_wr_sustained_bits_per_cycle: 24.4 (at least 256)
-SIGNOFF OPEN rampion_ctx (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF OPEN rampion_ctx (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, record
 ```
 
 and wrote its figures to `runs/signoff.csv`. The checks that passed are lock,
 design, bench, coverage, mutants, gate-level runs, size, equivalence, RTL
 match, structure, crossings, placement, macros, grid, routing, DRC, LVS,
 corners, parasitics, power, IR drop, slack, clocks, electrical, sdc,
-constrained and exceptions. The project's own scripts passed on the final
-netlist and layout in the same `make signoff`: the views and the timing model
+constrained, exceptions and faults. In the same `make signoff` the project's own
+scripts passed on the final netlist and layout: the views and the timing model
 check, scan shift through all 16 chains, memory BIST, the four-state reset
-check, the reports and IR drop in both cases.
+check and the reports. `make ir` failed in the functional case (3.34% on VDD
+against 3%) and passed in shift.
 
 The hand-off views are in `build/views` after `make views`: GDS with the
 fakeram cells as named empty cells, LEF abstract, Liberty timing models of
 `func` at SS and FF, the netlist, SPEF at both corners and the SDC of both
 modes. The Rampion-CTX integration notes say how to use them.
 
-Earlier releases: 1.3 (commit 08fdcc2, tag `v1.3`, run R, SIGNOFF OPEN on
-the same two goals), 1.2 (commit 085ca31, tag `v1.2`, run Q, SIGNOFF PASS),
-1.1 (commit 2231896, tag `v1.1`, run N, SIGNOFF FAIL on slack, clocks and
+Earlier releases: 1.4 (commit c21a452, tag `v1.4`, run V, SIGNOFF OPEN on the
+same two goals), 1.3 (commit 08fdcc2, tag `v1.3`, run R, SIGNOFF OPEN on the
+same two goals), 1.2 (commit 085ca31, tag `v1.2`, run Q, SIGNOFF PASS), 1.1
+(commit 2231896, tag `v1.1`, run N, SIGNOFF FAIL on slack, clocks and
 electrical) and 1.0 (commit 7ced200, tag `v1.0`, run M). Their records are
-`runs/run_r.rst`, `runs/run_q.rst`, `runs/run_n.rst` and `runs/run_m.rst`, and runs P and P2
-are in `runs/run_p.rst`.
+`runs/run_v.rst`, `runs/run_r.rst`, `runs/run_q.rst`, `runs/run_n.rst` and
+`runs/run_m.rst`, and runs P and P2 are in `runs/run_p.rst`.
 
 ## Building
 
@@ -237,7 +286,7 @@ package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants through `signoff`, unit and macro tests, the four-state reset check, the flow through global placement, the early sign-off and the floorplan check on that database |
+| `make ci` | The test command: bench, coverage and mutants through `signoff`, unit tests, the second bench, the macro test, the four-state reset check, the flow through global placement, the early sign-off and the floorplan check on that database |
 | `make place` | Synthesis, floorplan and placement into `build/flow` |
 | `make cts`, `make ctsrepair` | The clock tree (`4_1_cts.odb`), then timing repair against it (`4_cts.odb`) |
 | `make globalroute` | Global routing with repair on its parasitics (`5_1_grt.odb`) |
@@ -245,6 +294,7 @@ package `rumur`.
 | `make final` | The flow to GDS |
 | `make signoff` | Everything from a clean checkout to GDS, then side by side the hand-off views, the whole `signoff` run (recorded in `runs/signoff.csv`), scan shift and BIST on the final netlist, the four-state check on the final netlist and the reports; IR drop last |
 | `make function` | Bench, coverage and mutants through `signoff` |
+| `make deep-bench` | The second bench, with the block at `LOG_ENTRIES` = 48, on the turns of freed fills in one crowded set |
 | `make views` | GDS, LEF, Liberty at SS and FF, SPEF, netlist and the SDC of both modes into `build/views`, and the timing model checked against the block's own port timing |
 | `make ir` | Static IR drop in the functional and shift cases, with maps |
 | `make unit-cells` | Cell count by unit, from the flow's synthesis run again with the hierarchy kept |
@@ -261,10 +311,14 @@ changed. It repairs setup by swapping cells for their twins
 of another threshold voltage, which have the same outline and pins, and mends
 hold by giving the first cell on each failing path, the launching flop
 included and clock gates left out, its next slower twin where setup allows.
-It aims 3 ps over each setup check and 2 ps over each hold check, since run
+It aims 3 ps over each setup check and 4 ps over each hold check, since run
 P2's ECO read +0.03 ps of setup on paths that sign-off read at -0.35 ps, and
 gives the driver of each net with a pin over the slew limit its faster twin
-where hold allows.
+where hold allows. A clock gate whose enable check stays under the setup aim
+after those swaps takes its SLVT twin, which needs about 20 ps less enable
+setup at SS, and the swap is kept only if a full timing update shows the
+block's worst setup improved and its worst hold no lower, since the gated clock
+also comes a few ps earlier.
 It reads every figure and every round of swaps after a full timing update,
 since the incremental update after swaps had given run N's summary a setup
 slack that no path had. It fails if a cell was added or changed its function
@@ -278,8 +332,8 @@ delay cell each.
 its inputs changes. The flow's make runs one job at a time, so you can call it
 from a parallel make.
 
-`make ci` runs its RTL checks (bench, coverage, mutants, the unit, macro and
-four-state tests) and the flow (synthesis to global placement, then the early
+`make ci` runs its RTL checks (bench, coverage, mutants, the unit tests, the
+second bench, the macro and four-state tests) and the flow (synthesis to global placement, then the early
 sign-off and the floorplan check) as two lanes side by side, with 6 sign-off
 jobs and 8 flow threads unless you set `SIGNOFF_JOBS` and `FLOW_THREADS`.
 
@@ -290,11 +344,11 @@ Two settings are for runs that have to end by a set time or be released:
 | `FLOW_ROUTE_END_ITER=N` | Stops the router after its iteration N (0 is the first). The default routes to zero violations. The stages hash it, so a capped database is never taken for an uncapped one. |
 | `SIGNOFF_RELEASE=1` | Makes `make signoff` run the sign-off command under the release bars, under which an open item fails, and record the figures in a second run in `build/signoff/record`, since the command takes the two in separate runs. |
 
-Stage times of run V, on 12 threads: synthesis 2 minutes, floorplan 1, global
-placement 7, detailed placement 3, the tree 9, repair after it 7, global routing
-with its repair 29, detailed routing 1 h 21 min (38.4 GB at its peak), and the
-post-route ECO and final stage together 15. Bench, mutant and coverage runs of
-up to 3 threads ran beside it.
+Stage times of run W, on 12 threads: synthesis 2 minutes, floorplan 1, global
+placement 7, detailed placement 3, the tree 12, repair after it 10, global
+routing with its repair 41, detailed routing 1 h 23 min (39.4 GB at its peak),
+the post-route ECO 8 and, run again, 12, and the final stage 6. Bench, mutant
+and coverage runs of up to 3 threads ran beside it.
 
 ## Layout
 
@@ -302,7 +356,7 @@ up to 3 threads ran beside it.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Testbench, reference model and the project's SRAM models |
-| `tests/` | Unit tests and the macro test |
+| `tests/` | Unit tests, the second bench's script, the macro test and the planted faults |
 | `models/` | Murphi models of the ordering rules |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Flow configuration and the floorplan, grid, scan, clock, repair and view scripts |
@@ -312,7 +366,7 @@ up to 3 threads ran beside it.
 | `runs/` | The table of runs and a record of each run that decided something |
 
 The RTL was frozen at commit de98c8f, with `LOG_ENTRIES` = 16, and has changed
-six times since, each time for a measured reason. Commit dd1e013 wakes at once a
+seven times since, each time for a measured reason. Commit dd1e013 wakes at once a
 lookup that rejoins the miss queue behind an older lookup in flight, a fault
 that a failing bench sequence showed (`test=reserved` drives it). Commit
 85bdf3c gives each store macro its own update merge beside its write buffer, in
@@ -323,6 +377,9 @@ formal`). Commit 1685913 mends five faults seen at the ports (torn lookups, star
 lookups, replays that held a cached lookup back, ring answers across a core
 reset and early fill beats), commit ba7c6f5 lets the miss queue choose again when a claim on a
 freed tracker entry ends unused, commits 7b82643 to 5799f97 share freed tracker
-entries between lookups and updates that miss by turns, and commit 546bbd3
-compares both lookup candidates before choosing one, for timing. Its size by
+entries between lookups and updates that miss by turns, commit 546bbd3
+compares both lookup candidates before choosing one, for timing, and commit
+eacc8e3 reads from the fill tracker at each install whether the retry head
+needs a way of its own set and keeps an installed set's other waiters on that
+set until the install's claim ends (design review, A5). Its size by
 unit and the derivation of the outline are in the Rampion-CTX specification, sections Size and Floorplan.
