@@ -80,7 +80,7 @@ recorded in `runs/`, with a table of all runs in `runs/index.rst`.
 | Start utilization, die area | 52% at RTL freeze, 44,980 to 44,995 um2 | 53.0% on the outline fixed at RTL freeze, 44,988 um2 | CI's floorplan check on commit c133b87; run W's sign-off | die met; 1.0 point over 52% after the RTL mends |
 | Cells | about 77,000 (planned size) | 81,474, 6% over with one update merge for each store macro synthesized | run W's synthesis, commit eacc8e3 | over the plan, within the size check |
 | Flow time, empty build to sign-off | 5 hours (aim) | run W: 3 h 7 min from an empty build folder to GDS with the ECO stage run twice, then 1 h 14 min of sign-off steps and `make ir` | run W | met |
-| CI time | 20 minutes (aim) | 697 s (11 min 37 s) on a clean clone of commit c21a452 with an empty home | `.ci/run` | met |
+| CI time | 20 minutes (aim) | 772 s (12 min 52 s) on a clean clone of commit f36955f with an empty home, while run W's `make ir` ran beside it | `.ci/run` | met |
 
 SRAM timing and power rest on the kit's typical-only Liberty view and the
 specification's power budgets, so every figure that involves the macros is an
