@@ -40,8 +40,8 @@ set had lost up to seven installs of it, and the first form of the mend had let
 the oldest lookup of the set be overtaken again and again (design review, T3
 and A5). The second bench at 48 entries (`make deep-bench`) fails on both and
 passes on the mended RTL. Run W's post-route ECO also swaps clock gates whose
-enable checks stay under its aim (commit f36955f). Main is newer than run W
-only in documents.
+enable checks stay under its aim (commit f36955f). Main is newer than the
+commit of run W's sign-off only in documents and run records.
 
 Each figure in the table names the run and commit that gave it. Runs are
 recorded in `runs/`, with a table of all runs in `runs/index.rst`.
