@@ -31,15 +31,11 @@ script, which reads 3.34% on VDD against 3% (section What is open). Release
 Run W's RTL carries the turn rule for freed tracker entries, under which
 installs give their freed fills to lookups and updates that miss in turn
 (Rampion-CTX specification, section Miss queue, update retry and responses).
-Since commit eacc8e3 the rule reads from the fill tracker at each install
-whether the retry head needs a way of its own set, where it had taken that from
-the head's last failure, which a failure under a lookup's claim made wrong, and
-it keeps an installed set's other waiters on that set until the install's
-claim ends. With `LOG_ENTRIES` = 48 an update waiting for a way of a crowded
-set had lost up to seven installs of it, and the first form of the mend had let
-the oldest lookup of the set be overtaken again and again (design review, T3
-and A5). The second bench at 48 entries (`make deep-bench`) fails on both and
-passes on the mended RTL. Run W's post-route ECO also swaps clock gates whose
+The rule reads from the fill tracker at each install whether the retry head
+needs a way of its own set, and it keeps an installed set's other waiters on
+that set until the install's claim ends (commit eacc8e3; design review, T3 and
+A5). The second bench, with the block at `LOG_ENTRIES` = 48 (`make
+deep-bench`), checks both sides' shares of the installs of a crowded set. Run W's post-route ECO also swaps clock gates whose
 enable checks stay under its aim (commit f36955f). Main is newer than the
 commit of run W's sign-off only in documents and run records.
 
