@@ -73,7 +73,7 @@ recorded in `runs/`, with a table of all runs in `runs/index.rst`.
 | Timing model against the block | 10 ps | 6,358 arcs at each corner, worst -5.0 ps at SS and -5.8 ps at FF | `make views` in run W's `make signoff` | met |
 | SLVT share | 35% at most | 8.42% of 94,125 cells | `make signoff` reports on run W | met |
 | Scan chains | 16, balanced | 16 of 965 or 966 flops | run W | met |
-| Start utilization, die area | 52% at RTL freeze, 44,980 to 44,995 um2 | 53.0% on the outline fixed at RTL freeze, 44,988 um2 | CI's floorplan check on commit c133b87; run W's sign-off | die met; 1.0 point over 52% after the RTL mends |
+| Start utilization, die area | 52% at RTL freeze, 44,980 to 44,995 um2 | 53.3% on the outline fixed at RTL freeze, 44,988 um2 | CI's floorplan check on commit f36955f; run W's sign-off | die met; 1.3 points over 52% after the RTL mends |
 | Cells | about 77,000 (planned size) | 81,474, 6% over with one update merge for each store macro synthesized | run W's synthesis, commit eacc8e3 | over the plan, within the size check |
 | Flow time, empty build to sign-off | 5 hours (aim) | run W: 3 h 7 min from an empty build folder to GDS with the ECO stage run twice, then 1 h 14 min of sign-off steps and `make ir` | run W | met |
 | CI time | 20 minutes (aim) | 772 s (12 min 52 s) on a clean clone of commit f36955f with an empty home, while run W's `make ir` ran beside it | `.ci/run` | met |
@@ -147,8 +147,8 @@ Open against the project's own targets and records:
   (`test_lapse_pair`). The wake, tags, wait, hit, older and set layers prove,
   assuming the order layer, and the merge proof beside each store macro
   passes.
-- The start utilization on the outline fixed at RTL freeze is 53.0%, 1.0
-  point over the 52% of the requirements, because the RTL mends since the
+- The start utilization on the outline fixed at RTL freeze is 53.3%, 1.3
+  points over the 52% of the requirements, because the RTL mends since the
   freeze added cells. The floorplan check in CI now holds it to 51% to 54%.
 - The post-route ECO and the sign-off command read setup on the
   `host_wr_ready` paths about 0.4 ps apart in run P2; the cause was not
