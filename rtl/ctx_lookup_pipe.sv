@@ -114,6 +114,7 @@ module ctx_lookup_pipe #(
   logic                hazard_replay;
   logic                hazard_head;
   logic                wait_reset;
+  logic                replay_lost;
   logic                hazard;
   logic                held;
   logic                issue;
@@ -269,8 +270,19 @@ module ctx_lookup_pipe #(
   // Count cycles lost to updates, to hold new updates back. The count is kept through install
   // stops and replay cycles, because new updates would otherwise win every short window between
   // installs, and cleared when the waiting lookup moves or waits on an older update in the port.
+  // Once a replay has lost a cycle, the count is also kept until the replay register empties,
+  // because head issues in the other cycles would clear it between every two replay losses.
   assign blocked    = (s2_valid && s2_hit && !older_waiter && conflict) || (cand_valid && replay_gate && !held && !port_hazard && hazard);
-  assign wait_reset = head_pop || port_hazard || (!head_valid && !blocked);
+  assign wait_reset = (head_pop || port_hazard || (!head_valid && !blocked)) && !(rp_valid && replay_lost);
+
+  // Note a replay that has lost a cycle, until the replay register empties
+  always_ff @(posedge clk) begin
+    if (rst || !rp_valid) begin
+      replay_lost <= 1'b0;
+    end else if (take_replay && !held && hazard) begin
+      replay_lost <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
