@@ -384,6 +384,20 @@ the head waits for an older update of its QPN in the update port, or when the
 lookup port is empty. It is cleared in the second case because holding new
 updates would keep that older update in the port.
 
+The head's issues alternate with replay turns while both candidates wait, so
+this count could be cleared between any two losses of a replay, and a replay
+that finds a write buffer of its set busy at each turn would never reach the
+hold. Replays therefore keep a count of their own losses while any miss-queue
+entry is loaded in the replay register or woken, and new updates are also held
+while it stands at 4. A lookup that issues carries the count of its candidate
+through stages 1 and 2, and when it joins the miss queue behind an older lookup
+of its QPN it hands that count to the replays.
+
+Two facts of the pipelines are used below. An update that issues in cycle c
+claims its macro in update stage 2 in cycle c + 2 and holds a write buffer from
+cycle c + 5. A lookup that issues in cycle t is in stage 2 in cycle t + 2, and
+when it joins the miss queue there it is in the replay register in cycle t + 4.
+
 The wait of a lookup to a cached context, from acceptance to the edge from
 which ``rsp_valid`` is high, is derived below from the RTL. It holds while
 ``rsp_ready`` and ``host_wr_ready`` are high, the context stays cached, no
@@ -419,6 +433,81 @@ the one that you measure.
      - 6
    * - Total
      - 110
+
+A lookup to a cached context can also find, in stage 2, an older lookup of its
+QPN that still waits in the miss queue or is in flight. It then joins the queue
+behind it, is woken at once and replays after it, because responses of one QPN
+keep their order. The older lookups wait for the fill of the same QPN, so the
+WRITE that installed it woke them before the lookup was accepted. Let k be the
+number of older lookups of its QPN that are woken and ahead of it. A stretch of
+5 open cycles gives the replay register at least two turns, and each turn
+issues a replay once the update side is empty. The lookup and the replays
+ahead of it share one budget of 4 lost turns and 6 cycles for the update side
+to empty, because the replays' count is kept until the lookup has issued as a
+replay and takes the lookup's own count when it joins. After that issue, an
+update that issues once the hold ends reaches neither its column nor a write
+buffer before the lookup leaves stage 2.
+
+If the lookup joins while replays ahead of it are still pending, its wait is
+bounded by the replays from that WRITE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part of the wait, from the WRITE that woke the older lookups
+     - Cycles
+   * - Loading the first entry into the replay register
+     - 1
+   * - k + 1 replay turns that issue and 4 that are lost, two turns in each
+       period of 5 open cycles and a stop of 11
+     - 16 x ceil((k + 5) / 2)
+   * - The update side emptying after the hold
+     - 6
+   * - Issue to ``rsp_valid``
+     - 6
+   * - Total for k = 2, and for k = 9
+     - 77, and 125
+
+If the lookup first waits at the head of the port, the first two rows of the
+table above (94 cycles) bound its first issue and already hold its budget of
+lost turns. By then the replays ahead of it have had at least 11 turns, of
+which at most 4 were lost, so at most k - 7 of them remain. The hold ends when
+the lookup leaves the head and starts again when it joins the queue, so up to 2
+updates issue between. They can reach a write buffer of its set while its
+replay is in stage 2, which then loses at most 4 cycles before the port's count
+holds new updates again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part of the wait, from acceptance
+     - Cycles
+   * - Lookup ahead in the port and the lookup itself, to its first issue
+     - 94
+   * - Stages 1 and 2, the write into the miss queue and the load into the
+       replay register
+     - 4
+   * - Stage 2 of the replay, 4 cycles lost and 6 for the update side to
+       empty
+     - 10
+   * - An install stop before its turn, and the turn
+     - 13
+   * - Each replay still ahead of it, two turns for each period of 16 cycles
+     - 8 x max(0, k - 7)
+   * - Issue to ``rsp_valid``
+     - 6
+   * - Total for k up to 7, and for k = 8
+     - 127, and 135
+
+The wait of such a lookup is therefore within 128 cycles for k up to 7. The
+lookup port accepts at most ``RSP_CREDITS`` (12) unanswered lookups, so k can
+reach 10 beside the lookup and the one ahead of it. For k from 8 to 10 the
+sums above pass 128, and no bound is derived. The derivation also does not
+cover an older lookup of another QPN that a later install wakes, which is
+picked ahead of the lookup because the miss queue replays its oldest woken
+entry first.
 
 When the lookup ahead is of a QPN that is being installed, it is also held at
 issue from HOLD to the end of WRITE, which lasts at most n + 15 cycles for a

@@ -113,13 +113,21 @@ module ctx_lookup_pipe #(
   logic                port_hazard_head;
   logic                hazard_replay;
   logic                hazard_head;
-  logic                wait_reset;
+  logic                head_lost;
   logic                replay_lost;
+  logic                s2_lost;
+  logic                s2_join;
+  logic [2:0]          head_count;
+  logic [2:0]          head_count_next;
+  logic [2:0]          s1_count;
+  logic [2:0]          s1_count_next;
+  logic [2:0]          s2_count;
+  logic [2:0]          s2_count_next;
+  logic [2:0]          replay_count;
+  logic [2:0]          replay_count_next;
   logic                hazard;
   logic                held;
   logic                issue;
-  logic                blocked;
-  logic [2:0]          wait_count;
 
   // Stages
   logic                s1_valid;
@@ -267,35 +275,67 @@ module ctx_lookup_pipe #(
   assign tag_ce  = cand_valid && !hold_all;
   assign tag_set = cand_qpn[7:0];
 
-  // Count cycles lost to updates, to hold new updates back. The count is kept through install
-  // stops and replay cycles, because new updates would otherwise win every short window between
-  // installs, and cleared when the waiting lookup moves or waits on an older update in the port.
-  // Once a replay has lost a cycle, the count is also kept until the replay register empties,
-  // because head issues in the other cycles would clear it between every two replay losses.
-  assign blocked    = (s2_valid && s2_hit && !older_waiter && conflict) || (cand_valid && replay_gate && !held && !port_hazard && hazard);
-  assign wait_reset = (head_pop || port_hazard || (!head_valid && !blocked)) && !(rp_valid && replay_lost);
+  // Count cycles lost to updates, to hold new updates back after 4. The port's count takes every
+  // loss and is kept through install stops and replay turns, because new updates would otherwise
+  // win every short window between installs. It is cleared when the head moves, waits on an older
+  // update in the port or leaves the port empty, so the issues of the head could clear it between
+  // the losses of a replay. Replays therefore count their own losses while any entry is loaded or
+  // woken. An issued lookup carries the count of its candidate through stages 1 and 2 and hands it
+  // to the replays when it joins the miss queue behind an older lookup of its QPN.
+  assign head_lost   = !take_replay && cand_valid && replay_gate && !held && !port_hazard && hazard;
+  assign replay_lost = take_replay && !held && hazard;
+  assign s2_lost     = s2_valid && s2_hit && !older_waiter && conflict;
+  assign s2_join     = s2_go && s2_hit && older_waiter;
 
-  // Note a replay that has lost a cycle, until the replay register empties
-  always_ff @(posedge clk) begin
-    if (rst || !rp_valid) begin
-      replay_lost <= 1'b0;
-    end else if (take_replay && !held && hazard) begin
-      replay_lost <= 1'b1;
+  always_comb begin
+    head_count_next = head_count;
+    if (head_lost || replay_lost || s2_lost) begin
+      head_count_next = head_count + 3'(head_count != 3'd4);
+    end else if (head_pop || port_hazard || !head_valid) begin
+      head_count_next = 3'd0;
+    end
+
+    s1_count_next = s1_count;
+    if (issue) begin
+      s1_count_next = take_replay ? replay_count : head_count;
+    end else if (!s1_valid) begin
+      s1_count_next = 3'd0;
+    end
+
+    s2_count_next = s2_count;
+    if (s2_load) begin
+      s2_count_next = s1_count;
+    end else if (s2_lost) begin
+      s2_count_next = s2_count + 3'(s2_count != 3'd4);
+    end else if (!s2_valid || s2_go) begin
+      s2_count_next = 3'd0;
+    end
+
+    replay_count_next = replay_count;
+    if (replay_lost) begin
+      replay_count_next = replay_count + 3'(replay_count != 3'd4);
+    end
+    if (s2_join && s2_count > replay_count_next) begin
+      replay_count_next = s2_count;
+    end
+    if (!s2_join && !rp_valid && !rp_pending) begin
+      replay_count_next = 3'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wait_count <= 3'd0;
+      head_count <= 3'd0;
+      s1_count <= 3'd0;
+      s2_count <= 3'd0;
+      replay_count <= 3'd0;
       wait_long <= 1'b0;
-    end else if (blocked) begin
-      if (wait_count != 3'd4) begin
-        wait_count <= wait_count + 3'd1;
-        wait_long <= wait_count == 3'd3;
-      end
-    end else if (wait_reset) begin
-      wait_count <= 3'd0;
-      wait_long <= 1'b0;
+    end else begin
+      head_count <= head_count_next;
+      s1_count <= s1_count_next;
+      s2_count <= s2_count_next;
+      replay_count <= replay_count_next;
+      wait_long <= head_count_next == 3'd4 || replay_count_next == 3'd4;
     end
   end
 

@@ -14,6 +14,7 @@ module rampion_ctx_deep_tb;
   rampion_ctx #(.LOG_ENTRIES(LOG_ENTRIES)) dut (.*);
 
   `include "share_tests.svh"
+  `include "queued_hit_tests.svh"
 
   // Select the run
   initial begin
@@ -21,6 +22,7 @@ module rampion_ctx_deep_tb;
     case (test_name)
       "crowded_set": test_crowded_set();
       "crowded_sweep": test_crowded_sweep();
+      "queued_hit_wait": test_queued_hit_wait();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     close_run();

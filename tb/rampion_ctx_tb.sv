@@ -1916,6 +1916,7 @@ module rampion_ctx_tb;
   `include "wait_tests.svh"
   `include "turn_tests.svh"
   `include "replay_tests.svh"
+  `include "queued_hit_tests.svh"
 
   // Select the run
   initial begin
@@ -1934,6 +1935,7 @@ module rampion_ctx_tb;
         test_update_fill_share();
         test_cached_lookup_wait();
         test_cached_wait_bounds();
+        test_queued_hit_wait();
       end
       "install": begin
         test_install();
@@ -1948,6 +1950,7 @@ module rampion_ctx_tb;
         test_model_cases();
       end
       "waiter_replay": test_waiter_replay();
+      "queued_hit_wait": test_queued_hit_wait();
       "prefetch": test_prefetch();
       "core_reset": begin
         test_core_reset();

@@ -22,12 +22,12 @@ fi
 
 # Run each test at the core clock's period and keep its last line
 failed=0
-for run in "+test=crowded_set +seed=1" "+test=crowded_sweep +seed=2"; do
+for run in "+test=crowded_set +seed=1" "+test=crowded_sweep +seed=2" "+test=queued_hit_wait"; do
   name=$(echo "$run" | tr -d '+' | tr ' ' ',')
   echo "deep bench: running $name"
   # shellcheck disable=SC2086
   timeout 300 "$build/obj/deep_tb" $run +period_ns=1.176 > "$build/$name.log" 2>&1
-  grep -E 'crowded_|BENCH|Error|error' "$build/$name.log" | sed 's/^/  /'
+  grep -E 'crowded_|queued_|BENCH|Error|error' "$build/$name.log" | sed 's/^/  /'
   if grep -q 'BENCH FAIL' "$build/$name.log" || [ "$(grep -c '^BENCH PASS' "$build/$name.log")" -ne 1 ]; then
     echo "deep bench: FAIL $name"
     failed=1
