@@ -34,6 +34,14 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.6 -pitch 10.8 -offset 1.0
 
+# Halve the M5 pitch east of the store
+# Rows beside the tag macros are fed from one side only, and the clock muxes and tree roots of the east
+# groups sit there, so the east region takes a second set of M5 straps between the first.
+set east_first [expr {int(ceil(($store_right - $core_left - 3.0) / 5.4))}]
+set east_straps [expr {int(floor(($core_right - $core_left - 3.0 - 0.312) / 5.4)) - $east_first + 1}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset [expr {3.0 + $east_first * 5.4}] \
+    -number_of_straps $east_straps
+
 # Add the M8 mesh by band
 # Bands over the two store rows carry the widest straps, because the SRAMs draw most of the current.
 set mesh_pitch 10.0
