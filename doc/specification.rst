@@ -1603,7 +1603,9 @@ function`` runs them with coverage and mutants.
        pairs to one uncached QPN, two misses in one set, partner ways 0 and 1
        and 2 and 3, the spill-pending rule with ``host_wr_ready`` low, fill
        beats that match no open fill, ``FILL_ERRORS`` stopping at 0xFFFF after
-       65,540 of them
+       65,540 of them, and last a cached lookup queued behind older lookups
+       of its own QPN beside a stream of updates (section Stalls and
+       conflicts)
    * - ``test=install``
      - Requests to the victim and the filling QPN from 10 cycles before to 4
        after an install, three and 32 updates to one field during a fill, a
@@ -1654,10 +1656,13 @@ and ``test=crowded_sweep seed=2`` offer lookups to new QPNs of set 0x18 and of
 sets 64 to 255 and updates to new QPNs of set 0x18, with the DMA engine at 6 to
 20 cycles, and check how the installs of that set are shared between the
 waiting updates and lookups (section Miss queue, update retry and responses).
-It runs as ``make deep-bench`` (``tests/deep/run.sh``), and the sign-off
-command's fault check plants the turn rule before its mend, and the same rule
-with the head's earlier record kept under a lookup claim, and expects this
-bench to fail on each.
+Its run ``test=queued_hit_wait`` is the test of that name from the first
+bench's run ``test=miss``. The bench runs as ``make deep-bench``
+(``tests/deep/run.sh``). The sign-off command's fault check plants four faults
+and expects this bench to fail on each: the turn rule before its mend, the same
+rule with the head's earlier record kept under a lookup claim, the release of
+an installed set's waiters without the install's claim, and one count of lost
+cycles for both candidates at issue, cleared when the head issues.
 
 All twelve runs pass on the RTL, and the workload run gives these figures.
 

@@ -40,6 +40,12 @@ command = "make deep-bench"
 says = "deep bench: FAIL"
 
 [[fault]]
+name = "shared_count"
+patch = "tests/faults/shared_count.patch"
+command = "make deep-bench"
+says = "deep bench: FAIL"
+
+[[fault]]
 name = "early_release"
 patch = "tests/faults/early_release.patch"
 command = "make deep-bench"
