@@ -387,11 +387,17 @@ updates would keep that older update in the port.
 The head's issues alternate with replay turns while both candidates wait, so
 this count could be cleared between any two losses of a replay, and a replay
 that finds a write buffer of its set busy at each turn would never reach the
-hold. Replays therefore keep a count of their own losses while any miss-queue
-entry is loaded in the replay register or woken, and new updates are also held
-while it stands at 4. A lookup that issues carries the count of its candidate
-through stages 1 and 2, and when it joins the miss queue behind an older lookup
-of its QPN it hands that count to the replays.
+hold. Replays therefore keep a count of their own while any miss-queue entry is
+loaded in the replay register or woken. It takes their lost turns and the
+cycles in which a hit waits in stage 2 while a replay waits, and new updates
+are also held while it stands at 4. A lookup that issues carries the count of
+its candidate through stages 1 and 2, and when it joins the miss queue behind
+an older lookup of its QPN it hands that count to the replays. The replays'
+hold ends when ``RSP_CREDITS`` (12) replays have issued under it, or when no
+entry is loaded or woken, and a lookup that joins with a count above 0 starts
+the 12 again. Without the limit, lookups that keep arriving for a QPN whose
+replays are still in flight would each join and be woken at once, and new
+updates would be held for as long as they came.
 
 Two facts of the pipelines are used below. An update that issues in cycle c
 claims its macro in update stage 2 in cycle c + 2 and holds a write buffer from
@@ -443,10 +449,11 @@ number of older lookups of its QPN that are woken and ahead of it. A stretch of
 5 open cycles gives the replay register at least two turns, and each turn
 issues a replay once the update side is empty. The lookup and the replays
 ahead of it share one budget of 4 lost turns and 6 cycles for the update side
-to empty, because the replays' count is kept until the lookup has issued as a
-replay and takes the lookup's own count when it joins. After that issue, an
-update that issues once the hold ends reaches neither its column nor a write
-buffer before the lookup leaves stage 2.
+to empty, because the replays' count is kept while any of them is loaded or
+woken, and the hold then lasts for 12 replays, more than the k + 1 of the
+chain. After the lookup's own replay issues, an update that issues once the
+hold ends reaches neither its column nor a write buffer before the lookup
+leaves stage 2.
 
 If the lookup joins while replays ahead of it are still pending, its wait is
 bounded by the replays from that WRITE.
@@ -470,13 +477,15 @@ bounded by the replays from that WRITE.
      - 77, and 125
 
 If the lookup first waits at the head of the port, the first two rows of the
-table above (94 cycles) bound its first issue and already hold its budget of
-lost turns. By then the replays ahead of it have had at least 11 turns, of
-which at most 4 were lost, so at most k - 7 of them remain. The hold ends when
-the lookup leaves the head and starts again when it joins the queue, so up to 2
-updates issue between. They can reach a write buffer of its set while its
-replay is in stage 2, which then loses at most 4 cycles before the port's count
-holds new updates again.
+110-cycle table (94 cycles) bound its first issue and hold a budget of 4 lost
+turns and 6 cycles of emptying. By then the replays ahead of it have had at
+least 11 turns, of which at most 4 were lost, so at most k - 7 of them remain.
+If it lost a turn at the head, it joins with a count above 0, which starts the
+replays' hold for 12 replays. The hold on new updates ends when it leaves the
+head and starts again when it joins, so up to 2 updates issue between, and its
+replay waits for them to leave the write buffers. If it lost no turn at the
+head, it issued at least 14 cycles sooner than the 94, and its replay can
+spend that budget instead.
 
 .. list-table::
    :header-rows: 1
@@ -489,9 +498,9 @@ holds new updates again.
    * - Stages 1 and 2, the write into the miss queue and the load into the
        replay register
      - 4
-   * - Stage 2 of the replay, 4 cycles lost and 6 for the update side to
-       empty
-     - 10
+   * - The updates that issued between its first issue and the join, leaving
+       the write buffers
+     - 6
    * - An install stop before its turn, and the turn
      - 13
    * - Each replay still ahead of it, two turns for each period of 16 cycles
@@ -499,7 +508,7 @@ holds new updates again.
    * - Issue to ``rsp_valid``
      - 6
    * - Total for k up to 7, and for k = 8
-     - 127, and 135
+     - 123, and 131
 
 The wait of such a lookup is therefore within 128 cycles for k up to 7. The
 lookup port accepts at most ``RSP_CREDITS`` (12) unanswered lookups, so k can

@@ -87,6 +87,7 @@ module ctx_lookup_pipe #(
 );
 
   localparam int CREDIT_W = $clog2(CREDITS + 1);
+  localparam int ISSUE_W  = $clog2(CREDITS);
 
   // Port
   logic                skid_in_valid;
@@ -125,6 +126,8 @@ module ctx_lookup_pipe #(
   logic [2:0]          s2_count_next;
   logic [2:0]          replay_count;
   logic [2:0]          replay_count_next;
+  logic [ISSUE_W-1:0]  replay_issues;
+  logic [ISSUE_W-1:0]  replay_issues_next;
   logic                hazard;
   logic                held;
   logic                issue;
@@ -279,9 +282,12 @@ module ctx_lookup_pipe #(
   // loss and is kept through install stops and replay turns, because new updates would otherwise
   // win every short window between installs. It is cleared when the head moves, waits on an older
   // update in the port or leaves the port empty, so the issues of the head could clear it between
-  // the losses of a replay. Replays therefore count their own losses while any entry is loaded or
-  // woken. An issued lookup carries the count of its candidate through stages 1 and 2 and hands it
-  // to the replays when it joins the miss queue behind an older lookup of its QPN.
+  // the losses of a replay. Replays therefore count their own losses, and the stage-2 losses while
+  // one waits, as long as any entry is loaded or woken. An issued lookup carries the count of its
+  // candidate through stages 1 and 2 and hands it to the replays when it joins the miss queue
+  // behind an older lookup of its QPN. The replays' hold ends after CREDITS replays have issued
+  // under it, unless a lookup that lost cycles joins, because lookups that keep joining behind
+  // their own QPN's replays would otherwise hold updates for as long as they come.
   assign head_lost   = !take_replay && cand_valid && replay_gate && !held && !port_hazard && hazard;
   assign replay_lost = take_replay && !held && hazard;
   assign s2_lost     = s2_valid && s2_hit && !older_waiter && conflict;
@@ -312,14 +318,22 @@ module ctx_lookup_pipe #(
     end
 
     replay_count_next = replay_count;
-    if (replay_lost) begin
+    if (replay_lost || (s2_lost && (rp_valid || s2_replay))) begin
       replay_count_next = replay_count + 3'(replay_count != 3'd4);
+    end
+    if (replay_count == 3'd4 && rp_issue && replay_issues == ISSUE_W'(CREDITS - 1)) begin
+      replay_count_next = 3'd0;
     end
     if (s2_join && s2_count > replay_count_next) begin
       replay_count_next = s2_count;
     end
     if (!s2_join && !rp_valid && !rp_pending) begin
       replay_count_next = 3'd0;
+    end
+
+    replay_issues_next = replay_issues + ISSUE_W'(rp_issue);
+    if (replay_count_next != 3'd4 || replay_count != 3'd4 || (s2_join && s2_count != 3'd0)) begin
+      replay_issues_next = '0;
     end
   end
 
@@ -329,12 +343,14 @@ module ctx_lookup_pipe #(
       s1_count <= 3'd0;
       s2_count <= 3'd0;
       replay_count <= 3'd0;
+      replay_issues <= '0;
       wait_long <= 1'b0;
     end else begin
       head_count <= head_count_next;
       s1_count <= s1_count_next;
       s2_count <= s2_count_next;
       replay_count <= replay_count_next;
+      replay_issues <= replay_issues_next;
       wait_long <= head_count_next == 3'd4 || replay_count_next == 3'd4;
     end
   end
