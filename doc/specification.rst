@@ -393,9 +393,10 @@ cycles in which a hit waits in stage 2 while a replay waits, and new updates
 are also held while it stands at 4. A lookup that issues carries the count of
 its candidate through stages 1 and 2, and when it joins the miss queue behind
 an older lookup of its QPN it hands that count to the replays. The replays'
-hold ends when ``RSP_CREDITS`` (12) replays have issued under it, or when no
-entry is loaded or woken, and a lookup that joins with a count above 0 starts
-the 12 again. Without the limit, lookups that keep arriving for a QPN whose
+hold ends when ``RSP_CREDITS`` (12) replays have issued under it, when no
+entry is loaded or woken, or when a hit waits in stage 2 for room in the
+response queue, which no update can free. A lookup that joins with a count
+above 0 starts the 12 again. Without the limit, lookups that keep arriving for a QPN whose
 replays are still in flight would each join and be woken at once, and new
 updates would be held for as long as they came.
 
@@ -449,14 +450,14 @@ number of older lookups of its QPN that are woken and ahead of it. A stretch of
 5 open cycles gives the replay register at least two turns, and each turn
 issues a replay once the update side is empty. The lookup and the replays
 ahead of it share one budget of 4 lost turns and 6 cycles for the update side
-to empty, because the replays' count is kept while any of them is loaded or
-woken, and the hold then lasts for 12 replays, more than the k + 1 of the
-chain. After the lookup's own replay issues, an update that issues once the
-hold ends reaches neither its column nor a write buffer before the lookup
-leaves stage 2.
+to empty while it joins behind replays that are still loaded or woken, because
+the replays' count is then kept until its own replay issues, and the hold lasts
+for 12 replays, more than the k + 1 of the chain. After the lookup's own
+replay issues, an update that issues once the hold ends reaches neither its
+column nor a write buffer before the lookup leaves stage 2.
 
-If the lookup joins while replays ahead of it are still pending, its wait is
-bounded by the replays from that WRITE.
+If the lookup joins while replays ahead of it are still loaded or woken, its
+wait is bounded by the replays from that WRITE.
 
 .. list-table::
    :header-rows: 1
@@ -476,16 +477,16 @@ bounded by the replays from that WRITE.
    * - Total for k = 2, and for k = 9
      - 77, and 125
 
-If the lookup first waits at the head of the port, the first two rows of the
-110-cycle table (94 cycles) bound its first issue and hold a budget of 4 lost
-turns and 6 cycles of emptying. By then the replays ahead of it have had at
-least 11 turns, of which at most 4 were lost, so at most k - 7 of them remain.
-If it lost a turn at the head, it joins with a count above 0, which starts the
-replays' hold for 12 replays. The hold on new updates ends when it leaves the
-head and starts again when it joins, so up to 2 updates issue between, and its
-replay waits for them to leave the write buffers. If it lost no turn at the
-head, it issued at least 14 cycles sooner than the 94, and its replay can
-spend that budget instead.
+Otherwise it first waits at the head of the port, or joins after the replays
+ahead of it have issued and the replays' count has been cleared. The first two
+rows of the 110-cycle table (94 cycles) bound its first issue and hold a budget
+of 4 lost turns and 6 cycles of emptying. By then the replays ahead of it have
+had at least 11 turns, of which at most 4 were lost, so at most k - 7 of them
+remain. It joins with the c turns that it lost at the head, so its replay loses
+at most 4 - c more before new updates are held, and those fall within the
+budget that the head did not use. When c is 4, the hold on new updates ends as
+it leaves the head and starts again when it joins, so up to 2 updates issue
+between, and its replay waits for them to leave the write buffers.
 
 .. list-table::
    :header-rows: 1

@@ -287,7 +287,8 @@ module ctx_lookup_pipe #(
   // candidate through stages 1 and 2 and hands it to the replays when it joins the miss queue
   // behind an older lookup of its QPN. The replays' hold ends after CREDITS replays have issued
   // under it, unless a lookup that lost cycles joins, because lookups that keep joining behind
-  // their own QPN's replays would otherwise hold updates for as long as they come.
+  // their own QPN's replays would otherwise hold updates for as long as they come. The hold also
+  // ends while a hit waits in stage 2 for room in the response queue, which no update can free.
   assign head_lost   = !take_replay && cand_valid && replay_gate && !held && !port_hazard && hazard;
   assign replay_lost = take_replay && !held && hazard;
   assign s2_lost     = s2_valid && s2_hit && !older_waiter && conflict;
@@ -327,7 +328,7 @@ module ctx_lookup_pipe #(
     if (s2_join && s2_count > replay_count_next) begin
       replay_count_next = s2_count;
     end
-    if (!s2_join && !rp_valid && !rp_pending) begin
+    if ((!s2_join && !rp_valid && !rp_pending) || (s2_valid && s2_hit && !older_waiter && !conflict && !rq_room)) begin
       replay_count_next = 3'd0;
     end
 
