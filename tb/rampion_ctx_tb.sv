@@ -1917,6 +1917,7 @@ module rampion_ctx_tb;
   `include "turn_tests.svh"
   `include "replay_tests.svh"
   `include "queued_hit_tests.svh"
+  `include "hold_tests.svh"
 
   // Select the run
   initial begin
@@ -1936,6 +1937,7 @@ module rampion_ctx_tb;
         test_cached_lookup_wait();
         test_cached_wait_bounds();
         test_queued_hit_wait();
+        test_update_hold();
       end
       "install": begin
         test_install();
@@ -1951,6 +1953,7 @@ module rampion_ctx_tb;
       end
       "waiter_replay": test_waiter_replay();
       "queued_hit_wait": test_queued_hit_wait();
+      "update_hold": test_update_hold();
       "prefetch": test_prefetch();
       "core_reset": begin
         test_core_reset();
