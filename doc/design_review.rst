@@ -6,7 +6,9 @@ to R15 come from the first review and S1 to S6 from the second. Rows A1 and A2
 record the two architecture changes that followed, and A3 what they cost in
 install rate. A4 is the later change that shares freed tracker entries between
 lookups and updates, and T1 to T3 come from its review in two passes. A5
-mends T3 and changes the turn rule again, and T4 to T7 come from its review. P1 and P2
+mends T3 and changes the turn rule again, and T4 to T7 come from its review.
+A6 mends T4 with a count of lost cycles for the replays, and T8 to T12 come
+from its review in two passes. P1 and P2
 are the faults that the pipeline model found. The fix
 column describes the design as the Rampion-CTX specification gives it, and the
 last two columns name what covers each row on the current RTL.
@@ -328,18 +330,36 @@ edge, the routing tracks for the pass-through and the store data, the packing of
      - A replay that waits at issue for a write buffer loses only in its own
        alternate cycles, and the count of cycles lost to updates is cleared
        in each cycle in which the port head issues. With one update per
-       cycle to a cached context of set 6 and three lookups of an uncached
-       QPN of set 6 woken by its install, the third replay finds the buffer
-       of set 6 busy at every offer, and new updates are never held. A
-       cached lookup of that QPN accepted after the install then replays
-       behind it, past the 128-cycle bound. Worked on the documents, not
-       shown on the RTL.
+       cycle alternating between cached contexts of sets 0x9E and 0x47,
+       three lookups of an uncached QPN of set 0x9E woken by its install,
+       and hits in columns 0 and 1 at the head, a fourth lookup of that
+       QPN, cached when accepted, joins the miss queue behind the older two
+       and finds the buffer of its set busy at every replay turn. New
+       updates are never held, and it waited 1,450 cycles, until an update
+       stream of 1,500 cycles ended.
      - High
-     - Not made. The count would have to stay while the replay register
-       holds an entry that has lost a cycle, or be kept for each candidate.
-       A5 does not touch this path.
-     - None
-     - Open, no test reaches it
+     - A6.
+     - ``test_queued_hit_wait``, last test of the run ``miss`` and the
+       second bench's run ``queued_hit_wait``, which fail before A6; fault
+       ``shared_count``
+     - Closed (bench)
+   * - A6
+     - Mends T4. Replays keep a count of their own losses, and of the
+       stage-2 losses while a replay waits, while any miss-queue entry is
+       loaded or woken, and new updates are held while it stands at 4. An
+       issued lookup carries its candidate's count through stages 1 and 2
+       and hands it to the replays when it joins behind an older lookup of
+       its QPN. The replays' hold ends after 12 replays have issued under
+       it, and a lookup that joins with a count above 0 starts the 12 again.
+       It also ends while a hit waits in stage 2 for room in the response
+       queue.
+     - High
+     - The wait of a cached lookup that replays behind k older lookups of
+       its QPN is derived within 128 cycles for k up to 7 (specification,
+       section Stalls and conflicts). No bound is derived for k from 8 to
+       10.
+     - As T4; T8 below
+     - Closed (bench)
    * - T5
      - The turn rule made an install an update turn when no entry is chosen,
        and said that on an update turn no entry is chosen, which read as
@@ -366,6 +386,61 @@ edge, the routing tracks for the pass-through and the store data, the packing of
      - Low
      - The list is complete in the specification and agrees with the
        protocol models document.
+     - None needed (wording)
+     - Closed
+   * - T8
+     - The first form of A6 kept the replays' count while any entry was
+       loaded or woken. Lookups of an uncached QPN X of set 0x10, offered
+       every cycle with the DMA engine at 30 cycles, each joined behind X's
+       replays still in flight and were woken at once, so the count stood at
+       4 for as long as they came. Updates to a cached context of set 0x23
+       were refused for 2,850 cycles.
+     - High
+     - The replays' hold ends after ``RSP_CREDITS`` (12) replays have
+       issued under it, more than can be ahead of one lookup.
+     - ``test_update_hold``, run ``miss``
+     - Closed (bench)
+   * - T9
+     - In the first form of A6, a hit that waited in stage 2 while a replay
+       waited added only to the port's count, which the next head issue
+       cleared. With hits at the head that each waited 5 cycles in stage 2,
+       the replays advanced about one in 10 cycles without an install, and
+       the derivation's budget of 4 lost cycles did not hold. The longest
+       wait measured was 113 cycles.
+     - Medium
+     - Stage-2 losses while a replay waits or is in stage 2 count for the
+       replays. The same search then measured at most 60 cycles.
+     - ``test_queued_hit_wait``
+     - Closed (derivation)
+   * - T10
+     - The derivation referred to the first two rows of the wrong table.
+     - Low
+     - The text names the 110-cycle table.
+     - None needed (wording)
+     - Closed
+   * - T11
+     - With the replays' count at 4 and a replay loaded, ``rsp_ready`` held
+       low fills the response queue, stage 2 waits for room, and no replay
+       can issue. The hold then stood for as long as ``rsp_ready`` stayed
+       low: no update to another set was accepted in 400 cycles, with the
+       lookup port empty.
+     - Medium
+     - The replays' count is cleared while a hit waits in stage 2 for room
+       and not for an update. The same case then accepted 386 of 400
+       updates.
+     - ``test_rsp_hold``, run ``miss``
+     - Closed (bench)
+   * - T12
+     - The derivation said that a lookup that lost a turn at the head
+       starts the replays' hold when it joins, and that the replays' count
+       lasts through the whole chain. A join with a count of 1 to 3 only
+       raises the count, and the count is cleared when the last replay ahead
+       has issued before the lookup joins.
+     - Low
+     - The derivation counts the c turns lost at the head against one
+       budget with the 4 - c that its replay can lose, and its second case
+       covers a lookup that joins after the replays ahead have issued. The
+       totals are unchanged.
      - None needed (wording)
      - Closed
    * - P1
