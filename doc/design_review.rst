@@ -428,7 +428,7 @@ edge, the routing tracks for the pass-through and the store data, the packing of
      - The replays' count is cleared while a hit waits in stage 2 for room
        and not for an update. The same case then accepted 386 of 400
        updates.
-     - ``test_rsp_hold``, run ``miss``
+     - ``test_held_update_stall``, run ``miss``
      - Closed (bench)
    * - T12
      - The derivation said that a lookup that lost a turn at the head

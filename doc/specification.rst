@@ -1614,9 +1614,10 @@ function`` runs them with coverage and mutants.
        and 2 and 3, the spill-pending rule with ``host_wr_ready`` low, fill
        beats that match no open fill, ``FILL_ERRORS`` stopping at 0xFFFF after
        65,540 of them, a cached lookup queued behind older lookups of its
-       own QPN beside a stream of updates, and last updates to another set
-       accepted while lookups of one QPN keep joining behind its own
-       replays (section Stalls and conflicts)
+       own QPN beside a stream of updates, updates to another set accepted
+       while lookups of one QPN keep joining behind its own replays, and
+       last such updates accepted while ``rsp_ready`` is low (section
+       Stalls and conflicts)
    * - ``test=install``
      - Requests to the victim and the filling QPN from 10 cycles before to 4
        after an install, three and 32 updates to one field during a fill, a

@@ -1,4 +1,4 @@
-// Update hold behind joining replays
+// Holds on new updates
 
   localparam int HOLD_STREAM = 3000;
   localparam int HOLD_BUILD = 150;
@@ -221,4 +221,163 @@
     foreach (cached[i])
       lookup(cached[i]);
     settle();
+  endtask
+
+  // Updates while rsp_ready is held low
+  localparam bit [23:0] STALL_UPDATED = 24'h077710;
+  localparam bit [23:0] STALL_OTHER = 24'h099923;
+  localparam bit [23:0] STALL_MISSED = 24'h123510;
+  localparam int STALL_DMA_LATENCY = 30;
+  localparam int STALL_BUILD_LIMIT = 400;
+  localparam int STALL_CYCLES = 400;
+  localparam int STALL_QUEUE_SLOTS = 5;
+  localparam string STALL_RULE = "Rampion-CTX interface, section Updates, the update port stops accepting only when the log is full or its buffer fills behind an update that waits to retry; specification, section Stalls and conflicts, the replays' hold ends when a hit waits in stage 2 for room in the response queue";
+
+  // Stop the lookups this many cycles after the fill beat of the missed QPN is taken. The replays of
+  // its install have then lost 4 turns to the updates of its set and hold new updates, with a replay
+  // still loaded, which is the state in which the response queue must end the hold.
+  localparam int STALL_AFTER_BEAT = 27;
+
+  // Require 90% of the offered updates while rsp_ready is low, against about 96% measured. A hold on
+  // new updates that outlasts a hit waiting for room in the response queue would stop them all.
+  localparam int STALL_MIN_PCT = 90;
+
+  // Offer one masked write of a whole field, rotating over the fields
+  function automatic void stall_update(bit [23:0] qpn, int index, int base);
+    write_field(qpn, index % 16, 16'(index + base));
+  endfunction
+
+  // Hold rsp_ready low while the replays of a missed QPN hold new updates
+  task automatic test_held_update_stall();
+    int requests[bit [23:0]];
+    int update_index;
+    int offered;
+    int accepted;
+    int refused_after_beat;
+    bit refused_at_stop;
+    int pending_cycles;
+    int burst;
+    int waiting_at_stall;
+    longint start;
+    longint beat_cycle;
+    longint beats_before;
+    longint updates_before;
+    longint responses_before;
+
+    // Clear the directory, so that each context takes way 0 of its set
+    settle();
+    rsp_ready_pct = 100;
+    host_rq_ready_pct = 100;
+    host_wr_ready_pct = 100;
+    dma_hold_new = 1'b0;
+    core_reset();
+    wait_ports_ready();
+    note("directory cleared by a core reset");
+
+    // Cache the updated contexts and check that both hit afterwards
+    lookup(STALL_UPDATED);
+    lookup(STALL_OTHER);
+    settle();
+    requests[STALL_UPDATED] = fill_requests_of(STALL_UPDATED);
+    requests[STALL_OTHER] = fill_requests_of(STALL_OTHER);
+    expect_hit(STALL_UPDATED);
+    expect_hit(STALL_OTHER);
+    if (fill_requests_of(STALL_MISSED) != 0)
+      fail($sformatf("QPN %06h was fetched before the test offered it", STALL_MISSED));
+    note($sformatf("QPNs %06h and %06h cached, QPN %06h not", STALL_UPDATED, STALL_OTHER, STALL_MISSED));
+
+    // Offer lookups of the missed QPN beside one update per cycle to its set
+    dma_latency_min = STALL_DMA_LATENCY;
+    dma_latency_max = STALL_DMA_LATENCY;
+    update_index = 0;
+    refused_after_beat = 0;
+    beat_cycle = -1;
+    start = cycle;
+    beats_before = fill_beat_transfers;
+    forever begin
+      if (lookup_queue.size() == 0 && !lookup_busy)
+        lookup(STALL_MISSED);
+      if (update_queue.size() == 0 && !update_busy) begin
+        stall_update(STALL_UPDATED, update_index, 1);
+        update_index++;
+      end
+      step();
+
+      // Count from the edge that took the fill beat
+      if (beat_cycle < 0 && fill_beat_transfers != beats_before)
+        beat_cycle = cycle;
+      if (beat_cycle >= 0 && update_busy)
+        refused_after_beat++;
+      if (beat_cycle >= 0 && cycle - beat_cycle >= STALL_AFTER_BEAT)
+        break;
+      if (cycle - start > STALL_BUILD_LIMIT)
+        fail($sformatf("no fill beat for QPN %06h in %0d cycles", STALL_MISSED, STALL_BUILD_LIMIT));
+    end
+    refused_at_stop = update_busy;
+    waiting_at_stall = model.waiting_lookups(STALL_MISSED);
+    note($sformatf("lookups stopped %0d cycles after they started and %0d after the fill beat, updates refused in %0d of those, %0d lookups of QPN %06h in flight",
+                   cycle - start, cycle - beat_cycle, refused_after_beat, waiting_at_stall, STALL_MISSED));
+
+    // Stop the lookups, hold rsp_ready low and offer one update per cycle to the other set
+    rsp_ready_pct = 0;
+    drop_requests();
+    beats_before = fill_beat_transfers;
+    updates_before = update_transfers;
+    offered = 0;
+    pending_cycles = 0;
+    update_index = 0;
+    for (int i = 0; i < STALL_CYCLES; i++) begin
+      if (update_queue.size() == 0 && !update_busy) begin
+        stall_update(STALL_OTHER, update_index, 7);
+        update_index++;
+      end
+      step();
+      offered++;
+      if (rsp_valid === 1'b1)
+        pending_cycles++;
+      if (i % 100 == 99)
+        note($sformatf("rsp_ready low for %0d cycles, %0d updates to QPN %06h accepted",
+                       i + 1, update_transfers - updates_before, STALL_OTHER));
+    end
+    accepted = int'(update_transfers - updates_before);
+    note($sformatf("%0d of %0d offered updates accepted in %0d cycles of rsp_ready low, %0d fill beats returned, response pending in %0d cycles, %0d lookups unanswered",
+                   accepted, offered, STALL_CYCLES, fill_beat_transfers - beats_before, pending_cycles,
+                   model.outstanding));
+
+    // Raise rsp_ready and count the responses held ready for it
+    drop_requests();
+    responses_before = response_transfers;
+    rsp_ready_pct = 100;
+    step(STALL_QUEUE_SLOTS);
+    burst = int'(response_transfers - responses_before);
+    note($sformatf("%0d responses taken in the first %0d cycles of rsp_ready high", burst, STALL_QUEUE_SLOTS));
+    settle();
+    dma_latency_min = 8;
+    dma_latency_max = 8;
+
+    // Check the responses of every context against the model
+    lookup(STALL_UPDATED);
+    lookup(STALL_OTHER);
+    lookup(STALL_MISSED);
+    settle();
+
+    // Check that the case was built
+    if (fill_requests_of(STALL_MISSED) != 1)
+      fail($sformatf("QPN %06h gave %0d fill requests, expected one", STALL_MISSED, fill_requests_of(STALL_MISSED)));
+    if (fill_requests_of(STALL_UPDATED) != requests[STALL_UPDATED] || fill_requests_of(STALL_OTHER) != requests[STALL_OTHER])
+      fail($sformatf("QPN %06h or %06h was evicted during the test", STALL_UPDATED, STALL_OTHER));
+    if (!refused_at_stop)
+      fail($sformatf("the update to QPN %06h offered when the lookups stopped was accepted, so the lookup side did not hold new updates when rsp_ready fell",
+                     STALL_UPDATED));
+    if (waiting_at_stall < 2)
+      fail($sformatf("only %0d lookups of QPN %06h in flight when rsp_ready fell", waiting_at_stall, STALL_MISSED));
+    if (pending_cycles < STALL_CYCLES / 2 || burst < STALL_QUEUE_SLOTS)
+      fail($sformatf("the response queue did not fill while rsp_ready was low (response pending in %0d of %0d cycles, %0d responses in the first %0d cycles after)",
+                     pending_cycles, STALL_CYCLES, burst, STALL_QUEUE_SLOTS));
+
+    // Check the share of updates accepted while rsp_ready was low
+    if (accepted * 100 < STALL_MIN_PCT * offered)
+      fail($sformatf("updated_while_rsp_low %0d of %0d offered updates accepted in %0d cycles of rsp_ready low, below %0d%% (%s)",
+                     accepted, offered, STALL_CYCLES, STALL_MIN_PCT, STALL_RULE));
+    note($sformatf("updated_while_rsp_low %0d of %0d, at least %0d%% required", accepted, offered, STALL_MIN_PCT));
   endtask

@@ -1938,6 +1938,7 @@ module rampion_ctx_tb;
         test_cached_wait_bounds();
         test_queued_hit_wait();
         test_update_hold();
+        test_held_update_stall();
       end
       "install": begin
         test_install();
@@ -1954,6 +1955,7 @@ module rampion_ctx_tb;
       "waiter_replay": test_waiter_replay();
       "queued_hit_wait": test_queued_hit_wait();
       "update_hold": test_update_hold();
+      "held_update_stall": test_held_update_stall();
       "prefetch": test_prefetch();
       "core_reset": begin
         test_core_reset();
