@@ -108,13 +108,13 @@ edge, the routing tracks for the pass-through and the store data, the packing of
        3.7% drop over the store rows, and VDD and VSS bumps share M9 lines.
      - Medium
      - Each 16 um pad feeds every M9 strap of its rail under it. M8 and M9 are
-       widest over the store rows.
+       widest over the store rows. East of the store, M5 runs at half pitch,
+       because rows beside the tag macros are fed from one side and the east
+       groups' clock roots sit there.
      - IR script, both cases, each rail
-     - Open. ``make ir`` on run W's database reads 3.34% on VDD in the
-       functional case, at the tag macros, where run V read 2.83% and run F
-       2.66%. The sign-off command's own IR check reads 2.52% on run W. Before
-       the east bump column was fed, a placement read 3.19% on VSS in the
-       functional case.
+     - Closed (run X). ``make ir`` reads 2.44% on VDD and 2.23% on VSS in the
+       functional case. Run W, without the east M5 straps, read 3.34% on VDD
+       at the tag macros.
    * - R10
      - Flush reports done with a fill and its logged updates in flight, and
        the next core reset drops them. The shared reset also drops host

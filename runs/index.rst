@@ -109,6 +109,14 @@ W    eacc8e3     routed, extr.   -35.64    -1.41     -2.59 ps  0         0      
 W    eacc8e3     post-route ECO  -3.56     -0.005    +4.22 ps  0         0       run V's ECO
 W    f36955f     post-route ECO  +3.16     0         +4.22 ps  0         0       123 swaps, 3 gates
 W    f36955f     sign-off        +3.16     0         +4.22 ps  0         0       14,293
+X    c481e2c     tree, repair    +2.35     n/a       +1.95 ps  n/a       n/a     170 hold buffers
+X    c481e2c     global route    -62.72    n/a       -6.4 ps   0         n/a     before repair
+X    c481e2c     global route    -66.75    -8.59     +15.0 ps  0         n/a     618 + 992 cells
+X    c481e2c     detailed route  n/a       n/a       n/a       0         27,907  iteration 0
+X    c481e2c     detailed route  n/a       n/a       n/a       0         0       iteration 6
+X    c481e2c     routed, extr.   -59.23    -1.98     -8.02 ps  0         0       before the ECO
+X    c481e2c     post-route ECO  +3.50     0         +4.09 ps  0         0       258 VT swaps
+X    91d4c51     sign-off        +3.01     0         +4.09 ps  0         0       13,902
 ===  ==========  ==============  ========  ========  ========  ========  ======  ==============
 
 After the clock tree, slack is with propagated clocks and placement
@@ -121,14 +129,14 @@ the commit of the flow; the RTL is de98c8f's up to run J, dd1e013's in runs K an
 stage's path report, since its printed summary read a setup slack that no path
 has (``run_n.rst``). Run Q's hold cells at global route are the repair's 383
 buffers and the 8 delay cells of the hold mend; its sign-off row is under the
-release bars, at commit 085ca31, whose flow files are 9d5f913's. Run R's sign-off row is from its recording run at commit 08fdcc2, whose RTL and flow files are 1685913's, run S's from its recording run at commit aef0c66, whose RTL and flow files are 7913776's, and run V's from its recording run at commit 33c77e6, whose RTL and flow files are 546bbd3's. Global-route rows are
+release bars, at commit 085ca31, whose flow files are 9d5f913's. Run R's sign-off row is from its recording run at commit 08fdcc2, whose RTL and flow files are 1685913's, run S's from its recording run at commit aef0c66, whose RTL and flow files are 7913776's, run V's from its recording run at commit 33c77e6, whose RTL and flow files are 546bbd3's, and run X's from its recording run at commit 91d4c51, whose RTL and flow files are c481e2c's. Global-route rows are
 on the stage's own calibrated global-route parasitics; run H's row is from
 before its repair, which was stopped.
 
 Records: `run A <run_a.rst>`_, `run B <run_b.rst>`_, `run C <run_c.rst>`_,
 `run C clock tree <run_c_cts.rst>`_, `run D <run_d.rst>`_, `run E <run_e.rst>`_,
 `run F <run_f.rst>`_, `run G <run_g.rst>`_, `run H and run I <run_h.rst>`_, `run J <run_j.rst>`_, `run K <run_k.rst>`_,
-`run L <run_l.rst>`_, `run M <run_m.rst>`_, `run N <run_n.rst>`_, `run O <run_o.rst>`_, `runs P and P2 <run_p.rst>`_, `run Q <run_q.rst>`_, `run R <run_r.rst>`_, `run S <run_s.rst>`_, `run U <run_u.rst>`_, `run V <run_v.rst>`_, `run W <run_w.rst>`_,
+`run L <run_l.rst>`_, `run M <run_m.rst>`_, `run N <run_n.rst>`_, `run O <run_o.rst>`_, `runs P and P2 <run_p.rst>`_, `run Q <run_q.rst>`_, `run R <run_r.rst>`_, `run S <run_s.rst>`_, `run U <run_u.rst>`_, `run V <run_v.rst>`_, `run W <run_w.rst>`_, `run X <run_x.rst>`_,
 `post-route buffer ECO on run N <eco_route_study.rst>`_,
 `group 0 clock skew at the tree stage <cts_group0.rst>`_,
 `run M markers at placement <markers_m.rst>`_,

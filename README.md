@@ -5,46 +5,47 @@ an RDMA NIC. It caches 1,024 contexts of 256 bits in a 4-way directory and
 store of twelve SRAMs, merges acknowledgment updates into contexts that are
 being filled, prefetches on doorbells, compresses dirty contexts on eviction and
 unpacks fills, and carries a 544-bit bus of the packet path through two flop
-stages. It is one flat level, `rampion_ctx`, in ASAP7 at 850 MHz, about 81,000
+stages. It is one flat level, `rampion_ctx`, in ASAP7 at 850 MHz, about 82,000
 cells (77,000 planned), with full scan in 16 chains on four staggered shift clocks.
 
-![Run W's final layout](runs/run_w_final_layout.png)
+![Run X's final layout](runs/run_x_final_layout.png)
 
-The picture shows run W: the store macros in two rows on the west side, the
+The picture shows run X: the store macros in two rows on the west side, the
 tag macros at the top of the east region, the placed cells in grey, the flops
 coloured by scan group (west green, south yellow, north cyan, east magenta,
 ring red) and the clock nets in white.
 
 ## Status
 
-The block is **not signed off**, because two goals stay open. Run W, the flow
-from an empty build folder with main's RTL (commit eacc8e3's), read SIGNOFF
-OPEN in its recording run (commit f36955f, which wrote `runs/signoff.csv`):
-every check passed, setup and hold among them in `func` and `shift` at every
-corner, and only the two goals on the sustained host-port rate are open in
-`signoff/pending`, at 24.4 bits per cycle each way against the requirement's
-256. In the same `make signoff` (`runs/run_w.rst`) the project's own scripts
-passed on the final netlist and layout, except the functional case of the IR
-script, which reads 3.34% on VDD against 3% (section What is open). Release
-1.5 is that state.
+The block is **not signed off**, because two goals stay open. Run X, the flow
+from an empty build folder with main's RTL (commit c481e2c's) and power grid,
+read SIGNOFF OPEN in its recording run (commit 91d4c51, which wrote
+`runs/signoff.csv`): every check passed, setup and hold among them in `func`
+and `shift` at every corner, and only the two goals on the sustained host-port
+rate are open in `signoff/pending`, at 24.4 bits per cycle each way against
+the requirement's 256. In the same `make signoff` (`runs/run_x.rst`) the
+project's own scripts passed on the final netlist and layout, `make ir` among
+them at 2.44% on VDD in the functional case, except the four-state reset check
+on the final netlist, which is listed in `signoff/pending` (section What is
+open). Release 1.6 is that state.
 
-Run W's RTL carries the turn rule for freed tracker entries, under which
-installs give their freed fills to lookups and updates that miss in turn
-(Rampion-CTX specification, section Miss queue, update retry and responses).
-The rule reads from the fill tracker at each install whether the retry head
-needs a way of its own set, and it keeps an installed set's other waiters on
-that set until the install's claim ends (commit eacc8e3; design review, T3 and
-A5). The second bench, with the block at `LOG_ENTRIES` = 48 (`make
-deep-bench`), checks both sides' shares of the installs of a crowded set. Run W's post-route ECO also swaps clock gates whose
-enable checks stay under its aim (commit f36955f). Main is newer than the
-commit of run W's sign-off only in documents and run records.
+Run X's RTL gives the replays of the miss queue a count of their own cycles
+lost to updates, so a cached lookup that replays behind older lookups of its
+QPN reaches the hold on new updates (Rampion-CTX specification, section Stalls
+and conflicts; design review, T4, A6 and T8 to T12). The hold of the replays
+ends after 12 replays, or while a hit waits for room in the response queue, so
+lookups that keep joining and a low `rsp_ready` cannot stop the update port.
+Run X's power grid halves the M5 pitch east of the store macros, where the
+rows beside the tag macros are fed from one side and the east groups' clock
+roots sit (design review, R9). Main is newer than the commit of run X's
+sign-off only in documents, run records and the pending list.
 
 Each figure in the table names the run and commit that gave it. Runs are
 recorded in `runs/`, with a table of all runs in `runs/index.rst`.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Lookup rate on hits | 100% | 100% | bench `test=workload` in run W's sign-off, commit f36955f | met |
+| Lookup rate on hits | 100% | 100% | bench `test=workload` in run X's sign-off, commit 91d4c51 | met |
 | Update rate beside the lookups | 100% | 100% | the same | met |
 | Host port rate each way, sustained over a stream of misses | 256 bits/cycle | 24.4 fill and 24.4 spill bits/cycle | the same | missed (pending) |
 | Host port rate each way, bursts of up to four fills and four spills | 256 bits/cycle | 256 and 256 | the same | met for bursts |
@@ -53,30 +54,30 @@ recorded in `runs/`, with a table of all runs in `runs/index.rst`.
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the survivor is caught by the second bench, which the fault check shows) | the same | met |
 | Coverage | 90% lines and branches | 99.6% lines, 99.7% branches | the same | met |
 | Gate-level runs | all pass | 24 of 24, synthesized and final netlists | the same | met |
-| Setup at SS, routed | 0 | +3.16 ps in `func`, from `u_update.u_port.count[0]` to `u_update.s1_data[42]`; +67.3 ps in `shift`; -35.64 ps before the post-route ECO | the same | met |
-| Hold at FF, routed | 0 | +4.22 ps in `func` and `shift` (`u_passthrough.stage1_data[429]` to `stage2_data[429]`); -2.59 ps before the ECO | the same | met |
-| Skew within a group, SS | 58.8 ps | 49.9, 24.0, 33.0 and 39.4 ps in groups 0 to 3, ring 16.2 ps, in `func`; group 0 54.4 ps in `shift` | `make signoff` reports on run W's final SPEF | met |
-| Port registers from their mean, SS | 58.8 ps | 23.7 ps for `core_clk` (39.5 ps spread), 0.1 ps for `ring_clk`, in `func` (reports); 29.7 ps for `core_clk` (27.4 ps at FF) in the sign-off check | `make signoff` reports and run W's sign-off | met |
-| Insertion, SS | as short as the structure allows | 711.4 ps to group 0, 575.2 ps to the ring | `make signoff` reports on run W's final SPEF | stated |
-| Clock pin slew at TT | 60 ps | 57.4 ps, no pin over, worst `u_spill.u_compressor.capture_ctx[224]` | run W's sign-off, commit f36955f | met |
-| Slew, capacitance and fanout | Liberty's | no pin over at any corner; worst slew 290.8 ps against 320 ps at SS | the same | met |
-| Global-route overflow | none | 0 on every layer, 36.88% of resources used | run W, commit eacc8e3 | met |
-| Detailed-route violations | none | 0 after iteration 6 (26,279 after iteration 0), 1 h 23 min on 12 threads at 39.4 GB | run W, commit eacc8e3 | met |
-| DRC and LVS | clean | DRC 3 of 3 items passed (66,881 markers in rules that stock blocks also break, not judged), LVS 7 of 7, routing check 5 of 5 | run W's sign-off, commit f36955f | met |
+| Setup at SS, routed | 0 | +3.01 ps in `func`, from the input `host_wr_ready` to `u_spill.fifo_qpn[0][20]`; +68.1 ps in `shift`; -59.23 ps before the post-route ECO | the same | met |
+| Hold at FF, routed | 0 | +4.09 ps in `func` (`u_bist.bist_addr[4]` to store macro c3 h1), +5.89 ps in `shift`; -8.02 ps before the ECO | the same | met |
+| Skew within a group, SS | 58.8 ps | 39.4, 16.3, 32.2 and 23.2 ps in groups 0 to 3, ring 32.7 ps, in `func`; group 0 56.4 ps in `shift` | `make signoff` reports on run X's final SPEF | met |
+| Port registers from their mean, SS | 58.8 ps | 21.6 ps for `core_clk` (39.0 ps spread), 0.1 ps for `ring_clk`, in `func` (reports); 25.1 ps for `core_clk` (30.0 ps at FF) in the sign-off check | `make signoff` reports and run X's sign-off | met |
+| Insertion, SS | as short as the structure allows | 682.1 ps to group 0, 554.7 ps to the ring | `make signoff` reports on run X's final SPEF | stated |
+| Clock pin slew at TT | 60 ps | 40.4 ps, no pin over, worst `u_spill.u_compressor.count_position[9]` | run X's sign-off, commit 91d4c51 | met |
+| Slew, capacitance and fanout | Liberty's | no pin over at any corner; worst slew 273.2 ps against 320 ps at FF | the same | met |
+| Global-route overflow | none | 0 on every layer, 36.86% of resources used (M5 40.13%) | run X, commit c481e2c | met |
+| Detailed-route violations | none | 0 after iteration 6 (27,907 after iteration 0), 1 h 21 min on 12 threads at 38.9 GB | run X, commit c481e2c | met |
+| DRC and LVS | clean | DRC 3 of 3 items passed (75,776 markers in rules that stock blocks also break, not judged), LVS 7 of 7, routing check 5 of 5 | run X's sign-off, commit 91d4c51 | met |
 | Crossings and structure | all listed | 5 of 5, 7 of 7 | the same | met |
-| Power on the workload | none set | 92.6 mW | the same | estimate |
-| Static IR drop, sign-off | 3% | VDD 2.52% (17.6 mV), VSS 1.80% | the same | met, estimate |
-| Static IR drop per rail, both cases | 3% | functional 3.34% VDD (23.4 mV), 2.31% VSS; shift 0.53% and 0.49% | `make ir` in run W's `make signoff` | missed on VDD in the functional case, estimate |
-| No unknown control output after reset | none | none on the RTL and the final netlist | `make xprop` (CI) and `make xprop-final` in run W's `make signoff` | met |
-| Scan shift through every chain | all 16 | 16 chains of 965 or 966 flops, 15,980 bits compared, no mismatch | `make scan-sim` in run W's `make signoff` | met |
-| Memory BIST on the final netlist | no failing macro | `BIST_FAILS` 0 | `make bist-sim` in run W's `make signoff` | met |
-| Timing model against the block | 10 ps | 6,358 arcs at each corner, worst -5.0 ps at SS and -5.8 ps at FF | `make views` in run W's `make signoff` | met |
-| SLVT share | 35% at most | 8.42% of 94,125 cells | `make signoff` reports on run W | met |
-| Scan chains | 16, balanced | 16 of 965 or 966 flops | run W | met |
-| Start utilization, die area | 52% at RTL freeze, 44,980 to 44,995 um2 | 53.3% on the outline fixed at RTL freeze, 44,988 um2 | CI's floorplan check on commit f36955f; run W's sign-off | die met; 1.3 points over 52% after the RTL mends |
-| Cells | about 77,000 (planned size) | 81,474, 6% over with one update merge for each store macro synthesized | run W's synthesis, commit eacc8e3 | over the plan, within the size check |
-| Flow time, empty build to sign-off | 5 hours (aim) | run W: 3 h 7 min from an empty build folder to GDS with the ECO stage run twice, then 1 h 14 min of sign-off steps and `make ir` | run W | met |
-| CI time | 20 minutes (aim) | 772 s (12 min 52 s) on a clean clone of commit f36955f with an empty home, while run W's `make ir` ran beside it | `.ci/run` | met |
+| Power on the workload | none set | 88.9 mW | the same | estimate |
+| Static IR drop, sign-off | 3% | VDD 1.87% (13.1 mV), VSS 1.61% | the same | met, estimate |
+| Static IR drop per rail, both cases | 3% | functional 2.44% VDD (17.1 mV), 2.23% VSS at 109.3 mW; shift 0.47% and 0.46% | `make ir` in run X's `make signoff` | met, estimate |
+| No unknown control output after reset | none | none on the RTL; 16,758 unknown output cycles on the synthesized and final netlists, from the fill tracker's unwritten entries | `make xprop` (CI) and `make xprop-final` in run X's `make signoff` | met on the RTL, missed on the netlists (pending) |
+| Scan shift through every chain | all 16 | 16 chains of 966 or 967 flops, 1,000 bits compared in each, no mismatch | `make scan-sim` in run X's `make signoff` | met |
+| Memory BIST on the final netlist | no failing macro | `BIST_FAILS` 0 | `make bist-sim` in run X's `make signoff` | met |
+| Timing model against the block | 10 ps | 6,358 arcs at each corner, worst -5.9 ps at SS and -6.6 ps at FF | `make views` in run X's `make signoff` | met |
+| SLVT share | 35% at most | 8.02% of 92,549 cells | `make signoff` reports on run X | met |
+| Scan chains | 16, balanced | 16 of 966 or 967 flops | run X | met |
+| Start utilization, die area | 52% at RTL freeze, 44,980 to 44,995 um2 | 53.3% on the outline fixed at RTL freeze, 44,988 um2 | run X's floorplan and sign-off, commit c481e2c | die met; 1.3 points over 52% after the RTL mends |
+| Cells | about 77,000 (planned size) | 81,651, 6% over with one update merge for each store macro synthesized | run X's synthesis, commit c481e2c | over the plan, within the size check |
+| Flow time, empty build to sign-off | 5 hours (aim) | run X: 2 h 36 min from an empty build folder to GDS, then 59 min of sign-off steps and `make ir` | run X | met |
+| CI time | 20 minutes (aim) | 609 s (10 min 9 s) on a clean clone of commit 91d4c51 with an empty home, while run X's global routing ran beside it | `.ci/run` | met |
 
 SRAM timing and power rest on the kit's typical-only Liberty view and the
 specification's power budgets, so every figure that involves the macros is an
@@ -94,43 +95,50 @@ On the pending list (`signoff/pending`):
   needs installs that overlap, a change of the install architecture that has
   not been reviewed. The 256 bits per cycle hold only for bursts of up to four
   fills and four spills.
+- The four-state reset check on the netlists (`xprop_final_unknown_cycles`,
+  a row of the project's own). On run X's synthesized and final netlists,
+  `u_install.cur_qpn[0]` loads an unknown value at the first install, although
+  the fill tracker's entry that the install takes is known: the other entries
+  and their order slots were never written and have no reset, and the
+  synthesized select of the arrived QPN lets their X through on bit 0. It then
+  reaches `host_rq_valid`, `rsp_valid` and `lkp_ready` (16,758 unknown output
+  cycles). The RTL passes, and so did run W's netlists with the same tracker
+  RTL. Giving those entries a reset would remove it, which needs a new layout.
 
-Nothing failed in run W's sign-off run. In the same `make signoff`, the
-project's IR script failed (below), so the target exited with an error.
+Nothing failed in run X's sign-off run. In the same `make signoff`, the
+four-state check on the final netlist failed (above), so the target exited with
+an error.
 
 Open against the project's own targets and records:
 
-- Static IR drop in the functional case reads 3.34% on VDD (23.4 mV) against
-  the requirement's 3% in `make ir` on run W's database, where run V read
-  2.83% on the same grid. The worst tile lies between the tag macros, which
-  was also run V's worst place. The case draws 114.9 mW (1.25 times the
-  workload's peak window in Liberty, with the SRAM budgets), against 110.5 mW
-  in run V. VSS reads 2.31% and the shift case 0.53% and 0.49%. The sign-off
-  command's own IR check reads 2.52% on VDD and passes. A stronger grid at the
-  tag macros needs the flow again from the floorplan, which was not run
-  (design review, R9).
+- The wait of a cached lookup that replays behind k older lookups of its QPN
+  is derived within 128 cycles for k up to 7. The credits allow k up to 10,
+  where the derivation's sums pass 128, and an older lookup of another QPN
+  that a later install wakes is picked ahead of it, which the derivation does
+  not cover (Rampion-CTX specification, section Stalls and conflicts).
+  `test_queued_hit_wait` measured at most 15 cycles, and the review's scratch
+  search with k from 5 to 10 at most 76 cycles.
+- The second review pass of the replays' count noted, without measuring it,
+  that the port's own count, unchanged by this work, may likewise hold new
+  updates while a lookup waits at the head with `rsp_ready` low.
 - The turn rule's parts that matter only with five fills or more
   (`LOG_ENTRIES` of 20 and up) are checked by the second bench at 48 entries
-  (`make deep-bench`, runs `crowded_set` and `crowded_sweep`), which CI runs.
-  The sign-off command's bench, coverage and mutant checks build the block at
-  its default of 16 entries only, so they do not see those parts. The mutant
-  check's survivor in the miss queue's release of an installed set's waiters
-  (`ctx_miss_queue.sv:234`, `claim_valid` stuck at 0) is caught by the second
-  bench, which the command's fault check shows by planting it.
-- The review of the last turn-rule change found, on the documents, that a
-  replay held at issue by a write buffer loses only in its own alternate
-  cycles, so the count that holds new updates after four lost cycles can be
-  cleared forever, and a cached lookup that replays behind it could pass the
-  interface's 128 cycles (design review, T4). It was not shown on the RTL, and
-  no mend was made.
+  (`make deep-bench`, runs `crowded_set`, `crowded_sweep` and
+  `queued_hit_wait`), which CI runs. The sign-off command's bench, coverage and
+  mutant checks build the block at its default of 16 entries only, so they do
+  not see those parts. The mutant check's survivor in the miss queue's release
+  of an installed set's waiters (`ctx_miss_queue.sv:234`, `claim_valid` stuck
+  at 0) is caught by the second bench, which the command's fault check shows by
+  planting it.
 - The hold work of the flow's repairs differs widely between runs on the same
-  scripts. After the tree, run W's repair inserted 2,676 hold buffers against
-  run V's 233 and left setup at -23.00 ps where run V's reached +2.91 ps; at
+  scripts. After the tree, run W's repair inserted 2,676 hold buffers, run X's
+  170 and run V's 233, and run W's left setup at -23.00 ps where run V's
+  reached +2.91 ps; at
   global routing run V used 267 buffers and 341 delay cells against run U's
   1,021 and 59. The cause was not examined.
 - Run S's tree had far less room than run R's on the same scripts (clock-pin
-  slew 59.8 ps, port skew 41.1 ps at FF). Runs V and W have more (57.7 and
-  57.4 ps, 25.3 and 27.4 ps), and the cause of the spread between runs was not
+  slew 59.8 ps, port skew 41.1 ps at FF). Runs V, W and X have more (57.7,
+  57.4 and 40.4 ps, 25.3, 27.4 and 30.0 ps), and the cause of the spread between runs was not
   examined.
 - The wait of a lookup to a cached context is derived at 110 cycles, but no
   bound is derived when the lookup ahead of it in the port is of a QPN being
@@ -140,7 +148,8 @@ Open against the project's own targets and records:
   40 cycles; scratch searches outside the repository found at most 82 cycles
   with `LOG_ENTRIES` = 16 and 109 with 48, and no wait over the interface's
   128 (Rampion-CTX specification, section Stalls and conflicts).
-- `make formal` fails, last run at commit f36955f (RTL of eacc8e3). The
+- `make formal` fails, last run at commit f36955f (RTL of eacc8e3), and was
+  not run on run X's RTL. The
   order layer gives no result in 600 s, and the line layer fails induction on
   a case where the claim lapses between two new lookups of one QPN: the waiter-match mutant that the miter
   was written for is not equivalent at the ports, and the bench now kills it
@@ -152,14 +161,14 @@ Open against the project's own targets and records:
   freeze added cells. The floorplan check in CI now holds it to 51% to 54%.
 - The post-route ECO and the sign-off command read setup on the
   `host_wr_ready` paths about 0.4 ps apart in run P2; the cause was not
-  examined. In runs V and W, whose ECO extraction gives vias the platform's
-  resistances, both read the same slack (run W +3.16 ps of setup and +4.22 ps
-  of hold).
+  examined. In runs V, W and X, whose ECO extraction gives vias the platform's
+  resistances, the two read setup within 0.5 ps (run X: the ECO +3.50 ps, the
+  sign-off command +3.01 ps) and the same hold (+4.09 ps).
 
 ### Known gaps in the bench
 
 The mutant check caught all 30 mutants of its draw and 19 of its 20 control
-mutants in run W's sign-off. The survivor, `claim_valid` stuck at 0 in the miss
+mutants in run X's sign-off. The survivor, `claim_valid` stuck at 0 in the miss
 queue's release of an installed set's waiters, changes nothing that the main
 bench can see, since with 16 log entries a full set holds every fill. The
 second bench fails on it, and the sign-off command's fault check plants it
@@ -200,37 +209,29 @@ Four-state coverage comes from `make xprop` (Icarus), which fails when a control
 output is unknown after reset and was seen to fail on RTL with `host_wr_valid`
 tied to X.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is the commit that records run W, tagged `v1.5`, and is not signed
-off, since the two sustained host-port goals are open. Its database is run W's
-(`runs/run_w.rst`), built from an empty build folder with
+Release 1.6 is the commit that records run X, tagged `v1.6`, and is not signed
+off, since the two sustained host-port goals are open. Its database is run X's
+(`runs/run_x.rst`), built from an empty build folder with
 
 ```
-make ctsrepair FLOW_THREADS=12 FLOW_ROUTE_END_ITER=15
-make globalroute FLOW_THREADS=12 FLOW_ROUTE_END_ITER=15
 make final FLOW_THREADS=12 FLOW_ROUTE_END_ITER=15
-make eco FLOW_THREADS=12 FLOW_ROUTE_END_ITER=15
-make final FLOW_THREADS=12 FLOW_ROUTE_END_ITER=15
-make signoff FLOW_ROUTE_END_ITER=15 FLOW_THREADS=12
+make signoff FLOW_THREADS=12 FLOW_ROUTE_END_ITER=15 SIGNOFF_JOBS=8
 ```
 
-The run started at commit eacc8e3. Its first ECO, with the scripts of run V,
-left two enable checks of clock gates at -3.56 and -1.71 ps, so the ECO stage
-ran again on the same routed database with the script of commit f36955f, which
-swaps such a gate for its SLVT twin. The checkout moved to commit f36955f
-before the sign-off steps; the commits after eacc8e3 change bench files,
-documents, the sign-off configuration's faults and the ECO script, and no stage
-before the ECO reads them. The sign-off ran in the recording mode only, since
-the release bars fail every open item. The router left no violation after
-iteration 6, so the cap of 15 did not bind.
+The run started at commit c481e2c, and the checkout moved to commit 91d4c51
+before `make signoff`; the commits between add bench tests, documents and the
+fault patch against the current lookup pipe, which no flow stage reads, and no
+stage ran again. The ECO ran once. The sign-off ran in the recording mode only,
+since the release bars fail every open item. The router left no violation
+after iteration 6, so the cap of 15 did not bind.
 
-Against release 1.4 (run V, commit c21a452) the RTL reads the retry head's
-need for a way of its set from the fill tracker at each install and keeps an
-installed set's other waiters on it until the install's claim ends (commit
-eacc8e3), and the ECO swaps clock gates on failing enable checks (commit
-f36955f). No script or patch of an ECO on an earlier database is in the tree,
-so none is left for this layout to replace.
+Against release 1.5 (run W, commit ad69ee9) the RTL gives the replays a count
+of their own cycles lost to updates (commits 684c27b, 8531fff, 6654815 and
+c481e2c; design review, A6), and the power grid halves the M5 pitch east of the
+store macros (commit a56cd34). Run W needed no ECO script or patch outside the
+flow, so none is left in the tree for this layout to replace.
 
 The recording run of the sign-off command (`signoff run
 signoff/rampion_ctx.toml --record`) read
@@ -239,10 +240,11 @@ signoff/rampion_ctx.toml --record`) read
 PASS  slack        36 of 36 items passed
 PASS  electrical   13 of 13 items passed
 PASS  clocks       22 of 22 items passed
+PASS  ir           2 of 2 items passed
 PASS  routing      5 of 5 items passed
 PASS  drc          3 of 3 items passed
 PASS  lvs          7 of 7 items passed
-PASS  faults       3 of 3 items passed
+PASS  faults       4 of 4 items passed
 OPEN  goals        7 of 9 items passed
         fail bench_host_rd_sustained_bits_per_cycle: 24.4 (at least 256)
         fail bench_host_wr_sustained_bits_per_cycle: 24.4 (at least 256)
@@ -255,9 +257,10 @@ match, structure, crossings, placement, macros, grid, routing, DRC, LVS,
 corners, parasitics, power, IR drop, slack, clocks, electrical, sdc,
 constrained, exceptions and faults. In the same `make signoff` the project's own
 scripts passed on the final netlist and layout: the views and the timing model
-check, scan shift through all 16 chains, memory BIST, the four-state reset
-check and the reports. `make ir` failed in the functional case (3.34% on VDD
-against 3%) and passed in shift.
+check, scan shift through all 16 chains, memory BIST, the reports and `make ir`
+(functional case 2.44% on VDD and 2.23% on VSS, shift 0.47% and 0.46%). The four-state
+reset check passed on the RTL and failed on the final netlist (section What is
+open).
 
 The hand-off views are in `build/views` after `make views`: GDS with the
 fakeram cells as named empty cells, LEF abstract, Liberty timing models of
@@ -340,11 +343,11 @@ Two settings are for runs that have to end by a set time or be released:
 | `FLOW_ROUTE_END_ITER=N` | Stops the router after its iteration N (0 is the first). The default routes to zero violations. The stages hash it, so a capped database is never taken for an uncapped one. |
 | `SIGNOFF_RELEASE=1` | Makes `make signoff` run the sign-off command under the release bars, under which an open item fails, and record the figures in a second run in `build/signoff/record`, since the command takes the two in separate runs. |
 
-Stage times of run W, on 12 threads: synthesis 2 minutes, floorplan 1, global
-placement 7, detailed placement 3, the tree 12, repair after it 10, global
-routing with its repair 41, detailed routing 1 h 23 min (39.4 GB at its peak),
-the post-route ECO 8 and, run again, 12, and the final stage 6. Bench, mutant
-and coverage runs of up to 3 threads ran beside it.
+Stage times of run X, on 12 threads: synthesis 2 minutes, floorplan 1, global
+placement 6, detailed placement 2, the tree 9, repair after it 6, global
+routing with its repair 34, detailed routing 1 h 21 min (38.9 GB at its peak),
+the post-route ECO 8 and the final stage 5. Bench, mutant, coverage and CI
+runs of up to 3 threads ran beside it.
 
 ## Layout
 
