@@ -17,7 +17,8 @@ ring red) and the clock nets in white.
 
 ## Status
 
-The block is **not signed off**, because two goals stay open. Run X, the flow
+The block is **not signed off**, because two goals and the four-state reset
+check on the netlists stay open. Run X, the flow
 from an empty build folder with main's RTL (commit c481e2c's) and power grid,
 read SIGNOFF OPEN in its recording run (commit 91d4c51, which wrote
 `runs/signoff.csv`): every check passed, setup and hold among them in `func`
@@ -34,7 +35,7 @@ lost to updates, so a cached lookup that replays behind older lookups of its
 QPN reaches the hold on new updates (Rampion-CTX specification, section Stalls
 and conflicts; design review, T4, A6 and T8 to T12). The hold of the replays
 ends after 12 replays, or while a hit waits for room in the response queue, so
-lookups that keep joining and a low `rsp_ready` cannot stop the update port.
+neither lookups that keep joining nor a low `rsp_ready` keeps it on.
 Run X's power grid halves the M5 pitch east of the store macros, where the
 rows beside the tag macros are fed from one side and the east groups' clock
 roots sit (design review, R9). Main is newer than the commit of run X's
